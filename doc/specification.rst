@@ -1,0 +1,555 @@
+..
+   ============================================================================
+   specification.rst : vexec block specification
+   ============================================================================
+
+==================================================
+Headwind-VRF Vector Execution Block: Specification
+==================================================
+
+.. sectnum::
+
+Design
+======
+
+The vector execution block (``vexec``) is the execution half of one DSP core in
+a baseband SoC that carries eight such cores. It contains four identical cluster
+partitions (``cluster``, instances ``u_cluster0`` to ``u_cluster3``) and a top
+level with the operation input, the issue stage, the copy switch, the stream
+buffer, the output staging, a TAP with the top memory BIST, and the configuration
+ring node. The sequencer, the instruction memory and the load/store unit are its
+neighbours. The block is built in ASAP7 for 900 MHz (1.111 ns) at SS, 0.63 V,
+100 C, and hold is also met at FF.
+
+As in the clustered organization of "The Imagine Stream Processor" (slides
+"Arithmetic Clusters" and "Communication Scheduling"), each cluster owns its
+register file, and a value moves to another cluster only by a copy that the
+compiler schedules. The copy latency of 4 cycles is therefore architectural, the
+same for every pair of clusters.
+
+The levels and their planned sizes are listed below.
+
+=========  ===========  =========  ==================  ========================  =======================
+Level      Module       Instances  Cells (estimate)    Macros                    Routing layers
+=========  ===========  =========  ==================  ========================  =======================
+cluster    ``cluster``  4          29,000 each         12 x fakeregfile_32x46    M1 to M6
+top        ``vexec``    1          17,000 own          8 x fakeregfile_64x64     M1 to M7, M8 and M9 power
+=========  ===========  =========  ==================  ========================  =======================
+
+The block has 4 x 29,000 + 17,000 = 133,000 placed cells and 56 macros. The
+parameter ``MAC_LANES`` is the number of physical 16x16 multipliers in a cluster,
+8 planned and 4 accepted. It is set once, at first synthesis, to the value whose
+cluster cell count is nearest 29,000. Both values give the same results, and only
+the issue distances of section 3.4 change.
+
+The peak rate per cycle is 4 vector MAC operations (32 lane MACs at
+``MAC_LANES`` = 8, 16 at 4), 4 vector ALU operations, 4 copies, one stream beat
+in and one stream beat out.
+
+Units
+=====
+
+Each cluster contains the following units.
+
+==================  ==============================================================================
+Unit                Function
+==================  ==============================================================================
+Register file       128 registers of 8 lanes x (16 data bits + 1 parity bit), in 4 banks of 32 rows.
+                    Register r is in bank r mod 4, row r div 4. A bank is 3 x fakeregfile_32x46.
+Operand collector   Four read slots (MAC a, MAC b, ALU a, ALU b) and a crossbar from the banks.
+                    Each distinct register of a bundle is read once.
+Landing registers   Four per cluster, one per read slot, loaded by inserted copies.
+Bypass              Forwards every value in flight to the read slots, lane by lane, newest first.
+SIMD MAC            ``MAC_LANES`` signed 16x16 multipliers in two stages, one 40-bit accumulator
+                    per lane.
+SIMD ALU            One stage: add, subtract, saturate, shift, select, minimum, maximum, move.
+Write stage         MAC, ALU, stream-in and copy receive writes to four bank write ports, with
+                    per-slot holding registers for delayed writes.
+Send register       One copy (136 bits with parity, lane mask, destination) at the east edge.
+Parity              Generation at every produced lane, checking on bank reads, sticky bit per bank.
+BIST engine         March C- on the 12 macros through muxes at the macro inputs.
+==================  ==============================================================================
+
+The top contains the following units.
+
+==================  ==============================================================================
+Unit                Function
+==================  ==============================================================================
+Operation input     A two-entry skid buffer, so that ``op_stall`` comes from a register.
+Issue stage (Q)     Issues the four cluster slots of a bundle together and resolves every hazard.
+                    Holds the scoreboard of 4 x 128 registers and 4 x 4 landing registers, and a
+                    reservation table of bank write ports, switch destination ports and send
+                    registers.
+Copy switch         4 x 4 crossbar of copies (data with parity, lane mask, destination), with
+                    one register stage (T2).
+Stream buffer       64 x 512-bit FIFO in 8 x fakeregfile_64x64, read ahead into a two-beat
+                    prefetch. Macros 2k and 2k+1 hold the quarter of cluster k.
+Output staging      FIFO of 512-bit beats, as deep as its credit loop (about 9 beats).
+TAP                 IEEE 1149.1 controller, 4-bit instruction register, IDCODE, BYPASS and the
+                    BIST data registers. There is no boundary-scan register.
+Top BIST            One engine for the 8 buffer macros and the controller of all five engines.
+Ring node           Claims the window 0xA000 to 0xA0FF and answers in place.
+Clocking, reset     Reset synchronizers, crossing synchronizers, clock gates, lockup latches.
+==================  ==============================================================================
+
+Operation
+=========
+
+Transfers and bundles
+---------------------
+
+A cluster slot holds a MAC operation, an ALU operation and a stream-in write,
+each with its own 8-bit lane mask. The fields and opcodes are given in the
+interface specification. A cycle in which ``op_stall`` is 0 and any bit of
+``op_valid`` is 1 is one transfer. The four cluster slots of a transfer are stored
+together and issue together as one bundle. A 0 bit of ``op_valid`` makes that
+cluster's slot empty, and ``op_valid`` = 0000 transfers nothing. This refines the
+transfer rule of the Vector Execution Block Architecture Plan (section 3), which
+did not say how a partly valid transfer is taken.
+
+Bundles execute in program order. Every bundle sees every result of the bundles
+before it, and reads the state before its own writes. The issue stage holds a
+bundle until this holds in the hardware, and no stage after Q stalls.
+
+Pipeline
+--------
+
+The stages are listed below for a bundle that issues in cycle t and needs one
+read cycle. A row holds a written value after the clock edge that ends the stage.
+
+=====  ============  ========  ============================================================
+Stage  Cycle         Level     Work
+=====  ============  ========  ============================================================
+Q      t             top       Issue register, hazard check, bundle or bubble sent
+D      t+1           cluster   Bundle registered at the north edge, stream-in quarter at the
+                               west edge
+I      t+2           cluster   Bank read address register, BIST mux, macro read address
+R      t+3           cluster   Macro data (218 ps), crossbar, bypass, operand registers
+X1     t+4           cluster   ALU result register, MAC partial products
+X2     t+5           cluster   MAC product or accumulator, ALU result delayed one stage
+W      t+6           cluster   Bank write port inputs presented
+T1     t+5           cluster   Copy send register and stream-out register loaded at its end
+T2     t+6 + wait    top       Switch register, output staging entry
+RX     t+7 + wait    cluster   ``copy_rx_`` at the destination, into the bypass directly
+WR     t+8 + wait    cluster   Receive write port inputs presented
+=====  ============  ========  ============================================================
+
+The D stage exists so that the issue path fits its budget (section 13), and it
+keeps every issue distance and the copy latency.
+
+Read cycles
+-----------
+
+K is the largest number of distinct used source registers in one bank, taken over
+the four clusters (1 to 4). Landing operands do not count. A bundle with K read
+cycles issues, Q sends K - 1 with it (``op_reads``), and Q sends bubbles in the
+next K - 1 cycles. Every cluster moves all of the bundle's results, from X1 on and
+including the stream-in write and the stream-out quarter, K - 1 cycles later, so
+that the four clusters stay aligned and one stream-out beat is never split. This
+refines the plan, in which each cluster derived its own read count.
+
+The used sources of each opcode are given in the interface specification.
+
+Issue distances
+---------------
+
+The minimum issue distances of a dependent bundle (K = 1, no copy waits) are
+listed below. A producer with K read cycles adds K - 1.
+
+=========================================  ==================  ====================
+Producer                                   Same cluster        Other cluster
+=========================================  ==================  ====================
+ALU result                                 1                   4, as a copy
+MAC product (MUL, MULLO) or read-out       2 (3 at 4 lanes)    through an ALU move
+Accumulate (MACZ, MAC, MSU) into the acc.  1 (2 at 4 lanes)    not applicable
+Stream-in write                            1                   through an ALU move
+Copy receive                               4 + wait            not applicable
+=========================================  ==================  ====================
+
+At ``MAC_LANES`` = 4 a MAC operation occupies the MAC slot for two cycles, so the
+next bundle with a MAC operation in any cluster issues at least 2 cycles later. A
+product or read-out is written once, after its upper half, one cycle later than
+at 8 lanes.
+
+Hazards and holds
+-----------------
+
+Every hold is decided in Q, and a held bundle is sent to the clusters as a
+bubble. Q holds the bundle at its head in the cycles in which any of the
+following is true:
+
+* a used source has a pending write that the bypass cannot deliver at its R stage
+* a destination has an older pending write that would complete later (WAW)
+* a write cannot be placed on its bank write port within its allowed delay (3.6)
+* a copy finds no switch destination port within 3 cycles of wait, or would load
+  a send register that still holds a waiting copy (3.7)
+* a stream-in slot is set and no beat is prefetched
+* a stream-out flag is set and no output staging credit is free
+* the MAC slot is busy (``MAC_LANES`` = 4)
+* a source is remote and its inserted copy has not issued 4 cycles before (3.8)
+* BIST is starting or running, or the core domain is in reset
+
+The bypass forwards, lane by lane with the newest first, the ALU and MAC results,
+the stream-in quarter, the copy receive data, the landing registers, the inputs
+of every write port, the same inputs held one more cycle, and the holding
+registers. A bank read launched at the edge that writes the same row returns the
+old word, and the held inputs cover that cycle.
+
+Writes of one bundle
+--------------------
+
+Each bank has one write port, and the issue stage allows at most one write per
+bank per cycle. It keeps a reservation table of every bank write port for the
+future cycles. When slots of one bundle write the same bank, the later slots, in
+the order MAC, ALU, stream-in, are delayed by 1 or 2 cycles in per-slot holding
+registers in the cluster. Q sends each slot's delay (``op_*_wdelay``, 0 to 2) with
+the bundle and reserves those cycles, and Q holds a bundle whose writes cannot
+all be placed within these delays. This refines the plan, which had no case of
+two writes of one bundle to one bank.
+
+Slots of one bundle that write the same register write in the order MAC, ALU,
+stream-in, lane by lane, so that the stream-in lanes win over the ALU lanes and
+the ALU lanes over the MAC lanes.
+
+Copies
+------
+
+An ALU destination in another cluster makes the operation an explicit copy. The
+result goes to the copy send register at the east edge, with the ALU lane mask,
+and is written at the destination under that mask. The source cluster does not
+write its own register file. A copy issued in cycle t reaches the switch
+register at the end of t+6+wait, and a consumer issued at t+4+wait in the
+destination takes it from ``copy_rx_`` through its bypass.
+
+Each cluster has one send register, which loads on every copy. Q reserves the
+switch destination port and the receive bank write port for each copy, and the
+wait (0 to 3 cycles) is the number of cycles that the copy stays in its send
+register. Q also tracks the send registers in its reservation table and holds a
+bundle whose copy would load a send register that still holds a waiting copy.
+This refines the plan, whose reservation table had no entry for the send
+registers. Copies of one bundle to one destination cluster are received in
+ascending order of source cluster, so that for a register written by several of
+them the highest source cluster's lanes win. Every copy of a bundle is written
+after the destination cluster's own writes of that bundle. The scoreboard makes
+each destination readable one cycle later for each cycle of wait.
+
+Remote operands and landing registers
+-------------------------------------
+
+A source field names a cluster and a register. A register of another cluster is
+a remote operand, and Q serves it with an inserted copy bundle: the source
+cluster moves the register (ALU MOV, under the consumer slot's lane mask, or all
+lanes where the consumer's ALU slot has its stream-out flag) to the landing
+register of that read slot in the consumer cluster, and every other slot and
+cluster is empty. One inserted copy bundle is issued for each remote operand. The
+held bundle issues exactly 4 cycles after the last of them when nothing else
+holds it, and takes the last operand from ``copy_rx_`` through its bypass. The
+landing register keeps each operand for the bundle's later read cycles. A landing
+destination is sent as ``op_alu_dst`` = {cluster, 1, reg} with reg[1:0] naming the
+read slot (0 MAC a, 1 MAC b, 2 ALU a, 3 ALU b).
+
+Streams
+=======
+
+A bundle in which any cluster slot sets ``sin_en`` pops one beat from the stream
+buffer. Each such cluster writes its quarter (beat bits 128k+127 to 128k) to its
+stream-in destination under the stream-in lane mask, and the other quarters are
+dropped. The top presents the quarter on the cluster's ``sin_data`` in the Q cycle
+of the bundle. A beat enters on the west port in a cycle in which ``sin_valid``
+and ``sin_ready`` are both 1. ``sin_ready`` is a register output, and the buffer
+reads ahead into a two-beat prefetch from registered state, so that one beat per
+cycle is sustained.
+
+A bundle in which any cluster slot sets the stream-out flag emits one beat. The
+quarter of each cluster with the flag is its full 128-bit ALU result (the lane
+mask gates only the register write). The quarter of every other cluster is zero,
+as is the result of an ALU NOP or of the reserved opcode. A beat leaves on the
+east port in a cycle in which ``sout_valid`` and ``sout_ready`` are both 1.
+``sout_ready`` acts in its own cycle, as the load enable of the ``sout_``
+registers and the staging pop, because a registered ready would halve the output
+rate. Q issues a bundle with a stream-out flag only against a free staging
+credit, and the staging holds as many beats as its credit loop is long.
+
+Parity
+======
+
+Every lane carries an even parity bit, generated where the lane value is
+produced (ALU, MAC, stream-in write, copy receive). A lane is checked when an
+operation takes it from a bank: the lane is in the lane mask of a slot that uses
+the register (all 8 lanes for an ALU slot with the stream-out flag), and the
+bypass does not replace it. Lanes outside the masks, bypassed lanes and every
+BIST access are not checked. A lane read by an inserted copy is checked in the
+source cluster. An error sets the sticky bit of the cluster's bank. Data is not
+corrected.
+
+While ``PARITY_INJECT`` bit k is 1, cluster k inverts the parity bit of lane 0 on
+every value it writes to a bank (MAC, ALU, stream-in and copy receive writes). The
+register file is not reset, so a read of a never-written lane may flag an error,
+and test programs write a lane before they read it. A completed BIST leaves every
+row zero, which has correct parity.
+
+Clocks and Resets
+=================
+
+Clocks
+------
+
+The block has three clocks, mutually asynchronous in functional operation.
+
+=============  ==========================  ==================================
+Clock          Period                      Domain
+=============  ==========================  ==================================
+``clk``        1.111 ns, 10 ns in shift    clusters and most of the top
+``ring_clk``   10 ns                       ring node
+``tck``        40 ns                       TAP and its data registers
+=============  ==========================  ==================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on every clock in every
+mode, with 5% OCV. The clusters use ``clk`` alone, so every crossing is at the
+top, through the two-flop synchronizer wrapper or a four-phase handshake built
+from it. A crossing is bounded by a maximum delay of one core period, without
+clock latency, and has no hold check.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset (``rst_n``, ``ring_rst_n``,
+``trst_n``). Each is asserted at once and released through a two-flop reset
+synchronizer in its own domain. In ``test_mode`` the synchronizer passes the reset
+port straight through, so that shifting through its flops never resets a chain.
+The clusters receive a registered synchronous reset (``srst``) from the top,
+because ASAP7 scan flops have no asynchronous reset. At the top only control
+flops (valid bits, pointers, state machines) are reset. No port accepts a
+transfer while the logic behind it is in reset.
+
+The effect of each reset alone is given below.
+
+======================  ==========================================================================
+Reset                   Effect
+======================  ==========================================================================
+Core, ``rst_n``         ``op_stall`` = 1, ``sin_ready`` = 0 and ``sout_valid`` = 0 while in reset.
+                        Skid buffers, stream buffer, prefetch, output staging, scoreboard,
+                        reservations and landing tags are emptied, and bundles or beats held there
+                        are lost. Sticky parity bits, ``PARITY_INJECT``, the BIST controller and the
+                        BIST status are cleared. The register file and the accumulators are not
+                        reset. They keep their values, except registers with a write in flight,
+                        which are undefined. Ring accesses to the block get an error response,
+                        answered by the ring node in its own domain. The TAP runs on.
+Ring, ``ring_rst_n``    ``ring_in_ready`` = 0 and ``ring_out_valid`` = 0 while in reset, and the
+                        node's link registers are emptied. The core domain runs on. A register
+                        access in flight is abandoned on both sides without a hang. No response is
+                        sent, and a write in flight may or may not take effect.
+TAP, ``trst_n``         The TAP controller is in Test-Logic-Reset, the instruction is IDCODE, and
+                        ``tdo`` = 0. The BIST request is cleared, so a running BIST is aborted
+                        (section 9). The core and ring domains run on.
+======================  ==========================================================================
+
+After a core reset is released, ``op_stall`` and ``sin_ready`` change in the
+same cycle, and not before every cluster has left ``srst``. The first transfer is
+taken in the first cycle with ``op_stall`` = 0. A ring request that reaches the
+node within 3 ``ring_clk`` cycles of the release may still get an error response.
+Any later one is performed. After a ring reset the first packet is taken in the
+first cycle with ``ring_in_ready`` = 1. After a TAP reset the controller leaves
+Test-Logic-Reset on the first ``tms`` = 0.
+
+Modes
+=====
+
+The four modes are listed below.
+
+=========  ===========  =============  ============  =============================================
+Mode       ``clk``      ``test_mode``  ``scan_en``   Use
+=========  ===========  =============  ============  =============================================
+func       1.111 ns     0              0             functional operation
+shift      10 ns        1              1             scan shift, ``clk`` and ``ring_clk`` in phase
+capture    1.111 ns     1              0             scan capture, ``ring_clk`` at 10 ns
+bist       1.111 ns     0              0             BIST muxes select the engines, issue idle
+=========  ===========  =============  ============  =============================================
+
+Memories
+========
+
+The memories are macros of the kit behind wrappers of the project's own.
+
+==================  ==============  =======  ====================================
+Macro               Size (um)       Count    Use
+==================  ==============  =======  ====================================
+fakeregfile_32x46   6.08 x 16.8     48       register banks, 3 per bank
+fakeregfile_64x64   8.36 x 28.0     8        stream buffer, 2 per cluster quarter
+==================  ==============  =======  ====================================
+
+Both macros have separate read and write clocks, which the wrappers tie to
+``clk``. Read data appears 218 ps after the clock, and every input needs 50 ps of
+setup and hold. A write is masked by bit. A read of the row written at the same
+edge returns the old word, and the read data holds while the read enable is low.
+All pins are on the left edge on M4. The Liberty view is typical only, so the
+macros carry a 10% timing derate, and figures that rest on it are estimates.
+
+A register is 136 bits, lane i at bits 17i+16 to 17i ({parity, data}). A bank is
+three macros side by side, 138 bits, and bits 136 and 137 are written 0 and
+tested by BIST. A lane mask expands to 17-bit groups of the bit write mask.
+
+BIST
+====
+
+A BIST run is requested through the TAP (``BIST_CTRL`` = 1). The controller
+first holds issue and input (``op_stall`` = 1, ``sin_ready`` = 0) and waits until
+the pipeline has drained. It then asserts ``bist_mode`` and starts the five
+engines (one per cluster, one for the 8 buffer macros), which run March C- on
+every row and bit of their macros in parallel:
+
+   up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+
+At the end of the run, or when it is aborted (``BIST_CTRL`` = 0, TAP reset or
+core reset), the stream buffer, the prefetch, the skid buffers, the scoreboard,
+the reservations and the landing tags are cleared as by a core reset. Bundles
+accepted but not issued and buffered stream-in beats are discarded, and
+``op_stall`` and ``sin_ready`` are released. The output staging keeps its beats
+and drains normally. A completed run leaves every register zero with correct
+parity. The sticky parity bits and ``PARITY_INJECT`` are unchanged, because parity
+is never checked in BIST.
+
+March C- takes 10 accesses per row, so the 64-row buffer engine sets the run
+length at about 640 cycles plus the drain. The TAP sequence around it (about 100
+``tck`` cycles of 36 ``clk`` cycles each) dominates, and the whole sequence is
+expected at about 5,000 ``clk`` cycles, well inside the specification's 50,000.
+
+Floorplan
+=========
+
+The outline is a rectangle of width to height 1:1.2 with the four clusters in one
+column, ``u_cluster0`` at the north. Stream input and the buffer are on the west
+edge and stream output on the east edge, next to the load unit and the store
+path. Decoded operations, ring and TAP ports are on the north edge and scan on
+the south edge.
+
+The cluster core is (standard-cell area + macro area) / 0.54, for the 54%
+utilization of the specification. The planning outline is derived below.
+
+=================================  ===============================================  ===============
+Quantity                           Arithmetic                                       Value
+=================================  ===============================================  ===============
+Cluster cell area                  29,000 cells x 0.13 um2                          3,770 um2
+Cluster macro area                 12 x 6.08 x 16.8 um                              1,226 um2
+Cluster core                       (3,770 + 1,226) / 0.54                           9,251 um2
+Top strips                         west 22 um, east 20 um, north 20 um              fixed
+Channels                           3 between clusters, 6 um each (at most 10 um)    18 um
+Block width W                      22 + w + 20                                      212.5 um
+Block height H                     20 + 4 h + 18, with H = 1.2 W and w h = 9,251    255.0 um
+Cluster outline w x h              from the two lines above                         170.5 x 54.3 um
+=================================  ===============================================  ===============
+
+This is the planning outline. It is derived again from the measured cell areas
+at RTL freeze. The west strip holds the two buffer macros of each cluster side by
+side (2 x 8.36 um) level with that cluster, so that its stream-in quarter enters
+the cluster's west edge directly. The east strip holds the copy switch and the
+output staging (about 9 entries of 512 bits and their muxes). The issue stage,
+TAP, ring node and BIST controller are in the north strip, and the bundles reach
+each cluster's north edge on M7 over the clusters above it, dropping into the
+channel. Inside a cluster the lanes are horizontal slices, the banks are grouped
+by bit range so that each crossbar slice is local, and macro pins face the logic
+they serve.
+
+Power Grid
+==========
+
+The cluster grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6, and straps over each macro reach its M4 supply pins. The top grid has M7
+straps onto the clusters' M6 and an M8 and M9 mesh. The bumps form one array of
+50 um pitch over the block with VDD and VSS alternating, so that the bumps of one
+rail are 70.7 um apart on the diagonal, and each bump is modelled as feed points
+on the M9 straps under a 20 um pad.
+
+The static drop must be at most 3% of a rail at 1.25 times peak power. Static
+drop is linear in current, so this is 2.4% at peak power. The cluster and top
+drops add, and the budget is split as given below.
+
+=========  ===============  =====================
+Level      At peak power    At 1.25 x peak power
+=========  ===============  =====================
+cluster    0.5%             0.625%
+top        1.9%             2.375%
+total      2.4%             3.0%
+=========  ===============  =====================
+
+The top takes the larger share because every amp of the block passes the sparse
+bump array and the thin M9, while a cluster is only 54 um tall under M7 straps
+that feed it along its whole length. Peak power is the power of the sustained
+workload run, with 1.0 mW for each fakeregfile_32x46 and 1.6 mW for each
+fakeregfile_64x64 (60.8 mW for the 56 macros).
+
+Test
+====
+
+Every flop except the TAP's is a scan flop on a chain ordered by placement.
+Chains hold at most 600 flops, and at each level the longest is within 5% of the
+shortest. A cluster of about 4,500 flops has 8 chains. The top starts with 16
+chains for about 7,000 flops (port registers, prefetch, staging, switch, skid
+buffers, scoreboard), and the count is settled from the first-synthesis flop
+count. Top scan port j carries cluster k chain i at j = 8k + i, followed by the
+top's own chains. A lockup latch stands wherever a chain passes between ``clk``
+and ``ring_clk`` or between a cluster and the top. Clock gates take ``scan_en``
+on their test enable, and a flop with an asynchronous reset gets a scan mux.
+ASAP7 scan flops have only an inverted output, so chains invert. The scan ports
+exist in the RTL with outputs tied low, and the chains are stitched in the layout
+flow.
+
+A shift simulation runs through every chain of the final netlists with an
+alternating pattern and the reset ports inactive. A gate-level simulation of the
+final netlist runs the whole BIST sequence, TAP access included.
+
+Timing Budgets
+==============
+
+The main paths at SS are budgeted below before the 5% derate. A path inside one
+level may use about 1,000 ps ((1,111 - 33 uncertainty - 28 setup) / 1.05). A path
+across a partition edge may use about 950 ps, because its launch and capture
+clocks part near the root and the derate on them costs about 30 ps more, which
+the 50 ps held back covers with margin.
+
+=========================================================================  ===============
+Path                                                                       Budget (ps)
+=========================================================================  ===============
+Bank read: macro (218 x 1.10), crossbar, bypass, operand register          700
+Copy T1 to T2: cluster register to pin                                     150
+Copy T1 to T2: top wire across up to three clusters, 4:1 mux, register     550
+Copy T2 to R: top register to cluster pin                                  200
+Copy T2 to R: cluster pin, bypass, operand register                        650
+Issue: issue register, hazard logic, valid to each cluster's D register    900
+MAC: each of two stages                                                    850
+Top input ports: pin to register after 555, 445 or 500 ps outside          450
+``sout_ready``: pin to the ``sout_`` load enables and the staging pop      500
+=========================================================================  ===============
+
+The top port delays are those of the specification: west stream input 555 ps,
+decoded operations 445 ps, east stream 500 ps, ring ports 4 ns and TAP ports
+18 ns, with every minimum delay 0. Every input is driven by BUFx4_ASAP7_75t_L and
+every output drives 5 fF. The worst top port path leaves (1,111 - 33 - 28 - 555)
+/ 1.05 = 471 ps for the 450 ps budget, and ``sout_ready`` leaves 524 ps for its
+500 ps.
+
+The cluster port budgets follow. Each cluster is held to its own share of a path
+across its edge, and the rest of the 950 ps goes outside. The port delay is the
+outside share after derate, 1.05 x (950 - cluster share), rounded to 5 ps, so
+that in the cluster's own timing the cluster gets its share plus the 50 ps that
+the cross-edge allowance holds back for the parting clocks.
+
+==================================  ====  =======  ==============================  =======  =====  ==========
+Port group                          Edge  Dir.     Cluster share                   Share    Out.   Port delay
+==================================  ====  =======  ==============================  =======  =====  ==========
+``op_``                             N     in       pin to D register               150      800    840
+``sin_``                            W     in       pin to west register            150      800    840
+``sout_``, ``copy_tx_``             E     out      T1 register to pin              150      800    840
+``copy_rx_``                        E     in       pin, bypass, operand register   650      300    315
+``cfg_``, ``bist_``, ``srst``       N     in, out  pin to register, register out   150      800    840
+``scan_``, ``test_mode``            N     in, out  shift mode only                 n/a      n/a    5,000
+==================================  ====  =======  ==============================  =======  =====  ==========
+
+Every minimum delay is 0. The outside shares fit the top's planned paths:
+the issue path needs 900 - 150 = 750 ps of its 800, the copy T1 to T2 path 550
+ps, and the copy T2 to R path 200 ps of its 300. ``srst`` is registered at the
+cluster's north edge before it fans out. A flat timing run across the hierarchy
+checks the sums.
+
+Multipliers are mapped in LVT first, and SLVT is used only where LVT misses,
+within 25% of the cells at each level.

@@ -1,0 +1,165 @@
+# ============================================================================
+# test_model.py : self-test of the vexec reference model
+# ============================================================================
+import random
+import sys
+
+from vexec_model import (
+    ADDR_ID, ADDR_PARITY_INJECT, ADDR_PARITY_STATUS, ALU_ADD, ALU_ADDS, ALU_MOV,
+    ALU_MOVI, ALU_SAT, ALU_SEL, ALU_SHRA, ID_VALUE, MAC_MAC, MAC_MACZ, MAC_MUL,
+    MAC_MULLO, MAC_RDACC, RING_RESP_ERR, RING_RESP_OK, VexecModel, decode, encode,
+    estimate_cycles, lanes_of, min_distance, read_cycles, vector_of)
+
+
+def reg(cluster, number):
+    return (cluster << 7) | number
+
+
+def splat(value):
+    return vector_of([value] * 8)
+
+
+def one(cluster, **fields):
+    return {cluster: dict(valid=1, **fields)}
+
+
+# ---------------------------------------------------------------- arithmetic
+def test_alu_lanes():
+    model = VexecModel()
+    model.write_register(0, 1, vector_of([0x7FFF, 1, 0x8000, 5, 0, 0xFFFF, 3, 9]))
+    model.write_register(0, 2, vector_of([1, 2, 0xFFFF, 7, 0, 1, 3, 9]))
+    model.transfer(one(0, alu_op=ALU_ADDS, alu_dst=3, alu_src_a=1, alu_src_b=2, alu_mask=0xFF))
+    model.transfer(one(0, alu_op=ALU_SEL, alu_dst=4, alu_src_a=1, alu_src_b=2, alu_imm=0x0F, alu_mask=0xFF))
+    model.transfer(one(0, alu_op=ALU_SHRA, alu_dst=5, alu_src_a=1, alu_imm=4, alu_mask=0xFF))
+    model.transfer(one(0, alu_op=ALU_SAT, alu_dst=6, alu_src_a=1, alu_imm=2, alu_mask=0xFF))
+    assert lanes_of(model.register(0, 3)) == [0x7FFF, 3, 0x8000, 12, 0, 0, 6, 18]
+    assert lanes_of(model.register(0, 4)) == [0x7FFF, 1, 0x8000, 5, 0, 1, 3, 9]
+    assert lanes_of(model.register(0, 5)) == [0x07FF, 0, 0xF800, 0, 0, 0xFFFF, 0, 0]
+    assert lanes_of(model.register(0, 6)) == [3, 1, 0xFFFC, 3, 0, 0xFFFF, 3, 3]
+
+
+def test_mac_and_read_out():
+    for lanes in (8, 4):
+        model = VexecModel(mac_lanes=lanes)
+        model.write_register(1, 8, splat(0x8000))
+        model.write_register(1, 9, splat(0x4000))
+        model.transfer(one(1, mac_op=MAC_MUL, mac_dst=10, mac_src_a=reg(1, 8), mac_src_b=reg(1, 8), mac_mask=0xFF))
+        model.transfer(one(1, mac_op=MAC_MULLO, mac_dst=11, mac_src_a=reg(1, 9), mac_src_b=reg(1, 9), mac_mask=0xFF))
+        model.transfer(one(1, mac_op=MAC_MACZ, mac_src_a=reg(1, 9), mac_src_b=reg(1, 9), mac_mask=0xFF))
+        model.transfer(one(1, mac_op=MAC_MAC, mac_src_a=reg(1, 8), mac_src_b=reg(1, 9), mac_mask=0x0F))
+        model.transfer(one(1, mac_op=MAC_RDACC, mac_dst=12, mac_shift=15, mac_mask=0xFF))
+        assert lanes_of(model.register(1, 10)) == [0x7FFF] * 8
+        assert lanes_of(model.register(1, 11)) == [0] * 8
+        assert model.accumulator(1, 0) == 0x10000000 - 0x20000000
+        assert model.accumulator(1, 7) == 0x10000000
+        assert lanes_of(model.register(1, 12)) == [0xE000] * 4 + [0x2000] * 4
+
+
+# ---------------------------------------------------------------- write order and copies
+def test_same_register_slots():
+    model = VexecModel()
+    model.write_register(2, 1, splat(0x1111))
+    model.push_beat(splat(0x3333) << 256)
+    bundle = one(2, mac_op=MAC_MULLO, mac_dst=7, mac_src_a=reg(2, 1), mac_src_b=reg(2, 1), mac_mask=0xFF,
+                 alu_op=ALU_MOVI, alu_dst=reg(2, 7), alu_imm=0x2222, alu_mask=0x0F,
+                 sin_en=1, sin_dst=7, sin_mask=0x03)
+    model.transfer(bundle)
+    assert lanes_of(model.register(2, 7)) == [0x3333] * 2 + [0x2222] * 2 + [0x4321] * 4
+
+
+def test_read_sees_old_value_and_copy_lands_last():
+    model = VexecModel()
+    model.write_register(0, 5, splat(1))
+    model.write_register(3, 5, splat(9))
+    model.transfer({0: dict(valid=1, alu_op=ALU_ADD, alu_dst=reg(0, 5), alu_src_a=reg(0, 5), alu_src_b=reg(0, 5), alu_mask=0xFF),
+                    1: dict(valid=1, alu_op=ALU_MOVI, alu_dst=reg(0, 5), alu_imm=7, alu_mask=0xF0),
+                    3: dict(valid=1, alu_op=ALU_MOV, alu_dst=reg(0, 5), alu_src_a=reg(3, 5), alu_mask=0xC0)})
+    assert lanes_of(model.register(0, 5)) == [2] * 4 + [7] * 2 + [9] * 2
+
+
+# ---------------------------------------------------------------- streams
+def test_stream_quarters():
+    model = VexecModel()
+    program = [{0: dict(valid=1, sin_en=1, sin_dst=4, sin_mask=0xFF),
+                2: dict(valid=1, alu_op=ALU_MOVI, alu_dst=reg(2, 1), alu_imm=0xBEEF, alu_mask=0, alu_sout=1)}]
+    assert model.transfer(program[0]) == []
+    beats = model.push_beat((splat(0xAAAA) << 128) | splat(0x5555))
+    assert beats == [splat(0xBEEF) << 256]
+    assert model.register(0, 4) == splat(0x5555)
+    assert lanes_of(model.register(2, 1)) == [0] * 8
+    assert model.unwritten_reads == []
+
+
+# ---------------------------------------------------------------- parity and ring
+def test_parity_inject_and_clear():
+    model = VexecModel()
+    assert model.ring_read(ADDR_ID) == (RING_RESP_OK, ADDR_ID, ID_VALUE)
+    model.ring_write(ADDR_PARITY_INJECT, 0x2)
+    model.transfer(one(1, alu_op=ALU_MOVI, alu_dst=reg(1, 6), alu_imm=3, alu_mask=0xFF))
+    model.ring_write(ADDR_PARITY_INJECT, 0)
+    assert model.ring_read(ADDR_PARITY_STATUS)[2] == 0
+    model.transfer(one(1, alu_op=ALU_MOV, alu_dst=reg(1, 7), alu_src_a=reg(1, 6), alu_mask=0xFF))
+    assert model.ring_read(ADDR_PARITY_STATUS)[2] == 1 << (4 * 1 + 2)
+    model.ring_write(ADDR_PARITY_STATUS, 0xFFFF)
+    assert model.parity_status() == 0
+    model.in_reset = True
+    assert model.ring_read(ADDR_ID)[0] == RING_RESP_ERR
+    assert model.ring_read(0xB000) is None
+
+
+def test_unwritten_register_option():
+    bundle = one(3, alu_op=ALU_MOV, alu_dst=reg(3, 1), alu_src_a=reg(3, 13), alu_mask=0xFF)
+    relaxed = VexecModel()
+    relaxed.transfer(bundle)
+    assert relaxed.parity_status() == 0 and len(relaxed.unwritten_reads) == 8
+    strict = VexecModel(unwritten_parity="error")
+    strict.transfer(bundle)
+    assert strict.parity_status() == 1 << (4 * 3 + 1)
+
+    # only lanes that the result uses are checked
+    masked = VexecModel(unwritten_parity="error")
+    masked.transfer(one(0, alu_op=ALU_MOVI, alu_dst=reg(0, 2), alu_imm=1, alu_mask=0x0F))
+    masked.transfer(one(0, alu_op=ALU_MOV, alu_dst=reg(0, 3), alu_src_a=reg(0, 2), alu_mask=0x0F))
+    assert masked.parity_status() == 0
+    masked.transfer(one(0, alu_op=ALU_MOV, alu_dst=reg(0, 3), alu_src_a=reg(0, 2), alu_mask=0x0F, alu_sout=1))
+    assert masked.parity_status() == 1 << 2
+
+
+# ---------------------------------------------------------------- ports and timing
+def test_encode_round_trip():
+    rng = random.Random(5)
+    for _ in range(50):
+        bundle = {k: dict(valid=1, mac_op=rng.randrange(8), mac_dst=rng.randrange(128),
+                          mac_src_a=rng.randrange(512), alu_dst=rng.randrange(512),
+                          alu_imm=rng.randrange(1 << 16), sin_mask=rng.randrange(256))
+                  for k in range(4)}
+        ports = encode(bundle)
+        assert encode(decode(ports)) == ports
+    assert encode(one(3, alu_sout=1))["op_alu_sout"] == 0x8
+    assert encode(one(1, alu_dst=reg(2, 5)))["op_alu_dst"] == reg(2, 5) << 9
+
+
+def test_read_cycles_and_distances():
+    same_bank = one(0, mac_op=MAC_MUL, mac_src_a=1, mac_src_b=5, alu_op=ALU_ADD, alu_src_a=9, alu_src_b=1)
+    assert read_cycles(same_bank) == 3
+    producer = one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=0xFF)
+    consumer = one(0, alu_op=ALU_MOV, alu_dst=6, alu_src_a=5, alu_mask=0xFF)
+    assert min_distance(producer, consumer, 8) == 2
+    assert min_distance(producer, consumer, 4) == 3
+    copy = one(0, alu_op=ALU_MOVI, alu_dst=reg(3, 5), alu_mask=0xFF)
+    reader = one(3, alu_op=ALU_MOV, alu_dst=reg(3, 6), alu_src_a=reg(3, 5), alu_mask=0xFF)
+    assert min_distance(copy, reader) == 4
+    local = one(0, alu_op=ALU_MOVI, alu_dst=5, alu_mask=0xFF)
+    remote = one(3, alu_op=ALU_MOV, alu_dst=reg(3, 6), alu_src_a=reg(0, 5), alu_mask=0xFF)
+    assert min_distance(local, remote) == 5
+    assert estimate_cycles([local] * 10)["cycles"] == 10
+
+
+TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+
+if __name__ == "__main__":
+    for test in TESTS:
+        test()
+        print(f"PASS {test.__name__}")
+    print(f"{len(TESTS)} tests passed")
+    sys.exit(0)
