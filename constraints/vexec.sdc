@@ -1,0 +1,139 @@
+# ============================================================================
+# vexec.sdc : block top constraints shared by every mode
+# ============================================================================
+# Units are ps and fF. The mode file sets sdc_mode (func, shift, capture,
+# bist or flow) and sources this file from the repository root.
+
+# ---------------------------------------------------------------- mode
+if {![info exists sdc_mode] || $sdc_mode ni {func shift capture bist flow}} {
+  error "vexec.sdc: set sdc_mode to func, shift, capture, bist or flow first"
+}
+set shift_mode [expr {$sdc_mode eq "shift"}]
+
+# ---------------------------------------------------------------- clocks
+set core_period [expr {$shift_mode ? 10000 : 1111}]
+create_clock -name clk      -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 10000        [get_ports ring_clk]
+create_clock -name tck      -period 40000        [get_ports tck]
+set_clock_uncertainty -setup 33 [get_clocks {clk ring_clk tck}]
+set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk tck}]
+
+# ---------------------------------------------------------------- test controls
+switch $sdc_mode {
+  func {
+    # Functional operation: reset synchronizers in use, clock gates free.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional operation: flops load their D inputs.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # Scan shift: reset ports drive the reset pins, clock gates held open.
+    set_case_analysis 1 [get_ports test_mode]
+    # Scan shift: every flop loads from its scan input.
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    # Scan capture at speed: test mode on, reset synchronizers bypassed.
+    set_case_analysis 1 [get_ports test_mode]
+    # Scan capture at speed: flops load their D inputs.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  bist {
+    # Memory BIST runs in functional mode with the BIST muxes live.
+    set_case_analysis 0 [get_ports test_mode]
+    # Memory BIST runs in functional mode with the BIST muxes live.
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  flow {}
+}
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The stream buffer macros have only a typical view, so they carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ---------------------------------------------------------------- drivers and loads
+# Timing views are written without the driving cell, which would otherwise
+# be counted into every arc of the model.
+set views [expr {([info exists ::sdc_views] && $::sdc_views) ||
+                 ([info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS))}]
+if {!$views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ---------------------------------------------------------------- port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+set tap_outside  [at_mean_arrival tck]
+
+# core clock interfaces: outside share in ps, functional and scan shift
+set core_ports [dict create \
+  op_in     [list [get_ports {op_valid* op_mac_* op_alu_* op_sin_*}] input  445 5000] \
+  op_out    [list [get_ports {op_stall}]                            output 445 5000] \
+  sin_in    [list [get_ports {sin_valid sin_data*}]                 input  555 5000] \
+  sin_out   [list [get_ports {sin_ready}]                           output 555 5000] \
+  sout_in   [list [get_ports {sout_ready}]                          input  500 5000] \
+  sout_out  [list [get_ports {sout_valid sout_data*}]               output 500 5000] \
+  scan_in   [list [get_ports {scan_in*}]                            input  445 5000] \
+  scan_out  [list [get_ports {scan_out*}]                           output 445 5000] \
+  test_in   [list [get_ports {test_mode scan_en}]                   input  555 5000] \
+]
+dict for {group entry} $core_ports {
+  lassign $entry ports direction functional shift
+  set budget [expr {$shift_mode ? $shift : $functional}]
+  set_${direction}_delay {*}$core_outside -max $budget $ports
+  set_${direction}_delay {*}$core_outside -min 0       $ports
+}
+
+# configuration ring
+set ring_in  [get_ports {ring_in_valid ring_in_cmd* ring_in_addr* ring_in_data* ring_out_ready}]
+set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_cmd* ring_out_addr* ring_out_data*}]
+set_input_delay  {*}$ring_outside -max 4000 $ring_in
+set_input_delay  {*}$ring_outside -min 0    $ring_in
+set_output_delay {*}$ring_outside -max 4000 $ring_out
+set_output_delay {*}$ring_outside -min 0    $ring_out
+
+# TAP
+set_input_delay  {*}$tap_outside -max 18000 [get_ports {tms tdi}]
+set_input_delay  {*}$tap_outside -min 0     [get_ports {tms tdi}]
+set_output_delay {*}$tap_outside -max 18000 [get_ports tdo]
+set_output_delay {*}$tap_outside -min 0     [get_ports tdo]
+
+# ---------------------------------------------------------------- asynchronous resets
+# Each reset is asserted at once and released through its own synchronizer,
+# so only the delay to the reset pins is bounded, within one core period.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
+# The synchronizers release the resets, so no hold check applies at the pins.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
+
+# ---------------------------------------------------------------- clock crossings
+# Ring register accesses reach the core by a four-phase handshake through
+# two-flop synchronizers, so each crossing is bounded to one core period.
+# In scan shift clk and ring_clk run in phase and are timed together.
+if {!$shift_mode} {
+  # Ring request and held write data into the core domain.
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Synchronized handshake: no hold relation between asynchronous clocks.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Acknowledge and held read data back into the ring domain.
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  # Synchronized handshake: no hold relation between asynchronous clocks.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# BIST start and abort pass from the TAP to the core, and the status words
+# back, through synchronizers; these clocks are asynchronous in every mode.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# Synchronized BIST control: no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# BIST status held steady while the TAP samples it.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# Status crossing into the TAP: no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,84 @@
+# ============================================================================
+# cluster.toml : sign-off of the cluster partition
+# ============================================================================
+include = "signoff/cluster.limits.toml"
+design = "designs/cluster.json"
+patience = 2
+
+[files]
+synth = "build/synth/cluster/cluster.v"
+def   = "build/layout/cluster/final.def"
+gds   = "build/layout/cluster/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cluster_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/cluster_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/cluster_bist.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# Outside share of each cluster interface; the derivation stands in
+# constraints/cluster.sdc.
+[[timing.port]]
+name      = ["op_*", "sin_*", "cfg_parity_clear*", "cfg_parity_inject", "bist_mode", "bist_start", "scan_in*"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.973]
+
+[[timing.port]]
+name      = ["copy_rx_*"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.396]
+
+[[timing.port]]
+name      = ["srst"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.658]
+
+[[timing.port]]
+name      = ["test_mode", "scan_en"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.553]
+
+[[timing.port]]
+name      = ["sout_*", "copy_tx_*", "cfg_parity_err*", "bist_done", "bist_fail*", "scan_out*"]
+modes     = ["func", "capture", "bist"]
+output_ns = [0.0, 0.920]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# The stream buffer lies in the rest of the design that the testbench runs.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and scan_out low"

@@ -1,0 +1,82 @@
+# ============================================================================
+# vexec.toml : sign-off of the block top
+# ============================================================================
+include = "signoff/vexec.limits.toml"
+design = "designs/vexec.json"
+patience = 3
+
+# The cluster's views; -D cluster_views=FOLDER points at another layout.
+[vars]
+cluster_views = "build/layout/cluster"
+
+[files]
+synth = "build/synth/vexec/vexec.v"
+def   = "build/layout/vexec/final.def"
+gds   = "build/layout/vexec/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/vexec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vexec_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/vexec_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/vexec_bist.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# Scan ports outside scan shift, where the chains that pass through the
+# clusters are timed like the north interface.
+[[timing.port]]
+name      = ["scan_in*", "test_mode", "scan_en"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.445]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func", "capture", "bist"]
+output_ns = [0.0, 0.445]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# Inside the hardened cluster; named here too, as every level that holds it must.
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "cluster"
+lef  = "$cluster_views/cluster.lef"
+gds  = "$cluster_views/final.gds"
+lib  = { slow = "$cluster_views/cluster_ss.lib", typical = "$cluster_views/cluster_tt.lib", fast = "$cluster_views/cluster_ff.lib" }
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and scan_out low"
+
+# ---------------------------------------------------------------- crossings
+# Test mode passes the reset ports straight to the reset pins, so the
+# synchronizer scheme holds in the functional modes only.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n", "trst_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode the reset wrapper bypasses its synchronizer and the tester drives the resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n", "trst_n"]
+reason = "each reset is asserted at once and released through a two-flop synchronizer in its own domain"
