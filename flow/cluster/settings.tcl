@@ -1,0 +1,84 @@
+# ==============================================================================
+# settings.tcl : cluster partition floorplan, grid and scan settings
+# ==============================================================================
+
+set macro_masters    {fakeregfile_32x46}
+set block_views      {}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The core is (cell area + macro area) / utilization. Its height is at least
+# three macro bands of 63 rows with four rows above and below them, and more
+# where the block's aspect asks for it. The extra rows go between the bands,
+# where they carry the M2 and M4 routes that cross the macro columns. The
+# width follows from the area.
+set utilization      0.54
+set band_rows        63
+set edge_rows        4
+set die_margin_x     1.080
+set die_margin_y     1.080
+
+# ------------------------------------------------------------------------------
+# Register file macros
+# ------------------------------------------------------------------------------
+# Bank b part m holds bits 46m to 46m+45. Part m of every bank stands in band m
+# (south to north), so each band carries its own lanes. In each band the banks
+# form two facing pairs, each pair around a channel for its muxes and the
+# first crossbar stage: bank 0 mirrored, channel, bank 1, bank 2 mirrored,
+# channel, bank 3. The array stands at the west edge, where the stream input
+# enters, so that no east-west traffic has to cross it on M6 alone.
+set macro_west       5.400
+set channel_width    10.800
+set macro_halo_x     1.080
+set macro_halo_y     0.540
+set macro_pattern    fakeregfile_32x46
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Data buses are placed lane by lane, level with their lane.
+set pin_layers_hor   {M4 M6}
+set pin_layer_ver    M5
+set pins_west        {sin_*}
+set pins_east        {sout_* copy_tx_* copy_rx_*}
+set pins_north       {op_* cfg_* bist_* scan_* test_mode clk srst}
+set lane_buses {
+  sin_data      16
+  sout_data     16
+  copy_tx_data  17
+  copy_rx_data  17
+}
+set lanes            8
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width       0.018
+set rail_pitch       0.540
+set m5_width         0.120
+set m5_spacing       0.072
+set m5_pitch         5.400
+set m5_offset        0.300
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.400
+set m6_offset        0.513
+set macro_m5_width   0.120
+set macro_m5_pitch   1.512
+set macro_m5_offset  0.600
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_enable      scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_exclude     {}
+set scan_exclude_clocks {}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set min_route_layer  M2
+set max_route_layer  M6

@@ -1,0 +1,45 @@
+# ==============================================================================
+# place.tcl : placement, scan stitching and design repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# ------------------------------------------------------------------------------
+# Scan stitching
+# ------------------------------------------------------------------------------
+# A first placement, by wire length alone, gives the flops places to order the
+# chains by. The pins are then placed again next to the logic they serve.
+global_placement -density $place_density
+
+source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/$level/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/2_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/2_place_hold.rpt
+report_design_area
+
+save_stage 2_place
+write_figures 2_place
+
+# ------------------------------------------------------------------------------
+# Congestion
+# ------------------------------------------------------------------------------
+# A trial global route, not saved, judges the placement.
+file delete -force $out_dir/2_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out_dir/2_place_congestion.rpt
+write_overflow 2_place $out_dir/2_place_congestion.rpt

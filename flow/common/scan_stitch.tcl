@@ -1,0 +1,200 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains ordered by placement
+# ==============================================================================
+
+# Elements are ordered domain by domain along a serpentine over vertical
+# strips, two strips a chain, and the order is cut into chains of equal
+# length. Each chain then runs south down one strip and north up the next,
+# so it starts and ends near the north edge. A lockup latch, on the clock of
+# the flop before it, goes wherever a chain changes clock domain.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+source $flow_dir/common/scan_procs.tcl
+source $flow_dir/common/pins.tcl
+
+# The RTL ties the scan outputs low. The tie goes, and the port takes the
+# given net.
+proc connect_scan_out {port net} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  if {$old_net ne "NULL"} {
+    set iterms [$old_net getITerms]
+    if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0} {
+      set driver [[lindex $iterms 0] getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+      }
+    } elseif {[llength $iterms] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $bterm connect $net
+}
+
+proc iterm_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ------------------------------------------------------------------------------
+# Elements
+# ------------------------------------------------------------------------------
+set elements {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name]} {
+    set si [$inst findITerm SI]
+  } elseif {[string match DFFASRHQN* $master_name]} {
+    set mux [$block findInst [$inst getName]_scan_mux]
+    if {$mux eq "NULL"} {
+      continue
+    }
+    set si [$mux findITerm B1]
+  } else {
+    continue
+  }
+  if {[$si getNet] ne "NULL"} {
+    error "[$inst getName] is already on a chain"
+  }
+  set location [$inst getLocation]
+  lappend elements [list $inst $si [$inst findITerm QN] [clock_root [$inst findITerm CLK]] \
+    [microns [lindex $location 0]] [microns [lindex $location 1]]]
+}
+
+# Scan ports of passing cluster chains come first, the level's own after them.
+set passing {}
+set first_port 0
+if {[info exists cluster_master]} {
+  set passing [block_insts $cluster_master]
+  set first_port [expr {[llength $passing] * $cluster_chains}]
+}
+set scan_chains [expr {[llength [ports_matching [list "$scan_in_port\\\[*\\\]"]]] - $first_port}]
+
+set total [llength $elements]
+if {$total == 0 || $scan_chains < 1} {
+  error "no scan flops or no scan ports to stitch"
+}
+# Chains over the limit are still stitched, so that placement goes on, and
+# the floorplan check fails on them.
+set chain_length [expr {int(ceil(double($total) / $scan_chains))}]
+if {$chain_length > $scan_max_chain} {
+  puts "scan stitch: $total flops on $scan_chains ports need chains of $chain_length, over $scan_max_chain"
+}
+
+# ------------------------------------------------------------------------------
+# Order
+# ------------------------------------------------------------------------------
+set domains {}
+foreach element $elements {
+  dict lappend domains [lindex $element 3] $element
+}
+
+set order {}
+set southward 1
+foreach domain [lsort [dict keys $domains]] {
+  set members [lsort -real -index 4 [dict get $domains $domain]]
+  set count [llength $members]
+  set strips [expr {max(1, round(2.0 * $scan_chains * $count / $total))}]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last  [expr {($strip + 1) * $count / $strips - 1}]
+    set piece [lsort -real -index 5 [lrange $members $first $last]]
+    if {$southward} {
+      set piece [lreverse $piece]
+    }
+    lappend order {*}$piece
+    set southward [expr {!$southward}]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+set enable_net [port_net $scan_enable]
+set chain_file [open $out_dir/scan_chains.txt w]
+puts $chain_file "# Scan chains of $level, written by flow/common/scan_stitch.tcl"
+puts $chain_file "# Every SDFH shifts out on QN, so each flop inverts the data it passes."
+set lockups 0
+set lengths {}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $total / $scan_chains}]
+  set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set members [lrange $order $first $last]
+  lappend lengths [llength $members]
+
+  set in_port  "$scan_in_port\[[expr {$first_port + $chain}]\]"
+  set out_port "$scan_out_port\[[expr {$first_port + $chain}]\]"
+  puts $chain_file "chain $chain $in_port $out_port flops [llength $members]"
+
+  set previous_net [port_net $in_port]
+  set previous_clock ""
+  set previous_domain ""
+  set index 0
+  foreach element $members {
+    lassign $element inst si so domain
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_${chain}_$index]
+      set latch_net [odb::dbNet_create $block scan_lockup_${chain}_${index}_q]
+      [$latch findITerm CLK] connect $previous_clock
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm Q] connect $latch_net
+      puts $chain_file "  lockup [$latch getName] D Q $previous_domain"
+      set previous_net $latch_net
+      incr lockups
+    }
+    $si connect $previous_net
+    puts $chain_file "  flop [$inst getName] [[$si getMTerm] getName] [[$so getMTerm] getName] $domain"
+    set previous_net [iterm_net $so [$inst getName]_scan_q]
+    set previous_clock [[$inst findITerm CLK] getNet]
+    set previous_domain $domain
+    incr index
+  }
+
+  connect_scan_out $out_port $previous_net
+}
+
+# ------------------------------------------------------------------------------
+# Cluster chains through the top
+# ------------------------------------------------------------------------------
+# Each passes a lockup latch on the cluster's clock on the way in and out.
+set cluster_index 0
+foreach cluster $passing {
+  set clock_net [[$cluster findITerm clk] getNet]
+  for {set chain 0} {$chain < $cluster_chains} {incr chain} {
+    set port [expr {$cluster_index * $cluster_chains + $chain}]
+    set prefix scan_lockup_cluster${cluster_index}_$chain
+
+    set cluster_in [$cluster findITerm "$scan_in_port\[$chain\]"]
+    $cluster_in disconnect
+    set entry [odb::dbInst_create $block [$db findMaster $lockup_master] ${prefix}_in]
+    set entry_net [odb::dbNet_create $block ${prefix}_in_q]
+    [$entry findITerm CLK] connect $clock_net
+    [$entry findITerm D] connect [port_net "$scan_in_port\[$port\]"]
+    [$entry findITerm Q] connect $entry_net
+    $cluster_in connect $entry_net
+
+    set cluster_out [$cluster findITerm "$scan_out_port\[$chain\]"]
+    set exit [odb::dbInst_create $block [$db findMaster $lockup_master] ${prefix}_out]
+    set exit_net [odb::dbNet_create $block ${prefix}_out_q]
+    [$exit findITerm CLK] connect $clock_net
+    [$exit findITerm D] connect [iterm_net $cluster_out ${prefix}_out_d]
+    [$exit findITerm Q] connect $exit_net
+    connect_scan_out "$scan_out_port\[$port\]" $exit_net
+
+    puts $chain_file "passing $scan_in_port\[$port\] $scan_out_port\[$port\] [$cluster getName] $chain lockups [$entry getName] [$exit getName]"
+    incr lockups 2
+  }
+  incr cluster_index
+}
+close $chain_file
+
+puts "scan stitch: $total flops in $scan_chains chains of [join $lengths " "], $lockups lockup latches"

@@ -1,0 +1,46 @@
+# ==============================================================================
+# settings.tcl : settings shared by both levels
+# ==============================================================================
+
+set threads          4
+set vt_flavors       {LVT RVT SLVT}
+set site             asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+set lockup_master    DLLx1_ASAP7_75t_L
+set scan_mux_master  AO22x1_ASAP7_75t_L
+set scan_inv_master  INVx2_ASAP7_75t_L
+set scan_max_chain   600
+
+# Flops with Q only (DFFHQx4, DFFLQx4) have no scan twin. DFFHQNx1 to x3 map
+# to SDFHx1 to x3 one for one.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_ASAP7* DFFLQ*_ASAP7* ICGx*DC_ASAP7*
+}
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+set place_density      0.62
+set setup_target_ps   -55
+
+# ------------------------------------------------------------------------------
+# Block outline
+# ------------------------------------------------------------------------------
+# The four clusters stand in one column with plain channels between them, and
+# the top's logic fills the strips around the column. The block is 1.2 times
+# as tall as wide. The cluster takes the height that gives that ratio, and
+# where that is less than its macro bands need, the top's west and east
+# strips widen instead.
+set aspect           1.2
+set west_strip       22.032
+set east_strip       19.980
+set north_rows       74
+set south_rows       16
+set channel_rows     22
+set top_margin_x     1.080
+set top_margin_y     1.080

@@ -1,0 +1,87 @@
+# ==============================================================================
+# setup.tcl : libraries, corners, design and constraints of one stage
+# ==============================================================================
+
+set flow_dir     $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set level        $::env(LEVEL)
+set out_dir      $::env(LAYOUT_OUT)
+
+source $flow_dir/common/procs.tcl
+source $flow_dir/common/settings.tcl
+source $flow_dir/$level/settings.tcl
+
+set_thread_count $threads
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# SS times setup, FF times hold. Every threshold voltage is read, because
+# synthesis and repair may mix them.
+set corners {ss ff}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+
+foreach corner $corners {
+  set tag [dict get {ss SS ff FF} $corner]
+  foreach vt $vt_flavors {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner \
+        $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
+    }
+    read_liberty -corner $corner \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+  foreach block $block_views {
+    read_liberty -corner $corner $out_dir/../$block/${block}_$corner.lib
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get {LVT L RVT R SLVT SL} $vt]_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+foreach block $block_views {
+  read_lef $out_dir/../$block/$block.lef
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+if {[info exists ::env(STAGE_IN)]} {
+  read_db $::env(STAGE_IN)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $level
+}
+
+# Timing views leave out the driving cells, whose delay would otherwise count
+# into every arc of the view.
+if {[info exists ::env(SDC_VIEWS)]} {
+  set ::sdc_views 1
+}
+read_sdc $::env(SDC)
+
+# Clock nets on M5, whose resistance is a third of the mean the kit assumes.
+# M8 and M9 carry no resistance in the kit's values, so they are added.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use
+
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}

@@ -1,0 +1,134 @@
+# ==============================================================================
+# layout.mk : layout stages of the cluster and the top
+# ==============================================================================
+
+# LAYOUT runs one Tcl script in the place-and-route tool and comes from the
+# tools include. Pictures are drawn by the open OpenROAD from each stage's DEF.
+
+OPENROAD      ?= openroad
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_DIR    ?= build/layout
+PYTHON        ?= python3
+
+LAYOUT_NETLIST_cluster ?= build/synth/cluster/cluster.v
+LAYOUT_NETLIST_vexec   ?= build/synth/vexec/vexec.v
+LAYOUT_SDC_cluster     ?= $(firstword $(wildcard constraints/cluster_flow.sdc) $(LAYOUT_DIR)/stub/cluster.sdc)
+LAYOUT_SDC_vexec       ?= $(firstword $(wildcard constraints/vexec_flow.sdc) $(LAYOUT_DIR)/stub/vexec.sdc)
+
+LAYOUT_COMMON := $(addprefix flow/common/,setup.tcl settings.tcl procs.tcl pins.tcl \
+  scan_procs.tcl scan_swap.tcl)
+LAYOUT_PLACE  := flow/common/place.tcl flow/common/scan_stitch.tcl
+
+layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) \
+  LAYOUT_OUT=$(LAYOUT_DIR)/$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) \
+  LAYOUT_HOOK=$(LAYOUT_HOOK)
+
+# $(1) level, $(2) script, $(3) log name, $(4) input stage, $(5) more settings
+define layout_run
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	$(call layout_env,$(1)) $(if $(4),STAGE_IN=$(LAYOUT_DIR)/$(1)/$(4).odb) $(5) \
+	  $(LAYOUT) flow/$(1)/$(2) > $(LAYOUT_DIR)/$(1)/$(3).log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/$(1)/$(3).log; false)
+endef
+
+# $(1) level, $(2) stage
+define layout_picture
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/$(1)/$(2).def \
+	  PICTURE_LEFS="$(PICTURE_LEFS_$(1))" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) \
+	  PICTURE_PNG=$(LAYOUT_DIR)/$(1)/$(2).png PICTURE_GRID=$(if $(filter 1_%,$(2)),1,0) \
+	  PICTURE_DENSITY_PNG=$(LAYOUT_DIR)/$(1)/$(2)_density.png \
+	  PICTURE_CONGESTION_PNG=$(LAYOUT_DIR)/$(1)/$(2)_congestion.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl \
+	  > $(LAYOUT_DIR)/$(1)/$(2)_picture.log 2>&1
+endef
+
+.PHONY: layout layout-check layout-check-cluster layout-check-vexec layout-check-bad layout-pictures
+.PHONY: layout-cluster layout-cluster-floorplan layout-cluster-place layout-cluster-abstract
+.PHONY: layout-vexec layout-vexec-floorplan layout-vexec-place
+
+layout: layout-cluster layout-vexec
+
+# ------------------------------------------------------------------------------
+# Cluster
+# ------------------------------------------------------------------------------
+CLUSTER_DIR := $(LAYOUT_DIR)/cluster
+PICTURE_LEFS_cluster := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+PICTURE_RESOLUTION_cluster := 0.08
+
+layout-cluster: layout-cluster-place layout-cluster-abstract
+layout-cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
+layout-cluster-place: $(CLUSTER_DIR)/2_place.odb
+layout-cluster-abstract: $(CLUSTER_DIR)/cluster.lef $(CLUSTER_DIR)/cluster_ss.lib $(CLUSTER_DIR)/cluster_ff.lib
+
+$(CLUSTER_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_cluster) $(LAYOUT_SDC_cluster) $(LAYOUT_COMMON) \
+    flow/cluster/settings.tcl flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl
+	$(call layout_run,cluster,floorplan.tcl,1_floorplan)
+
+$(CLUSTER_DIR)/2_place.odb: $(CLUSTER_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
+	$(call layout_run,cluster,../common/place.tcl,2_place,1_floorplan)
+
+$(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/2_place.odb flow/cluster/abstract.tcl
+	$(call layout_run,cluster,abstract.tcl,abstract_lef,2_place)
+
+# One session a corner, or the fast view takes the slow clock-to-output. The
+# views are written without driving cells on the inputs.
+$(CLUSTER_DIR)/cluster_%.lib: $(CLUSTER_DIR)/2_place.odb flow/cluster/abstract.tcl
+	$(call layout_run,cluster,abstract.tcl,abstract_$*,2_place,CORNERS=$* SDC_VIEWS=1)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+VEXEC_DIR := $(LAYOUT_DIR)/vexec
+PICTURE_LEFS_vexec := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CLUSTER_DIR)/cluster.lef
+PICTURE_RESOLUTION_vexec := 0.2
+
+layout-vexec: layout-vexec-place $(VEXEC_DIR)/power_sources.toml
+layout-vexec-floorplan: $(VEXEC_DIR)/1_floorplan.odb
+layout-vexec-place: $(VEXEC_DIR)/2_place.odb
+
+$(VEXEC_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_vexec) $(LAYOUT_SDC_vexec) $(LAYOUT_COMMON) \
+    $(CLUSTER_DIR)/cluster.lef $(CLUSTER_DIR)/cluster_ss.lib $(CLUSTER_DIR)/cluster_ff.lib \
+    flow/vexec/settings.tcl flow/vexec/floorplan.tcl flow/vexec/pins.tcl flow/vexec/pdn.tcl
+	$(call layout_run,vexec,floorplan.tcl,1_floorplan)
+
+$(VEXEC_DIR)/2_place.odb: $(VEXEC_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
+	$(call layout_run,vexec,../common/place.tcl,2_place,1_floorplan)
+
+$(VEXEC_DIR)/power_sources.toml: flow/vexec/bumps.py flow/vexec/settings.tcl $(VEXEC_DIR)/1_floorplan.odb
+	$(PYTHON) flow/vexec/bumps.py --settings flow/vexec/settings.tcl \
+	  --def $(VEXEC_DIR)/1_floorplan.def -o $@
+
+# ------------------------------------------------------------------------------
+# Pictures and checks
+# ------------------------------------------------------------------------------
+# Each stage writes its DEF and netlist beside its database, and make keeps
+# them.
+.SECONDARY:
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
+	@test -f $@
+
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
+	@test -f $@
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/common/picture.tcl
+	$(call layout_picture,$(firstword $(subst /, ,$*)),$(notdir $*))
+
+layout-pictures: $(CLUSTER_DIR)/1_floorplan.png $(CLUSTER_DIR)/2_place.png \
+    $(VEXEC_DIR)/1_floorplan.png $(VEXEC_DIR)/2_place.png
+
+layout-check: layout-check-cluster layout-check-vexec
+
+layout-check-cluster: $(CLUSTER_DIR)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level cluster --def $(CLUSTER_DIR)/2_place.def \
+	  --settings flow/cluster/settings.tcl --chains $(CLUSTER_DIR)/scan_chains.txt
+
+layout-check-vexec: $(VEXEC_DIR)/2_place.odb $(VEXEC_DIR)/power_sources.toml
+	$(PYTHON) scripts/check_floorplan.py --level vexec --def $(VEXEC_DIR)/2_place.def \
+	  --settings flow/vexec/settings.tcl --chains $(VEXEC_DIR)/scan_chains.txt \
+	  --sources $(VEXEC_DIR)/power_sources.toml --lef $(CLUSTER_DIR)/cluster.lef
+
+# The check must fail on its bad case.
+layout-check-bad:
+	! $(PYTHON) scripts/check_floorplan.py --level cluster \
+	  --def tests/cases/check_floorplan/bad_cluster.def --settings flow/cluster/settings.tcl \
+	  --chains tests/cases/check_floorplan/bad_chains.txt

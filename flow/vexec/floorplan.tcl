@@ -1,0 +1,99 @@
+# ==============================================================================
+# floorplan.tcl : top outline, cluster column, buffer macros, pins, grid
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+set clusters [block_insts $cluster_master]
+if {[llength $clusters] != 4} {
+  error "expected 4 cluster instances, found [llength $clusters]"
+}
+set cluster_lib    [[lindex $clusters 0] getMaster]
+set cluster_width  [microns [$cluster_lib getWidth]]
+set cluster_height [microns [$cluster_lib getHeight]]
+set channel        [expr {$channel_rows * $row_height}]
+
+set core_height [expr {($north_rows + $south_rows) * $row_height + 4 * $cluster_height + 3 * $channel}]
+set column_width [expr {$west_strip + $cluster_width + $east_strip}]
+set core_width [expr {max($column_width, ($core_height + 2 * $die_margin_y) / $aspect - 2 * $die_margin_x)}]
+set core_width [snap_up $core_width $site_width]
+set widening [snap [expr {($core_width - $column_width) / 2}] $site_width]
+set west_strip [expr {$west_strip + $widening}]
+
+set core_x     $die_margin_x
+set core_y     $die_margin_y
+set die_width  [expr {$core_width + 2 * $die_margin_x}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+
+puts [format "outline: die %.3f x %.3f um, cluster %.3f x %.3f um, west strip %.3f um" \
+  $die_width $die_height $cluster_width $cluster_height $west_strip]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Cluster column
+# ------------------------------------------------------------------------------
+# Cluster 0 stands at the north, under the north strip.
+set cluster_x [expr {$core_x + $west_strip}]
+set cluster_y {}
+set index 0
+foreach inst $clusters {
+  set y [expr {$core_y + $core_height - $north_rows * $row_height \
+    - ($index + 1) * $cluster_height - $index * $channel}]
+  lappend cluster_y $y
+  place_macro -macro_name [$inst getName] -location [list $cluster_x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  puts [format "cluster %d at %.3f %.3f: %s" $index $cluster_x $y [$inst getName]]
+  incr index
+}
+
+# ------------------------------------------------------------------------------
+# Stream buffer macros
+# ------------------------------------------------------------------------------
+set macros [block_insts $macro_pattern]
+if {[llength $macros] != 8} {
+  error "expected 8 stream buffer macros, found [llength $macros]"
+}
+set macro_height [snap_up [microns [[[lindex $macros 0] getMaster] getHeight]] $row_height]
+
+# Macro 2k stands above the middle of cluster k and macro 2k+1 below it.
+set macro_x [expr {$core_x + $buffer_west}]
+set index 0
+foreach inst $macros {
+  set cluster [expr {$index / 2}]
+  set middle [expr {[lindex $cluster_y $cluster] + $cluster_height / 2 - $core_y}]
+  set y [expr {$core_y + [snap $middle $row_height] - ($index % 2) * $macro_height}]
+  place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation MY -exact
+  $inst setPlacementStatus FIRM
+  puts [format "buffer macro %d at %.3f %.3f MY: %s" $index $macro_x $y [$inst getName]]
+  incr index
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+# The halo over the channels leaves them without rows.
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $cluster_halo_y
+
+source $flow_dir/vexec/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Power grid and scan flops
+# ------------------------------------------------------------------------------
+source $flow_dir/vexec/pdn.tcl
+source $flow_dir/common/scan_swap.tcl
+
+save_stage 1_floorplan
+write_figures 1_floorplan

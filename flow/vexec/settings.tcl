@@ -1,0 +1,98 @@
+# ==============================================================================
+# settings.tcl : top floorplan, grid, bump and scan settings
+# ==============================================================================
+
+set macro_masters    {fakeregfile_64x64}
+set block_views      {cluster}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+set die_margin_x     $top_margin_x
+set die_margin_y     $top_margin_y
+set cluster_master   cluster
+set cluster_halo_x   1.080
+set cluster_halo_y   3.000
+
+# ------------------------------------------------------------------------------
+# Stream buffer macros
+# ------------------------------------------------------------------------------
+# Macros 2k and 2k+1 hold the quarter of cluster k and stand level with it,
+# mirrored so that their pins face east into the prefetch logic.
+set macro_pattern    fakeregfile_64x64
+set buffer_west      4.320
+set macro_halo_x     1.080
+set macro_halo_y     0.540
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set pin_layers_hor   {M4 M6}
+set pin_layers_ver   {M5 M7}
+set pins_west        {sin_*}
+set pins_east        {sout_*}
+set pins_north       {op_* ring_* tck trst_n tms tdi tdo clk rst_n}
+set pins_south       {test_mode scan_*}
+set quarter_buses {
+  sin_data   128
+  sout_data  128
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# M1 to M6 as in the cluster, M7 straps across the clusters' M6 pins, and an
+# M8 and M9 mesh under the bumps. The cut pitches keep the via arrays between
+# M6 and M7 and between M8 and M9 within the kit's spacing rules.
+set rail_width       0.018
+set rail_pitch       0.540
+set m5_width         0.120
+set m5_spacing       0.072
+set m5_pitch         5.400
+set m5_offset        0.300
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.400
+set m6_offset        0.513
+set m7_width         0.544
+set m7_spacing       0.320
+set m7_pitch         4.800
+set m7_offset        1.200
+set m8_width         1.600
+set m8_spacing       3.400
+set m8_pitch         10.000
+set m8_offset        2.500
+set m9_width         1.600
+set m9_spacing       3.400
+set m9_pitch         10.000
+set m9_offset        2.500
+set cut_pitch_m6_m7  {0.078 0.078}
+set cut_pitch_m8_m9  {0.114 0.114}
+set macro_m5_width   0.120
+set macro_m5_pitch   1.512
+set macro_m5_offset  0.600
+
+# ------------------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------------------
+# One array over the block, VDD and VSS alternating as on a checkerboard.
+set bump_pitch       50.0
+set bump_pad         20.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Cluster chains pass through the top from scan_in[8k+j] to scan_out[8k+j].
+# The top's own chains follow them.
+set cluster_chains   8
+set scan_enable      scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_exclude     {}
+set scan_exclude_clocks {tck}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set min_route_layer  M2
+set max_route_layer  M7
