@@ -137,18 +137,26 @@ module ring_node
   end
 
   // The stage is rewritten in place with the response.
-  always_ff @(posedge ring_clk) begin
-    if (accept) begin
-      ring_out_cmd  <= ring_in_cmd;
-      ring_out_addr <= ring_in_addr;
-      ring_out_data <= ring_in_data;
+  // The command is reset so that no control output of the ring is unknown
+  // after reset; address and data are qualified by ring_out_valid.
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_out_cmd <= RING_READ;
+    end else if (accept) begin
+      ring_out_cmd <= ring_in_cmd;
     end else if (answer) begin
       ring_out_cmd <= RING_RESP_OK;
-      if (!access_write) begin
-        ring_out_data <= access_rdata;
-      end
     end else if (refuse || abandon) begin
       ring_out_cmd <= RING_RESP_ERR;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (accept) begin
+      ring_out_addr <= ring_in_addr;
+      ring_out_data <= ring_in_data;
+    end else if (answer && !access_write) begin
+      ring_out_data <= access_rdata;
     end
   end
 
