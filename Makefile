@@ -58,20 +58,27 @@ lint: | build
 	printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_L (input CLK, ENA, SE, output GCLK); endmodule' \
 	  'module DLLx1_ASAP7_75t_L (input CLK, D, output Q); endmodule' > build/lint/kit_cells.v
-	$(LINT_CMD) --top cluster --ours build/lint/kit_cells.v --ours rtl/models/fakeregfile_32x46.v \
-	  --empty-blackboxes $(RTL_COMMON) $(RTL_CLUSTER) 2>&1 | tee build/lint/cluster.log
-	$(LINT_CMD) --top vexec --ours build/lint/kit_cells.v --ours rtl/models/fakeregfile_32x46.v \
-	  --ours rtl/models/fakeregfile_64x64.v --empty-blackboxes \
-	  $(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP) 2>&1 | tee build/lint/vexec.log
+	$(call lint_run,cluster,build/lint/kit_cells.v rtl/models/fakeregfile_32x46.v,\
+	  $(RTL_COMMON) $(RTL_CLUSTER),build/lint/cluster.log)
+	$(call lint_run,vexec,build/lint/kit_cells.v $(RTL_MODELS),\
+	  $(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP),build/lint/vexec.log)
+
+# ---------------------------------------------------------------- kit cell models
+# The kit's cell models carry the RVT names alone. They are written under
+# every flavor at run time, so that no file of the kit is kept here.
+KIT_MODELS   := build/cells/asap7_models.v
+
+$(KIT_MODELS): scripts/kit_models.py | build
+	python3 scripts/kit_models.py --kit $(PLATFORM_DIR)/verilog/stdcell -o $@
 
 # ---------------------------------------------------------------- testbench
 # Each run must end on the line BENCH PASS.
 .PHONY: bench
-bench: | build
+bench: $(KIT_MODELS) | build
 	mkdir -p build/bench
-	printf '%s\n' $(RTL_COMMON) $(RTL_MODELS) $(RTL_CLUSTER) $(RTL_TOP) $(BENCH) > build/bench/files.f
+	printf '%s\n' $(RTL_COMMON) $(RTL_MODELS) $(KIT_MODELS) $(RTL_CLUSTER) $(RTL_TOP) $(BENCH) > build/bench/files.f
 	for test in $(BENCH_TESTS); do \
-	  $(SIM_CMD) -f build/bench/files.f --top vexec_tb +test=$$test > build/bench/$$test.log 2>&1 \
+	  $(call sim_run,build/bench/files.f,vexec_tb,+test=$$test) > build/bench/$$test.log 2>&1 \
 	    || { echo "bench $$test: simulator failed"; exit 1; }; \
 	  tail -n 1 build/bench/$$test.log | grep -qx 'BENCH PASS' \
 	    || { echo "bench $$test: no BENCH PASS"; exit 1; }; \
@@ -80,23 +87,13 @@ bench: | build
 
 # ---------------------------------------------------------------- equivalence
 # The placed, scan-stitched netlist against the RTL, with scan_en held low and
-# the scan outputs left out on both sides. The check runs in the real folder
-# behind build/, with its inputs one folder down.
+# the scan outputs left out on both sides.
 EQ_NETLIST   ?= build/layout/cluster/2_place.v
-EQ_WORK       = $(realpath build)/eqcheck/cluster
-.PHONY: eqcheck-cluster
-eqcheck-cluster: $(EQ_NETLIST) build/synth/cluster/cluster.v
-	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
-	$(EQ_REF_CMD) --top cluster $(addprefix --lib ,$(SS_LIBS) $(LIB_DIR)/fakeregfile_32x46.lib) \
-	  --remove-port scan_out --findings $(EQ_WORK)/in/ref.findings -o $(EQ_WORK)/in/ref.v \
-	  $(RTL_COMMON) $(RTL_CLUSTER) 2> $(EQ_WORK)/ref.log
-	python3 $(EQ_JOB) --work $(EQ_WORK) --top cluster --netlist $(EQ_NETLIST) \
-	  $(addprefix --lib ,$(SS_LIBS) $(LIB_DIR)/fakeregfile_32x46.lib) \
-	  --clock clk --const scan_en=0 --remove-port scan_out \
-	  --hints build/synth/cluster/stages --wall $(EQ_WALL_S) --threads $(THREADS)
-	cd $(EQ_WORK) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	  || { tail -n 20 $(EQ_WORK)/run.log; exit 1; }
-	tail -n 5 $(EQ_WORK)/run.log
+EQ_LIBS       = $(SS_LIBS) $(LIB_DIR)/fakeregfile_32x46.lib
+.PHONY: equiv-cluster
+equiv-cluster: $(EQ_NETLIST) build/synth/cluster/cluster.v
+	$(call equiv_run,cluster,$(EQ_NETLIST),$(EQ_LIBS),$(RTL_COMMON) $(RTL_CLUSTER),\
+	  clk,scan_en=0,scan_out,build/synth/cluster/stages)
 
 # ---------------------------------------------------------------- early checks
 # Constraints of every mode against the placed cluster and the synthesized top.
@@ -115,13 +112,179 @@ early-vexec: $(EARLY_VEXEC) | build
 	signoff run signoff/vexec.toml -j $(THREADS) --early $(EARLY_VEXEC) -D cluster_views=$(CLUSTER_VIEWS) \
 	  --out build/signoff/early-vexec
 
+# ---------------------------------------------------------------- own checks
+# What the sign-off command does not measure. Each check has a bad case in
+# tests/cases that it must fail on.
+NETLIST      ?=
+OWN_DIR      := build/own
+
+# The final netlist and DEF of a level are those of the last stage that the
+# layout flow has written. A missing one is named, so the check fails on it.
+last_netlist  = $(or $(wildcard build/layout/$(1)/final.v),$(lastword $(sort $(wildcard build/layout/$(1)/[0-9]_*.v))),build/layout/$(1)/final.v)
+last_def      = $(or $(wildcard build/layout/$(1)/final.def),$(lastword $(sort $(wildcard build/layout/$(1)/[0-9]_*.def))),build/layout/$(1)/final.def)
+SYNTH_NETLISTS = build/synth/vexec/vexec.v build/synth/cluster/cluster.v
+FINAL_NETLISTS = $(call last_netlist,vexec) $(call last_netlist,cluster)
+
+# Design files of a run: the RTL, or NETLIST with the macro models.
+RTL_SIM       = $(RTL_COMMON) $(RTL_MODELS) $(RTL_CLUSTER) $(RTL_TOP)
+own_design    = $(if $(NETLIST),rtl/vexec_pkg.sv $(RTL_MODELS) $(NETLIST),$(RTL_SIM))
+own_kind      = $(if $(NETLIST),netlist,rtl)
+
+# $(1) run folder, $(2) testbench top, $(3) design files, $(4) testbench file,
+# $(5) not empty for a netlist
+define own_files
+	@for file in $(3) $(4); do test -f $$file || { echo "$(2): $$file missing"; exit 1; }; done
+	mkdir -p $(1)
+	printf '%s\n' $(3) $(KIT_MODELS) $(4) > $(1)/files.f
+endef
+own_command   = $(if $(5),$(call gate_sim_run,$(1)/files.f,$(2)),$(call sim_run,$(1)/files.f,$(2)))
+
+define own_sim
+	$(call own_files,$(1),$(2),$(3),$(4))
+	$(call own_command,$(1),$(2),$(3),$(4),$(5)) > $(1)/run.log 2>&1 \
+	  || { grep -E 'FAIL|ERROR|rror' $(1)/run.log | head -n 20; exit 1; }
+	grep -h '^FIGURE' $(1)/run.log || true
+	grep -E '^[A-Z]+ PASS' $(1)/run.log
+endef
+
+# $(1) command that must fail, $(2) log, $(3) pattern of the expected finding
+define expect_failure
+	mkdir -p $(dir $(2))
+	if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi
+	grep -E '$(3)' $(2)
+endef
+
+.PHONY: own-checks own-checks-bad
+own-checks: xcheck xcheck-final bist-sim-final scan-sim slvt-share cell-total ir-total clock-tree
+own-checks-bad: xcheck-bad bist-sim-bad scan-sim-bad slvt-share-bad cell-total-bad ir-total-bad clock-tree-bad
+
+# ---------------------------------------------------------------- unknown outputs after reset
+.PHONY: xcheck xcheck-synth xcheck-final xcheck-bad
+xcheck: $(KIT_MODELS)
+	$(call own_sim,$(OWN_DIR)/xcheck/$(own_kind),xcheck_tb,$(own_design),tests/own/xcheck_tb.sv,$(NETLIST))
+xcheck-synth:
+	$(MAKE) xcheck NETLIST="$(SYNTH_NETLISTS)"
+xcheck-final:
+	$(MAKE) xcheck NETLIST="$(FINAL_NETLISTS)"
+
+# A copy of the RTL with the reset of sout_valid taken out
+XCHECK_BAD := $(OWN_DIR)/xcheck/bad
+xcheck-bad: $(KIT_MODELS)
+	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)
+	cp -r rtl $(XCHECK_BAD)/
+	patch -s -d $(XCHECK_BAD) -p1 < tests/cases/bad_xcheck.patch
+	$(call own_files,$(XCHECK_BAD),xcheck_tb,$(addprefix $(XCHECK_BAD)/,$(RTL_SIM)),tests/own/xcheck_tb.sv)
+	$(call expect_failure,$(call own_command,$(XCHECK_BAD),xcheck_tb),$(XCHECK_BAD)/run.log,XCHECK FAIL: sout_valid)
+
+# ---------------------------------------------------------------- memory BIST through the TAP
+.PHONY: bist-sim bist-sim-synth bist-sim-final bist-sim-bad
+bist-sim: $(KIT_MODELS)
+	$(call own_sim,$(OWN_DIR)/bist/$(own_kind),bist_tb,$(own_design),tests/own/bist_tb.sv,$(NETLIST))
+bist-sim-synth:
+	$(MAKE) bist-sim NETLIST="$(SYNTH_NETLISTS)"
+bist-sim-final:
+	$(MAKE) bist-sim NETLIST="$(FINAL_NETLISTS)"
+
+# Register file macro models with bit 9 of every read stuck at 1
+BIST_BAD := $(OWN_DIR)/bist/bad
+bist-sim-bad: $(KIT_MODELS)
+	rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
+	cp -r rtl $(BIST_BAD)/
+	patch -s -d $(BIST_BAD) -p1 < tests/cases/bad_bist.patch
+	$(call own_files,$(BIST_BAD),bist_tb,$(addprefix $(BIST_BAD)/,$(RTL_SIM)),tests/own/bist_tb.sv)
+	$(call expect_failure,$(call own_command,$(BIST_BAD),bist_tb),$(BIST_BAD)/run.log,BIST FAIL: macro 0 .cluster 0 macro 0)
+
+# ---------------------------------------------------------------- scan shift
+# Every chain of the final netlists shifts an alternating pattern with
+# test_mode and scan_en high and the reset ports inactive.
+SCAN_DIR := $(OWN_DIR)/scan
+.PHONY: scan-sim scan-sim-cluster scan-sim-vexec scan-sim-bad
+scan-sim: scan-sim-cluster scan-sim-vexec
+
+scan-sim-cluster: $(KIT_MODELS)
+	mkdir -p $(SCAN_DIR)/cluster
+	python3 scripts/scan_shift.py --top cluster --netlist $(call last_netlist,cluster) \
+	  --chains build/layout/cluster/scan_chains.txt --clock clk --high test_mode scan_en \
+	  -o $(SCAN_DIR)/cluster/scan_tb.sv
+	$(call own_sim,$(SCAN_DIR)/cluster,scan_tb,$(RTL_MODELS) $(call last_netlist,cluster),\
+	  $(SCAN_DIR)/cluster/scan_tb.sv,netlist)
+
+scan-sim-vexec: $(KIT_MODELS)
+	mkdir -p $(SCAN_DIR)/vexec
+	python3 scripts/scan_shift.py --top vexec --netlist $(call last_netlist,vexec) \
+	  --chains build/layout/vexec/scan_chains.txt --block-chains build/layout/cluster/scan_chains.txt \
+	  --clock clk ring_clk --high test_mode scan_en rst_n ring_rst_n trst_n \
+	  -o $(SCAN_DIR)/vexec/scan_tb.sv
+	$(call own_sim,$(SCAN_DIR)/vexec,scan_tb,$(RTL_MODELS) $(FINAL_NETLISTS),$(SCAN_DIR)/vexec/scan_tb.sv,netlist)
+
+# Two short chains, the second one cut by a tie on a scan input
+scan-sim-bad: $(KIT_MODELS)
+	mkdir -p $(SCAN_DIR)/bad
+	python3 scripts/scan_shift.py --top scan_pair --netlist tests/cases/bad_scan/scan_pair.v \
+	  --chains tests/cases/bad_scan/scan_chains.txt --clock clk ring_clk --high test_mode scan_en rst_n \
+	  -o $(SCAN_DIR)/bad/scan_tb.sv
+	$(call own_files,$(SCAN_DIR)/bad,scan_tb,tests/cases/bad_scan/scan_pair.v,$(SCAN_DIR)/bad/scan_tb.sv)
+	$(call expect_failure,$(call own_command,$(SCAN_DIR)/bad,scan_tb,,,netlist),$(SCAN_DIR)/bad/run.log,SCAN FAIL: chain 1:)
+
+# ---------------------------------------------------------------- SLVT share
+SLVT_LIMIT_PCT := 25
+.PHONY: slvt-share slvt-share-bad
+slvt-share:
+	python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
+	  cluster=$(call last_def,cluster) vexec=$(call last_def,vexec)
+slvt-share-bad:
+	$(call expect_failure,python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
+	  cluster=tests/cases/bad_slvt_share.def,$(OWN_DIR)/slvt/bad.log,cluster .* over)
+
+# ---------------------------------------------------------------- placed-cell total
+# Four clusters and the top against the specification's total, as placed.
+# The specification gives the total as an estimate, read here as within 10%.
+CELL_TOTAL     := 133000
+CELL_TOTAL_PCT := 10
+.PHONY: cell-total cell-total-bad
+cell-total:
+	python3 scripts/cell_total.py --total $(CELL_TOTAL) --margin-pct $(CELL_TOTAL_PCT) --clusters 4 \
+	  --cluster $(call last_def,cluster) --top $(call last_def,vexec)
+cell-total-bad:
+	$(call expect_failure,python3 scripts/cell_total.py --total $(CELL_TOTAL) --margin-pct $(CELL_TOTAL_PCT) \
+	  --clusters 4 --cluster tests/cases/bad_cell_total/cluster_cells.txt \
+	  --top tests/cases/bad_cell_total/vexec_cells.txt,$(OWN_DIR)/cells/bad.log,outside $(CELL_TOTAL_PCT))
+
+# ---------------------------------------------------------------- IR drop of both levels
+# Static drop adds up across the levels. 2.4% at peak is 3% at 1.25 times peak.
+IR_TOTAL_PCT := 2.4
+.PHONY: ir-total ir-total-bad
+ir-total:
+	python3 scripts/ir_total.py --limit-pct $(IR_TOTAL_PCT) \
+	  cluster=build/signoff/cluster/report.json vexec=build/signoff/vexec/report.json
+ir-total-bad:
+	$(call expect_failure,python3 scripts/ir_total.py --limit-pct $(IR_TOTAL_PCT) \
+	  cluster=tests/cases/bad_ir_total/cluster.json vexec=tests/cases/bad_ir_total/vexec.json,\
+	  $(OWN_DIR)/ir/bad.log,over $(IR_TOTAL_PCT))
+
+# ---------------------------------------------------------------- clock tree
+# Skew within 5% of each clock's period. The insertion delay is held to the
+# 300 ps of unshared clock path on which the budgets across a partition edge
+# count 30 ps of derate.
+CLOCK_SKEW_PCT     := 5
+CLOCK_INSERTION_PS := 300
+.PHONY: clock-tree clock-tree-bad
+clock-tree:
+	python3 scripts/clock_tree.py --skew-pct $(CLOCK_SKEW_PCT) --insertion-ps $(CLOCK_INSERTION_PS) \
+	  --clock clk=1.111 --clock ring_clk=10 --clock tck=40 \
+	  cluster=build/layout/cluster/clock_tree.rpt vexec=build/layout/vexec/clock_tree.rpt
+clock-tree-bad:
+	$(call expect_failure,python3 scripts/clock_tree.py --skew-pct $(CLOCK_SKEW_PCT) \
+	  --insertion-ps $(CLOCK_INSERTION_PS) --clock clk=1.111 --clock ring_clk=10 --clock tck=40 \
+	  cluster=tests/cases/bad_clock_tree.rpt,$(OWN_DIR)/clock/bad.log,cluster clk skew)
+
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci ci-function
 ci-function: | build
 	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci-vexec
 	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci-cluster
 
-ci: ci-function synth-cluster layout-cluster-place layout-check eqcheck-cluster synth-vexec early
+ci: ci-function synth-cluster layout-cluster-place layout-check equiv-cluster synth-vexec early
 
 # ---------------------------------------------------------------- sign-off
 # The whole rebuild, outside CI: every level from the RTL to GDS, then the
@@ -131,14 +294,17 @@ signoff-cluster: synth-cluster layout-cluster
 	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
 signoff-vexec: synth-vexec layout-vexec
 	signoff run signoff/vexec.toml -j $(THREADS) --out build/signoff/vexec
+# The own checks run after the top's sign-off, whatever its verdict.
 signoff:
-	rm -rf build/synth build/layout build/signoff build/eqcheck
+	rm -rf build/synth build/layout build/signoff build/equiv build/own
 	$(MAKE) signoff-cluster
 	$(MAKE) layout-cluster-abstract
-	$(MAKE) signoff-vexec
+	$(MAKE) signoff-vexec || failed=1; $(MAKE) -k own-checks || failed=1; exit $${failed:-0}
 
 # ---------------------------------------------------------------- help
 .PHONY: help
 help:
-	@echo "targets: synth-cluster synth-vexec lint bench eqcheck-cluster early ci"
+	@echo "targets: synth-cluster synth-vexec lint bench equiv-cluster early ci"
 	@echo "         layout-cluster layout-vexec signoff-cluster signoff-vexec signoff"
+	@echo "         own-checks own-checks-bad xcheck bist-sim scan-sim slvt-share cell-total"
+	@echo "         ir-total clock-tree (xcheck and bist-sim take NETLIST=...)"

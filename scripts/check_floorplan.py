@@ -48,10 +48,39 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths, masters):
+    """Centres of the signal pin shapes of each master, by layer, in the master's frame."""
+    pins = {}
+    for path in paths:
+        macro, pin, use, layer = None, None, None, None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1] if words[1] in masters else None
+            elif macro is None:
+                continue
+            elif words[0] == "PIN":
+                pin, use = words[1], "SIGNAL"
+            elif words[0] == "USE" and pin:
+                use = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin and use not in ("POWER", "GROUND"):
+                x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                pins.setdefault(macro, []).append((pin, layer, (x0 + x1) / 2, (y0 + y1) / 2))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return pins
+
+
 def read_def(path):
-    design = {"components": {}, "pins": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "special_layers": set(), "tracks": {}}
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for axis, origin, step, layer in re.findall(r"\nTRACKS (X|Y) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text):
+        design["tracks"][(axis, layer)] = (float(origin) / units, float(step) / units)
     die = [float(v) / units for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = die
@@ -146,19 +175,34 @@ def macro_boxes(design, sizes):
     return boxes
 
 
-def check_macros(report, design, sizes, settings):
+def on_grid(value, origin, step):
+    return abs((value - origin) / step - round((value - origin) / step)) < 1e-3
+
+
+def check_macros(report, design, sizes, pins, settings):
     boxes = macro_boxes(design, sizes)
     pattern = settings["macro_pattern"]
-    site, row = float(settings["site_width"]), float(settings["row_height"])
-    margin_x, margin_y = float(settings["die_margin_x"]), float(settings["die_margin_y"])
+    site = float(settings["site_width"])
+    margin_x = float(settings["die_margin_x"])
     wrong = []
     for name, master, x0, y0, x1, y1, orient in boxes:
         if master != pattern:
             continue
-        off_grid = abs((x0 - margin_x) / site - round((x0 - margin_x) / site)) > 1e-3 or \
-            abs((y0 - margin_y) / row - round((y0 - margin_y) / row)) > 1e-3
-        if off_grid:
-            wrong.append(f"{name} off the placement grid")
+        if not on_grid(x0, margin_x, site):
+            wrong.append(f"{name} off the site grid")
+        # Every pin on a horizontal layer must lie on one of its tracks, or the
+        # router finds no access to it.
+        if not pins.get(master):
+            wrong.append(f"{name} has no pins in its LEF")
+        for pin, layer, _, centre in pins.get(master, []):
+            track = design["tracks"].get(("Y", layer))
+            if track is None:
+                wrong.append(f"{name} pin {pin}: no {layer} tracks in the DEF")
+                break
+            y = y0 + (centre if orient in ("N", "FN") else (y1 - y0) - centre)
+            if not on_grid(y, *track):
+                wrong.append(f"{name} pin {pin} off the {layer} tracks")
+                break
         side = ORIENT_PIN_SIDE.get(orient)
         if side is None:
             wrong.append(f"{name} turned {orient}")
@@ -170,7 +214,7 @@ def check_macros(report, design, sizes, settings):
                     and other[3] < y1 and other[5] > y0:
                 wrong.append(f"{name} pins face {other[0]}")
     count = sum(1 for b in boxes if b[1] == pattern)
-    report.check("macro orientation", not wrong and count > 0,
+    report.check("macro placement", not wrong and count > 0,
                  f"{count} {pattern}" + (": " + "; ".join(wrong[:5]) if wrong else ""))
 
 
@@ -312,10 +356,11 @@ def main():
         lefs = [os.path.join(platform, f) for f in os.listdir(platform)
                 if f.startswith("asap7sc7p5t_28_") or f.startswith("fakeregfile_")] + args.lef
         sizes = read_lef_sizes(lefs)
+        pins = read_lef_pins(lefs, {settings["macro_pattern"]})
         design = read_def(args.def_path)
         check_pins(report, design, settings)
         check_layers(report, design, settings)
-        check_macros(report, design, sizes, settings)
+        check_macros(report, design, sizes, pins, settings)
         check_keepouts(report, design, sizes, settings)
         if args.level == "cluster":
             check_utilization(report, design, sizes, settings)
