@@ -71,7 +71,8 @@ set_load 5 [all_outputs]
 # Outside share of each cluster interface, from the path budgets of the
 # architecture plan (before the 5% derate). The cluster keeps its own share
 # times 1.05, and the outside delay is the rest of 1111 - 33 ps:
-#   op_, sin_, cfg_, bist_ in   pin to the edge register   100 ps   973
+#   op_, cfg_, bist_ in         pin to the edge register   100 ps   973
+#   sin_ in                     pin past the west banks    300 ps   763
 #   srst in                     pin to every reset flop    400 ps   658
 #   copy_rx_ in                 pin, bypass, operand reg   650 ps   396
 #   sout_, copy_tx_, status out edge register to pin       150 ps   920
@@ -92,7 +93,7 @@ if {$shift_mode} {
   set budget [dict create north_in 5000 west_in 5000 east_in 5000 reset_in 5000 test_in 5000 \
                           north_out 5000 east_out 5000]
 } else {
-  set budget [dict create north_in 973 west_in 973 east_in 396 reset_in 658 test_in 553 \
+  set budget [dict create north_in 973 west_in 763 east_in 396 reset_in 658 test_in 553 \
                           north_out 920 east_out 920]
 }
 
@@ -103,4 +104,16 @@ foreach group {north_in west_in east_in reset_in test_in} {
 foreach group {north_out east_out} {
   set_output_delay {*}$outside -max [dict get $budget $group] [set $group]
   set_output_delay {*}$outside -min 0 [set $group]
+}
+
+# ---------------------------------------------------------------- layout flow
+# The layout flow leaves scan_en free, so the scan ports and the scan data
+# inputs of every flop are timed at the core period there. Scan shift runs at
+# 10 ns, which the shift mode times, so in the flow the scan ports get the
+# shift period as a multicycle and only their hold is repaired at speed.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 9 -from [get_ports {scan_in*}]
+  set_multicycle_path -hold  8 -from [get_ports {scan_in*}]
+  set_multicycle_path -setup 9 -to   [get_ports {scan_out*}]
+  set_multicycle_path -hold  8 -to   [get_ports {scan_out*}]
 }

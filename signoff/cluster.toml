@@ -31,9 +31,14 @@ sdc  = ["constraints/cluster_bist.sdc"]
 # Outside share of each cluster interface; the derivation stands in
 # constraints/cluster.sdc.
 [[timing.port]]
-name      = ["op_*", "sin_*", "cfg_parity_clear*", "cfg_parity_inject", "bist_mode", "bist_start", "scan_in*"]
+name      = ["op_*", "cfg_parity_clear*", "cfg_parity_inject", "bist_mode", "bist_start", "scan_in*"]
 modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.973]
+
+[[timing.port]]
+name      = ["sin_*"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.763]
 
 [[timing.port]]
 name      = ["copy_rx_*"]
