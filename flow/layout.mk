@@ -44,6 +44,7 @@ endef
 
 .PHONY: layout layout-check layout-check-cluster layout-check-vexec layout-check-bad layout-pictures
 .PHONY: layout-cluster layout-cluster-floorplan layout-cluster-place layout-cluster-abstract
+.PHONY: layout-cluster-cts layout-cluster-route
 .PHONY: layout-vexec layout-vexec-floorplan layout-vexec-place
 
 layout: layout-cluster layout-vexec
@@ -55,9 +56,17 @@ CLUSTER_DIR := $(LAYOUT_DIR)/cluster
 PICTURE_LEFS_cluster := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 PICTURE_RESOLUTION_cluster := 0.08
 
+# The abstract is written from the latest of the placed and routed stages,
+# because the top reads it.
+CLUSTER_ABSTRACT_FROM ?= $(if $(wildcard $(CLUSTER_DIR)/4_route.odb),4_route,2_place)
+abstract_settings = $(if $(filter 2_place,$(CLUSTER_ABSTRACT_FROM)),,CLOCK_TREE_BUILT=1) \
+  $(if $(filter 4_route,$(CLUSTER_ABSTRACT_FROM)),STAGE_ROUTED=1)
+
 layout-cluster: layout-cluster-place layout-cluster-abstract
 layout-cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
 layout-cluster-place: $(CLUSTER_DIR)/2_place.odb
+layout-cluster-cts: $(CLUSTER_DIR)/3_cts.odb
+layout-cluster-route: $(CLUSTER_DIR)/4_route.odb
 layout-cluster-abstract: $(CLUSTER_DIR)/cluster.lef $(CLUSTER_DIR)/cluster_ss.lib $(CLUSTER_DIR)/cluster_ff.lib
 
 $(CLUSTER_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_cluster) $(LAYOUT_SDC_cluster) $(LAYOUT_COMMON) \
@@ -67,13 +76,19 @@ $(CLUSTER_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_cluster) $(LAYOUT_SDC_cluster) 
 $(CLUSTER_DIR)/2_place.odb: $(CLUSTER_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
 	$(call layout_run,cluster,../common/place.tcl,2_place,1_floorplan)
 
-$(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/2_place.odb flow/cluster/abstract.tcl
-	$(call layout_run,cluster,abstract.tcl,abstract_lef,2_place)
+$(CLUSTER_DIR)/3_cts.odb: $(CLUSTER_DIR)/2_place.odb flow/common/cts.tcl
+	$(call layout_run,cluster,../common/cts.tcl,3_cts,2_place)
+
+$(CLUSTER_DIR)/4_route.odb: $(CLUSTER_DIR)/3_cts.odb flow/common/route.tcl
+	$(call layout_run,cluster,../common/route.tcl,4_route,3_cts,CLOCK_TREE_BUILT=1)
+
+$(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl
+	$(call layout_run,cluster,abstract.tcl,abstract_lef,$(CLUSTER_ABSTRACT_FROM),$(abstract_settings))
 
 # One session a corner, or the fast view takes the slow clock-to-output. The
 # views are written without driving cells on the inputs.
-$(CLUSTER_DIR)/cluster_%.lib: $(CLUSTER_DIR)/2_place.odb flow/cluster/abstract.tcl
-	$(call layout_run,cluster,abstract.tcl,abstract_$*,2_place,CORNERS=$* SDC_VIEWS=1)
+$(CLUSTER_DIR)/cluster_%.lib: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl
+	$(call layout_run,cluster,abstract.tcl,abstract_$*,$(CLUSTER_ABSTRACT_FROM),CORNERS=$* SDC_VIEWS=1 $(abstract_settings))
 
 # ------------------------------------------------------------------------------
 # Top
@@ -82,7 +97,9 @@ VEXEC_DIR := $(LAYOUT_DIR)/vexec
 PICTURE_LEFS_vexec := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CLUSTER_DIR)/cluster.lef
 PICTURE_RESOLUTION_vexec := 0.2
 
-layout-vexec: layout-vexec-place $(VEXEC_DIR)/power_sources.toml
+VEXEC_SOURCES := signoff/vexec_power_sources.toml
+
+layout-vexec: layout-vexec-place $(VEXEC_SOURCES)
 layout-vexec-floorplan: $(VEXEC_DIR)/1_floorplan.odb
 layout-vexec-place: $(VEXEC_DIR)/2_place.odb
 
@@ -94,9 +111,22 @@ $(VEXEC_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_vexec) $(LAYOUT_SDC_vexec) $(LAYO
 $(VEXEC_DIR)/2_place.odb: $(VEXEC_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
 	$(call layout_run,vexec,../common/place.tcl,2_place,1_floorplan)
 
-$(VEXEC_DIR)/power_sources.toml: flow/vexec/bumps.py flow/vexec/settings.tcl $(VEXEC_DIR)/1_floorplan.odb
+$(VEXEC_SOURCES): flow/vexec/bumps.py flow/vexec/settings.tcl $(VEXEC_DIR)/1_floorplan.odb
 	$(PYTHON) flow/vexec/bumps.py --settings flow/vexec/settings.tcl \
 	  --def $(VEXEC_DIR)/1_floorplan.def -o $@
+
+.PHONY: layout-check-bumps layout-check-bumps-bad layout-vexec-paths
+layout-check-bumps: $(VEXEC_SOURCES)
+	$(PYTHON) flow/vexec/bumps.py --settings flow/vexec/settings.tcl \
+	  --def $(VEXEC_DIR)/1_floorplan.def --check $(VEXEC_SOURCES)
+
+# The check must fail on a list of two offset 50 um grids, one a rail.
+layout-check-bumps-bad: $(VEXEC_DIR)/1_floorplan.odb
+	! $(PYTHON) flow/vexec/bumps.py --settings flow/vexec/settings.tcl \
+	  --def $(VEXEC_DIR)/1_floorplan.def --check tests/cases/check_floorplan/bad_power_sources.toml
+
+layout-vexec-paths: $(VEXEC_DIR)/2_place.odb flow/vexec/paths.tcl
+	$(call layout_run,vexec,paths.tcl,2_place_paths,2_place)
 
 # ------------------------------------------------------------------------------
 # Pictures and checks
@@ -114,6 +144,7 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/common/picture.tcl
 	$(call layout_picture,$(firstword $(subst /, ,$*)),$(notdir $*))
 
 layout-pictures: $(CLUSTER_DIR)/1_floorplan.png $(CLUSTER_DIR)/2_place.png \
+    $(wildcard $(CLUSTER_DIR)/3_cts.png $(CLUSTER_DIR)/4_route.png) \
     $(VEXEC_DIR)/1_floorplan.png $(VEXEC_DIR)/2_place.png
 
 layout-check: layout-check-cluster layout-check-vexec
@@ -122,10 +153,10 @@ layout-check-cluster: $(CLUSTER_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level cluster --def $(CLUSTER_DIR)/2_place.def \
 	  --settings flow/cluster/settings.tcl --chains $(CLUSTER_DIR)/scan_chains.txt
 
-layout-check-vexec: $(VEXEC_DIR)/2_place.odb $(VEXEC_DIR)/power_sources.toml
+layout-check-vexec: $(VEXEC_DIR)/2_place.odb $(VEXEC_SOURCES)
 	$(PYTHON) scripts/check_floorplan.py --level vexec --def $(VEXEC_DIR)/2_place.def \
 	  --settings flow/vexec/settings.tcl --chains $(VEXEC_DIR)/scan_chains.txt \
-	  --sources $(VEXEC_DIR)/power_sources.toml --lef $(CLUSTER_DIR)/cluster.lef
+	  --sources $(VEXEC_SOURCES) --lef $(CLUSTER_DIR)/cluster.lef
 
 # The check must fail on its bad case.
 layout-check-bad:

@@ -67,26 +67,41 @@ if {[llength $macros] != 12} {
   error "expected 12 register file macros, found [llength $macros]"
 }
 
-set macro_width  [snap_up [microns [[[lindex $macros 0] getMaster] getWidth]] $site_width]
-set column_x [list \
-  $macro_west \
-  [expr {$macro_west + $macro_width + $channel_width}] \
-  [expr {$macro_west + 2 * $macro_width + $channel_width}] \
-  [expr {$macro_west + 3 * $macro_width + 2 * $channel_width}]]
-set column_orient {MY R0 MY R0}
+set macro_width [snap_up [microns [[[lindex $macros 0] getMaster] getWidth]] $site_width]
+set column_x      {}
+set column_orient {}
+foreach side {west east} {
+  set offset [set macro_$side]
+  foreach {bank bank_side orient} $bank_columns {
+    if {$bank_side ne $side} {
+      continue
+    }
+    if {$side eq "west"} {
+      dict set column_x $bank [expr {$core_x + $offset}]
+    } else {
+      dict set column_x $bank [expr {$core_x + $core_width - $offset - $macro_width}]
+    }
+    dict set column_orient $bank $orient
+    set offset [expr {$offset + $macro_width + [set channel_$side]}]
+  }
+}
 
-# Names sort bank by bank, and by part within a bank.
+# Names sort bank by bank, and by part within a bank. Without -exact the
+# macro moves by less than a track, so that its M4 pins lie on tracks, which
+# the band pitch alone does not give. Pins between tracks have no access
+# point for the router.
 set index 0
 foreach inst $macros {
   set bank [expr {$index / 3}]
   set part [expr {$index % 3}]
-  set x [expr {$core_x + [lindex $column_x $bank]}]
+  set x [dict get $column_x $bank]
   set y [expr {$core_y + ($edge_rows + $part * ($band_rows + $gap_rows)) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] \
-    -orientation [lindex $column_orient $bank] -exact
+    -orientation [dict get $column_orient $bank]
   $inst setPlacementStatus FIRM
-  puts [format "macro bank %d part %d at %.3f %.3f %s: %s" $bank $part $x $y \
-    [lindex $column_orient $bank] [$inst getName]]
+  lassign [$inst getLocation] x y
+  puts [format "macro bank %d part %d at %.3f %.3f %s: %s" $bank $part [microns $x] [microns $y] \
+    [dict get $column_orient $bank] [$inst getName]]
   incr index
 }
 

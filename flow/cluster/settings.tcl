@@ -23,13 +23,23 @@ set die_margin_y     1.080
 # Register file macros
 # ------------------------------------------------------------------------------
 # Bank b part m holds bits 46m to 46m+45. Part m of every bank stands in band m
-# (south to north), so each band carries its own lanes. In each band the banks
-# form two facing pairs, each pair around a channel for its muxes and the
-# first crossbar stage: bank 0 mirrored, channel, bank 1, bank 2 mirrored,
-# channel, bank 3. The array stands at the west edge, where the stream input
-# enters, so that no east-west traffic has to cross it on M6 alone.
+# (south to north), so each band carries its own lanes. Banks 0 and 1 stand at
+# the west edge, where the stream input enters, and banks 2 and 3 at the east
+# edge, with the datapath between them. Every macro turns its pins towards the
+# datapath, so the nets of the outer column of a side cross only the inner
+# column. The columns of each side are listed from the core's edge inwards.
+# The east channel is no wider than the two halos, so that it holds no logic
+# whose nets would also cross bank 2.
+set bank_columns {
+  0  west  MY
+  1  west  MY
+  3  east  R0
+  2  east  R0
+}
 set macro_west       5.400
-set channel_width    10.800
+set macro_east       10.800
+set channel_west     10.800
+set channel_east     2.160
 set macro_halo_x     1.080
 set macro_halo_y     0.540
 set macro_pattern    fakeregfile_32x46

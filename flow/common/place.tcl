@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 # ------------------------------------------------------------------------------
 # Scan stitching
@@ -23,6 +23,10 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+
+# Setup is repaired here to a slack of zero, so that the placement is judged
+# by what it leaves for the tree and routing to take.
+repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -39,7 +43,14 @@ write_figures 2_place
 # ------------------------------------------------------------------------------
 # Congestion
 # ------------------------------------------------------------------------------
-# A trial global route, not saved, judges the placement.
+# A trial global route, not saved, judges the placement. The routability
+# check also finds pins without access and places that detailed routing
+# cannot fill although the global route has room there.
 file delete -force $out_dir/2_place_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $out_dir/2_place_congestion.rpt
 write_overflow 2_place $out_dir/2_place_congestion.rpt
+
+set routable [check_routability -allow_congestion -report_file $out_dir/2_place_routability.rpt]
+set figures [open $out_dir/2_place.figures a]
+puts $figures "routable       $routable"
+close $figures

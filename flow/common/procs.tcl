@@ -53,8 +53,9 @@ proc save_stage {name} {
   write_verilog $out_dir/$name.v
 }
 
-# Figures of a stage, one per line, for the run table
-proc write_figures {name} {
+# Figures of a stage, one per line, for the run table. Parasitics are
+# estimated from the placement unless the stage has already set them.
+proc write_figures {name {parasitics placement}} {
   global out_dir
   set figures [open $out_dir/$name.figures w]
   set block [ord::get_db_block]
@@ -75,7 +76,9 @@ proc write_figures {name} {
   if {[llength [all_registers]] > 0} {
     set ss [sta::find_scene ss]
     set ff [sta::find_scene ff]
-    estimate_parasitics -placement
+    if {$parasitics eq "placement"} {
+      estimate_parasitics -placement
+    }
     puts $figures "setup_wns_ps   [format %.1f [expr {1e12 * [sta::worst_slack_scene $ss max]}]]"
     puts $figures "setup_tns_ps   [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
     puts $figures "hold_wns_ps    [format %.1f [expr {1e12 * [sta::worst_slack_scene $ff min]}]]"

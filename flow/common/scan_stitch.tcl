@@ -174,6 +174,10 @@ foreach cluster $passing {
     set prefix scan_lockup_cluster${cluster_index}_$chain
 
     set cluster_in [$cluster findITerm "$scan_in_port\[$chain\]"]
+    if {$cluster_in eq "NULL"} {
+      puts "scan stitch: [$cluster getName] has no $scan_in_port\[$chain\], port $port left open"
+      continue
+    }
     $cluster_in disconnect
     set entry [odb::dbInst_create $block [$db findMaster $lockup_master] ${prefix}_in]
     set entry_net [odb::dbNet_create $block ${prefix}_in_q]

@@ -27,6 +27,34 @@ set dont_use {
 # ------------------------------------------------------------------------------
 set place_density      0.62
 set setup_target_ps   -55
+set min_clock_layer    M4
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Skew is bounded by the port rule for registers on port paths (30 ps), so
+# that the tree builder does not spend more of it on timing. Memory clock
+# pins load 25 fF each, so every memory gets a buffer of its own.
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer    BUFx12_ASAP7_75t_L
+set cts_max_skew       30
+set macro_clock_pins   {rclk wclk}
+set macro_clock_master BUFx8_ASAP7_75t_L
+set hold_margin_ps     10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Global routing keeps this share of each layer's tracks free for detailed
+# routing. Less is kept on M4 to M6, which carry the nets across the macro
+# columns.
+set route_adjustments {
+  M2  0.25
+  M3  0.25
+  M4  0.15
+  M5  0.15
+  M6  0.15
+}
 
 # ------------------------------------------------------------------------------
 # Block outline

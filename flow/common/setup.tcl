@@ -71,7 +71,16 @@ if {[info exists ::env(STAGE_IN)]} {
 if {[info exists ::env(SDC_VIEWS)]} {
   set ::sdc_views 1
 }
+
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, and the clocks are propagated.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Clock nets on M5, whose resistance is a third of the mean the kit assumes.
 # M8 and M9 carry no resistance in the kit's values, so they are added.

@@ -42,8 +42,10 @@ set quarter_buses {
 # Power grid
 # ------------------------------------------------------------------------------
 # M1 to M6 as in the cluster, M7 straps across the clusters' M6 pins, and an
-# M8 and M9 mesh under the bumps. The cut pitches keep the via arrays between
-# M6 and M7 and between M8 and M9 within the kit's spacing rules.
+# M8 and M9 mesh under the bumps. The via arrays get explicit pitches,
+# because the generator's defaults break the rule deck's cut spacing
+# (0.045 um for V6 and V7). A V7 cut is 0.032 um wide, so 0.080 um, the M8
+# track pitch, clears it by 3 nm.
 set rail_width       0.018
 set rail_pitch       0.540
 set m5_width         0.120
@@ -66,7 +68,8 @@ set m9_width         1.600
 set m9_spacing       3.400
 set m9_pitch         10.000
 set m9_offset        2.500
-set cut_pitch_m6_m7  {0.078 0.078}
+set cut_pitch_m6_m7  {0.340 0.080}
+set cut_pitch_m7_m8  {0.080 0.080}
 set cut_pitch_m8_m9  {0.114 0.114}
 set macro_m5_width   0.120
 set macro_m5_pitch   1.512
@@ -82,9 +85,9 @@ set bump_pad         20.0
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Cluster chains pass through the top from scan_in[8k+j] to scan_out[8k+j].
-# The top's own chains follow them.
-set cluster_chains   8
+# Cluster chains pass through the top from scan_in[10k+j] to scan_out[10k+j].
+# The top's own 18 chains follow them.
+set cluster_chains   10
 set scan_enable      scan_en
 set scan_in_port     scan_in
 set scan_out_port    scan_out

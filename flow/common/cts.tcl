@@ -1,0 +1,133 @@
+# ==============================================================================
+# cts.tcl : clock tree and timing repair behind it
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder would give the memories a tree of their own, clocked well
+# before the registers. Their clock pins leave the net while the tree is
+# built, and each memory is driven afterwards by a buffer of its own from
+# the leaf net of the nearest register on the same clock.
+set macro_clocks {}
+foreach inst [block_insts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $inst $pin [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# Register clock pins on each macro clock net, before the tree moves them
+set net_registers {}
+foreach entry $macro_clocks {
+  set net_name [lindex $entry 2]
+  if {[dict exists $net_registers $net_name]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [$master isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {$registers eq {}} {
+    error "no register shares the clock net $net_name of the macros"
+  }
+  dict set net_registers $net_name $registers
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -max_skew $cts_max_skew
+
+# ------------------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# ------------------------------------------------------------------------------
+foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
+  set pins {}
+  foreach entry $macro_clocks {
+    if {[lindex $entry 0] eq $inst} {
+      lappend pins [$inst findITerm [lindex $entry 1]]
+      set net_name [lindex $entry 2]
+    }
+  }
+  set pin_box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest ""
+  foreach register [dict get $net_registers $net_name] {
+    lassign [$register getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $register
+      set best_distance $distance
+    }
+  }
+  set leaf_net [$nearest getNet]
+
+  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_master] ${name}_buffer]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach iterm $pins {
+    $iterm connect $buffer_net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "macro clock: [$inst getName] from [$leaf_net getName] through [$buffer getName]"
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints find only once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/3_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -digits 1 > $out_dir/3_cts_hold.rpt
+report_clock_skew -digits 1 > $out_dir/3_cts_skew.rpt
+report_design_area
+
+save_stage 3_cts
+write_figures 3_cts
