@@ -64,13 +64,15 @@ module cluster
   // scan, stitched in the layout
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [CLUSTER_CHAINS-1:0] scan_in,
+  output logic [CLUSTER_CHAINS-1:0] scan_out
 );
 
-  localparam int ENTRIES  = 12;
-  localparam int LATE_ALU = 1;
-  localparam int LATE_MAC = 4;
+  // bypass entries: five from X1 and X2, the MAC product, twelve in the write stage
+  localparam int WRITE_ENTRIES = 12;
+  localparam int ENTRIES       = 6 + WRITE_ENTRIES;
+  localparam int LATE_ALU      = 1;
+  localparam int LATE_MAC      = 4;
 
   typedef struct packed {
     logic [1:0]  reads;
@@ -91,7 +93,7 @@ module cluster
     logic [1:0]  sin_wdelay;
   } bundle_t;
 
-  assign scan_out = 8'd0;
+  assign scan_out = '0;
 
   // ---------------------------------------------------------------- input registers
   logic [3:0] parity_clear;
@@ -257,6 +259,11 @@ module cluster
     assign capture[slot] = r_valid && r_used[slot] && (r_phase == r_cycle[slot]);
   end
 
+  // sources in R in the next cycle, for the bypass match
+  logic [3:0][7:0] source_next;
+
+  assign source_next = i_valid ? i_source : r_source;
+
   clock_gate u_sin_r_gate (
     .clk         (clk),
     .enable      (i_valid && i_bundle.sin_en),
@@ -288,12 +295,42 @@ module cluster
   logic              x1_alu_copy;
   logic              x1_alu_stream;
   logic              x1_sin_write;
+  logic [10:0]       x1_alu_pick;
+  logic [7:0]        x1_alu_subtract;
+  logic [7:0]        x1_alu_use_imm;
+  logic [10:0]       r_alu_pick;
+  logic [3:0]        r_alu_op;
 
   always_ff @(posedge clk) begin
     if (srst) begin
       x1_valid <= 1'b0;
     end else begin
       x1_valid <= r_done;
+    end
+  end
+
+  // ALU result select, decoded in R. The adder controls are kept once a
+  // lane, because their fan-out would otherwise set the adder's start.
+  assign r_alu_op = r_bundle.alu_op;
+
+  assign r_alu_pick[0]  = (r_alu_op == ALU_ADD) || (r_alu_op == ALU_SUB) || (r_alu_op == ALU_ADDI);
+  assign r_alu_pick[1]  = (r_alu_op == ALU_ADDS) || (r_alu_op == ALU_SUBS);
+  assign r_alu_pick[2]  = (r_alu_op == ALU_SHL);
+  assign r_alu_pick[3]  = (r_alu_op == ALU_SHRA);
+  assign r_alu_pick[4]  = (r_alu_op == ALU_SHRL);
+  assign r_alu_pick[5]  = (r_alu_op == ALU_SAT);
+  assign r_alu_pick[6]  = (r_alu_op == ALU_SEL);
+  assign r_alu_pick[7]  = (r_alu_op == ALU_MIN);
+  assign r_alu_pick[8]  = (r_alu_op == ALU_MAX);
+  assign r_alu_pick[9]  = (r_alu_op == ALU_MOV);
+  assign r_alu_pick[10] = (r_alu_op == ALU_MOVI);
+
+  always_ff @(posedge clk) begin
+    if (r_done) begin
+      x1_alu_pick     <= r_alu_pick;
+      x1_alu_subtract <= {8{(r_alu_op == ALU_SUB) || (r_alu_op == ALU_SUBS) ||
+                            (r_alu_op == ALU_MIN) || (r_alu_op == ALU_MAX)}};
+      x1_alu_use_imm  <= {8{r_alu_op == ALU_ADDI}};
     end
   end
 
@@ -334,22 +371,22 @@ module cluster
   logic [ENTRIES-1:0]          entry_valid;
   logic [ENTRIES-1:0][6:0]     entry_reg;
   logic [ENTRIES-1:0][7:0]     entry_mask;
-  logic [ENTRIES-1:0][1:0]     entry_rank;
+  logic [ENTRIES-1:0][2:0]     entry_wait;
   logic [ENTRIES-1:0][127:0]   entry_data;
+  logic [ENTRIES-1:0]          entry_valid_next;
+  logic [ENTRIES-1:0][6:0]     entry_reg_next;
   logic [3:0][135:0]           bank_data;
   logic [3:0]                  port_valid;
   logic [3:0][4:0]             port_row;
   logic [3:0][7:0]             port_mask;
-  logic [3:0][127:0]           port_data;
   logic [3:0][135:0]           port_word;
-  logic [3:0]                  held_valid;
-  logic [3:0][4:0]             held_row;
   logic [3:0][7:0]             held_mask;
   logic [3:0][127:0]           held_data;
   logic [127:0]                alu_result;
   logic [127:0]                mac_result;
   logic [3:0][127:0]           operand;
   logic [3:0][7:0]             bank_lanes;
+  logic                        mac_half_shift;
 
   for (genvar slot = 0; slot < OPERAND_SLOTS; slot++) begin : g_slot
     cluster_operand #(
@@ -358,33 +395,31 @@ module cluster
       .LATE_ALU (LATE_ALU),
       .LATE_MAC (LATE_MAC)
     ) u_operand (
-      .clk         (clk),
-      .srst        (srst),
-      .scan_en     (scan_en),
-      .capture     (capture[slot]),
-      .source      (r_source[slot]),
-      .bank_data   (bank_data),
-      .entry_valid (entry_valid),
-      .entry_reg   (entry_reg),
-      .entry_mask  (entry_mask),
-      .entry_rank  (entry_rank),
-      .entry_data  (entry_data),
-      .port_valid  (port_valid),
-      .port_row    (port_row),
-      .port_mask   (port_mask),
-      .port_data   (port_data),
-      .held_valid  (held_valid),
-      .held_row    (held_row),
-      .held_mask   (held_mask),
-      .held_data   (held_data),
-      .rx_valid    (copy_rx_valid),
-      .rx_dst      (copy_rx_dst),
-      .rx_mask     (copy_rx_mask),
-      .rx_data     (copy_rx_data),
-      .alu_result  (alu_result),
-      .mac_result  (mac_result),
-      .operand     (operand[slot]),
-      .bank_lanes  (bank_lanes[slot])
+      .clk              (clk),
+      .srst             (srst),
+      .scan_en          (scan_en),
+      .capture          (capture[slot]),
+      .source           (r_source[slot]),
+      .source_next      (source_next[slot]),
+      .half_shift       ((slot < 2) && mac_half_shift),
+      .bank_data        (bank_data),
+      .entry_mask       (entry_mask),
+      .entry_wait       (entry_wait),
+      .entry_data       (entry_data),
+      .entry_valid_next (entry_valid_next),
+      .entry_reg_next   (entry_reg_next),
+      .port_valid       (port_valid),
+      .port_row         (port_row),
+      .held_mask        (held_mask),
+      .held_data        (held_data),
+      .rx_valid         (copy_rx_valid),
+      .rx_dst           (copy_rx_dst),
+      .rx_mask          (copy_rx_mask),
+      .rx_data          (copy_rx_data),
+      .alu_result       (alu_result),
+      .mac_result       (mac_result),
+      .operand          (operand[slot]),
+      .bank_lanes       (bank_lanes[slot])
     );
   end
 
@@ -394,7 +429,9 @@ module cluster
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_alu
     cluster_alu_lane u_lane (
-      .op       (x1_alu_op),
+      .pick     (x1_alu_pick),
+      .subtract (x1_alu_subtract[lane]),
+      .use_imm  (x1_alu_use_imm[lane]),
       .a        (operand[2][16*lane +: 16]),
       .b        (operand[3][16*lane +: 16]),
       .imm      (x1_alu_imm),
@@ -420,6 +457,8 @@ module cluster
   logic [6:0]   mac_late_dst;
   logic [7:0]   mac_late_mask;
   logic [1:0]   mac_late_wdelay;
+  logic         mac_late_valid_next;
+  logic [6:0]   mac_late_dst_next;
   logic         mac_product_valid;
   logic [6:0]   mac_product_dst;
   logic [7:0]   mac_product_mask;
@@ -439,10 +478,13 @@ module cluster
     .start_shift    (r_bundle.mac_shift),
     .operand_a      (operand[0]),
     .operand_b      (operand[1]),
+    .half_shift     (mac_half_shift),
     .late_valid     (mac_late_valid),
     .late_dst       (mac_late_dst),
     .late_mask      (mac_late_mask),
     .late_wdelay    (mac_late_wdelay),
+    .late_valid_next(mac_late_valid_next),
+    .late_dst_next  (mac_late_dst_next),
     .product_valid  (mac_product_valid),
     .product_dst    (mac_product_dst),
     .product_mask   (mac_product_mask),
@@ -543,102 +585,105 @@ module cluster
   end
 
   // ---------------------------------------------------------------- write stage
-  logic [5:0]        pending_valid;
-  logic [5:0][6:0]   pending_reg;
-  logic [5:0][7:0]   pending_mask;
-  logic [5:0][1:0]   pending_rank;
-  logic [5:0][127:0] pending_data;
-  logic              rx_write;
+  logic                          rx_write;
+  logic [WRITE_ENTRIES-1:0][1:0] write_wait;
 
   assign rx_write = copy_rx_valid && !copy_rx_dst[7] && (copy_rx_mask != 8'd0);
 
-  cluster_write_stage u_write (
-    .clk           (clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
-    .alu_valid     (x2_alu_write),
-    .alu_reg       (x2_alu_dst[6:0]),
-    .alu_mask      (x2_alu_mask),
-    .alu_wdelay    (x2_alu_wdelay),
-    .alu_data      (alu_result),
-    .mac_valid     (mac_product_valid),
-    .mac_reg       (mac_product_dst),
-    .mac_mask      (mac_product_mask),
-    .mac_wdelay    (mac_product_wdelay),
-    .mac_data      (mac_result),
-    .sin_valid     (x2_sin_write),
-    .sin_reg       (x2_sin_dst),
-    .sin_mask      (x2_sin_mask),
-    .sin_wdelay    (x2_sin_wdelay),
-    .sin_data      (sin_x2),
-    .rx_valid      (rx_write),
-    .rx_reg        (copy_rx_dst[6:0]),
-    .rx_mask       (copy_rx_mask),
-    .rx_data       (copy_rx_data),
-    .port_valid    (port_valid),
-    .port_row      (port_row),
-    .port_mask     (port_mask),
-    .port_data     (port_data),
-    .port_word     (port_word),
-    .held_valid    (held_valid),
-    .held_row      (held_row),
-    .held_mask     (held_mask),
-    .held_data     (held_data),
-    .pending_valid (pending_valid),
-    .pending_reg   (pending_reg),
-    .pending_mask  (pending_mask),
-    .pending_rank  (pending_rank),
-    .pending_data  (pending_data)
+  cluster_write_stage #(
+    .ENTRIES (WRITE_ENTRIES)
+  ) u_write (
+    .clk              (clk),
+    .srst             (srst),
+    .scan_en          (scan_en),
+    .alu_valid        (x2_alu_write),
+    .alu_reg          (x2_alu_dst[6:0]),
+    .alu_mask         (x2_alu_mask),
+    .alu_wdelay       (x2_alu_wdelay),
+    .alu_data         (alu_result),
+    .mac_valid        (mac_product_valid),
+    .mac_reg          (mac_product_dst),
+    .mac_mask         (mac_product_mask),
+    .mac_wdelay       (mac_product_wdelay),
+    .mac_data         (mac_result),
+    .sin_valid        (x2_sin_write),
+    .sin_reg          (x2_sin_dst),
+    .sin_mask         (x2_sin_mask),
+    .sin_wdelay       (x2_sin_wdelay),
+    .sin_data         (sin_x2),
+    .rx_valid         (rx_write),
+    .rx_reg           (copy_rx_dst[6:0]),
+    .rx_mask          (copy_rx_mask),
+    .rx_data          (copy_rx_data),
+    .port_valid       (port_valid),
+    .port_row         (port_row),
+    .port_word        (port_word),
+    .port_mask        (port_mask),
+    .held_mask        (held_mask),
+    .held_data        (held_data),
+    .entry_valid      (entry_valid[6 +: WRITE_ENTRIES]),
+    .entry_reg        (entry_reg[6 +: WRITE_ENTRIES]),
+    .entry_mask       (entry_mask[6 +: WRITE_ENTRIES]),
+    .entry_wait       (write_wait),
+    .entry_data       (entry_data[6 +: WRITE_ENTRIES]),
+    .entry_valid_next (entry_valid_next[6 +: WRITE_ENTRIES]),
+    .entry_reg_next   (entry_reg_next[6 +: WRITE_ENTRIES])
   );
 
   // ---------------------------------------------------------------- bypass entries
-  // Rank is the number of cycles until the value's bank write, less one.
-  // Entries 1 and 4 are still being computed and are forwarded at X1.
-  assign entry_valid[0]  = x1_sin_write;
-  assign entry_reg[0]    = x1_sin_dst;
-  assign entry_mask[0]   = x1_sin_mask;
-  assign entry_rank[0]   = 2'd1 + x1_sin_wdelay;
-  assign entry_data[0]   = sin_x1;
+  // The wait is the number of cycles to the bank write. Entries 1 and 4 are
+  // still being computed and are forwarded at X1.
+  assign entry_valid[0]      = x1_sin_write;
+  assign entry_reg[0]        = x1_sin_dst;
+  assign entry_mask[0]       = x1_sin_mask;
+  assign entry_wait[0]       = 3'd2 + 3'(x1_sin_wdelay);
+  assign entry_data[0]       = sin_x1;
+  assign entry_valid_next[0] = r_done && r_bundle.sin_en && (r_bundle.sin_mask != 8'd0);
+  assign entry_reg_next[0]   = r_bundle.sin_dst;
 
-  assign entry_valid[1]  = x1_alu_write;
-  assign entry_reg[1]    = x1_alu_dst[6:0];
-  assign entry_mask[1]   = x1_alu_mask;
-  assign entry_rank[1]   = 2'd1 + x1_alu_wdelay;
-  assign entry_data[1]   = '0;
+  assign entry_valid[1]      = x1_alu_write;
+  assign entry_reg[1]        = x1_alu_dst[6:0];
+  assign entry_mask[1]       = x1_alu_mask;
+  assign entry_wait[1]       = 3'd2 + 3'(x1_alu_wdelay);
+  assign entry_data[1]       = '0;
+  assign entry_valid_next[1] = r_done && alu_active(r_bundle.alu_op) && (r_bundle.alu_dst[9:8] == 2'd0) &&
+                               (r_bundle.alu_mask != 8'd0);
+  assign entry_reg_next[1]   = r_bundle.alu_dst[6:0];
 
-  assign entry_valid[2]  = x2_sin_write;
-  assign entry_reg[2]    = x2_sin_dst;
-  assign entry_mask[2]   = x2_sin_mask;
-  assign entry_rank[2]   = x2_sin_wdelay;
-  assign entry_data[2]   = sin_x2;
+  assign entry_valid[2]      = x2_sin_write;
+  assign entry_reg[2]        = x2_sin_dst;
+  assign entry_mask[2]       = x2_sin_mask;
+  assign entry_wait[2]       = 3'd1 + 3'(x2_sin_wdelay);
+  assign entry_data[2]       = sin_x2;
+  assign entry_valid_next[2] = x1_sin_write;
+  assign entry_reg_next[2]   = x1_sin_dst;
 
-  assign entry_valid[3]  = x2_alu_write;
-  assign entry_reg[3]    = x2_alu_dst[6:0];
-  assign entry_mask[3]   = x2_alu_mask;
-  assign entry_rank[3]   = x2_alu_wdelay;
-  assign entry_data[3]   = alu_result;
+  assign entry_valid[3]      = x2_alu_write;
+  assign entry_reg[3]        = x2_alu_dst[6:0];
+  assign entry_mask[3]       = x2_alu_mask;
+  assign entry_wait[3]       = 3'd1 + 3'(x2_alu_wdelay);
+  assign entry_data[3]       = alu_result;
+  assign entry_valid_next[3] = x1_alu_write;
+  assign entry_reg_next[3]   = x1_alu_dst[6:0];
 
-  assign entry_valid[4]  = mac_late_valid;
-  assign entry_reg[4]    = mac_late_dst;
-  assign entry_mask[4]   = mac_late_mask;
-  assign entry_rank[4]   = mac_late_wdelay;
-  assign entry_data[4]   = '0;
+  assign entry_valid[4]      = mac_late_valid;
+  assign entry_reg[4]        = mac_late_dst;
+  assign entry_mask[4]       = mac_late_mask;
+  assign entry_wait[4]       = 3'd1 + 3'(mac_late_wdelay);
+  assign entry_data[4]       = '0;
+  assign entry_valid_next[4] = mac_late_valid_next;
+  assign entry_reg_next[4]   = mac_late_dst_next;
 
-  assign entry_valid[10:5] = pending_valid;
-  assign entry_reg[10:5]   = pending_reg;
-  assign entry_mask[10:5]  = pending_mask;
-  assign entry_rank[10:5]  = pending_rank;
-  assign entry_data[10:5]  = pending_data;
+  assign entry_valid[5]      = mac_product_valid;
+  assign entry_reg[5]        = mac_product_dst;
+  assign entry_mask[5]       = mac_product_mask;
+  assign entry_wait[5]       = 3'(mac_product_wdelay);
+  assign entry_data[5]       = mac_result;
+  assign entry_valid_next[5] = mac_late_valid;
+  assign entry_reg_next[5]   = mac_late_dst;
 
-  assign entry_valid[11] = rx_write;
-  assign entry_reg[11]   = copy_rx_dst[6:0];
-  assign entry_mask[11]  = copy_rx_mask;
-  assign entry_rank[11]  = 2'd0;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      entry_data[11][16*lane +: 16] = copy_rx_data[17*lane +: 16];
-    end
+  for (genvar entry = 0; entry < WRITE_ENTRIES; entry++) begin : g_write_wait
+    assign entry_wait[6+entry] = 3'(write_wait[entry]);
   end
 
   // ---------------------------------------------------------------- register file
@@ -675,6 +720,33 @@ module cluster
   // The issue control keeps R free for a bundle's extra read cycles.
   a_read_stage_free : assert property (@(posedge clk) disable iff (srst)
     i_valid |-> (!r_valid || r_done));
+
+  // A newer write to a register lands strictly later than every older one.
+  // Age counts the cycles since the bundle left R, one more for the MAC at
+  // four lanes, and within one bundle the slots are ordered MAC, ALU,
+  // stream-in. The copy receive entry has no local age and is left out.
+  localparam int MAC_EXTRA = (MAC_LANES < LANES) ? 1 : 0;
+  localparam int AGES      = ENTRIES - 1;
+  localparam int SLOT_MAC  = 0;
+  localparam int SLOT_ALU  = 1;
+  localparam int SLOT_SIN  = 2;
+  localparam int ENTRY_AGE  [AGES] = '{0, 0, 1, 1, 1, 2, 2, 2, 3, 4, 5, 3, 4, 5, 3, 4, 5};
+  localparam int ENTRY_SLOT [AGES] = '{SLOT_SIN, SLOT_ALU, SLOT_SIN, SLOT_ALU, SLOT_MAC, SLOT_MAC,
+                                       SLOT_ALU, SLOT_SIN, SLOT_ALU, SLOT_ALU, SLOT_ALU,
+                                       SLOT_MAC, SLOT_MAC, SLOT_MAC, SLOT_SIN, SLOT_SIN, SLOT_SIN};
+
+  for (genvar older = 0; older < AGES; older++) begin : g_order
+    for (genvar newer = 0; newer < AGES; newer++) begin : g_pair
+      localparam int OLDER_AGE = ENTRY_AGE[older] + ((ENTRY_SLOT[older] == SLOT_MAC) ? MAC_EXTRA : 0);
+      localparam int NEWER_AGE = ENTRY_AGE[newer] + ((ENTRY_SLOT[newer] == SLOT_MAC) ? MAC_EXTRA : 0);
+      if ((OLDER_AGE > NEWER_AGE) ||
+          ((OLDER_AGE == NEWER_AGE) && (ENTRY_SLOT[older] < ENTRY_SLOT[newer]))) begin : g_check
+        a_write_order : assert property (@(posedge clk) disable iff (srst)
+          (entry_valid[older] && entry_valid[newer] && (entry_reg[older] == entry_reg[newer]))
+          |-> (entry_wait[older] < entry_wait[newer]));
+      end
+    end
+  end
 
   // Landing registers are written only by copy receive.
   a_local_landing : assert property (@(posedge clk) disable iff (srst)

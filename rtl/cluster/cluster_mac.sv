@@ -17,10 +17,15 @@ module cluster_mac
   input  logic [127:0] operand_a,
   input  logic [127:0] operand_b,
 
+  // upper operand lanes move down for the second pass
+  output logic         half_shift,
+
   output logic         late_valid,
   output logic [6:0]   late_dst,
   output logic [7:0]   late_mask,
   output logic [1:0]   late_wdelay,
+  output logic         late_valid_next,
+  output logic [6:0]   late_dst_next,
 
   output logic         product_valid,
   output logic [6:0]   product_dst,
@@ -41,6 +46,7 @@ module cluster_mac
   logic [7:0]  x1_mask;
   logic [1:0]  x1_wdelay;
   logic [4:0]  x1_shift;
+  logic        x1_negate;
 
   assign x1_last = (HALVES == 1) || x1_half;
 
@@ -63,20 +69,22 @@ module cluster_mac
       x1_mask   <= start_mask;
       x1_wdelay <= start_wdelay;
       x1_shift  <= start_shift;
+      x1_negate <= (start_op == MAC_MSU);
     end
   end
 
   // ---------------------------------------------------------------- X1 partial products
-  logic                      rows_enable;
-  logic                      rows_clk;
-  logic [MAC_LANES-1:0][15:0] lane_a;
-  logic [MAC_LANES-1:0][15:0] lane_b;
+  // The operand registers move lanes 4-7 down after the first pass, so the
+  // multipliers always take the low lanes and need no select of their own.
+  logic                       rows_enable;
+  logic                       rows_clk;
   logic [MAC_LANES-1:0][39:0] compress_sum;
   logic [MAC_LANES-1:0][39:0] compress_carry;
   logic [MAC_LANES-1:0][39:0] x2_sum;
   logic [MAC_LANES-1:0][39:0] x2_carry;
 
   assign rows_enable = x1_valid && mac_uses_ab(x1_op);
+  assign half_shift  = rows_enable && !x1_last;
 
   clock_gate u_rows_gate (
     .clk         (clk),
@@ -86,18 +94,10 @@ module cluster_mac
   );
 
   for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_x1_lane
-    if (HALVES == 1) begin : g_full
-      assign lane_a[lane] = operand_a[16*lane +: 16];
-      assign lane_b[lane] = operand_b[16*lane +: 16];
-    end else begin : g_split
-      assign lane_a[lane] = x1_half ? operand_a[16*(lane+MAC_LANES) +: 16] : operand_a[16*lane +: 16];
-      assign lane_b[lane] = x1_half ? operand_b[16*(lane+MAC_LANES) +: 16] : operand_b[16*lane +: 16];
-    end
-
     cluster_mac_compress u_compress (
-      .a      (lane_a[lane]),
-      .b      (lane_b[lane]),
-      .negate (x1_op == MAC_MSU),
+      .a      (operand_a[16*lane +: 16]),
+      .b      (operand_b[16*lane +: 16]),
+      .negate (x1_negate),
       .sum    (compress_sum[lane]),
       .carry  (compress_carry[lane])
     );
@@ -109,16 +109,48 @@ module cluster_mac
   end
 
   // ---------------------------------------------------------------- X2 control
-  logic        x2_valid;
-  logic        x2_half;
-  logic        x2_last;
-  logic [2:0]  x2_op;
-  logic [6:0]  x2_dst;
-  logic [7:0]  x2_mask;
-  logic [1:0]  x2_wdelay;
-  logic [4:0]  x2_shift;
-  logic        x2_accumulate;
-  logic        x2_product;
+  // Opcode, half and shift are decoded here, a cycle ahead of their use.
+  logic                       x2_valid;
+  logic                       x2_half;
+  logic                       x2_last;
+  logic [2:0]                 x2_op;
+  logic [6:0]                 x2_dst;
+  logic [7:0]                 x2_mask;
+  logic [1:0]                 x2_wdelay;
+  logic                       x2_accumulate;
+  logic                       x2_product;
+  logic [MAC_LANES-1:0][1:0]  x2_take;
+  logic                       x2_add_round;
+  logic [2:0]                 x2_pick;
+  logic [MAC_LANES-1:0][7:0]  x2_fine;
+  logic [MAC_LANES-1:0][3:0]  x2_coarse;
+  logic [23:0]                x2_fit_mask;
+  logic [30:0]                x2_round_select;
+  logic                       x1_take_accumulator;
+  logic [1:0]                 x1_half_select;
+  logic [7:0]                 x1_fine;
+  logic [3:0]                 x1_coarse;
+  logic [23:0]                x1_fit_mask;
+  logic [30:0]                x1_round_select;
+
+  assign x1_take_accumulator = (x1_op == MAC_MAC) || (x1_op == MAC_MSU) || (x1_op == MAC_RDACC);
+  assign x1_half_select      = (x1_half && (HALVES > 1)) ? 2'b10 : 2'b01;
+
+  always_comb begin
+    for (int amount = 0; amount < 8; amount++) begin
+      x1_fine[amount] = (x1_shift[2:0] == 3'(amount));
+    end
+    for (int amount = 0; amount < 4; amount++) begin
+      x1_coarse[amount] = (x1_shift[4:3] == 2'(amount));
+    end
+    // bit 15 + i must equal the sign for the read-out to fit
+    for (int index = 0; index < 24; index++) begin
+      x1_fit_mask[index] = (5'(index) >= x1_shift);
+    end
+    for (int index = 0; index < 31; index++) begin
+      x1_round_select[index] = (x1_shift == 5'(index + 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -130,12 +162,20 @@ module cluster_mac
 
   always_ff @(posedge clk) begin
     if (x1_valid) begin
-      x2_half   <= x1_half;
-      x2_op     <= x1_op;
-      x2_dst    <= x1_dst;
-      x2_mask   <= x1_mask;
-      x2_wdelay <= x1_wdelay;
-      x2_shift  <= x1_shift;
+      x2_half         <= x1_half;
+      x2_op           <= x1_op;
+      x2_dst          <= x1_dst;
+      x2_mask         <= x1_mask;
+      x2_wdelay       <= x1_wdelay;
+      x2_add_round    <= (x1_op == MAC_MUL);
+      x2_pick         <= {x1_op == MAC_RDACC, x1_op == MAC_MULLO, x1_op == MAC_MUL};
+      x2_fit_mask     <= x1_fit_mask;
+      x2_round_select <= x1_round_select;
+      for (int lane = 0; lane < MAC_LANES; lane++) begin
+        x2_take[lane]   <= x1_take_accumulator ? x1_half_select : 2'b00;
+        x2_fine[lane]   <= x1_fine;
+        x2_coarse[lane] <= x1_coarse;
+      end
     end
   end
 
@@ -145,23 +185,30 @@ module cluster_mac
 
   // ---------------------------------------------------------------- X2 final add
   logic [LANES-1:0][39:0]     accumulator;
-  logic [MAC_LANES-1:0][39:0] lane_accumulator;
   logic [MAC_LANES-1:0][39:0] lane_total;
   logic [MAC_LANES-1:0][15:0] lane_result;
 
   for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_x2_lane
+    logic [39:0] upper;
+
     if (HALVES == 1) begin : g_full
-      assign lane_accumulator[lane] = accumulator[lane];
+      assign upper = '0;
     end else begin : g_split
-      assign lane_accumulator[lane] = x2_half ? accumulator[lane+MAC_LANES] : accumulator[lane];
+      assign upper = accumulator[lane+MAC_LANES];
     end
 
     cluster_mac_final u_final (
-      .op          (x2_op),
-      .shift       (x2_shift),
+      .take        (x2_take[lane]),
+      .add_round   (x2_add_round),
+      .pick        (x2_pick),
+      .fine        (x2_fine[lane]),
+      .coarse      (x2_coarse[lane]),
+      .fit_mask    (x2_fit_mask),
+      .round_select(x2_round_select),
       .sum         (x2_sum[lane]),
       .carry       (x2_carry[lane]),
-      .accumulator (lane_accumulator[lane]),
+      .lower       (accumulator[lane]),
+      .upper       (upper),
       .total       (lane_total[lane]),
       .result      (lane_result[lane])
     );
@@ -212,10 +259,12 @@ module cluster_mac
   end
 
   // The product is written once, after its last half.
-  assign late_valid  = x2_product && x2_last && (x2_mask != 8'd0);
-  assign late_dst    = x2_dst;
-  assign late_mask   = x2_mask;
-  assign late_wdelay = x2_wdelay;
+  assign late_valid      = x2_product && x2_last && (x2_mask != 8'd0);
+  assign late_dst        = x2_dst;
+  assign late_mask       = x2_mask;
+  assign late_wdelay     = x2_wdelay;
+  assign late_valid_next = x1_valid && mac_writes_reg(x1_op) && x1_last && (x1_mask != 8'd0);
+  assign late_dst_next   = x1_dst;
 
   always_ff @(posedge clk) begin
     if (srst) begin

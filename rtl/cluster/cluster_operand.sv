@@ -5,7 +5,7 @@ module cluster_operand
   import vexec_pkg::*;
 #(
   parameter int SLOT     = 0,
-  parameter int ENTRIES  = 12,
+  parameter int ENTRIES  = 18,
   parameter int LATE_ALU = 1,
   parameter int LATE_MAC = 4
 ) (
@@ -15,21 +15,21 @@ module cluster_operand
 
   input  logic                        capture,
   input  logic [7:0]                  source,
+  input  logic [7:0]                  source_next,
+  input  logic                        half_shift,
 
   input  logic [3:0][135:0]           bank_data,
 
-  input  logic [ENTRIES-1:0]          entry_valid,
-  input  logic [ENTRIES-1:0][6:0]     entry_reg,
+  // values in flight; wait is the number of cycles to the bank write
   input  logic [ENTRIES-1:0][7:0]     entry_mask,
-  input  logic [ENTRIES-1:0][1:0]     entry_rank,
+  input  logic [ENTRIES-1:0][2:0]     entry_wait,
   input  logic [ENTRIES-1:0][127:0]   entry_data,
+  input  logic [ENTRIES-1:0]          entry_valid_next,
+  input  logic [ENTRIES-1:0][6:0]     entry_reg_next,
 
+  // bank write ports this cycle and held from the last
   input  logic [3:0]                  port_valid,
   input  logic [3:0][4:0]             port_row,
-  input  logic [3:0][7:0]             port_mask,
-  input  logic [3:0][127:0]           port_data,
-  input  logic [3:0]                  held_valid,
-  input  logic [3:0][4:0]             held_row,
   input  logic [3:0][7:0]             held_mask,
   input  logic [3:0][127:0]           held_data,
 
@@ -45,19 +45,20 @@ module cluster_operand
   output logic [7:0]                  bank_lanes
 );
 
+  localparam int WAITS = 8;
+
   logic        landing;
   logic [6:0]  register_number;
   logic [1:0]  bank;
-  logic [4:0]  row;
 
   assign landing         = source[7];
   assign register_number = source[6:0];
   assign bank            = source[1:0];
-  assign row             = source[6:2];
 
   // ---------------------------------------------------------------- copy receive lanes
   logic [127:0] rx_value;
   logic [7:0]   rx_landing_hit;
+  logic [7:0]   rx_hit;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -66,6 +67,7 @@ module cluster_operand
   end
 
   assign rx_landing_hit = (rx_valid && rx_dst[7] && (rx_dst[1:0] == 2'(SLOT))) ? rx_mask : 8'd0;
+  assign rx_hit         = (rx_valid && !rx_dst[7] && (rx_dst[6:0] == register_number)) ? rx_mask : 8'd0;
 
   // ---------------------------------------------------------------- landing register
   logic [127:0] landing_data;
@@ -86,46 +88,64 @@ module cluster_operand
     end
   end
 
-  // ---------------------------------------------------------------- in-flight hits
-  // An entry's rank orders it by write cycle, and no two entries of one bank
-  // share a write cycle, so the highest rank that hits a lane is the newest.
+  // ---------------------------------------------------------------- register match, a cycle ahead
+  // Each entry is compared with the register that this slot reads in the
+  // next cycle, so that only masks and waits remain for the read cycle.
+  logic [ENTRIES-1:0] entry_match;
+  logic               held_match;
+  logic [1:0]         bank_next;
+  logic [4:0]         row_next;
+
+  assign bank_next = source_next[1:0];
+  assign row_next  = source_next[6:2];
+
+  always_ff @(posedge clk) begin
+    if (srst) begin
+      entry_match <= '0;
+      held_match  <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_match[entry] <= entry_valid_next[entry] && !source_next[7] &&
+                              (entry_reg_next[entry] == source_next[6:0]);
+      end
+      held_match <= port_valid[bank_next] && !source_next[7] && (port_row[bank_next] == row_next);
+    end
+  end
+
+  // ---------------------------------------------------------------- newest value a lane
+  // No two writes of one bank share a cycle, so the longest wait that hits
+  // a lane is the newest value. Copy receive waits one cycle, and it is
+  // merged last, because it comes straight from the port.
   logic [ENTRIES-1:0][7:0] entry_hit;
-  logic [3:0][7:0]         rank_hit;
-  logic [3:0][7:0]         rank_above;
+  logic [WAITS-1:0][7:0]   wait_hit;
+  logic [WAITS-1:0][7:0]   wait_above;
   logic [ENTRIES-1:0][7:0] entry_wins;
   logic [7:0]              entry_any;
-  logic [7:0]              port_hit;
   logic [7:0]              held_hit;
-  logic [7:0]              port_wins;
   logic [7:0]              held_wins;
   logic [7:0]              bank_wins;
+  logic [7:0]              rx_wins;
 
   always_comb begin
-    rank_hit = '0;
+    wait_hit = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_hit[entry] = (entry_valid[entry] && (entry_reg[entry] == register_number))
-                         ? entry_mask[entry] : 8'd0;
-      rank_hit[entry_rank[entry]] = rank_hit[entry_rank[entry]] | entry_hit[entry];
+      entry_hit[entry] = entry_match[entry] ? entry_mask[entry] : 8'd0;
+      wait_hit[entry_wait[entry]] = wait_hit[entry_wait[entry]] | entry_hit[entry];
+    end
+    wait_above[WAITS-1] = 8'd0;
+    for (int level = WAITS - 2; level >= 0; level--) begin
+      wait_above[level] = wait_above[level+1] | wait_hit[level+1];
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_wins[entry] = entry_hit[entry] & ~wait_above[entry_wait[entry]];
     end
   end
 
-  assign rank_above[3] = 8'd0;
-  assign rank_above[2] = rank_hit[3];
-  assign rank_above[1] = rank_hit[3] | rank_hit[2];
-  assign rank_above[0] = rank_hit[3] | rank_hit[2] | rank_hit[1];
-  assign entry_any     = rank_above[0] | rank_hit[0];
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_wins[entry] = entry_hit[entry] & ~rank_above[entry_rank[entry]];
-    end
-  end
-
-  assign port_hit  = (port_valid[bank] && (port_row[bank] == row)) ? port_mask[bank] : 8'd0;
-  assign held_hit  = (held_valid[bank] && (held_row[bank] == row)) ? held_mask[bank] : 8'd0;
-  assign port_wins = port_hit & ~entry_any;
-  assign held_wins = held_hit & ~entry_any & ~port_hit;
-  assign bank_wins = ~(entry_any | port_hit | held_hit);
+  assign entry_any = wait_above[0] | wait_hit[0];
+  assign held_hit  = held_match ? held_mask[bank] : 8'd0;
+  assign held_wins = held_hit & ~entry_any;
+  assign bank_wins = ~(entry_any | held_hit);
+  assign rx_wins   = rx_hit & ~wait_above[1];
 
   // ---------------------------------------------------------------- operand select
   logic [127:0] bypass_value;
@@ -136,8 +156,7 @@ module cluster_operand
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       bypass_value[16*lane +: 16] =
-          ({16{port_wins[lane]}} & port_data[bank][16*lane +: 16])
-        | ({16{held_wins[lane]}} & held_data[bank][16*lane +: 16])
+          ({16{held_wins[lane]}} & held_data[bank][16*lane +: 16])
         | ({16{bank_wins[lane]}} & bank_data[bank][17*lane +: 16]);
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if ((entry != LATE_ALU) && (entry != LATE_MAC)) begin
@@ -149,6 +168,8 @@ module cluster_operand
         captured[16*lane +: 16] = rx_value[16*lane +: 16];
       end else if (landing) begin
         captured[16*lane +: 16] = landing_data[16*lane +: 16];
+      end else if (rx_wins[lane]) begin
+        captured[16*lane +: 16] = rx_value[16*lane +: 16];
       end else begin
         captured[16*lane +: 16] = bypass_value[16*lane +: 16];
       end
@@ -158,30 +179,40 @@ module cluster_operand
   // Values still in X1 or X2 are forwarded at the X1 inputs one cycle later.
   assign late_alu_next = landing ? 8'd0 : entry_wins[LATE_ALU];
   assign late_mac_next = landing ? 8'd0 : entry_wins[LATE_MAC];
-  assign bank_lanes    = (capture && !landing) ? bank_wins : 8'd0;
+  assign bank_lanes    = (capture && !landing) ? (bank_wins & ~rx_hit) : 8'd0;
 
   // ---------------------------------------------------------------- operand register
+  // The three sources of a lane have one-hot registered selects.
   logic [127:0] operand_data;
   logic [7:0]   late_alu;
   logic [7:0]   late_mac;
+  logic [7:0]   late_none;
   logic         operand_load;
   logic         operand_clk;
+  logic [127:0] operand_update;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (late_alu[lane]) begin
-        operand[16*lane +: 16] = alu_result[16*lane +: 16];
-      end else if (late_mac[lane]) begin
-        operand[16*lane +: 16] = mac_result[16*lane +: 16];
-      end else begin
-        operand[16*lane +: 16] = operand_data[16*lane +: 16];
-      end
+      operand[16*lane +: 16] = ({16{late_alu[lane]}}  & alu_result[16*lane +: 16])
+                             | ({16{late_mac[lane]}}  & mac_result[16*lane +: 16])
+                             | ({16{late_none[lane]}} & operand_data[16*lane +: 16]);
     end
   end
 
   // A late value is folded into the register in the next cycle, because the
   // result registers move on while the bundle waits or a MAC half is pending.
-  assign operand_load = capture || (|late_alu) || (|late_mac);
+  // For the second MAC pass the upper lanes move down.
+  assign operand_load = capture || (|late_alu) || (|late_mac) || half_shift;
+
+  always_comb begin
+    if (capture) begin
+      operand_update = captured;
+    end else if (half_shift) begin
+      operand_update = {operand[127:64], operand[127:64]};
+    end else begin
+      operand_update = operand;
+    end
+  end
 
   clock_gate u_operand_gate (
     .clk         (clk),
@@ -191,17 +222,24 @@ module cluster_operand
   );
 
   always_ff @(posedge operand_clk) begin
-    operand_data <= capture ? captured : operand;
+    operand_data <= operand_update;
   end
 
   always_ff @(posedge clk) begin
     if (srst || !capture) begin
-      late_alu <= 8'd0;
-      late_mac <= 8'd0;
+      late_alu  <= 8'd0;
+      late_mac  <= 8'd0;
+      late_none <= 8'hff;
     end else begin
-      late_alu <= late_alu_next;
-      late_mac <= late_mac_next;
+      late_alu  <= late_alu_next;
+      late_mac  <= late_mac_next;
+      late_none <= ~(late_alu_next | late_mac_next);
     end
   end
+
+  // ---------------------------------------------------------------- contract
+  // A MAC slot never captures while its second pass is pending.
+  a_capture_not_shift : assert property (@(posedge clk) disable iff (srst)
+    !(capture && half_shift));
 
 endmodule

@@ -17,27 +17,50 @@ module cluster_read_schedule
 );
 
   // ---------------------------------------------------------------- read cycle of each slot
-  // A register named by an earlier slot shares its read. Otherwise the
-  // slot takes the next read cycle of its bank.
-  logic [3:0]           shared;
-  logic [3:0][1:0]      bank_count;
+  // A register named by an earlier slot shares its read. Otherwise the slot
+  // takes the next read cycle of its bank, counted over the earlier slots
+  // that read a register of their own in that bank. All terms are formed
+  // side by side, not slot after slot.
+  logic [3:0][3:0] same_register;
+  logic [3:0]      shared;
+  logic [3:0]      first;
+  logic [3:0][1:0] own_cycle;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      shared[slot]     = 1'b0;
-      slot_cycle[slot] = 2'd0;
-      bank_count[slot] = 2'd0;
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        same_register[slot][earlier] = (earlier < slot) && slot_read[earlier] &&
+                                       (slot_reg[earlier] == slot_reg[slot]);
+      end
     end
+  end
+
+  always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      for (int earlier = 0; earlier < slot; earlier++) begin
-        if (!shared[slot] && slot_read[earlier] && (slot_reg[earlier] == slot_reg[slot])) begin
-          shared[slot]     = 1'b1;
-          slot_cycle[slot] = slot_cycle[earlier];
+      shared[slot] = |same_register[slot];
+      first[slot]  = slot_read[slot] && !shared[slot];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      own_cycle[slot] = 2'd0;
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        if ((earlier < slot) && first[earlier] && (slot_reg[earlier][1:0] == slot_reg[slot][1:0])) begin
+          own_cycle[slot] = own_cycle[slot] + 2'd1;
         end
       end
-      if (slot_read[slot] && !shared[slot]) begin
-        slot_cycle[slot] = bank_count[slot_reg[slot][1:0]];
-        bank_count[slot_reg[slot][1:0]] = bank_count[slot_reg[slot][1:0]] + 2'd1;
+    end
+  end
+
+  // a shared read takes the cycle of the earliest slot with the register
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_cycle[slot] = first[slot] ? own_cycle[slot] : 2'd0;
+      for (int earlier = 3; earlier >= 0; earlier--) begin
+        if (same_register[slot][earlier] && first[earlier]) begin
+          slot_cycle[slot] = own_cycle[earlier];
+        end
       end
     end
   end
@@ -52,7 +75,7 @@ module cluster_read_schedule
     next_read = '0;
     next_row  = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (slot_read[slot] && !shared[slot]) begin
+      if (first[slot]) begin
         next_read[slot_reg[slot][1:0]][slot_cycle[slot]] = 1'b1;
         next_row[slot_reg[slot][1:0]][slot_cycle[slot]]  = slot_reg[slot][6:2];
       end

@@ -2,73 +2,92 @@
 // cluster_write_hold.sv : holding registers for a delayed bank write
 // ============================================================================
 module cluster_write_hold (
-  input  logic         clk,
-  input  logic         srst,
-  input  logic         scan_en,
+  input  logic                 clk,
+  input  logic                 srst,
+  input  logic                 scan_en,
 
-  input  logic         stage_valid,
-  input  logic [6:0]   stage_reg,
-  input  logic [7:0]   stage_mask,
-  input  logic [1:0]   stage_wdelay,
-  input  logic [127:0] stage_data,
+  input  logic                 stage_valid,
+  input  logic [6:0]           stage_reg,
+  input  logic [7:0]           stage_mask,
+  input  logic [1:0]           stage_wdelay,
+  input  logic [127:0]         stage_data,
 
-  output logic         first_valid,
-  output logic [6:0]   first_reg,
-  output logic [7:0]   first_mask,
-  output logic         first_waits,
-  output logic [127:0] first_data,
+  // holding registers for delays 1, 2 and 3, first at index 0
+  output logic [2:0]           hold_valid,
+  output logic [2:0][6:0]      hold_reg,
+  output logic [2:0][7:0]      hold_mask,
+  output logic [2:0][1:0]      hold_wait,
+  output logic [2:0][127:0]    hold_data,
 
-  output logic         second_valid,
-  output logic [6:0]   second_reg,
-  output logic [7:0]   second_mask,
-  output logic [127:0] second_data
+  // the same registers one cycle ahead, for the bypass match
+  output logic [2:0]           hold_valid_next,
+  output logic [2:0][6:0]      hold_reg_next
 );
 
-  logic first_load;
-  logic second_load;
-  logic first_clk;
-  logic second_clk;
+  logic [1:0] first_wait;
+  logic       second_wait;
+  logic [2:0] hold_clk;
 
-  assign first_load  = stage_valid && (stage_wdelay != 2'd0);
-  assign second_load = first_valid && first_waits;
+  assign hold_valid_next[0] = stage_valid && (stage_wdelay != 2'd0);
+  assign hold_valid_next[1] = hold_valid[0] && (first_wait != 2'd0);
+  assign hold_valid_next[2] = hold_valid[1] && second_wait;
+
+  assign hold_reg_next[0] = stage_reg;
+  assign hold_reg_next[1] = hold_reg[0];
+  assign hold_reg_next[2] = hold_reg[1];
+
+  assign hold_wait[0] = first_wait;
+  assign hold_wait[1] = {1'b0, second_wait};
+  assign hold_wait[2] = 2'd0;
 
   always_ff @(posedge clk) begin
     if (srst) begin
-      first_valid  <= 1'b0;
-      second_valid <= 1'b0;
+      hold_valid <= '0;
     end else begin
-      first_valid  <= first_load;
-      second_valid <= second_load;
+      hold_valid <= hold_valid_next;
     end
   end
 
-  // first holding register
-  clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (first_load),
-    .test_enable (scan_en),
-    .gclk        (first_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_reg   <= stage_reg;
-    first_mask  <= stage_mask;
-    first_waits <= stage_wdelay[1];
-    first_data  <= stage_data;
+  for (genvar index = 0; index < 3; index++) begin : g_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_valid_next[index]),
+      .test_enable (scan_en),
+      .gclk        (hold_clk[index])
+    );
   end
 
-  // second holding register
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_load),
-    .test_enable (scan_en),
-    .gclk        (second_clk)
-  );
+  // One register block a gate, each with signals of its own.
+  for (genvar index = 0; index < 3; index++) begin : g_hold
+    logic [6:0]   register_number;
+    logic [7:0]   mask;
+    logic [127:0] data;
 
-  always_ff @(posedge second_clk) begin
-    second_reg  <= first_reg;
-    second_mask <= first_mask;
-    second_data <= first_data;
+    if (index == 0) begin : g_first
+      always_ff @(posedge hold_clk[index]) begin
+        register_number <= stage_reg;
+        mask            <= stage_mask;
+        data            <= stage_data;
+      end
+    end else begin : g_later
+      always_ff @(posedge hold_clk[index]) begin
+        register_number <= hold_reg[index-1];
+        mask            <= hold_mask[index-1];
+        data            <= hold_data[index-1];
+      end
+    end
+
+    assign hold_reg[index]  = register_number;
+    assign hold_mask[index] = mask;
+    assign hold_data[index] = data;
+  end
+
+  always_ff @(posedge hold_clk[0]) begin
+    first_wait <= stage_wdelay - 2'd1;
+  end
+
+  always_ff @(posedge hold_clk[1]) begin
+    second_wait <= first_wait[1];
   end
 
 endmodule

@@ -3,61 +3,67 @@
 // ============================================================================
 module cluster_write_stage
   import vexec_pkg::*;
-(
-  input  logic                  clk,
-  input  logic                  srst,
-  input  logic                  scan_en,
+#(
+  parameter int ENTRIES = 12
+) (
+  input  logic                        clk,
+  input  logic                        srst,
+  input  logic                        scan_en,
 
   // ALU result in X2
-  input  logic                  alu_valid,
-  input  logic [6:0]            alu_reg,
-  input  logic [7:0]            alu_mask,
-  input  logic [1:0]            alu_wdelay,
-  input  logic [127:0]          alu_data,
+  input  logic                        alu_valid,
+  input  logic [6:0]                  alu_reg,
+  input  logic [7:0]                  alu_mask,
+  input  logic [1:0]                  alu_wdelay,
+  input  logic [127:0]                alu_data,
 
-  // MAC product in W
-  input  logic                  mac_valid,
-  input  logic [6:0]            mac_reg,
-  input  logic [7:0]            mac_mask,
-  input  logic [1:0]            mac_wdelay,
-  input  logic [127:0]          mac_data,
+  // MAC product in W, from the product register
+  input  logic                        mac_valid,
+  input  logic [6:0]                  mac_reg,
+  input  logic [7:0]                  mac_mask,
+  input  logic [1:0]                  mac_wdelay,
+  input  logic [127:0]                mac_data,
 
   // stream-in quarter in X2
-  input  logic                  sin_valid,
-  input  logic [6:0]            sin_reg,
-  input  logic [7:0]            sin_mask,
-  input  logic [1:0]            sin_wdelay,
-  input  logic [127:0]          sin_data,
+  input  logic                        sin_valid,
+  input  logic [6:0]                  sin_reg,
+  input  logic [7:0]                  sin_mask,
+  input  logic [1:0]                  sin_wdelay,
+  input  logic [127:0]                sin_data,
 
   // copy receive, straight from the port
-  input  logic                  rx_valid,
-  input  logic [6:0]            rx_reg,
-  input  logic [7:0]            rx_mask,
-  input  logic [135:0]          rx_data,
+  input  logic                        rx_valid,
+  input  logic [6:0]                  rx_reg,
+  input  logic [7:0]                  rx_mask,
+  input  logic [135:0]                rx_data,
 
   // bank write ports
-  output logic [3:0]            port_valid,
-  output logic [3:0][4:0]       port_row,
-  output logic [3:0][7:0]       port_mask,
-  output logic [3:0][127:0]     port_data,
-  output logic [3:0][135:0]     port_word,
+  output logic [3:0]                  port_valid,
+  output logic [3:0][4:0]             port_row,
+  output logic [3:0][135:0]           port_word,
+  output logic [3:0][7:0]             port_mask,
 
   // the same ports one cycle later
-  output logic [3:0]            held_valid,
-  output logic [3:0][4:0]       held_row,
-  output logic [3:0][7:0]       held_mask,
-  output logic [3:0][127:0]     held_data,
+  output logic [3:0][7:0]             held_mask,
+  output logic [3:0][127:0]           held_data,
 
-  // values waiting for a later write cycle: W stage, then first holding register
-  output logic [5:0]            pending_valid,
-  output logic [5:0][6:0]       pending_reg,
-  output logic [5:0][7:0]       pending_mask,
-  output logic [5:0][1:0]       pending_rank,
-  output logic [5:0][127:0]     pending_data
+  // every value this stage holds, with the cycles left to its write
+  output logic [ENTRIES-1:0]          entry_valid,
+  output logic [ENTRIES-1:0][6:0]     entry_reg,
+  output logic [ENTRIES-1:0][7:0]     entry_mask,
+  output logic [ENTRIES-1:0][1:0]     entry_wait,
+  output logic [ENTRIES-1:0][127:0]   entry_data,
+  output logic [ENTRIES-1:0]          entry_valid_next,
+  output logic [ENTRIES-1:0][6:0]     entry_reg_next
 );
 
-  localparam int WRITERS = 10;
-  localparam int COPY    = 9;
+  // entries: ALU and stream-in W registers, nine holding registers, copy
+  localparam int ALU_W  = 0;
+  localparam int SIN_W  = 1;
+  localparam int ALU_H  = 2;
+  localparam int MAC_H  = 5;
+  localparam int SIN_H  = 8;
+  localparam int COPY_W = 11;
 
   // ---------------------------------------------------------------- W-stage registers
   logic         alu_w_valid;
@@ -74,6 +80,8 @@ module cluster_write_stage
   logic [6:0]   copy_reg;
   logic [7:0]   copy_mask;
   logic [135:0] copy_data;
+  logic [127:0] copy_value;
+  logic [7:0]   copy_parity;
   logic         alu_w_clk;
   logic         sin_w_clk;
   logic         copy_clk;
@@ -131,136 +139,126 @@ module cluster_write_stage
     copy_data <= rx_data;
   end
 
-  // ---------------------------------------------------------------- holding registers
-  logic         alu_h1_valid;
-  logic [6:0]   alu_h1_reg;
-  logic [7:0]   alu_h1_mask;
-  logic         alu_h1_waits;
-  logic [127:0] alu_h1_data;
-  logic         alu_h2_valid;
-  logic [6:0]   alu_h2_reg;
-  logic [7:0]   alu_h2_mask;
-  logic [127:0] alu_h2_data;
-  logic         mac_h1_valid;
-  logic [6:0]   mac_h1_reg;
-  logic [7:0]   mac_h1_mask;
-  logic         mac_h1_waits;
-  logic [127:0] mac_h1_data;
-  logic         mac_h2_valid;
-  logic [6:0]   mac_h2_reg;
-  logic [7:0]   mac_h2_mask;
-  logic [127:0] mac_h2_data;
-  logic         sin_h1_valid;
-  logic [6:0]   sin_h1_reg;
-  logic [7:0]   sin_h1_mask;
-  logic         sin_h1_waits;
-  logic [127:0] sin_h1_data;
-  logic         sin_h2_valid;
-  logic [6:0]   sin_h2_reg;
-  logic [7:0]   sin_h2_mask;
-  logic [127:0] sin_h2_data;
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      copy_value[16*lane +: 16] = copy_data[17*lane +: 16];
+      copy_parity[lane]         = copy_data[17*lane + 16];
+    end
+  end
 
+  // ---------------------------------------------------------------- holding registers
   cluster_write_hold u_alu_hold (
-    .clk          (clk),
-    .srst         (srst),
-    .scan_en      (scan_en),
-    .stage_valid  (alu_w_valid),
-    .stage_reg    (alu_w_reg),
-    .stage_mask   (alu_w_mask),
-    .stage_wdelay (alu_w_wdelay),
-    .stage_data   (alu_w_data),
-    .first_valid  (alu_h1_valid),
-    .first_reg    (alu_h1_reg),
-    .first_mask   (alu_h1_mask),
-    .first_waits  (alu_h1_waits),
-    .first_data   (alu_h1_data),
-    .second_valid (alu_h2_valid),
-    .second_reg   (alu_h2_reg),
-    .second_mask  (alu_h2_mask),
-    .second_data  (alu_h2_data)
+    .clk             (clk),
+    .srst            (srst),
+    .scan_en         (scan_en),
+    .stage_valid     (alu_w_valid),
+    .stage_reg       (alu_w_reg),
+    .stage_mask      (alu_w_mask),
+    .stage_wdelay    (alu_w_wdelay),
+    .stage_data      (alu_w_data),
+    .hold_valid      (entry_valid[ALU_H +: 3]),
+    .hold_reg        (entry_reg[ALU_H +: 3]),
+    .hold_mask       (entry_mask[ALU_H +: 3]),
+    .hold_wait       (entry_wait[ALU_H +: 3]),
+    .hold_data       (entry_data[ALU_H +: 3]),
+    .hold_valid_next (entry_valid_next[ALU_H +: 3]),
+    .hold_reg_next   (entry_reg_next[ALU_H +: 3])
   );
 
   cluster_write_hold u_mac_hold (
-    .clk          (clk),
-    .srst         (srst),
-    .scan_en      (scan_en),
-    .stage_valid  (mac_valid),
-    .stage_reg    (mac_reg),
-    .stage_mask   (mac_mask),
-    .stage_wdelay (mac_wdelay),
-    .stage_data   (mac_data),
-    .first_valid  (mac_h1_valid),
-    .first_reg    (mac_h1_reg),
-    .first_mask   (mac_h1_mask),
-    .first_waits  (mac_h1_waits),
-    .first_data   (mac_h1_data),
-    .second_valid (mac_h2_valid),
-    .second_reg   (mac_h2_reg),
-    .second_mask  (mac_h2_mask),
-    .second_data  (mac_h2_data)
+    .clk             (clk),
+    .srst            (srst),
+    .scan_en         (scan_en),
+    .stage_valid     (mac_valid),
+    .stage_reg       (mac_reg),
+    .stage_mask      (mac_mask),
+    .stage_wdelay    (mac_wdelay),
+    .stage_data      (mac_data),
+    .hold_valid      (entry_valid[MAC_H +: 3]),
+    .hold_reg        (entry_reg[MAC_H +: 3]),
+    .hold_mask       (entry_mask[MAC_H +: 3]),
+    .hold_wait       (entry_wait[MAC_H +: 3]),
+    .hold_data       (entry_data[MAC_H +: 3]),
+    .hold_valid_next (entry_valid_next[MAC_H +: 3]),
+    .hold_reg_next   (entry_reg_next[MAC_H +: 3])
   );
 
   cluster_write_hold u_sin_hold (
-    .clk          (clk),
-    .srst         (srst),
-    .scan_en      (scan_en),
-    .stage_valid  (sin_w_valid),
-    .stage_reg    (sin_w_reg),
-    .stage_mask   (sin_w_mask),
-    .stage_wdelay (sin_w_wdelay),
-    .stage_data   (sin_w_data),
-    .first_valid  (sin_h1_valid),
-    .first_reg    (sin_h1_reg),
-    .first_mask   (sin_h1_mask),
-    .first_waits  (sin_h1_waits),
-    .first_data   (sin_h1_data),
-    .second_valid (sin_h2_valid),
-    .second_reg   (sin_h2_reg),
-    .second_mask  (sin_h2_mask),
-    .second_data  (sin_h2_data)
+    .clk             (clk),
+    .srst            (srst),
+    .scan_en         (scan_en),
+    .stage_valid     (sin_w_valid),
+    .stage_reg       (sin_w_reg),
+    .stage_mask      (sin_w_mask),
+    .stage_wdelay    (sin_w_wdelay),
+    .stage_data      (sin_w_data),
+    .hold_valid      (entry_valid[SIN_H +: 3]),
+    .hold_reg        (entry_reg[SIN_H +: 3]),
+    .hold_mask       (entry_mask[SIN_H +: 3]),
+    .hold_wait       (entry_wait[SIN_H +: 3]),
+    .hold_data       (entry_data[SIN_H +: 3]),
+    .hold_valid_next (entry_valid_next[SIN_H +: 3]),
+    .hold_reg_next   (entry_reg_next[SIN_H +: 3])
   );
 
+  // ---------------------------------------------------------------- stage entries
+  assign entry_valid[ALU_W]      = alu_w_valid;
+  assign entry_reg[ALU_W]        = alu_w_reg;
+  assign entry_mask[ALU_W]       = alu_w_mask;
+  assign entry_wait[ALU_W]       = alu_w_wdelay;
+  assign entry_data[ALU_W]       = alu_w_data;
+  assign entry_valid_next[ALU_W] = alu_valid;
+  assign entry_reg_next[ALU_W]   = alu_reg;
+
+  assign entry_valid[SIN_W]      = sin_w_valid;
+  assign entry_reg[SIN_W]        = sin_w_reg;
+  assign entry_mask[SIN_W]       = sin_w_mask;
+  assign entry_wait[SIN_W]       = sin_w_wdelay;
+  assign entry_data[SIN_W]       = sin_w_data;
+  assign entry_valid_next[SIN_W] = sin_valid;
+  assign entry_reg_next[SIN_W]   = sin_reg;
+
+  assign entry_valid[COPY_W]      = copy_valid;
+  assign entry_reg[COPY_W]        = copy_reg;
+  assign entry_mask[COPY_W]       = copy_mask;
+  assign entry_wait[COPY_W]       = 2'd0;
+  assign entry_data[COPY_W]       = copy_value;
+  assign entry_valid_next[COPY_W] = rx_valid;
+  assign entry_reg_next[COPY_W]   = rx_reg;
+
   // ---------------------------------------------------------------- writers this cycle
+  // Every entry writes when its wait is zero; the MAC product register too.
+  localparam int WRITERS = ENTRIES + 1;
+  localparam int MAC_W   = ENTRIES;
+
   logic [WRITERS-1:0]        writer_valid;
   logic [WRITERS-1:0][6:0]   writer_reg;
   logic [WRITERS-1:0][7:0]   writer_mask;
   logic [WRITERS-1:0][127:0] writer_data;
 
-  assign writer_valid[0] = alu_w_valid && (alu_w_wdelay == 2'd0);
-  assign writer_valid[1] = alu_h1_valid && !alu_h1_waits;
-  assign writer_valid[2] = alu_h2_valid;
-  assign writer_valid[3] = mac_valid && (mac_wdelay == 2'd0);
-  assign writer_valid[4] = mac_h1_valid && !mac_h1_waits;
-  assign writer_valid[5] = mac_h2_valid;
-  assign writer_valid[6] = sin_w_valid && (sin_w_wdelay == 2'd0);
-  assign writer_valid[7] = sin_h1_valid && !sin_h1_waits;
-  assign writer_valid[8] = sin_h2_valid;
-  assign writer_valid[COPY] = copy_valid;
-
-  assign writer_reg  = {copy_reg, sin_h2_reg, sin_h1_reg, sin_w_reg, mac_h2_reg, mac_h1_reg,
-                        mac_reg, alu_h2_reg, alu_h1_reg, alu_w_reg};
-  assign writer_mask = {copy_mask, sin_h2_mask, sin_h1_mask, sin_w_mask, mac_h2_mask, mac_h1_mask,
-                        mac_mask, alu_h2_mask, alu_h1_mask, alu_w_mask};
-
   always_comb begin
-    writer_data = {128'd0, sin_h2_data, sin_h1_data, sin_w_data, mac_h2_data, mac_h1_data,
-                   mac_data, alu_h2_data, alu_h1_data, alu_w_data};
-    for (int lane = 0; lane < LANES; lane++) begin
-      writer_data[COPY][16*lane +: 16] = copy_data[17*lane +: 16];
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      writer_valid[entry] = entry_valid[entry] && (entry_wait[entry] == 2'd0);
+      writer_reg[entry]   = entry_reg[entry];
+      writer_mask[entry]  = entry_mask[entry];
+      writer_data[entry]  = entry_data[entry];
     end
+    writer_valid[MAC_W] = mac_valid && (mac_wdelay == 2'd0);
+    writer_reg[MAC_W]   = mac_reg;
+    writer_mask[MAC_W]  = mac_mask;
+    writer_data[MAC_W]  = mac_data;
   end
 
   // ---------------------------------------------------------------- bank ports
   logic [3:0][WRITERS-1:0] select;
-  logic [3:0][7:0]         copy_parity;
+  logic [3:0][127:0]       port_data;
   logic [3:0]              copy_selected;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      port_row[bank]      = '0;
-      port_mask[bank]     = '0;
-      port_data[bank]     = '0;
-      copy_parity[bank]   = '0;
+      port_row[bank]  = '0;
+      port_mask[bank] = '0;
+      port_data[bank] = '0;
       for (int writer = 0; writer < WRITERS; writer++) begin
         select[bank][writer] = writer_valid[writer] && (writer_reg[writer][1:0] == 2'(bank));
         if (select[bank][writer]) begin
@@ -269,11 +267,8 @@ module cluster_write_stage
           port_data[bank] = port_data[bank] | writer_data[writer];
         end
       end
-      copy_selected[bank] = select[bank][COPY];
+      copy_selected[bank] = select[bank][COPY_W];
       port_valid[bank]    = |select[bank];
-      for (int lane = 0; lane < LANES; lane++) begin
-        copy_parity[bank][lane] = copy_data[17*lane + 16];
-      end
     end
   end
 
@@ -282,7 +277,7 @@ module cluster_write_stage
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         port_word[bank][17*lane +: 16] = port_data[bank][16*lane +: 16];
-        port_word[bank][17*lane + 16]  = copy_selected[bank] ? copy_parity[bank][lane]
+        port_word[bank][17*lane + 16]  = copy_selected[bank] ? copy_parity[lane]
                                                              : ^port_data[bank][16*lane +: 16];
       end
     end
@@ -291,7 +286,6 @@ module cluster_write_stage
   // ---------------------------------------------------------------- ports held one cycle
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_held
     logic         held_clk;
-    logic [4:0]   row;
     logic [7:0]   mask;
     logic [127:0] data;
 
@@ -303,36 +297,13 @@ module cluster_write_stage
     );
 
     always_ff @(posedge held_clk) begin
-      row  <= port_row[bank];
       mask <= port_mask[bank];
       data <= port_data[bank];
     end
 
-    assign held_row[bank]  = row;
     assign held_mask[bank] = mask;
     assign held_data[bank] = data;
   end
-
-  always_ff @(posedge clk) begin
-    if (srst) begin
-      held_valid <= '0;
-    end else begin
-      held_valid <= port_valid;
-    end
-  end
-
-  // ---------------------------------------------------------------- waiting values
-  // Rank is the number of cycles to the write, less one.
-  assign pending_valid = {mac_h1_valid && mac_h1_waits,
-                          alu_h1_valid && alu_h1_waits,
-                          sin_h1_valid && sin_h1_waits,
-                          mac_valid && (mac_wdelay != 2'd0),
-                          alu_w_valid && (alu_w_wdelay != 2'd0),
-                          sin_w_valid && (sin_w_wdelay != 2'd0)};
-  assign pending_reg   = {mac_h1_reg, alu_h1_reg, sin_h1_reg, mac_reg, alu_w_reg, sin_w_reg};
-  assign pending_mask  = {mac_h1_mask, alu_h1_mask, sin_h1_mask, mac_mask, alu_w_mask, sin_w_mask};
-  assign pending_rank  = {2'd0, 2'd0, 2'd0, mac_wdelay - 2'd1, alu_w_wdelay - 2'd1, sin_w_wdelay - 2'd1};
-  assign pending_data  = {mac_h1_data, alu_h1_data, sin_h1_data, mac_data, alu_w_data, sin_w_data};
 
   // ---------------------------------------------------------------- contract
   // One write a bank a cycle, copy receive included.
