@@ -39,7 +39,6 @@ module cluster
   // stream out and copy send, east
   output logic         sout_valid,
   output logic [127:0] sout_data,
-  output logic         copy_tx_valid,
   output logic [9:0]   copy_tx_dst,
   output logic [7:0]   copy_tx_mask,
   output logic [135:0] copy_tx_data,
@@ -572,15 +571,14 @@ module cluster
     sout_data <= alu_result;
   end
 
-  // Both valids mark the cycle after the load. A copy that waits for its
-  // switch cycle stays in the send register until the next copy loads.
+  // The valid marks the cycle after the load. A copy that waits for its
+  // switch cycle stays in the send register until the next copy loads; the
+  // issue control schedules when the switch takes it, so it has no valid.
   always_ff @(posedge clk) begin
     if (srst) begin
-      copy_tx_valid <= 1'b0;
-      sout_valid    <= 1'b0;
+      sout_valid <= 1'b0;
     end else begin
-      copy_tx_valid <= x2_alu_copy;
-      sout_valid    <= x2_alu_stream;
+      sout_valid <= x2_alu_stream;
     end
   end
 

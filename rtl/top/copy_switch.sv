@@ -12,7 +12,6 @@ module copy_switch
   input  logic [CLUSTERS*2-1:0]            switch_select,
 
   // ---------------------------------------------------------------- send registers
-  input  logic [CLUSTERS-1:0]              tx_valid,
   input  logic [CLUSTERS*(REG_BITS+3)-1:0] tx_dst,
   input  logic [CLUSTERS*LANES-1:0]        tx_mask,
   input  logic [CLUSTERS*VEC_PBITS-1:0]    tx_data,
@@ -31,7 +30,6 @@ module copy_switch
   logic [CLUSTERS-1:0][LANES-1:0]     pick_mask;
   logic [CLUSTERS-1:0][VEC_PBITS-1:0] pick_data;
   logic [CLUSTERS-1:0][1:0]           pick_target;
-  logic [CLUSTERS-1:0]                pick_valid;
 
   // ---------------------------------------------------------------- crossbar
   // The send register carries a destination relative to its own cluster, so the
@@ -43,14 +41,12 @@ module copy_switch
       pick_mask[d]   = '0;
       pick_data[d]   = '0;
       pick_target[d] = '0;
-      pick_valid[d]  = 1'b0;
       for (int s = 0; s < CLUSTERS; s++) begin
         if (source[d] == 2'(s)) begin
           pick_dst[d]    = tx_dst[s*DST_BITS +: REG_BITS+1];
           pick_mask[d]   = tx_mask[s*LANES +: LANES];
           pick_data[d]   = tx_data[s*VEC_PBITS +: VEC_PBITS];
           pick_target[d] = 2'(s) + tx_dst[s*DST_BITS + REG_BITS + 1 +: 2];
-          pick_valid[d]  = tx_valid[s];
         end
       end
     end
@@ -78,7 +74,7 @@ module copy_switch
   // ---------------------------------------------------------------- checks
   for (genvar d = 0; d < CLUSTERS; d++) begin : g_check
     scheduled_copy : assert property (@(posedge clk) disable iff (!rst_n)
-      switch_load[d] |-> (pick_valid[d] && (pick_target[d] == 2'(d))));
+      switch_load[d] |-> (pick_target[d] == 2'(d)));
   end
 
 endmodule

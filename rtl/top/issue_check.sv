@@ -5,13 +5,13 @@ module issue_check
   import vexec_pkg::*;
 (
   input  logic [1:0]                                reads,
+  input  logic [3:0]                                reads_is,
   input  logic                                      mac_used,
-  input  logic [CLUSTERS-1:0][2:0]                  write_en,
-  input  logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]    write_reg,
-  input  logic [CLUSTERS-1:0][2:0][3:0]             write_offset,
-  input  logic [CLUSTERS-1:0]                       copy_en,
-  input  logic [CLUSTERS-1:0][1:0]                  copy_dst,
-  input  logic [CLUSTERS-1:0][REG_BITS-1:0]         copy_reg,
+  input  logic [CLUSTERS-1:0][3:0][13:6]            port_use,
+  input  logic [CLUSTERS-1:0][CLUSTERS-1:0]        copy_to,
+  input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]    copy_port,
+  input  logic [CLUSTERS-1:0][3:0]                  copy_block,
+  input  logic [CLUSTERS-1:0][1:0]                  copy_rank,
 
   input  logic [CLUSTERS-1:0][3:0][13:6]            port_view,
   input  logic [CLUSTERS-1:0][11:6]                 switch_view,
@@ -24,23 +24,53 @@ module issue_check
 
   localparam int MAC_EXTRA = (MAC_LANES == 4) ? 1 : 0;
 
-  logic [CLUSTERS-1:0][3:0][13:6] own_write;
   logic                           local_ok;
   logic                           copy_ok;
   logic                           send_ok;
   logic                           mac_ok;
+  logic [CLUSTERS-1:0][3:0]       switch_busy;
+  logic [CLUSTERS-1:0][3:0][3:0]  land_busy;
+  logic [CLUSTERS-1:0][3:0]       copy_free;
 
   // ---------------------------------------------------------------- local writes
+  assign local_ok = !(|(port_use & port_view));
+
+  // ---------------------------------------------------------------- views at the copy cycles
+  // Wait w captures at 6+K-1+w and lands at 8+K-1+w. Cycles past the views are free.
   always_comb begin
-    local_ok  = 1'b1;
-    own_write = '0;
-    for (int c = 0; c < CLUSTERS; c++) begin
-      for (int k = 0; k < 3; k++) begin
-        for (int p = 6; p <= 13; p++) begin
-          if (write_en[c][k] && (write_offset[c][k] == 4'(p))) begin
-            own_write[c][write_reg[c][k][1:0]][p] = 1'b1;
-            if (port_view[c][write_reg[c][k][1:0]][p]) begin
-              local_ok = 1'b0;
+    for (int d = 0; d < CLUSTERS; d++) begin
+      for (int w = 0; w < 4; w++) begin
+        switch_busy[d][w] = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          land_busy[d][b][w] = 1'b0;
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (reads_is[s]) begin
+            if (6 + s + w <= 11) begin
+              switch_busy[d][w] = switch_view[d][6 + s + w];
+            end
+            if (8 + s + w <= 13) begin
+              for (int b = 0; b < 4; b++) begin
+                land_busy[d][b][w] = port_view[d][b][8 + s + w];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < CLUSTERS; j++) begin
+      for (int w = 0; w < 4; w++) begin
+        copy_free[j][w] = !copy_block[j][w];
+        for (int d = 0; d < CLUSTERS; d++) begin
+          if (copy_to[j][d] && switch_busy[d][w]) begin
+            copy_free[j][w] = 1'b0;
+          end
+          for (int b = 0; b < 4; b++) begin
+            if (copy_port[j][d][b] && land_busy[d][b][w]) begin
+              copy_free[j][w] = 1'b0;
             end
           end
         end
@@ -49,43 +79,52 @@ module issue_check
   end
 
   // ---------------------------------------------------------------- copy waits
-  // Copies to one destination take its free capture cycles in source cluster order.
+  // Copies to one destination take consecutive capture cycles in source cluster
+  // order, from the first start at which all of them are free. The rank of each
+  // copy within its destination is known from decode.
+  logic [CLUSTERS-1:0][3:0] fits;
+  logic [CLUSTERS-1:0][3:0] start;
+
   always_comb begin
-    logic [CLUSTERS-1:0][3:0] taken;
-    taken     = '0;
-    copy_ok   = 1'b1;
-    copy_wait = '0;
-    for (int j = 0; j < CLUSTERS; j++) begin
-      logic       found;
-      logic [1:0] bank;
-      found = 1'b0;
-      bank  = copy_reg[j][1:0];
-      for (int w = 0; w < 4; w++) begin
-        logic [3:0] capture;
-        logic [3:0] land;
-        logic       busy;
-        capture = 4'd6 + {2'b0, reads} + 4'(w);
-        land    = 4'd8 + {2'b0, reads} + 4'(w);
-        busy    = taken[copy_dst[j]][w];
-        for (int p = 6; p <= 11; p++) begin
-          if (capture == 4'(p)) begin
-            busy = busy || switch_view[copy_dst[j]][p];
+    for (int d = 0; d < CLUSTERS; d++) begin
+      for (int first = 0; first < 4; first++) begin
+        fits[d][first] = 1'b1;
+        for (int j = 0; j < CLUSTERS; j++) begin
+          logic free;
+          free = 1'b0;
+          for (int r = 0; r < 3; r++) begin
+            if ((copy_rank[j] == 2'(r)) && (first + r < 4)) begin
+              free = copy_free[j][(first + r < 4) ? first + r : 3];
+            end
           end
-        end
-        for (int p = 6; p <= 13; p++) begin
-          if (land == 4'(p)) begin
-            busy = busy || port_view[copy_dst[j]][bank][p] || own_write[copy_dst[j]][bank][p];
+          if (copy_to[j][d] && !free) begin
+            fits[d][first] = 1'b0;
           end
-        end
-        if (copy_en[j] && !busy && !found) begin
-          found        = 1'b1;
-          copy_wait[j] = 2'(w);
-          taken[copy_dst[j]][w] = 1'b1;
         end
       end
-      if (copy_en[j] && !found) begin
+      start[d][0] = fits[d][0];
+      start[d][1] = fits[d][1] && !fits[d][0];
+      start[d][2] = fits[d][2] && !fits[d][1] && !fits[d][0];
+      start[d][3] = fits[d][3] && !fits[d][2] && !fits[d][1] && !fits[d][0];
+    end
+  end
+
+  always_comb begin
+    copy_ok = 1'b1;
+    for (int d = 0; d < CLUSTERS; d++) begin
+      if (fits[d] == 4'b0000) begin
         copy_ok = 1'b0;
       end
+    end
+    for (int j = 0; j < CLUSTERS; j++) begin
+      logic [3:1] mine;
+      mine = '0;
+      for (int d = 0; d < CLUSTERS; d++) begin
+        if (copy_to[j][d]) begin
+          mine = start[d][3:1];
+        end
+      end
+      copy_wait[j] = {mine[3] || mine[2], mine[3] || mine[1]} + copy_rank[j];
     end
   end
 
@@ -93,7 +132,7 @@ module issue_check
   always_comb begin
     send_ok = 1'b1;
     for (int j = 0; j < CLUSTERS; j++) begin
-      if (copy_en[j] && (send_view[j] > (4'd5 + {2'b0, reads}))) begin
+      if ((|copy_to[j]) && (send_view[j] > (4'd5 + {2'b0, reads}))) begin
         send_ok = 1'b0;
       end
     end

@@ -6,12 +6,10 @@ module issue_lookup
 (
   input  logic [CLUSTERS-1:0][OPERAND_SLOTS-1:0]                src_local,
   input  logic [CLUSTERS-1:0][OPERAND_SLOTS-1:0][REG_BITS-1:0]  src_reg,
-  input  logic [1:0]                                            reads,
-  input  logic [CLUSTERS-1:0][2:0]                              write_en,
+  input  logic [3:0]                                            reads_is,
   input  logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                write_reg,
-  input  logic [CLUSTERS-1:0][2:0][3:0]                         write_offset,
-  input  logic [CLUSTERS-1:0]                                   copy_en,
-  input  logic [CLUSTERS-1:0][1:0]                              copy_dst,
+  input  logic [CLUSTERS-1:0][2:0][13:6]                        write_at,
+  input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]               copy_port,
   input  logic [CLUSTERS-1:0][REG_BITS-1:0]                     copy_reg,
 
   input  logic [CLUSTERS-1:0][3:0][13:5]                        tab_valid,
@@ -28,21 +26,28 @@ module issue_lookup
   // Bit k of a wait vector: the bundle is blocked k cycles after it reaches Q.
   // A read is blocked by a MAC or copy write landing 5 or more cycles after issue.
   // A write is blocked by an older write of its register landing after its own.
-  function automatic logic [8:0] from_position(input logic [14:5] suffix, input logic [3:0] start);
-    for (int k = 0; k < 9; k++) begin
-      from_position[k] = 1'b0;
-      for (int p = 5; p <= 14; p++) begin
-        if ((4'(p) == start + 4'(k)) && (start + 4'(k) <= 4'd14)) begin
-          from_position[k] = suffix[p];
-        end
-      end
-    end
-  endfunction
-
   function automatic logic [14:5] suffix_or(input logic [13:5] match);
     suffix_or[14] = 1'b0;
     for (int p = 5; p <= 13; p++) begin
       suffix_or[p] = |(match >> (p - 5));
+    end
+  endfunction
+
+  function automatic logic [8:0] from_fixed(input logic [14:5] suffix, input int start);
+    for (int k = 0; k < 9; k++) begin
+      from_fixed[k] = ((start + k) <= 14) ? suffix[start + k] : 1'b0;
+    end
+  endfunction
+
+  // The start is given one-hot: the write's own offset, blocked from one past it.
+  function automatic logic [8:0] from_onehot(input logic [14:5] suffix, input logic [13:6] at);
+    for (int k = 0; k < 9; k++) begin
+      from_onehot[k] = 1'b0;
+      for (int p = 6; p <= 13; p++) begin
+        if ((p + 1 + k) <= 14) begin
+          from_onehot[k] = from_onehot[k] || (at[p] && suffix[p + 1 + k]);
+        end
+      end
     end
   endfunction
 
@@ -57,7 +62,7 @@ module issue_lookup
                      (tab_valid[c][SLOT_COPY][p] && (tab_reg[c][SLOT_COPY][p] == src_reg[c][i]));
         end
         if (src_local[c][i]) begin
-          wait_therm = wait_therm | from_position(suffix_or(match), 4'd5);
+          wait_therm = wait_therm | from_fixed(suffix_or(match), 5);
         end
       end
 
@@ -70,21 +75,38 @@ module issue_lookup
             match[p] = match[p] || (tab_valid[c][q][p] && (tab_reg[c][q][p] == write_reg[c][k]));
           end
         end
-        if (write_en[c][k]) begin
-          wait_therm = wait_therm | from_position(suffix_or(match), write_offset[c][k] + 4'd1);
-        end
+        wait_therm = wait_therm | from_onehot(suffix_or(match), write_at[c][k]);
       end
 
-      // copies, checked at their earliest receive cycle
+      // copies, checked at their earliest receive cycle against every write of the destination
       begin
-        logic [13:5] match;
+        logic [3:0][13:5]                to_valid;
+        logic [3:0][13:5][REG_BITS-1:0]  to_reg;
+        logic [CLUSTERS-1:0]             write_to;
+        logic [13:5]                     match;
+        logic [8:0]                      blocked;
+        to_valid = '0;
+        to_reg   = '0;
+        for (int d = 0; d < CLUSTERS; d++) begin
+          write_to[d] = |copy_port[c][d];
+          for (int q = 0; q < 4; q++) begin
+            for (int p = 5; p <= 13; p++) begin
+              to_valid[q][p] = to_valid[q][p] | (write_to[d] & tab_valid[d][q][p]);
+              to_reg[q][p]   = to_reg[q][p] | ({REG_BITS{write_to[d]}} & tab_reg[d][q][p]);
+            end
+          end
+        end
         for (int p = 5; p <= 13; p++) begin
-          match[p] = tab_valid[copy_dst[c]][SLOT_COPY][p] &&
-                     (tab_reg[copy_dst[c]][SLOT_COPY][p] == copy_reg[c]);
+          match[p] = 1'b0;
+          for (int q = 0; q < 4; q++) begin
+            match[p] = match[p] || (to_valid[q][p] && (to_reg[q][p] == copy_reg[c]));
+          end
         end
-        if (copy_en[c]) begin
-          wait_therm = wait_therm | from_position(suffix_or(match), 4'd9 + {2'b0, reads});
+        blocked = '0;
+        for (int s = 0; s < 4; s++) begin
+          blocked = blocked | ({9{reads_is[s]}} & from_fixed(suffix_or(match), 9 + s));
         end
+        wait_therm = wait_therm | blocked;
       end
     end
   end

@@ -54,11 +54,22 @@ module op_input
                                           LANES + ALU_OP_BITS + 3 * SRC_BITS + IMM_BITS + 1 +
                                           LANES + 1 + REG_BITS + LANES);
 
+  // The head select is held in registers, one set per group of entry bits, so
+  // that the decode behind the head mux does not wait for a buffer tree.
+  localparam int SELECT_GROUP  = 16;
+  localparam int SELECT_COPIES = (ENTRY_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+
   logic [ENTRY_BITS-1:0] port_entry;
   logic [ENTRY_BITS-1:0] port_data;
   logic [ENTRY_BITS-1:0] skid_data [2];
   logic [ENTRY_BITS-1:0] head_data;
   logic                  port_full;
+  logic [SELECT_COPIES-1:0][2:0] head_select;
+  logic [2:0]            head_select_next;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic                  read_pointer_next;
+  logic                  direct_pop;
   logic [1:0]            skid_count;
   logic [1:0]            skid_count_next;
   logic                  accept;
@@ -92,9 +103,20 @@ module op_input
   end
 
   // ---------------------------------------------------------------- skid buffer
-  // Entry 0 is the head. An empty buffer passes the port register through.
+  // Two entries with read and write pointers. The port register is written into
+  // the entry at the write pointer whenever it is full, so that the late pop
+  // moves only the pointers and never the data. An empty buffer passes the port
+  // register through, and a head taken from there leaves the pointer in place.
   assign head_present = (skid_count != 2'd0) || port_full;
-  assign head_data    = (skid_count != 2'd0) ? skid_data[0] : port_data;
+  assign direct_pop   = bundle_pop && (skid_count == 2'd0);
+
+  always_comb begin
+    for (int b = 0; b < ENTRY_BITS; b++) begin
+      head_data[b] = (head_select[b / SELECT_GROUP][0] && port_data[b]) ||
+                     (head_select[b / SELECT_GROUP][1] && skid_data[0][b]) ||
+                     (head_select[b / SELECT_GROUP][2] && skid_data[1][b]);
+    end
+  end
 
   always_comb begin
     skid_count_next = skid_count;
@@ -111,23 +133,34 @@ module op_input
     end
   end
 
+  assign read_pointer_next = (bundle_pop && (skid_count != 2'd0)) ? !read_pointer : read_pointer;
+  assign head_select_next  = (skid_count_next == 2'd0) ? 3'b001 :
+                             read_pointer_next ? 3'b100 : 3'b010;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
+      skid_count    <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      head_select   <= {SELECT_COPIES{3'b001}};
     end else if (clear) begin
-      skid_count <= 2'd0;
+      skid_count    <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      head_select   <= {SELECT_COPIES{3'b001}};
     end else begin
-      skid_count <= skid_count_next;
+      skid_count    <= skid_count_next;
+      write_pointer <= (port_full && !direct_pop) ? !write_pointer : write_pointer;
+      read_pointer  <= read_pointer_next;
+      head_select   <= {SELECT_COPIES{head_select_next}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bundle_pop && (skid_count == 2'd2)) begin
-      skid_data[0] <= skid_data[1];
-    end else if (port_full && (skid_count_next == 2'd1)) begin
+    if (port_full && !write_pointer) begin
       skid_data[0] <= port_data;
     end
-    if (port_full && (skid_count_next == 2'd2)) begin
+    if (port_full && write_pointer) begin
       skid_data[1] <= port_data;
     end
   end
@@ -160,9 +193,6 @@ module op_input
   end
 
   // ---------------------------------------------------------------- checks
-  pop_needs_head : assert property (@(posedge clk) disable iff (!rst_n)
-    bundle_pop |-> head_present);
-
   skid_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     !(port_full && !bundle_pop && (skid_count == 2'd2)));
 

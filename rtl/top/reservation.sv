@@ -11,14 +11,14 @@ module reservation
   input  logic                                              issue_copy,
 
   // ---------------------------------------------------------------- bundle in Q
-  input  logic                                              bundle_present,
   input  logic [1:0]                                        bundle_reads,
+  input  logic [CLUSTERS-1:0][3:0]                          bundle_reads_is,
   input  logic                                              bundle_mac_used,
-  input  logic [CLUSTERS-1:0][2:0]                          bundle_write_en,
   input  logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]            bundle_write_reg,
-  input  logic [CLUSTERS-1:0][2:0][3:0]                     bundle_write_offset,
-  input  logic [CLUSTERS-1:0]                               bundle_copy_en,
-  input  logic [CLUSTERS-1:0][1:0]                          bundle_copy_dst,
+  input  logic [CLUSTERS-1:0][2:0][13:6]                    bundle_write_at,
+  input  logic [CLUSTERS-1:0][3:0][13:6]                    bundle_port_use,
+  input  logic [CLUSTERS-1:0][CLUSTERS-1:0]                 bundle_copy_to,
+  input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]            bundle_copy_port,
   input  logic [CLUSTERS-1:0][REG_BITS-1:0]                 bundle_copy_reg,
   input  logic [CLUSTERS-1:0][1:0]                          bundle_copy_wait,
 
@@ -63,7 +63,6 @@ module reservation
   logic [CLUSTERS-1:0][11:0][1:0]   go_switch_source;
   logic [CLUSTERS-1:0][11:0]        insert_switch;
   logic [CLUSTERS-1:0][11:0][1:0]   insert_source;
-  logic [CLUSTERS-1:0][3:0]         copy_land;
   logic [CLUSTERS-1:0][3:0]         copy_capture;
   logic [CLUSTERS-1:0][3:0]         insert_capture;
   logic [CLUSTERS-1:0][11:0]        bundle_switch_hit;
@@ -71,15 +70,33 @@ module reservation
   logic [CLUSTERS-1:0][3:0][13:6]   bundle_port_double;
 
   // ---------------------------------------------------------------- copy timing
+  // Capture and landing cycles of the bundle's copies, one-hot by offset from issue.
+  logic [CLUSTERS-1:0][3:0]        wait_is;
+  logic [CLUSTERS-1:0][12:6]       capture_at;
+  logic [CLUSTERS-1:0][14:6]       land_at;
+
   always_comb begin
     for (int j = 0; j < CLUSTERS; j++) begin
+      for (int w = 0; w < 4; w++) begin
+        wait_is[j][w] = bundle_copy_wait[j] == 2'(w);
+      end
+      capture_at[j] = '0;
+      land_at[j]    = '0;
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          capture_at[j][6 + s + w] = capture_at[j][6 + s + w] || (bundle_reads_is[j][s] && wait_is[j][w]);
+          land_at[j][8 + s + w] = land_at[j][8 + s + w] || (bundle_reads_is[j][s] && wait_is[j][w]);
+        end
+      end
       copy_capture[j]   = 4'd6 + {2'b0, bundle_reads} + {2'b0, bundle_copy_wait[j]};
-      copy_land[j]      = 4'd8 + {2'b0, bundle_reads} + {2'b0, bundle_copy_wait[j]};
       insert_capture[j] = 4'd6 + {2'b0, insert_wait[j]};
     end
   end
 
   // ---------------------------------------------------------------- write table view
+  // The views take the bundle in Q without its valid bit. An empty Q holds the
+  // decode of an empty slot, whose enables are all 0, so the valid bit only
+  // delayed every view.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int k = 0; k < 4; k++) begin
@@ -89,12 +106,12 @@ module reservation
           hit    = 1'b0;
           reg_in = '0;
           if (k < SLOT_COPY) begin
-            hit    = bundle_present && bundle_write_en[c][k] && (bundle_write_offset[c][k] == 4'(p + 1));
+            hit    = (p < 13) && bundle_write_at[c][k][(p < 13) ? p + 1 : 13];
             reg_in = bundle_write_reg[c][k];
           end else begin
             for (int j = 0; j < CLUSTERS; j++) begin
-              if (bundle_present && bundle_copy_en[j] && (bundle_copy_dst[j] == 2'(c)) &&
-                  (copy_land[j] == 4'(p + 1))) begin
+              if ((|bundle_copy_port[j][c]) &&
+                  land_at[j][p + 1]) begin
                 hit    = 1'b1;
                 reg_in = reg_in | bundle_copy_reg[j];
               end
@@ -119,18 +136,10 @@ module reservation
         for (int p = 6; p <= 13; p++) begin
           logic hit;
           logic one;
-          hit = 1'b0;
+          hit = (p < 13) && bundle_port_use[c][b][(p < 13) ? p + 1 : 13];
           bundle_port_double[c][b][p] = 1'b0;
-          for (int k = 0; k < SLOT_COPY; k++) begin
-            one = bundle_present && bundle_write_en[c][k] &&
-                  (bundle_write_reg[c][k][1:0] == 2'(b)) &&
-                  (bundle_write_offset[c][k] == 4'(p + 1));
-            bundle_port_double[c][b][p] = bundle_port_double[c][b][p] || (hit && one);
-            hit = hit || one;
-          end
           for (int j = 0; j < CLUSTERS; j++) begin
-            one = bundle_present && bundle_copy_en[j] && (bundle_copy_dst[j] == 2'(c)) &&
-                  (bundle_copy_reg[j][1:0] == 2'(b)) && (copy_land[j] == 4'(p + 1));
+            one = bundle_copy_port[j][c][b] && land_at[j][p + 1];
             bundle_port_double[c][b][p] = bundle_port_double[c][b][p] || (hit && one);
             hit = hit || one;
           end
@@ -155,8 +164,8 @@ module reservation
         insert_hit  = 1'b0;
         insert_from = 2'd0;
         for (int j = 0; j < CLUSTERS; j++) begin
-          if (bundle_present && bundle_copy_en[j] && (bundle_copy_dst[j] == 2'(d)) &&
-              (copy_capture[j] == 4'(p + 1))) begin
+          if (bundle_copy_to[j][d] &&
+              (p >= 5) && capture_at[j][(p >= 5) ? p + 1 : 6]) begin
             hit    = 1'b1;
             source = source | 2'(j);
           end
@@ -188,13 +197,13 @@ module reservation
     for (int j = 0; j < CLUSTERS; j++) begin
       stay_send[j] = (send_count[j] != 4'd0) ? send_count[j] - 4'd1 : 4'd0;
       go_send[j]   = stay_send[j];
-      if (bundle_present && bundle_copy_en[j]) begin
+      if (|bundle_copy_to[j]) begin
         go_send[j] = copy_capture[j] - 4'd1;
       end
     end
     stay_mac = (mac_count != 3'd0) ? mac_count - 3'd1 : 3'd0;
     go_mac   = stay_mac;
-    if ((MAC_EXTRA == 1) && bundle_present && bundle_mac_used) begin
+    if ((MAC_EXTRA == 1) && bundle_mac_used) begin
       go_mac = {1'b0, bundle_reads} + 3'd1;
     end
   end
@@ -285,7 +294,7 @@ module reservation
   // A copy never loads a send register before the switch has taken the waiting copy.
   for (genvar j = 0; j < CLUSTERS; j++) begin : g_send_check
     send_free : assert property (@(posedge clk) disable iff (!rst_n)
-      !(issue_bundle && bundle_copy_en[j] && (send_count[j] > (4'd5 + {2'b0, bundle_reads}))) &&
+      !(issue_bundle && (|bundle_copy_to[j]) && (send_count[j] > (4'd5 + {2'b0, bundle_reads}))) &&
       !(issue_copy && insert_en[j] && (send_count[j] > 4'd5)));
   end
 

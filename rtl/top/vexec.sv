@@ -270,7 +270,6 @@ module vexec
   // --------------------------------------------------------------------------
   // Copy switch
   // --------------------------------------------------------------------------
-  logic [CLUSTERS-1:0]             copy_tx_valid;
   logic [CLUSTERS*TX_DST_BITS-1:0] copy_tx_dst;
   logic [CLUSTERS*LANES-1:0]       copy_tx_mask;
   logic [CLUSTERS*VEC_PBITS-1:0]   copy_tx_data;
@@ -284,7 +283,6 @@ module vexec
     .rst_n         (rst_n_sync),
     .switch_load   (switch_load),
     .switch_select (switch_select),
-    .tx_valid      (copy_tx_valid),
     .tx_dst        (copy_tx_dst),
     .tx_mask       (copy_tx_mask),
     .tx_data       (copy_tx_data),
@@ -458,7 +456,6 @@ module vexec
     .sin_data          (cl_sin_data[0*VEC_BITS +: VEC_BITS]),
     .sout_valid        (cluster_sout_valid[0]),
     .sout_data         (cluster_sout_data[0*VEC_BITS +: VEC_BITS]),
-    .copy_tx_valid     (copy_tx_valid[0]),
     .copy_tx_dst       (copy_tx_dst[0*TX_DST_BITS +: TX_DST_BITS]),
     .copy_tx_mask      (copy_tx_mask[0*LANES +: LANES]),
     .copy_tx_data      (copy_tx_data[0*VEC_PBITS +: VEC_PBITS]),
@@ -506,7 +503,6 @@ module vexec
     .sin_data          (cl_sin_data[1*VEC_BITS +: VEC_BITS]),
     .sout_valid        (cluster_sout_valid[1]),
     .sout_data         (cluster_sout_data[1*VEC_BITS +: VEC_BITS]),
-    .copy_tx_valid     (copy_tx_valid[1]),
     .copy_tx_dst       (copy_tx_dst[1*TX_DST_BITS +: TX_DST_BITS]),
     .copy_tx_mask      (copy_tx_mask[1*LANES +: LANES]),
     .copy_tx_data      (copy_tx_data[1*VEC_PBITS +: VEC_PBITS]),
@@ -554,7 +550,6 @@ module vexec
     .sin_data          (cl_sin_data[2*VEC_BITS +: VEC_BITS]),
     .sout_valid        (cluster_sout_valid[2]),
     .sout_data         (cluster_sout_data[2*VEC_BITS +: VEC_BITS]),
-    .copy_tx_valid     (copy_tx_valid[2]),
     .copy_tx_dst       (copy_tx_dst[2*TX_DST_BITS +: TX_DST_BITS]),
     .copy_tx_mask      (copy_tx_mask[2*LANES +: LANES]),
     .copy_tx_data      (copy_tx_data[2*VEC_PBITS +: VEC_PBITS]),
@@ -602,7 +597,6 @@ module vexec
     .sin_data          (cl_sin_data[3*VEC_BITS +: VEC_BITS]),
     .sout_valid        (cluster_sout_valid[3]),
     .sout_data         (cluster_sout_data[3*VEC_BITS +: VEC_BITS]),
-    .copy_tx_valid     (copy_tx_valid[3]),
     .copy_tx_dst       (copy_tx_dst[3*TX_DST_BITS +: TX_DST_BITS]),
     .copy_tx_mask      (copy_tx_mask[3*LANES +: LANES]),
     .copy_tx_data      (copy_tx_data[3*VEC_PBITS +: VEC_PBITS]),
