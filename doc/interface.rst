@@ -82,9 +82,9 @@ Port                Dir.  Width    Clock      Meaning
 ``tdo``             out   1        tck        test data out, 0 outside Shift-IR and Shift-DR
 ``test_mode``       in    1        static     test mode
 ``scan_en``         in    1        clk        scan shift enable
-``scan_in``         in    N        clk        chain inputs, cluster k chain i at 8k + i, then
-                                              the top's own (N = 48 at first synthesis)
-``scan_out``        out   N        clk        chain outputs, 0 in RTL
+``scan_in``         in    65       clk        chain inputs, cluster k chain i at 11k + i (0 to
+                                              43), then the top's own chains (44 to 64)
+``scan_out``        out   65       clk        chain outputs in the same order, 0 in RTL
 ==================  ====  =======  =========  ================================================
 
 Transfers
@@ -93,9 +93,24 @@ Transfers
 A cycle in which ``op_stall`` is 0 and any bit of ``op_valid`` is 1 is one
 transfer of a bundle. The four cluster slots are stored and issued together, and
 a slot whose ``op_valid`` bit is 0 is empty, whatever its other fields hold. A
-cycle with ``op_valid`` = 0000 transfers nothing. A stream beat moves in a cycle
-in which its valid and ready are both 1. The sender of a beat keeps it, unchanged,
-until it moves.
+cycle with ``op_valid`` = 0000 transfers nothing, and a transfer offered while
+``op_stall`` is 1 is ignored.
+
+The operation input holds at most two transfers that the decoded stage ahead of
+Q has not yet taken, in its port register and its two-entry skid buffer. Let N(c)
+be that number at the start of cycle c. N(c+1) is N(c), plus 1 if a transfer is
+taken in cycle c, minus 1 if the decoded stage takes one in cycle c. The decoded
+stage takes the oldest waiting transfer in every cycle in which it is empty or
+its own bundle moves into Q. ``op_stall`` is a register and is 1 in cycle c when
+N(c) is 2, from the assertion of ``rst_n`` until the third ``clk`` edge after it
+rises, and in the cycle after every cycle in which BIST holds the input. A transfer taken in one cycle therefore raises
+``op_stall`` in the next only when another transfer is already waiting, and
+``op_stall`` falls in the cycle after the decoded stage has taken one of two
+waiting transfers. While Q issues a bundle in every cycle, a transfer is taken
+in every cycle.
+
+A stream beat moves in a cycle in which its valid and ready are both 1. The
+sender of a beat keeps it, unchanged, until it moves.
 
 Bundle Fields and Opcodes
 =========================
@@ -158,9 +173,16 @@ cluster k under ``op_sin_mask``.
 Cluster Ports
 =============
 
-The cluster ports are listed below. Every port is on ``clk``, and every input is
+The cluster ports are listed below. Every port is on ``clk``. Every input is
 registered inside the cluster except ``copy_rx_``, which feeds the bypass
-directly. The port budgets are given in the specification (section 13).
+directly, ``srst``, which drives the synchronous resets directly, and
+``test_mode`` and ``scan_en``. The port budgets are given in the specification
+(section 13).
+
+The four clusters are identical and do not know their index, so the copy
+destination on ``op_alu_dst`` and ``copy_tx_dst`` is relative, (destination -
+source) mod 4, and 0 is a local write. The top's switch adds the source index
+back. ``copy_rx_dst`` carries only the landing bit and the register.
 
 =====================  ====  =====  =====  ==============================================================
 Port                   Dir.  Width  Edge   Meaning
@@ -175,26 +197,25 @@ Port                   Dir.  Width  Edge   Meaning
 ``op_mac_src_b``       in    8      N      {landing, reg[6:0]}
 ``op_mac_shift``       in    5      N      read-out shift
 ``op_mac_mask``        in    8      N      MAC lane mask
-``op_mac_wdelay``      in    2      N      write delay, 0 to 2 cycles
+``op_mac_wdelay``      in    2      N      write delay, always 0
 ``op_alu_op``          in    4      N      ALU opcode
-``op_alu_dst``         in    10     N      {cluster[1:0], landing, reg[6:0]}, landing: reg[1:0] = slot
+``op_alu_dst``         in    10     N      {relative cluster[1:0], landing, reg[6:0]}, landing: reg[1:0] = slot
 ``op_alu_src_a``       in    8      N      {landing, reg[6:0]}
 ``op_alu_src_b``       in    8      N      {landing, reg[6:0]}
 ``op_alu_imm``         in    16     N      immediate
 ``op_alu_sout``        in    1      N      stream-out flag
 ``op_alu_mask``        in    8      N      ALU lane mask
-``op_alu_wdelay``      in    2      N      write delay, 0 to 2 cycles
+``op_alu_wdelay``      in    2      N      write delay, 0 to 3 cycles
 ``op_sin_en``          in    1      N      stream-in slot present
 ``op_sin_dst``         in    7      N      stream-in destination register
 ``op_sin_mask``        in    8      N      stream-in lane mask
-``op_sin_wdelay``      in    2      N      write delay, 0 to 2 cycles
+``op_sin_wdelay``      in    2      N      write delay, 0 to 3 cycles
 ``sin_data``           in    128    W      quarter, valid in the Q cycle of a bundle with ``op_sin_en``
-``sout_valid``         out   1      E      T1 register
+``sout_valid``         out   1      E      T1 register, 1 while ``sout_data`` holds a new quarter
 ``sout_data``          out   128    E      T1 register
-``copy_tx_valid``      out   1      E      the send register holds a copy
-``copy_tx_dst``        out   10     E      {cluster[1:0], landing, reg[6:0]}
-``copy_tx_mask``       out   8      E      lane mask
-``copy_tx_data``       out   136    E      data with parity
+``copy_tx_dst``        out   10     E      {relative cluster[1:0], landing, reg[6:0]} of the send register
+``copy_tx_mask``       out   8      E      lane mask of the send register
+``copy_tx_data``       out   136    E      data with parity of the send register
 ``copy_rx_valid``      in    1      E      from the switch register
 ``copy_rx_dst``        in    8      E      {landing, reg[6:0]}
 ``copy_rx_mask``       in    8      E      lane mask
@@ -204,13 +225,16 @@ Port                   Dir.  Width  Edge   Meaning
 ``cfg_parity_inject``  in    1      N      while 1, lane 0 of every bank write has inverted parity
 ``bist_mode``          in    1      N      BIST muxes select the engine
 ``bist_start``         in    1      N      one-cycle pulse
-``bist_done``          out   1      N      the March has ended
-``bist_fail``          out   12     N      bank b macro m at bit 3b + m
+``bist_done``          out   1      N      the March has ended, until the next start or ``srst``
+``bist_fail``          out   12     N      sticky, bank b macro m at bit 3b + m
 ``test_mode``          in    1      N      test mode
 ``scan_en``            in    1      N      scan shift enable
-``scan_in``            in    8      N      chain inputs
-``scan_out``           out   8      N      chain outputs, 0 in RTL
+``scan_in``            in    11     N      chain inputs
+``scan_out``           out   11     N      chain outputs, 0 in RTL
 =====================  ====  =====  =====  ==============================================================
+
+The send register has no valid bit. It holds the last copy that the cluster
+loaded, and Q steers the switch to take it in the cycle that Q reserved.
 
 Ring
 ====
@@ -235,6 +259,10 @@ data or, for a write, the write data. An error response carries the request's
 data unchanged. The response is an error while the core domain is in reset and
 for an address in the window that is not a register. While a claimed request is
 in the node, ``ring_in_ready`` is 0, so packets never pass one another.
+``ring_in_ready`` is also 0 in the cycle after every packet taken, so the node
+passes at most one packet every two ``ring_clk`` cycles. ``ring_out_cmd`` is
+reset to 0, and ``ring_out_addr`` and ``ring_out_data`` are not reset and hold
+meaning only while ``ring_out_valid`` is 1.
 
 The registers are listed below. Bits not listed read 0 and ignore writes.
 
@@ -262,13 +290,19 @@ Code      Instruction      Bits    Data register
 1111      ``BYPASS``       1       captures 0
 ========  ===============  ======  ========================================================
 
-The BIST request is a level in the TAP domain. The controller starts a run when it
-sees the request at 1 and is idle, and aborts a running run when the request
-returns to 0. A completed run keeps ``done`` and the fail bits until the request
-returns to 0, and another run needs the request written 0 and then 1. Fail bit
-12k + m is cluster k macro m (bank m div 3), and bits 48 to 55 are the buffer
-macros 0 to 7. The fail bits are valid while ``done`` is 1. An abort clears
-``running`` and ``done``.
+The BIST request is a level in the TAP domain. Update-DR of ``BIST_CTRL`` writes
+it, Test-Logic-Reset clears it, and a capture of ``BIST_CTRL`` returns its current
+level. The controller starts a run when the request rises, and also when it finds
+the request at 1 after a core reset. It aborts a running run when the request
+returns to 0, and another run needs the request written 0 and then 1.
+``running`` is 1 from the start of a run until the buffers have been cleared
+after its end or abort. ``done`` rises in the same cycle as ``running`` falls
+after a completed run, and stays 1 until the next run starts or a core reset. An
+aborted run leaves ``done`` at 0. ``running`` and ``done`` reach ``tck`` through
+synchronizers of their own, so one capture at the end of a run may show both at 0
+or both at 1, and software polls ``done``. Fail bit 12k + m is cluster k macro m
+(bank m div 3), and bits 48 to 55 are the buffer macros 0 to 7. The fail bits
+read 0 while the synchronized ``done`` is 0.
 
 Outcomes
 ========
@@ -282,14 +316,14 @@ Case                                        Outcome
 Register read and written by one bundle     The read sees the old value.
 Register written by two slots of a bundle   Lane by lane, MAC first, then ALU, then stream-in, so the
                                             stream-in lanes win over the ALU lanes and those over the MAC lanes.
-Two writes to one bank in one cycle         Never occur. The later slots of one bundle wait 1 or 2 cycles
-                                            in holding registers, and Q holds a bundle whose writes cannot
-                                            be placed. The result is that of program order.
-Two copies of one bundle to one cluster     Both are written. The later one waits in its send register, at
-                                            most 3 cycles, for the port that Q reserved. For one register,
-                                            copies are written in ascending source cluster, so the highest
-                                            source cluster's lanes win, and every copy is written after
-                                            the destination cluster's own writes of that bundle.
+Two writes to one bank in one cycle         Never occur. The later slots of one bundle wait 1 to 3 cycles
+                                            in holding registers, and Q holds a bundle whose write cycles
+                                            are reserved. The result is that of program order.
+Two copies of one bundle to one cluster     Both are written, in consecutive switch cycles in ascending
+                                            source cluster. A copy waits in its send register at most 3
+                                            cycles. For one register the highest source cluster's lanes
+                                            win, and every copy is written after the destination
+                                            cluster's own writes of that bundle.
 Copy, then a later write of that register   Program order. Q holds the later bundle until its write lands
                                             after the copy.
 Read during write on a macro row            The macro returns the old word. The bypass supplies the new
@@ -301,11 +335,12 @@ Stream-out beat with missing quarters       One beat is emitted, with zero in th
                                             without the flag.
 Stream-out flag in a bundle with K > 1      All quarters leave in one beat, K - 1 cycles later than at K = 1.
 Ring access during a core reset             Error response (cmd 3), data unchanged, no register changed.
+                                            The specification (section 6.2) gives the window after it.
 Ring access during BIST                     Performed normally. BIST changes no ring register.
 Ring W1C of a bit set in the same cycle     The bit stays set.
 Ring request while another is in the node   Not taken (``ring_in_ready`` = 0) until the first response is
                                             sent.
-Ring reset with an access in flight         No response, and a write may or may not take effect.
+Ring reset with an access in flight         No response. A write may still take effect in the core.
 TAP access during a core reset              Performed normally. ``BIST_STATUS`` captures zeros, and a
                                             request written 1 starts BIST when the core reset ends.
 ``BIST_CTRL`` written 1 while running       No effect.

@@ -27,24 +27,29 @@ register file, and a value moves to another cluster only by a copy that the
 compiler schedules. The copy latency of 4 cycles is therefore architectural, the
 same for every pair of clusters.
 
-The levels and their planned sizes are listed below.
+The levels and their sizes are listed below. The planned cell counts set the
+floorplan until the RTL freeze, and the first-synthesis counts are recorded with
+the layout runs.
 
-=========  ===========  =========  ==================  ========================  =======================
-Level      Module       Instances  Cells (estimate)    Macros                    Routing layers
-=========  ===========  =========  ==================  ========================  =======================
-cluster    ``cluster``  4          29,000 each         12 x fakeregfile_32x46    M1 to M6
-top        ``vexec``    1          17,000 own          8 x fakeregfile_64x64     M1 to M7, M8 and M9 power
-=========  ===========  =========  ==================  ========================  =======================
+=========  ===========  =========  =============  ================  ========================  =========================
+Level      Module       Instances  Planned cells  First synthesis   Macros                    Routing layers
+=========  ===========  =========  =============  ================  ========================  =========================
+cluster    ``cluster``  4          29,000 each    34,319 each       12 x fakeregfile_32x46    M1 to M6
+top        ``vexec``    1          17,000 own     43,872 own        8 x fakeregfile_64x64     M1 to M7, M8 and M9 power
+=========  ===========  =========  =============  ================  ========================  =========================
 
-The block has 4 x 29,000 + 17,000 = 133,000 placed cells and 56 macros. The
-parameter ``MAC_LANES`` is the number of physical 16x16 multipliers in a cluster,
-8 planned and 4 accepted. It is set once, at first synthesis, to the value whose
-cluster cell count is nearest 29,000. Both values give the same results, and only
-the issue distances of section 3.4 change.
+The plan is 4 x 29,000 + 17,000 = 133,000 placed cells and 56 macros. The
+parameter ``MAC_LANES`` is the number of physical 16x16 multipliers in a cluster.
+It is 4, chosen at first synthesis as the accepted value whose cluster is nearer
+the planned 29,000 cells (34,319 cells at 4 against 39,672 at 8). This refines
+the architecture plan, which planned 8. A vector MAC operation passes the
+multipliers twice, lanes 0 to 3 and then lanes 4 to 7.
 
-The peak rate per cycle is 4 vector MAC operations (32 lane MACs at
-``MAC_LANES`` = 8, 16 at 4), 4 vector ALU operations, 4 copies, one stream beat
-in and one stream beat out.
+The peak rate per cycle is 16 lane MACs (a vector MAC operation in every cluster
+every second cycle), 4 vector ALU operations, 4 copies, one stream beat in and
+one stream beat out. The sustained workload issues a MAC operation in every
+cluster in every second bundle, and an ALU copy, a stream-in write and a
+stream-out quarter in every cluster in every bundle.
 
 Units
 =====
@@ -60,12 +65,13 @@ Operand collector   Four read slots (MAC a, MAC b, ALU a, ALU b) and a crossbar 
                     Each distinct register of a bundle is read once.
 Landing registers   Four per cluster, one per read slot, loaded by inserted copies.
 Bypass              Forwards every value in flight to the read slots, lane by lane, newest first.
-SIMD MAC            ``MAC_LANES`` signed 16x16 multipliers in two stages, one 40-bit accumulator
-                    per lane.
+SIMD MAC            4 signed 16x16 multipliers in two stages, used twice for a vector operation,
+                    and one 40-bit accumulator per lane.
 SIMD ALU            One stage: add, subtract, saturate, shift, select, minimum, maximum, move.
 Write stage         MAC, ALU, stream-in and copy receive writes to four bank write ports, with
-                    per-slot holding registers for delayed writes.
-Send register       One copy (136 bits with parity, lane mask, destination) at the east edge.
+                    holding registers for write delays of 1 to 3 cycles on each slot.
+Send register       One copy (136 bits with parity, lane mask, destination) at the east edge,
+                    without a valid bit.
 Parity              Generation at every produced lane, checking on bank reads, sticky bit per bank.
 BIST engine         March C- on the 12 macros through muxes at the macro inputs.
 ==================  ==============================================================================
@@ -75,16 +81,18 @@ The top contains the following units.
 ==================  ==============================================================================
 Unit                Function
 ==================  ==============================================================================
-Operation input     A two-entry skid buffer, so that ``op_stall`` comes from a register.
+Operation input     Port register, two-entry skid buffer, and a decoded register stage ahead of
+                    Q, so that ``op_stall`` comes from a register and the issue decision reads
+                    only registers.
 Issue stage (Q)     Issues the four cluster slots of a bundle together and resolves every hazard.
                     Holds the scoreboard of 4 x 128 registers and 4 x 4 landing registers, and a
-                    reservation table of bank write ports, switch destination ports and send
-                    registers.
+                    reservation table of bank write ports, switch destination ports, send
+                    registers and the MAC slot.
 Copy switch         4 x 4 crossbar of copies (data with parity, lane mask, destination), with
-                    one register stage (T2).
+                    one register stage (T2), steered by Q.
 Stream buffer       64 x 512-bit FIFO in 8 x fakeregfile_64x64, read ahead into a two-beat
                     prefetch. Macros 2k and 2k+1 hold the quarter of cluster k.
-Output staging      FIFO of 512-bit beats, as deep as its credit loop (about 9 beats).
+Output staging      FIFO of 8 beats of 512 bits, as deep as its credit loop.
 TAP                 IEEE 1149.1 controller, 4-bit instruction register, IDCODE, BYPASS and the
                     BIST data registers. There is no boundary-scan register.
 Top BIST            One engine for the 8 buffer macros and the controller of all five engines.
@@ -104,8 +112,13 @@ interface specification. A cycle in which ``op_stall`` is 0 and any bit of
 ``op_valid`` is 1 is one transfer. The four cluster slots of a transfer are stored
 together and issue together as one bundle. A 0 bit of ``op_valid`` makes that
 cluster's slot empty, and ``op_valid`` = 0000 transfers nothing. This refines the
-transfer rule of the Vector Execution Block Architecture Plan (section 3), which
-did not say how a partly valid transfer is taken.
+transfer rule of the architecture plan, which did not say how a partly valid
+transfer is taken.
+
+A transfer taken in cycle n is held in the port register in n+1 and in the
+decoded stage in n+2, and reaches Q in n+3. It issues in n+3 at the earliest, and
+later only when an older bundle or a hold keeps it waiting. The timing of
+``op_stall`` is given in the interface specification.
 
 Bundles execute in program order. Every bundle sees every result of the bundles
 before it, and reads the state before its own writes. The issue stage holds a
@@ -125,9 +138,12 @@ D      t+1           cluster   Bundle registered at the north edge, stream-in qu
                                west edge
 I      t+2           cluster   Bank read address register, BIST mux, macro read address
 R      t+3           cluster   Macro data (218 ps), crossbar, bypass, operand registers
-X1     t+4           cluster   ALU result register, MAC partial products
-X2     t+5           cluster   MAC product or accumulator, ALU result delayed one stage
-W      t+6           cluster   Bank write port inputs presented
+X1     t+4           cluster   ALU result register, MAC partial products of lanes 0 to 3
+X2     t+5           cluster   MAC lanes 0 to 3 done, partial products of lanes 4 to 7,
+                               ALU result delayed one stage
+W      t+6           cluster   ALU and stream-in write port inputs presented, MAC lanes 4
+                               to 7 done
+W+1    t+7           cluster   MAC product or read-out write port inputs presented
 T1     t+5           cluster   Copy send register and stream-out register loaded at its end
 T2     t+6 + wait    top       Switch register, output staging entry
 RX     t+7 + wait    cluster   ``copy_rx_`` at the destination, into the bypass directly
@@ -160,16 +176,20 @@ listed below. A producer with K read cycles adds K - 1.
 Producer                                   Same cluster        Other cluster
 =========================================  ==================  ====================
 ALU result                                 1                   4, as a copy
-MAC product (MUL, MULLO) or read-out       2 (3 at 4 lanes)    through an ALU move
-Accumulate (MACZ, MAC, MSU) into the acc.  1 (2 at 4 lanes)    not applicable
+MAC product (MUL, MULLO) or read-out       3                   through an ALU move
+Accumulate (MACZ, MAC, MSU) into the acc.  2                   not applicable
 Stream-in write                            1                   through an ALU move
 Copy receive                               4 + wait            not applicable
 =========================================  ==================  ====================
 
-At ``MAC_LANES`` = 4 a MAC operation occupies the MAC slot for two cycles, so the
-next bundle with a MAC operation in any cluster issues at least 2 cycles later. A
-product or read-out is written once, after its upper half, one cycle later than
-at 8 lanes.
+Every MAC operation other than NOP and the reserved code occupies the MAC slot
+for two cycles, whatever its lane mask, and the MAC stages of two bundles with
+MAC operations in any clusters are at least two cycles apart. After a bundle
+issued in cycle t with K read cycles, the next such bundle issues in cycle t'
+with K' read cycles only where t' + K' is at least t + K + 2. A product or
+read-out is written once, after its upper half, at W+1. The RTL and the reference
+model also accept ``MAC_LANES`` = 8, at which a MAC operation occupies its slot
+for one cycle and the product and accumulate distances are 2 and 1.
 
 Hazards and holds
 -----------------
@@ -179,13 +199,14 @@ bubble. Q holds the bundle at its head in the cycles in which any of the
 following is true:
 
 * a used source has a pending write that the bypass cannot deliver at its R stage
-* a destination has an older pending write that would complete later (WAW)
-* a write cannot be placed on its bank write port within its allowed delay (3.6)
-* a copy finds no switch destination port within 3 cycles of wait, or would load
-  a send register that still holds a waiting copy (3.7)
+* a write would land at or before an older pending write of its register (WAW)
+* a write cycle of the bundle is already reserved on its bank write port (3.6)
+* a copy finds no switch destination port within 3 cycles of wait, would load
+  a send register that still holds a waiting copy, or has an older pending write
+  of its register landing after its earliest receive cycle (3.7)
 * a stream-in slot is set and no beat is prefetched
 * a stream-out flag is set and no output staging credit is free
-* the MAC slot is busy (``MAC_LANES`` = 4)
+* the MAC slot is busy (3.4)
 * a source is remote and its inserted copy has not issued 4 cycles before (3.8)
 * BIST is starting or running, or the core domain is in reset
 
@@ -200,16 +221,27 @@ Writes of one bundle
 
 Each bank has one write port, and the issue stage allows at most one write per
 bank per cycle. It keeps a reservation table of every bank write port for the
-future cycles. When slots of one bundle write the same bank, the later slots, in
-the order MAC, ALU, stream-in, are delayed by 1 or 2 cycles in per-slot holding
-registers in the cluster. Q sends each slot's delay (``op_*_wdelay``, 0 to 2) with
-the bundle and reserves those cycles, and Q holds a bundle whose writes cannot
-all be placed within these delays. This refines the plan, which had no case of
-two writes of one bundle to one bank.
+future cycles. A MAC write is presented at W+1. An ALU or stream-in write is
+presented at W plus its write delay (``op_alu_wdelay``, ``op_sin_wdelay``, 0 to
+3), and ``op_mac_wdelay`` is always 0. The delays follow from the bundle's own
+writes alone, taken in the order MAC, ALU, stream-in. A later slot takes the first
+cycle from W on that is neither an earlier slot's cycle in the same bank nor
+before an earlier slot's write of the same register. A bundle whose MAC, ALU and
+stream-in slots write one register therefore writes at W+1, W+2 and W+3, the
+largest delay. The cluster keeps holding registers for delays 1, 2 and 3 on each
+slot, and the bypass covers them. Q reserves the write cycles and holds the bundle
+while any of them is already reserved. This refines the plan, which had no case
+of two writes of one bundle to one bank.
 
 Slots of one bundle that write the same register write in the order MAC, ALU,
 stream-in, lane by lane, so that the stream-in lanes win over the ALU lanes and
 the ALU lanes over the MAC lanes.
+
+A slot with lane mask 0 writes nothing. It reserves no bank write port and enters
+no pending write, so it never holds a later bundle. Its other effects remain: an
+ALU slot with mask 0 still emits its stream-out quarter, a stream-in slot with
+mask 0 still pops its beat, a MAC operation with mask 0 still occupies the MAC
+slot, and a copy with mask 0 still passes its send register and the switch.
 
 Copies
 ------
@@ -221,17 +253,22 @@ write its own register file. A copy issued in cycle t reaches the switch
 register at the end of t+6+wait, and a consumer issued at t+4+wait in the
 destination takes it from ``copy_rx_`` through its bypass.
 
-Each cluster has one send register, which loads on every copy. Q reserves the
-switch destination port and the receive bank write port for each copy, and the
-wait (0 to 3 cycles) is the number of cycles that the copy stays in its send
-register. Q also tracks the send registers in its reservation table and holds a
-bundle whose copy would load a send register that still holds a waiting copy.
-This refines the plan, whose reservation table had no entry for the send
-registers. Copies of one bundle to one destination cluster are received in
-ascending order of source cluster, so that for a register written by several of
-them the highest source cluster's lanes win. Every copy of a bundle is written
-after the destination cluster's own writes of that bundle. The scoreboard makes
-each destination readable one cycle later for each cycle of wait.
+Each cluster has one send register, which every copy loads at the end of T1. It
+has no valid bit. Q knows the cycle in which the switch takes each copy, and in
+that cycle it loads the destination's switch register from the right send
+register. The wait (0 to 3 cycles) is the number of cycles that the copy stays in
+its send register. Q reserves the switch destination port and the receive bank
+write port of each copy. Copies of one bundle to one destination cluster take
+consecutive switch cycles in ascending order of source cluster, from the first
+wait at which all of them find both free, so that for a register written by
+several of them the highest source cluster's lanes win. Every copy of a bundle is
+written after the destination cluster's own writes of that bundle. The scoreboard
+makes each destination readable one cycle later for each cycle of wait.
+
+Q also keeps the send registers in its reservation table and holds a bundle whose
+copy would load a send register before the switch has taken the copy waiting
+there. This refines the plan, whose reservation table had no entry for the send
+registers.
 
 Remote operands and landing registers
 -------------------------------------
@@ -241,12 +278,13 @@ a remote operand, and Q serves it with an inserted copy bundle: the source
 cluster moves the register (ALU MOV, under the consumer slot's lane mask, or all
 lanes where the consumer's ALU slot has its stream-out flag) to the landing
 register of that read slot in the consumer cluster, and every other slot and
-cluster is empty. One inserted copy bundle is issued for each remote operand. The
-held bundle issues exactly 4 cycles after the last of them when nothing else
-holds it, and takes the last operand from ``copy_rx_`` through its bypass. The
-landing register keeps each operand for the bundle's later read cycles. A landing
-destination is sent as ``op_alu_dst`` = {cluster, 1, reg} with reg[1:0] naming the
-read slot (0 MAC a, 1 MAC b, 2 ALU a, 3 ALU b).
+cluster is empty. An inserted copy bundle carries at most one remote operand from
+each source cluster to each destination port, so a bundle needs one copy bundle
+for each source cluster and each destination port conflict. The held bundle
+issues 4 cycles after the last of them when nothing else holds it, and takes the
+last operands from ``copy_rx_`` through its bypass. The landing register keeps each operand for the bundle's later read
+cycles. A landing destination is sent as ``op_alu_dst`` = {cluster, 1, reg} with
+reg[1:0] naming the read slot (0 MAC a, 1 MAC b, 2 ALU a, 3 ALU b).
 
 Streams
 =======
@@ -267,8 +305,14 @@ as is the result of an ALU NOP or of the reserved opcode. A beat leaves on the
 east port in a cycle in which ``sout_valid`` and ``sout_ready`` are both 1.
 ``sout_ready`` acts in its own cycle, as the load enable of the ``sout_``
 registers and the staging pop, because a registered ready would halve the output
-rate. Q issues a bundle with a stream-out flag only against a free staging
-credit, and the staging holds as many beats as its credit loop is long.
+rate.
+
+Q issues a bundle with a stream-out flag only against a free staging credit. The
+credit loop of a bundle issued in cycle t (K = 1) is 8 cycles long: Q takes the
+credit in t, the cluster loads its stream-out register at the end of t+5, the
+staging entry is written at the end of t+6, the earliest pop into the ``sout_``
+registers is in t+7 and returns the credit, and Q can take it again in t+8. The
+staging therefore holds 8 beats, which sustains one beat per cycle.
 
 Parity
 ======
@@ -328,17 +372,19 @@ The effect of each reset alone is given below.
 Reset                   Effect
 ======================  ==========================================================================
 Core, ``rst_n``         ``op_stall`` = 1, ``sin_ready`` = 0 and ``sout_valid`` = 0 while in reset.
-                        Skid buffers, stream buffer, prefetch, output staging, scoreboard,
-                        reservations and landing tags are emptied, and bundles or beats held there
-                        are lost. Sticky parity bits, ``PARITY_INJECT``, the BIST controller and the
-                        BIST status are cleared. The register file and the accumulators are not
-                        reset. They keep their values, except registers with a write in flight,
-                        which are undefined. Ring accesses to the block get an error response,
-                        answered by the ring node in its own domain. The TAP runs on.
-Ring, ``ring_rst_n``    ``ring_in_ready`` = 0 and ``ring_out_valid`` = 0 while in reset, and the
-                        node's link registers are emptied. The core domain runs on. A register
-                        access in flight is abandoned on both sides without a hang. No response is
-                        sent, and a write in flight may or may not take effect.
+                        Skid buffers, decoded stage, stream buffer, prefetch, output staging,
+                        scoreboard, reservations and landing tags are emptied, and bundles or
+                        beats held there are lost. Sticky parity bits, ``PARITY_INJECT``, the BIST
+                        controller and the BIST status are cleared. The register file and the
+                        accumulators are not reset. They keep their values, except registers with
+                        a write in flight, which are undefined. Ring accesses to the block get an
+                        error response, answered by the ring node in its own domain. The TAP runs
+                        on.
+Ring, ``ring_rst_n``    ``ring_in_ready`` = 0, ``ring_out_valid`` = 0 and ``ring_out_cmd`` = 0
+                        while in reset, and the node's link registers are emptied. The core domain
+                        runs on. A register access in flight is abandoned on both sides without a
+                        hang, and no response is sent. A write in flight may still take effect in
+                        the core although its response is lost.
 TAP, ``trst_n``         The TAP controller is in Test-Logic-Reset, the instruction is IDCODE, and
                         ``tdo`` = 0. The BIST request is cleared, so a running BIST is aborted
                         (section 9). The core and ring domains run on.
@@ -394,25 +440,29 @@ BIST
 
 A BIST run is requested through the TAP (``BIST_CTRL`` = 1). The controller
 first holds issue and input (``op_stall`` = 1, ``sin_ready`` = 0) and waits until
-the pipeline has drained. It then asserts ``bist_mode`` and starts the five
-engines (one per cluster, one for the 8 buffer macros), which run March C- on
-every row and bit of their macros in parallel:
+the issue control is idle, 15 cycles after its last issue, when the pipeline has
+drained. It then asserts ``bist_mode`` and starts the five engines (one per
+cluster, one for the 8 buffer macros), which run March C- on every row and bit of
+their macros in parallel:
 
    up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
 
 At the end of the run, or when it is aborted (``BIST_CTRL`` = 0, TAP reset or
-core reset), the stream buffer, the prefetch, the skid buffers, the scoreboard,
-the reservations and the landing tags are cleared as by a core reset. Bundles
-accepted but not issued and buffered stream-in beats are discarded, and
-``op_stall`` and ``sin_ready`` are released. The output staging keeps its beats
-and drains normally. A completed run leaves every register zero with correct
-parity. The sticky parity bits and ``PARITY_INJECT`` are unchanged, because parity
-is never checked in BIST.
+core reset), the stream buffer, the prefetch, the skid buffers, the decoded
+stage, the scoreboard, the reservations and the landing tags are cleared as by a
+core reset. Bundles accepted but not issued and buffered stream-in beats are
+discarded, and ``op_stall`` and ``sin_ready`` are released. An abort that comes
+while the controller waits for the drain still waits for the issue control to be
+idle before the clear, so that the clear never meets a bundle in flight. The
+output staging keeps its beats and drains normally. A completed run leaves every
+register zero with correct parity. The sticky parity bits and ``PARITY_INJECT``
+are unchanged, because parity is never checked in BIST.
 
 March C- takes 10 accesses per row, so the 64-row buffer engine sets the run
 length at about 640 cycles plus the drain. The TAP sequence around it (about 100
-``tck`` cycles of 36 ``clk`` cycles each) dominates, and the whole sequence is
-expected at about 5,000 ``clk`` cycles, well inside the specification's 50,000.
+``tck`` cycles of 36 ``clk`` cycles each) dominates. The BIST simulation of the
+RTL measured 5,467 ``clk`` cycles for the whole sequence, inside the
+specification's 50,000.
 
 Floorplan
 =========
@@ -424,7 +474,8 @@ path. Decoded operations, ring and TAP ports are on the north edge and scan on
 the south edge.
 
 The cluster core is (standard-cell area + macro area) / 0.54, for the 54%
-utilization of the specification. The planning outline is derived below.
+utilization of the specification. The planning outline is derived below from
+the planned cell count.
 
 =================================  ===============================================  ===============
 Quantity                           Arithmetic                                       Value
@@ -439,16 +490,30 @@ Block height H                     20 + 4 h + 18, with H = 1.2 W and w h = 9,251
 Cluster outline w x h              from the two lines above                         170.5 x 54.3 um
 =================================  ===============================================  ===============
 
-This is the planning outline. It is derived again from the measured cell areas
-at RTL freeze. The west strip holds the two buffer macros of each cluster side by
-side (2 x 8.36 um) level with that cluster, so that its stream-in quarter enters
-the cluster's west edge directly. The east strip holds the copy switch and the
-output staging (about 9 entries of 512 bits and their muxes). The issue stage,
-TAP, ring node and BIST controller are in the north strip, and the bundles reach
-each cluster's north edge on M7 over the clusters above it, dropping into the
-channel. Inside a cluster the lanes are horizontal slices, the banks are grouped
-by bit range so that each crossbar slice is local, and macro pins face the logic
-they serve.
+These are planning figures until the RTL freeze, when the outline is derived
+again from the measured cell areas. The layout flow already sizes the cluster
+core from the synthesized cell area (198.9 x 60.5 um for the 34,331 cells of the
+third cluster synthesis). The west strip holds the two buffer macros of each
+cluster side by side (2 x 8.36 um) level with that cluster, so that its stream-in
+quarter enters the cluster's west edge directly. The east strip holds the copy
+switch and the output staging (8 entries of 512 bits and their muxes). The issue
+stage, TAP, ring node and BIST controller are in the north strip, and the bundles
+reach each cluster's north edge on M7 over the clusters above it, dropping into
+the channel.
+
+Inside a cluster two register banks stand at the west edge (bank 0 at the edge,
+bank 1 inside it) and two at the east edge (bank 3 at the edge, bank 2 inside
+it), with the datapath between them. Every macro turns its pin edge towards the
+datapath, so the nets of an outer bank cross only the inner bank of its side.
+Bank b part m holds bits 46m to 46m+45, and part m of every bank stands in
+horizontal band m, south to north, so that the lanes run as horizontal bands and
+each crossbar slice stays within its band. The lane pins of the data buses are
+placed level with their lane. The macros stand on the M4 tracks, so that every
+macro pin has an access point. The east channel between banks 3 and 2 is no wider
+than their halos and holds no cells. With all four banks at the west edge the
+global route overflowed M6 over the fourth column, whose nets from the three
+other columns exceeded its tracks (run record "Register banks split east and
+west", runs R6 to R9).
 
 Power Grid
 ==========
@@ -483,16 +548,19 @@ Test
 
 Every flop except the TAP's is a scan flop on a chain ordered by placement.
 Chains hold at most 600 flops, and at each level the longest is within 5% of the
-shortest. A cluster of about 4,500 flops has 8 chains. The top starts with 16
-chains for about 7,000 flops (port registers, prefetch, staging, switch, skid
-buffers, scoreboard), and the count is settled from the first-synthesis flop
-count. Top scan port j carries cluster k chain i at j = 8k + i, followed by the
-top's own chains. A lockup latch stands wherever a chain passes between ``clk``
-and ``ring_clk`` or between a cluster and the top. Clock gates take ``scan_en``
-on their test enable, and a flop with an asynchronous reset gets a scan mux.
-ASAP7 scan flops have only an inverted output, so chains invert. The scan ports
-exist in the RTL with outputs tied low, and the chains are stitched in the layout
-flow.
+shortest. The chain counts are derived from the flop counts. A cluster holds
+about 6,150 flops (the synthesis of the RTL with write delays up to 3) and has
+11 chains (``CLUSTER_CHAINS``), which hold up to 6,600 flops at 600 a chain, or
+about 560 flops each. The top holds about 11,800 flops of its own on 21 chains,
+which hold up to 12,600, or about 563 flops each. The top therefore has 65 scan
+ports: port j = 11k + i carries cluster k chain i (j = 0 to 43), and ports 44 to
+64 carry the top's own chains.
+
+A lockup latch stands wherever a chain passes between ``clk`` and ``ring_clk`` or
+between a cluster and the top. Clock gates take ``scan_en`` on their test enable,
+and a flop with an asynchronous reset gets a scan mux. ASAP7 scan flops have only
+an inverted output, so chains invert. The scan ports exist in the RTL with outputs
+tied low, and the chains are stitched in the layout flow.
 
 A shift simulation runs through every chain of the final netlists with an
 alternating pattern and the reset ports inactive. A gate-level simulation of the
@@ -528,28 +596,38 @@ every output drives 5 fF. The worst top port path leaves (1,111 - 33 - 28 - 555)
 / 1.05 = 471 ps for the 450 ps budget, and ``sout_ready`` leaves 524 ps for its
 500 ps.
 
-The cluster port budgets follow. Each cluster is held to its own share of a path
-across its edge, and the rest of the 950 ps goes outside. The port delay is the
-outside share after derate, 1.05 x (950 - cluster share), rounded to 5 ps, so
-that in the cluster's own timing the cluster gets its share plus the 50 ps that
-the cross-edge allowance holds back for the parting clocks.
+Each cluster keeps its own share of every path across its edge. In the cluster's
+own timing the share grows by the 5% derate, and the rest of the 1,111 - 33 =
+1,078 ps is the outside delay of the port, 1,078 - 1.05 x share, rounded. The
+port budgets count from the mean clock arrival at the registers, and every
+minimum delay is 0. They are listed below in ps.
 
-==================================  ====  =======  ==============================  =======  =====  ==========
-Port group                          Edge  Dir.     Cluster share                   Share    Out.   Port delay
-==================================  ====  =======  ==============================  =======  =====  ==========
-``op_``                             N     in       pin to D register               150      800    840
-``sin_``                            W     in       pin to west register            150      800    840
-``sout_``, ``copy_tx_``             E     out      T1 register to pin              150      800    840
-``copy_rx_``                        E     in       pin, bypass, operand register   650      300    315
-``cfg_``, ``bist_``, ``srst``       N     in, out  pin to register, register out   150      800    840
-``scan_``, ``test_mode``            N     in, out  shift mode only                 n/a      n/a    5,000
-==================================  ====  =======  ==============================  =======  =====  ==========
+==========================================  ====  ====  ==========================================  =====  =======
+Ports                                       Edge  Dir.  Cluster path                                Share  Outside
+==========================================  ====  ====  ==========================================  =====  =======
+``op_``, ``cfg_``, ``bist_``, ``scan_in``   N     in    pin to edge register                        100    973
+``sin_data``                                W     in    pin, past the west banks, to its register   300    763
+``srst``                                    N     in    pin to every synchronous-reset flop         400    658
+``copy_rx_``                                E     in    pin, bypass, operand register               650    396
+``test_mode``, ``scan_en``                  N     in    tree to every scan flop and clock gate      500    553
+``sout_``, ``copy_tx_``                     E     out   T1 register to pin                          150    920
+``cfg_``, ``bist_``, ``scan_out``           N     out   register to pin                             150    920
+==========================================  ====  ====  ==========================================  =====  =======
 
-Every minimum delay is 0. The outside shares fit the top's planned paths:
-the issue path needs 900 - 150 = 750 ps of its 800, the copy T1 to T2 path 550
-ps, and the copy T2 to R path 200 ps of its 300. ``srst`` is registered at the
-cluster's north edge before it fans out. A flat timing run across the hierarchy
-checks the sums.
+The stream input keeps 300 ps because the west banks stand between its pins and
+its registers. The top's stream buffer feeds those pins from registers that stand
+level with the cluster, within the 763 ps outside. ``srst`` is not registered
+inside the cluster, so its share covers the whole reset tree. ``test_mode`` and
+``scan_en`` are timed against their share only in the layout flow, where they are
+free, because every sign-off mode sets them by case analysis. In scan shift every
+port has 5,000 ps outside at the 10 ns period. In the layout flow, where
+``scan_en`` is free, the scan ports take a setup multicycle of 9 core cycles (hold
+8), which times them at the shift period and keeps their hold check at speed.
+
+The outside shares fit the top's planned paths. The issue path keeps 800 ps of
+its 900 ps at the top, the copy T1 to T2 path 550 ps beside the cluster's 150 ps,
+and the copy T2 to R path 200 ps beside the cluster's 650 ps. A flat timing run
+across the hierarchy checks the sums.
 
 Multipliers are mapped in LVT first, and SLVT is used only where LVT misses,
 within 25% of the cells at each level.

@@ -7,8 +7,8 @@ import sys
 from vexec_model import (
     ADDR_ID, ADDR_PARITY_INJECT, ADDR_PARITY_STATUS, ALU_ADD, ALU_ADDS, ALU_MOV,
     ALU_MOVI, ALU_SAT, ALU_SEL, ALU_SHRA, ID_VALUE, MAC_MAC, MAC_MACZ, MAC_MUL,
-    MAC_MULLO, MAC_RDACC, RING_RESP_ERR, RING_RESP_OK, VexecModel, decode, encode,
-    estimate_cycles, lanes_of, min_distance, read_cycles, vector_of)
+    MAC_MULLO, MAC_RDACC, RING_RESP_ERR, RING_RESP_OK, Schedule, VexecModel, decode,
+    encode, estimate_cycles, lanes_of, min_distance, read_cycles, vector_of)
 
 
 def reg(cluster, number):
@@ -153,6 +153,66 @@ def test_read_cycles_and_distances():
     remote = one(3, alu_op=ALU_MOV, alu_dst=reg(3, 6), alu_src_a=reg(0, 5), alu_mask=0xFF)
     assert min_distance(local, remote) == 5
     assert estimate_cycles([local] * 10)["cycles"] == 10
+
+
+def test_write_delays_and_empty_masks():
+    # MAC at W+1, ALU at W+2 and stream-in at W+3 on one register at four lanes
+    schedule = Schedule(4)
+    bundle = one(2, mac_op=MAC_MULLO, mac_dst=7, mac_src_a=reg(2, 1), mac_src_b=reg(2, 1), mac_mask=0xFF,
+                 alu_op=ALU_MOVI, alu_dst=reg(2, 7), alu_mask=0x0F, sin_en=1, sin_dst=7, sin_mask=0x03)
+    assert schedule.issue(bundle) == 0
+    assert schedule.last_write[(2, 7)] == 9
+    assert sorted(cycle for cluster, bank, cycle in schedule.bank_port if cluster == 2) == [7, 8, 9]
+
+    # a reader waits for the slower of two writes of one register
+    both = one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=0x0F,
+               alu_op=ALU_MOVI, alu_dst=5, alu_mask=0xF0)
+    assert min_distance(both, one(0, alu_op=ALU_MOV, alu_dst=6, alu_src_a=5, alu_mask=0xFF), 4) == 3
+
+    # a slot with lane mask 0 reserves no port and holds no reader
+    product = one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=0)
+    reader = one(0, alu_op=ALU_MOV, alu_dst=6, alu_src_a=5, alu_mask=0xFF)
+    assert min_distance(product, reader, 4) == 1
+    schedule = Schedule(4)
+    schedule.issue(one(1, alu_op=ALU_MOVI, alu_dst=reg(3, 4), alu_mask=0, sin_en=1, sin_dst=8, sin_mask=0))
+    assert not schedule.bank_port and len(schedule.switch_port) == 1
+
+    # the stream-in pop of an empty mask still happens
+    model = VexecModel(mac_lanes=4)
+    model.push_beat(splat(0x1234))
+    model.transfer(one(0, sin_en=1, sin_dst=3, sin_mask=0))
+    assert model.stream_in == [] and model.register(0, 3) == 0
+
+
+def test_copy_waits():
+    # copies to one cluster take consecutive switch cycles in source cluster order
+    schedule = Schedule(4)
+    schedule.issue({0: dict(valid=1, alu_op=ALU_MOVI, alu_dst=reg(3, 5), alu_mask=0xFF),
+                    1: dict(valid=1, alu_op=ALU_MOVI, alu_dst=reg(3, 9), alu_mask=0xFF)})
+    assert sorted(schedule.switch_port) == [(3, 6), (3, 7)]
+    assert (schedule.last_write[(3, 5)], schedule.last_write[(3, 9)]) == (8, 9)
+
+    # a copy lands after its destination's own writes of the bundle
+    schedule = Schedule(4)
+    schedule.issue({3: dict(valid=1, mac_op=MAC_MULLO, mac_dst=5, mac_src_a=reg(3, 1), mac_src_b=reg(3, 2),
+                            mac_mask=0xFF, alu_op=ALU_MOVI, alu_dst=reg(3, 5), alu_mask=0xFF,
+                            sin_en=1, sin_dst=5, sin_mask=0xFF),
+                    0: dict(valid=1, alu_op=ALU_MOVI, alu_dst=reg(3, 5), alu_mask=0x01)})
+    assert schedule.last_write[(3, 5)] == 10
+
+    # a later local write of a copied register waits until it lands after the copy
+    copy = one(0, alu_op=ALU_MOVI, alu_dst=reg(3, 5), alu_mask=0xFF)
+    later = one(3, alu_op=ALU_MOVI, alu_dst=reg(3, 5), alu_mask=0xFF)
+    assert min_distance(copy, later, 4) == 3
+
+
+def test_mac_slot_after_two_read_cycles():
+    wide = one(0, mac_op=MAC_MACZ, mac_src_a=1, mac_src_b=5, mac_mask=0xFF)
+    narrow = one(1, mac_op=MAC_MACZ, mac_src_a=reg(1, 1), mac_src_b=reg(1, 2), mac_mask=0xFF)
+    assert read_cycles(wide) == 2
+    assert min_distance(wide, narrow, 4) == 3
+    assert min_distance(narrow, narrow, 4) == 2
+    assert min_distance(narrow, narrow, 8) == 1
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

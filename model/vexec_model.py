@@ -66,7 +66,7 @@ WRITE_STAGE = 6
 COPY_SEND_STAGE = 5
 COPY_SWITCH_STAGE = 6
 COPY_WRITE_STAGE = 8
-MAX_WRITE_DELAY = 2
+MAX_WRITE_DELAY = 3
 MAX_COPY_WAIT = 3
 
 
@@ -236,15 +236,18 @@ def remote_operands(bundle):
 
 
 def local_writes(k, slot):
-    """Register writes of one cluster slot in its own cluster, in write order."""
+    """Register writes of one cluster slot in its own cluster, in write order.
+
+    A slot with lane mask 0 writes nothing, so it is left out.
+    """
     writes = []
     if not slot["valid"]:
         return writes
-    if slot["mac_op"] in MAC_WRITES_REG:
+    if slot["mac_op"] in MAC_WRITES_REG and slot["mac_mask"]:
         writes.append(("mac", slot["mac_dst"]))
-    if slot["alu_op"] in ALU_ACTIVE and split_register(slot["alu_dst"])[0] == k:
+    if slot["alu_op"] in ALU_ACTIVE and split_register(slot["alu_dst"])[0] == k and slot["alu_mask"]:
         writes.append(("alu", split_register(slot["alu_dst"])[1]))
-    if slot["sin_en"]:
+    if slot["sin_en"] and slot["sin_mask"]:
         writes.append(("sin", slot["sin_dst"]))
     return writes
 
@@ -515,11 +518,33 @@ class Schedule:
     def _mac_write_stage(self):
         return WRITE_STAGE + (1 if self.mac_lanes == 4 else 0)
 
+    def _write_offsets(self, k, slot):
+        """(register, cycle after issue at K = 1) of each local write of one cluster slot.
+
+        The MAC write takes its own stage. A later slot takes the first cycle from W
+        on, at most W + 3, that is not an earlier slot's cycle in the same bank and
+        not before an earlier slot's write of the same register.
+        """
+        placed = []
+        for kind, reg in local_writes(k, slot):
+            if kind == "mac":
+                placed.append((reg, self._mac_write_stage()))
+                continue
+            for offset in range(WRITE_STAGE, WRITE_STAGE + MAX_WRITE_DELAY + 1):
+                if not any((other % BANKS == reg % BANKS and at == offset) or
+                           (other == reg and at > offset) for other, at in placed):
+                    placed.append((reg, offset))
+                    break
+            else:
+                raise ModelError(f"cluster {k}: no write delay places the bundle's writes")
+        return placed
+
     def _earliest(self, slots):
         start = self.next_free
         uses_mac = any(slot["mac_op"] in MAC_ACTIVE for slot in slots)
         if uses_mac:
-            start = max(start, self.mac_free)
+            # The MAC slot is counted from X1, which moves with K - 1.
+            start = max(start, self.mac_free - (read_cycles(slots) - 1))
         for k, slot in enumerate(slots):
             for name, cluster, reg in used_sources(slot):
                 if cluster == k:
@@ -533,45 +558,59 @@ class Schedule:
         shift = reads - 1
         ports, switch, plan, landed = set(), set(), [], {}
 
-        # local writes, later slots of one bank delayed
+        # local writes: delays come from the bundle's own slots, and an older
+        # reservation or an older write landing later holds the bundle
         for k, slot in enumerate(slots):
-            for kind, reg in local_writes(k, slot):
-                base = t + shift + (self._mac_write_stage() if kind == "mac" else WRITE_STAGE)
-                newest = max(landed.get((k, reg), -1), self.last_write.get((k, reg), -1))
-                for cycle in range(base, base + MAX_WRITE_DELAY + 1):
-                    port = (k, reg % BANKS, cycle)
-                    if port not in self.bank_port and port not in ports and cycle > newest:
-                        ports.add(port)
-                        landed[(k, reg)] = cycle
-                        plan.append(("write", k, (k, reg), cycle))
-                        break
-                else:
+            for reg, offset in self._write_offsets(k, slot):
+                cycle = t + shift + offset
+                port = (k, reg % BANKS, cycle)
+                if port in self.bank_port or cycle <= self.last_write.get((k, reg), -1):
                     return None
+                ports.add(port)
+                landed[(k, reg)] = cycle
+                plan.append(("write", k, (k, reg), cycle))
 
-        # copies by source cluster, each landing after every older write of its register
+        # copies: those to one destination take consecutive switch cycles in source
+        # cluster order, from the first wait at which all of them fit. An older write
+        # of a copy's register that lands after its earliest receive cycle holds the bundle.
+        by_destination = {}
         for k, slot in enumerate(slots):
             target = copy_of(k, slot)
             if target is None:
                 continue
             if t + shift + COPY_SEND_STAGE < self.send_free[k]:
                 return None
-            cluster, reg = target
-            newest = max(landed.get(target, -1), self.last_write.get(target, -1))
-            for wait in range(MAX_COPY_WAIT + 1):
-                hop = t + shift + COPY_SWITCH_STAGE + wait
-                cycle = t + shift + COPY_WRITE_STAGE + wait
-                port = (cluster, reg % BANKS, cycle)
-                if (cluster, hop) in self.switch_port or (cluster, hop) in switch:
-                    continue
-                if port in self.bank_port or port in ports or cycle <= newest:
-                    continue
-                switch.add((cluster, hop))
-                ports.add(port)
-                landed[target] = cycle
-                plan.append(("copy", k, target, wait))
-                break
+            writes = slot["alu_mask"] != 0
+            if writes and self.last_write.get(target, -1) > t + shift + COPY_WRITE_STAGE:
+                return None
+            by_destination.setdefault(target[0], []).append((k, target, writes))
+
+        for cluster, copies in by_destination.items():
+            for first in range(MAX_COPY_WAIT + 1):
+                if first + len(copies) - 1 > MAX_COPY_WAIT:
+                    return None
+                fits = True
+                for rank, (k, target, writes) in enumerate(copies):
+                    hop = t + shift + COPY_SWITCH_STAGE + first + rank
+                    cycle = t + shift + COPY_WRITE_STAGE + first + rank
+                    if (cluster, hop) in self.switch_port:
+                        fits = False
+                    if writes and ((cluster, target[1] % BANKS, cycle) in self.bank_port or
+                                   (cluster, target[1] % BANKS, cycle) in ports or
+                                   landed.get(target, -1) >= cycle):
+                        fits = False
+                if fits:
+                    break
             else:
                 return None
+            for rank, (k, target, writes) in enumerate(copies):
+                wait = first + rank
+                switch.add((cluster, t + shift + COPY_SWITCH_STAGE + wait))
+                if writes:
+                    cycle = t + shift + COPY_WRITE_STAGE + wait
+                    ports.add((cluster, target[1] % BANKS, cycle))
+                    landed[target] = cycle
+                plan.append(("copy" if writes else "empty copy", k, target, wait))
         return ports, switch, plan
 
     def _insert_copies(self, slots):
@@ -611,26 +650,27 @@ class Schedule:
         for k, slot in enumerate(slots):
             if not slot["valid"]:
                 continue
-            if slot["mac_op"] in MAC_WRITES_REG:
-                self.ready[(k, slot["mac_dst"])] = t + shift + self.distance["product"]
             if slot["mac_op"] in MAC_WRITES_ACC:
                 self.acc_ready[k] = t + shift + self.distance["accumulate"]
-            if slot["alu_op"] in ALU_ACTIVE and split_register(slot["alu_dst"])[0] == k:
-                self.ready[(k, split_register(slot["alu_dst"])[1])] = t + shift + self.distance["alu"]
-            if slot["sin_en"]:
-                self.ready[(k, slot["sin_dst"])] = t + shift + self.distance["stream_in"]
+            # A later write of a register never makes an older, slower one readable sooner.
+            for kind, reg in local_writes(k, slot):
+                source = {"mac": "product", "alu": "alu", "sin": "stream_in"}[kind]
+                ready = t + shift + self.distance[source]
+                self.ready[(k, reg)] = max(self.ready.get((k, reg), 0), ready)
         for kind, k, target, detail in plan:
             if kind == "write":
                 self.last_write[target] = detail
-            else:
-                self.ready[target] = t + shift + self.distance["copy"] + detail
-                self.send_free[k] = t + shift + COPY_SWITCH_STAGE + detail
+                continue
+            self.send_free[k] = t + shift + COPY_SWITCH_STAGE + detail
+            if kind == "copy":
+                ready = t + shift + self.distance["copy"] + detail
+                self.ready[target] = max(self.ready.get(target, 0), ready)
                 self.last_write[target] = t + shift + COPY_WRITE_STAGE + detail
 
         # structural
         self.next_free = t + reads
         if any(slot["mac_op"] in MAC_ACTIVE for slot in slots):
-            self.mac_free = t + (2 if self.mac_lanes == 4 else 1)
+            self.mac_free = t + shift + (2 if self.mac_lanes == 4 else 1)
 
         # counts
         for k, slot in enumerate(slots):

@@ -23,8 +23,8 @@ package vexec_pkg;
   localparam int SBUF_DEPTH      = 64;
   localparam int SBUF_MACROS     = 8;
 
-  localparam int CLUSTER_CHAINS  = 10;
-  localparam int TOP_CHAINS      = 18;
+  localparam int CLUSTER_CHAINS  = 11;
+  localparam int TOP_CHAINS      = 21;
   localparam int SCAN_CHAINS_TOP = CLUSTERS * CLUSTER_CHAINS + TOP_CHAINS;
 
   // ---------------------------------------------------------------- field widths

@@ -427,7 +427,7 @@ module vexec
   // Clusters
   // --------------------------------------------------------------------------
   // Scan chains are stitched in the layout. Cluster k takes scan_in chains
-  // 8k to 8k+7, and every scan output is 0 until then.
+  // CLUSTER_CHAINS*k onward, and every scan output is 0 until then.
 
   cluster u_cluster0 (
     .clk               (clk),
