@@ -107,13 +107,14 @@ foreach group {north_out east_out} {
 }
 
 # ---------------------------------------------------------------- layout flow
-# The layout flow leaves scan_en free, so the scan ports and the scan data
-# inputs of every flop are timed at the core period there. Scan shift runs at
-# 10 ns, which the shift mode times, so in the flow the scan ports get the
-# shift period as a multicycle and only their hold is repaired at speed.
+# The layout flow leaves test_mode and scan_en free, so the scan ports, the
+# test controls and every scan data input are timed at the core period there.
+# Shift runs at 10 ns, which the shift mode times, and the sign-off modes hold
+# the controls constant, so in the flow they get the shift period as a
+# multicycle and keep their hold check at speed.
 if {$sdc_mode eq "flow"} {
-  set_multicycle_path -setup 9 -from [get_ports {scan_in*}]
-  set_multicycle_path -hold  8 -from [get_ports {scan_in*}]
+  set_multicycle_path -setup 9 -from [get_ports {scan_in* scan_en test_mode}]
+  set_multicycle_path -hold  8 -from [get_ports {scan_in* scan_en test_mode}]
   set_multicycle_path -setup 9 -to   [get_ports {scan_out*}]
   set_multicycle_path -hold  8 -to   [get_ports {scan_out*}]
 }

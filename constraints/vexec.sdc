@@ -74,6 +74,9 @@ set ring_outside [at_mean_arrival ring_clk]
 set tap_outside  [at_mean_arrival tck]
 
 # core clock interfaces: outside share in ps, functional and scan shift
+# The tester samples scan_out only in shift. In the other modes a chain's last
+# flop still drives it through its exit lockup latch, which opens on the falling
+# edge, so the port keeps the whole period there and no outside share.
 set core_ports [dict create \
   op_in     [list [get_ports {op_valid* op_mac_* op_alu_* op_sin_*}] input  445 5000] \
   op_out    [list [get_ports {op_stall}]                            output 445 5000] \
@@ -82,7 +85,7 @@ set core_ports [dict create \
   sout_in   [list [get_ports {sout_ready}]                          input  500 5000] \
   sout_out  [list [get_ports {sout_valid sout_data*}]               output 500 5000] \
   scan_in   [list [get_ports {scan_in*}]                            input  445 5000] \
-  scan_out  [list [get_ports {scan_out*}]                           output 445 5000] \
+  scan_out  [list [get_ports {scan_out*}]                           output   0 5000] \
   test_in   [list [get_ports {test_mode scan_en}]                   input  555 5000] \
 ]
 dict for {group entry} $core_ports {
@@ -137,3 +140,16 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Status crossing into the TAP: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# ---------------------------------------------------------------- layout flow
+# The layout flow leaves test_mode and scan_en free, so the scan ports, the
+# test controls and every scan data input are timed at the core period there.
+# Shift runs at 10 ns, which the shift mode times, and the sign-off modes hold
+# the controls constant, so in the flow they get the shift period as a
+# multicycle and keep their hold check at speed.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 9 -from [get_ports {scan_in* scan_en test_mode}]
+  set_multicycle_path -hold  8 -from [get_ports {scan_in* scan_en test_mode}]
+  set_multicycle_path -setup 9 -to   [get_ports {scan_out*}]
+  set_multicycle_path -hold  8 -to   [get_ports {scan_out*}]
+}

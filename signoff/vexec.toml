@@ -1,7 +1,7 @@
 # ============================================================================
 # vexec.toml : sign-off of the block top
 # ============================================================================
-include = "signoff/vexec.limits.toml"
+include = ["signoff/vexec.limits.toml", "signoff/vexec_power_sources.toml"]
 design = "designs/vexec.json"
 patience = 3
 
@@ -39,10 +39,11 @@ name      = ["scan_in*", "test_mode", "scan_en"]
 modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.445]
 
+# scan_out is sampled only in shift; elsewhere the exit latch keeps the period.
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func", "capture", "bist"]
-output_ns = [0.0, 0.445]
+output_ns = [0.0, 0.0]
 
 # ---------------------------------------------------------------- macros
 [[macro]]

@@ -124,20 +124,21 @@ def check(args, settings, die, straps):
         failures.append(f"sources for {sorted(sources)}, wanted VDD and VSS")
 
     # Each point to the bump of its net whose pad covers it
+    point_failures = []
     fed = {}
     for net, points in sources.items():
         for point in points:
             if len(point) != 3 or point[0] != "M9":
-                failures.append(f"{net} point {point} is not on M9")
+                point_failures.append(f"{net} point {point} is not on M9")
                 continue
             _, x, y = point
             if not any(abs(x - sx) < TOLERANCE and low - TOLERANCE <= y <= high + TOLERANCE
                        for sx, low, high in straps.get(net, [])):
-                failures.append(f"{net} point ({x}, {y}) is on no M9 strap of {net}")
+                point_failures.append(f"{net} point ({x}, {y}) is on no M9 strap of {net}")
             owners = [b for b in expected if b[0] == net and
                       abs(x - b[1]) <= pad / 2 + TOLERANCE and abs(y - b[2]) <= pad / 2 + TOLERANCE]
             if len(owners) != 1:
-                failures.append(f"{net} point ({x}, {y}) lies under {len(owners)} pads of {net}")
+                point_failures.append(f"{net} point ({x}, {y}) lies under {len(owners)} pads of {net}")
                 continue
             fed.setdefault(owners[0], []).append((x, y))
 
@@ -161,6 +162,8 @@ def check(args, settings, die, straps):
             failures.append(f"{bump[0]} bump at ({bump[1]}, {bump[2]}) has {len(fed[bump])} points, "
                             f"its straps take {wanted}")
 
+    # Faults of the array first, then those of single points
+    failures.extend(point_failures)
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     if len(failures) > 20:

@@ -43,13 +43,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ------------------------------------------------------------------------------
 # Cluster column
 # ------------------------------------------------------------------------------
-# Cluster 0 stands at the north, under the north strip.
-set cluster_x [expr {$core_x + $west_strip}]
+# Cluster 0 stands at the north, under the north strip. Each cluster's
+# origin is snapped to the common multiple of the M4 to M7 track pitches,
+# because both levels start their tracks at the same offsets, so that its
+# pins lie on the top's tracks.
+set cluster_x [snap [expr {$core_x + $west_strip}] $cluster_grid]
 set cluster_y {}
 set index 0
 foreach inst $clusters {
   set y [expr {$core_y + $core_height - $north_rows * $row_height \
     - ($index + 1) * $cluster_height - $index * $channel}]
+  set y [snap $y $cluster_grid]
   lappend cluster_y $y
   place_macro -macro_name [$inst getName] -location [list $cluster_x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
@@ -73,9 +77,10 @@ foreach inst $macros {
   set cluster [expr {$index / 2}]
   set middle [expr {[lindex $cluster_y $cluster] + $cluster_height / 2 - $core_y}]
   set y [expr {$core_y + [snap $middle $row_height] - ($index % 2) * $macro_height}]
-  place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation MY -exact
+  place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation MY
   $inst setPlacementStatus FIRM
-  puts [format "buffer macro %d at %.3f %.3f MY: %s" $index $macro_x $y [$inst getName]]
+  lassign [$inst getLocation] x y
+  puts [format "buffer macro %d at %.3f %.3f MY: %s" $index [microns $x] [microns $y] [$inst getName]]
   incr index
 }
 

@@ -5,10 +5,9 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 
 set stage [file rootname [file tail $::env(STAGE_IN)]]
-if {[info exists ::env(PATHS_CLOCKS)] && $::env(PATHS_CLOCKS) eq "propagated"} {
-  set_propagated_clock [all_clocks]
+if {![info exists ::env(STAGE_SPEF)]} {
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 set report_file $out_dir/${stage}_paths.rpt
 set summary_file $out_dir/${stage}_paths.figures

@@ -33,3 +33,90 @@ check_pins_constrained
 
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# ------------------------------------------------------------------------------
+# Scan exit latches
+# ------------------------------------------------------------------------------
+# Once the chains are stitched, the lockup latch at the exit of each cluster
+# chain is fixed beside its scan_out pin. The latch passes data from the
+# falling edge, which leaves about 80 ps to the port and none for the wire
+# down from the cluster's north edge.
+proc free_site {row x width occupied} {
+  set step [[$row getSite] getWidth]
+  set left [lindex [$row getOrigin] 0]
+  set right [expr {$left + [$row getSiteCount] * $step - $width}]
+  set y [lindex [$row getOrigin] 1]
+  set start [expr {$left + (($x - $left) / $step) * $step}]
+  for {set offset 0} {$offset < 400} {incr offset} {
+    foreach candidate [list [expr {$start + $offset * $step}] [expr {$start - $offset * $step}]] {
+      if {$candidate < $left || $candidate > $right} {
+        continue
+      }
+      set clear 1
+      foreach box $occupied {
+        lassign $box x0 y0 x1 y1
+        if {$candidate < $x1 && $candidate + $width > $x0 && $y >= $y0 && $y < $y1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+set exit_latches {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_lockup_cluster*_out [$inst getName]]} {
+    lappend exit_latches $inst
+  }
+}
+
+if {$exit_latches ne {}} {
+  set block [ord::get_db_block]
+  set south_limit [expr {[[$block getCoreArea] yMin] + [dbu [expr {$south_rows * $row_height}]]}]
+  set south_rows_list {}
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] < $south_limit} {
+      lappend south_rows_list [list [lindex [$row getOrigin] 1] $row]
+    }
+  }
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+        [string match TAPCELL* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      if {[$box yMin] < $south_limit} {
+        lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach latch $exit_latches {
+    regexp {scan_lockup_cluster(\d+)_(\d+)_out} [$latch getName] -> cluster chain
+    set pin [$block findBTerm "$scan_out_port\[[expr {$cluster * $cluster_chains + $chain}]\]"]
+    set pin_box [$pin getBBox]
+    set width [[$latch getMaster] getWidth]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+    set placed 0
+    foreach pair [lsort -integer -index 0 $south_rows_list] {
+      set row [lindex $pair 1]
+      set site_x [free_site $row $x $width $occupied]
+      if {$site_x ne "" && abs($site_x - $x) < [dbu 5.0]} {
+        set y [lindex [$row getOrigin] 1]
+        $latch setOrient [$row getOrient]
+        $latch setLocation $site_x $y
+        $latch setPlacementStatus FIRM
+        lappend occupied [list $site_x $y [expr {$site_x + $width}] [expr {$y + [[$latch getMaster] getHeight]}]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no free site for [$latch getName] beside [$pin getName]"
+    }
+  }
+  puts "scan exit latches: [llength $exit_latches] fixed beside their pins"
+}

@@ -10,7 +10,16 @@ set block_views      {cluster}
 # ------------------------------------------------------------------------------
 set die_margin_x     $top_margin_x
 set die_margin_y     $top_margin_y
+
+# The north strip holds the operation input, issue control, TAP, ring and
+# BIST. At the plan's 20 um the issue registers did not fit and spread down
+# the side strips beside the clusters they drive. 148 rows (40 um) hold
+# them. The block keeps its ratio by wider side strips, and the cluster,
+# whose outline reads the common value, is not changed by it.
+set north_rows       148
+
 set cluster_master   cluster
+set cluster_grid     0.192
 set cluster_halo_x   1.080
 set cluster_halo_y   3.000
 
@@ -18,7 +27,8 @@ set cluster_halo_y   3.000
 # Stream buffer macros
 # ------------------------------------------------------------------------------
 # Macros 2k and 2k+1 hold the quarter of cluster k and stand level with it,
-# mirrored so that their pins face east into the prefetch logic.
+# mirrored so that their pins face east into the prefetch logic. The placer
+# moves each by less than a track, so that its M4 pins lie on tracks.
 set macro_pattern    fakeregfile_64x64
 set buffer_west      4.320
 set macro_halo_x     1.080
