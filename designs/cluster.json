@@ -8,7 +8,7 @@
     "top": "vexec_tb",
     "files": ["rtl/top/*.sv", "tb/*.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "instance": "dut.u_cluster0",
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -12,7 +12,7 @@
     "top": "vexec_tb",
     "files": ["tb/*.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=hazards", "+test=banks", "+test=copies", "+test=stream",
