@@ -280,9 +280,13 @@ lanes where the consumer's ALU slot has its stream-out flag) to the landing
 register of that read slot in the consumer cluster, and every other slot and
 cluster is empty. An inserted copy bundle carries at most one remote operand from
 each source cluster to each destination port, so a bundle needs one copy bundle
-for each source cluster and each destination port conflict. The held bundle
-issues 4 cycles after the last of them when nothing else holds it, and takes the
-last operands from ``copy_rx_`` through its bypass. The landing register keeps each operand for the bundle's later read
+for each source cluster and each destination port conflict. The first copy
+bundle issues in the cycle after the held bundle reaches Q, because Q forms it
+from the held bundle's decoded sources, and further copy bundles follow at least
+2 cycles apart. The held bundle issues exactly 4 cycles after the last of them
+when nothing else holds it, and takes the last operands from ``copy_rx_``
+through its bypass. With one remote operand and no other hold, the consumer
+therefore issues 5 cycles after the bundle ahead of it. The landing register keeps each operand for the bundle's later read
 cycles. A landing destination is sent as ``op_alu_dst`` = {cluster, 1, reg} with
 reg[1:0] naming the read slot (0 MAC a, 1 MAC b, 2 ALU a, 3 ALU b).
 
