@@ -71,7 +71,7 @@ set_load 5 [all_outputs]
 # Outside share of each cluster interface, from the path budgets of the
 # architecture plan (before the 5% derate). The cluster keeps its own share
 # times 1.05, and the outside delay is the rest of 1111 - 33 ps:
-#   op_, cfg_, bist_ in         pin to the edge register   100 ps   973
+#   op_, cfg_, bist_ in         pin to the edge register   150 ps   920
 #   sin_ in                     pin past the west banks    300 ps   763
 #   srst in                     pin to every reset flop    400 ps   658
 #   copy_rx_ in                 pin, bypass, operand reg   650 ps   396
@@ -93,7 +93,7 @@ if {$shift_mode} {
   set budget [dict create north_in 5000 west_in 5000 east_in 5000 reset_in 5000 test_in 5000 \
                           north_out 5000 east_out 5000]
 } else {
-  set budget [dict create north_in 973 west_in 763 east_in 396 reset_in 658 test_in 553 \
+  set budget [dict create north_in 920 west_in 763 east_in 396 reset_in 658 test_in 553 \
                           north_out 920 east_out 920]
 }
 

@@ -609,7 +609,7 @@ minimum delay is 0. They are listed below in ps.
 ==========================================  ====  ====  ==========================================  =====  =======
 Ports                                       Edge  Dir.  Cluster path                                Share  Outside
 ==========================================  ====  ====  ==========================================  =====  =======
-``op_``, ``cfg_``, ``bist_``, ``scan_in``   N     in    pin to edge register                        100    973
+``op_``, ``cfg_``, ``bist_``, ``scan_in``   N     in    pin to edge register                        150    920
 ``sin_data``                                W     in    pin, past the west banks, to its register   300    763
 ``srst``                                    N     in    pin to every synchronous-reset flop         400    658
 ``copy_rx_``                                E     in    pin, bypass, operand register               650    396
@@ -618,8 +618,11 @@ Ports                                       Edge  Dir.  Cluster path            
 ``cfg_``, ``bist_``, ``scan_out``           N     out   register to pin                             150    920
 ==========================================  ====  ====  ==========================================  =====  =======
 
-The stream input keeps 300 ps because the west banks stand between its pins and
-its registers. The top's stream buffer feeds those pins from registers that stand
+The north inputs keep 150 ps because the 5% derate on a clock tree of about
+225 ps takes the reference and capture registers apart by about 20 ps, late for
+one check and early for the other, so 100 ps could not hold both setup and hold
+(runs/cluster-routed-timing.rst). The stream input keeps 300 ps because the west
+banks stand between its pins and its registers. The top's stream buffer feeds those pins from registers that stand
 level with the cluster, within the 763 ps outside. ``srst`` is not registered
 inside the cluster, so its share covers the whole reset tree. ``test_mode`` and
 ``scan_en`` are timed against their share only in the layout flow, where they are

@@ -33,7 +33,7 @@ sdc  = ["constraints/cluster_bist.sdc"]
 [[timing.port]]
 name      = ["op_*", "cfg_parity_clear*", "cfg_parity_inject", "bist_mode", "bist_start", "scan_in*"]
 modes     = ["func", "capture", "bist"]
-input_ns  = [0.0, 0.973]
+input_ns  = [0.0, 0.920]
 
 [[timing.port]]
 name      = ["sin_*"]
