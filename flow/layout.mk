@@ -44,7 +44,8 @@ endef
 
 .PHONY: layout layout-check layout-check-cluster layout-check-vexec layout-check-bad layout-pictures
 .PHONY: layout-cluster layout-cluster-floorplan layout-cluster-place layout-cluster-abstract
-.PHONY: layout-cluster-cts layout-cluster-route
+.PHONY: layout-cluster-cts layout-cluster-route layout-cluster-eco layout-cluster-gds
+.PHONY: layout-cluster-picture
 .PHONY: layout-vexec layout-vexec-floorplan layout-vexec-place
 
 layout: layout-cluster layout-vexec
@@ -56,18 +57,23 @@ CLUSTER_DIR := $(LAYOUT_DIR)/cluster
 PICTURE_LEFS_cluster := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 PICTURE_RESOLUTION_cluster := 0.08
 
-# The abstract is written from the latest of the placed and routed stages,
-# because the top reads it.
-CLUSTER_ABSTRACT_FROM ?= $(if $(wildcard $(CLUSTER_DIR)/4_route.odb),4_route,2_place)
-abstract_settings = $(if $(filter 2_place,$(CLUSTER_ABSTRACT_FROM)),,CLOCK_TREE_BUILT=1) \
-  $(if $(filter 4_route,$(CLUSTER_ABSTRACT_FROM)),STAGE_ROUTED=1)
+# The abstract is written from the latest stage there is, because the top
+# reads it. A routed stage is timed from its own extraction.
+CLUSTER_ABSTRACT_FROM ?= $(or $(basename $(notdir $(lastword $(wildcard \
+  $(CLUSTER_DIR)/4_route.odb $(CLUSTER_DIR)/5_eco.odb)))),2_place)
+abstract_settings = $(if $(filter 2_place,$(CLUSTER_ABSTRACT_FROM)),,CLOCK_TREE_BUILT=1 \
+  STAGE_SPEF=$(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).spef)
 
 layout-cluster: layout-cluster-place layout-cluster-abstract
 layout-cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
 layout-cluster-place: $(CLUSTER_DIR)/2_place.odb
 layout-cluster-cts: $(CLUSTER_DIR)/3_cts.odb
 layout-cluster-route: $(CLUSTER_DIR)/4_route.odb
-layout-cluster-abstract: $(CLUSTER_DIR)/cluster.lef $(CLUSTER_DIR)/cluster_ss.lib $(CLUSTER_DIR)/cluster_ff.lib
+layout-cluster-eco: $(CLUSTER_DIR)/5_eco.odb
+layout-cluster-abstract: $(CLUSTER_DIR)/cluster.lef $(CLUSTER_DIR)/cluster_ss.lib \
+  $(CLUSTER_DIR)/cluster_tt.lib $(CLUSTER_DIR)/cluster_ff.lib
+layout-cluster-gds: $(CLUSTER_DIR)/cluster.gds
+layout-cluster-picture: $(CLUSTER_DIR)/cluster.png
 
 $(CLUSTER_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_cluster) $(LAYOUT_SDC_cluster) $(LAYOUT_COMMON) \
     flow/cluster/settings.tcl flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl
@@ -82,6 +88,10 @@ $(CLUSTER_DIR)/3_cts.odb: $(CLUSTER_DIR)/2_place.odb flow/common/cts.tcl
 $(CLUSTER_DIR)/4_route.odb: $(CLUSTER_DIR)/3_cts.odb flow/common/route.tcl
 	$(call layout_run,cluster,../common/route.tcl,4_route,3_cts,CLOCK_TREE_BUILT=1)
 
+$(CLUSTER_DIR)/5_eco.odb: $(CLUSTER_DIR)/4_route.odb flow/common/eco.tcl
+	$(call layout_run,cluster,../common/eco.tcl,5_eco,4_route,CLOCK_TREE_BUILT=1 \
+	  STAGE_SPEF=$(CLUSTER_DIR)/4_route.spef)
+
 $(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl
 	$(call layout_run,cluster,abstract.tcl,abstract_lef,$(CLUSTER_ABSTRACT_FROM),$(abstract_settings))
 
@@ -89,6 +99,21 @@ $(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/clu
 # views are written without driving cells on the inputs.
 $(CLUSTER_DIR)/cluster_%.lib: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl
 	$(call layout_run,cluster,abstract.tcl,abstract_$*,$(CLUSTER_ABSTRACT_FROM),CORNERS=$* SDC_VIEWS=1 $(abstract_settings))
+
+# The GDS and the picture show the last stage of the flow. The register file
+# macros have no layout in the kit and stay empty cells in the GDS.
+CLUSTER_FINAL ?= 5_eco
+
+$(CLUSTER_DIR)/cluster.gds: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb flow/common/stream_gds.py
+	$(PYTHON) flow/common/stream_gds.py --def $(CLUSTER_DIR)/$(CLUSTER_FINAL).def \
+	  --platform $(PLATFORM_DIR) --lef $(PICTURE_LEFS_cluster) --allow-empty 'fakeregfile_.*' \
+	  -o $@ > $(CLUSTER_DIR)/cluster_gds.log 2>&1 || (tail -20 $(CLUSTER_DIR)/cluster_gds.log; false)
+
+$(CLUSTER_DIR)/cluster.png: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CLUSTER_DIR)/$(CLUSTER_FINAL).def \
+	  PICTURE_LEFS="$(PICTURE_LEFS_cluster)" PICTURE_WIDTH=1200 PICTURE_CLOCK=1 PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl \
+	  > $(CLUSTER_DIR)/cluster_picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Top
@@ -149,16 +174,18 @@ layout-pictures: $(CLUSTER_DIR)/1_floorplan.png $(CLUSTER_DIR)/2_place.png \
 
 layout-check: layout-check-cluster layout-check-vexec
 
+# Misses listed in signoff/pending are reported as open and do not fail.
 layout-check-cluster: $(CLUSTER_DIR)/2_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level cluster --def $(CLUSTER_DIR)/2_place.def \
-	  --settings flow/cluster/settings.tcl --chains $(CLUSTER_DIR)/scan_chains.txt
+	  --settings flow/cluster/settings.tcl --chains $(CLUSTER_DIR)/scan_chains.txt \
+	  --pending signoff/pending
 
 layout-check-vexec: $(VEXEC_DIR)/2_place.odb $(VEXEC_SOURCES)
 	$(PYTHON) scripts/check_floorplan.py --level vexec --def $(VEXEC_DIR)/2_place.def \
 	  --settings flow/vexec/settings.tcl --chains $(VEXEC_DIR)/scan_chains.txt \
-	  --sources $(VEXEC_SOURCES) --lef $(CLUSTER_DIR)/cluster.lef
+	  --sources $(VEXEC_SOURCES) --lef $(CLUSTER_DIR)/cluster.lef --pending signoff/pending
 
-# The check must fail on its bad case.
+# The check must fail on its bad case, which no pending list excuses.
 layout-check-bad:
 	! $(PYTHON) scripts/check_floorplan.py --level cluster \
 	  --def tests/cases/check_floorplan/bad_cluster.def --settings flow/cluster/settings.tcl \

@@ -32,6 +32,55 @@ R8      cluster  third synthesis      placement  -111.3   -127.9    -11.2       
 R9      cluster  third synthesis      placement  +21.1    0.0       -12.2       0         --    198.9 x 60.5 (0.570)
 R10     cluster  third synthesis      tree       -8.3     -57.1     -19.9       --        --    198.9 x 60.5 (0.582)
 R10     cluster  third synthesis      routing    -58.7    -9559.9   -7.3        151       0     198.9 x 60.5 (0.593)
+R11     cluster  tree, 8 scan ports   placement  +42.1    0.0       -11.2       0         --    209.0 x 63.7 (0.575)
+R11     cluster  tree, 8 scan ports   tree       +0.2     0.0       -23.3       --        --    209.0 x 63.7 (0.591)
+R11     cluster  tree, 8 scan ports   routing    -75.1    -5879.0   +1.1        1533      0     209.0 x 63.7 (0.601)
+R12     cluster  tree, 10 scan ports  placement  +25.3    0.0       0.0         0         --    220.4 x 67.2 (0.539)
+R12     cluster  tree, 10 scan ports  tree       -0.2     -0.3      -37.1       --        --    220.4 x 67.2 (0.548)
+R12     cluster  tree, 10 scan ports  global     -10.9    -336.4    -21.7       45        --    220.4 x 67.2 (0.555)
+R12     cluster  tree, 10 scan ports  routing    -11.0    -312.4    -36.8       --        0     220.4 x 67.2 (0.555)
+R12     cluster  tree, 10 scan ports  ECO        -50.7    -691.0    -34.6       --        0     220.4 x 67.2 (0.552)
+R13     cluster  commit c2b1316       placement  +29.2    0.0       -0.2        0         --    220.4 x 67.0 (0.540)
+R13     cluster  commit c2b1316       tree       -0.5     -0.5      -33.4       --        --    220.4 x 67.0 (0.550)
+R13     cluster  commit c2b1316       global     -6.3     -33.7     -28.3       68        --    220.4 x 67.0 (0.556)
+R13     cluster  commit c2b1316       routing    -11.0    -85.7     -29.8       --        0     220.4 x 67.0 (0.556)
+R13     cluster  commit c2b1316       ECO        -56.1    -4875.0   +2.7        --        0     220.4 x 67.0 (0.556)
+R14     cluster  commit c2b1316       placement  +29.2    0.0       -0.2        0         --    220.4 x 67.0 (0.540)
+R14     cluster  commit c2b1316       tree       -0.5     -0.5      -33.5       --        --    220.4 x 67.0 (0.552)
+R14     cluster  commit c2b1316       global     -32.6    -2781.9   -12.9       60        --    220.4 x 67.0 (0.559)
+R14     cluster  commit c2b1316       routing    -37.4    -2612.5   -6.6        --        0     220.4 x 67.0 (0.559)
+R14     cluster  commit c2b1316       ECO        -31.3    -2448.1   +0.1        --        0     220.4 x 67.0 (0.563)
+R15     cluster  commit c2b1316       ECO        +0.2     0.0       +4.7        --        0     220.4 x 67.0 (0.563)
+R16     cluster  commit c2b1316       placement  +47.8    0.0       0.0         0         --    220.4 x 67.0 (0.542)
+R16     cluster  commit c2b1316       tree       +0.2     0.0       +1.8        --        --    220.4 x 67.0 (0.552)
+R16     cluster  commit c2b1316       global     0.0      0.0       -3.9        85        --    220.4 x 67.0 (0.556)
+R16     cluster  commit c2b1316       routing    -7.3     -65.8     +2.7        --        0     220.4 x 67.0 (0.556)
+R16     cluster  commit c2b1316       ECO        -0.6     -0.6      +6.2        --        0     220.4 x 67.0 (0.560)
+R17     cluster  tree, 11 scan ports  placement  +50.4    0.0       +0.4        0         --    220.2 x 67.2 (0.544)
+R17     cluster  tree, 11 scan ports  tree       -0.6     -0.9      +3.3        --        --    220.2 x 67.2 (0.554)
+R17     cluster  tree, 11 scan ports  global     -7.2     -36.7     -8.0        61        --    220.2 x 67.2 (0.562)
+R17     cluster  tree, 11 scan ports  routing    -8.1     -54.1     +3.1        --        0     220.2 x 67.2 (0.562)
+R17     cluster  tree, 11 scan ports  ECO        +1.4     0.0       +6.6        --        0     220.2 x 67.2 (0.565)
+V1      vexec    top A, R4 abstract   placement  -1261.0  -2752768  -9.5        0         --    254.3 x 305.6 (0.863)
+V2      vexec    top A, R4 abstract   placement  -438.5   -415563   -9.4        4         --    254.3 x 305.6 (0.863)
+V3      vexec    top A, R4 abstract   placement  -2625.6  -5259655  -11.8       40000     --    254.3 x 305.6 (0.879)
+V4      vexec    top B, R4 abstract   placement  -790.2   -389713   -8.7        13902     --    254.3 x 305.6 (0.884)
+V5      vexec    top B, R4 abstract   placement  -338.6   -501147   -8.0        0         --    271.0 x 325.6 (0.772)
+V6      vexec    top C, R4 abstract   placement  -367.5   -353611   -8.5        0         --    271.0 x 325.6 (0.774)
+V7      vexec    top C, R4 abstract   placement  -270.1   -150603   -9.5        0         --    271.0 x 325.6 (0.772)
+V8      vexec    top D, R10 abstract  placement  -581.8   -1055093  -8.8        0         --    260.2 x 312.7 (0.773)
+V8      vexec    top D, R10 abstract  tree       -633.8   -749035   +3.6        --        --    260.2 x 312.7 (0.782)
+V9      vexec    top D, R10 abstract  placement  -183.9   -153381   -10.9       0         --    260.2 x 312.7 (0.772)
+V9      vexec    top D, R10 abstract  tree       -437.5   -386744   +4.2        --        --    260.2 x 312.7 (0.783)
+V10     vexec    top D, R10 abstract  placement  -183.9   -153381   -10.9       0         --    260.2 x 312.7 (0.772)
+V10     vexec    top D, R10 abstract  tree       -437.5   -385062   +4.0        --        --    260.2 x 312.7 (0.780)
+V11     vexec    top E, R10 abstract  placement  -6.2     -6.2      +2.4        0         --    260.2 x 312.7 (0.772)
+V11     vexec    top E, R10 abstract  tree       -462.0   -46037    +6.2        --        --    260.2 x 312.7 (0.783)
+V12     vexec    top E, R10 abstract  placement  -181.8   -209      +2.2        0         --    260.2 x 312.7 (0.772)
+V13     vexec    top F, R10 abstract  placement  -125.7   -6674     +1.9        0         --    260.2 x 312.7 (0.772)
+V13     vexec    top F, R10 abstract  tree       -560.0   -52778    +6.5        --        --    260.2 x 312.7 (0.780)
+V13     vexec    top F, R10 abstract  global     -616.3   -91493    +8.2        1626      --    260.2 x 312.7 (0.792)
+V13     vexec    top F, R10 abstract  routing    -500.7   -73025    +5.9        --        0     260.2 x 312.7 (0.792)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -60,11 +109,61 @@ paths are the stream input ports (sin_data to sin_d, -58.7 ps) and the scan
 inputs, whose hold buffers the flow constraints, with scan_en free, also
 time at 1.111 ns. Hold misses by 7.3 ps at FF on scan_in[5].
 
+R11 to R14 use the constraints of commit bbf64c6 (stream input share of
+300 ps, scan ports at the shift period) and are synthesized apart from the
+top's build: R11 from the working tree with eight scan ports (39,101
+cells, 6,139 flops), R12 from the working tree with ten (42,486 cells,
+6,153 flops), R13 to R16 from commit c2b1316 (41,613 cells, 6,152 flops).
+From R12 on, the core is sized from the placed cell area
+(cluster-core-size.rst), every port has a buffer, the hold margin is 6 ps,
+fillers follow the detailed route, and the routed rows are timed from the
+extraction. Global is the global route with its repair, before detailed
+routing, and its overflow counts the gcell edges over their adjusted
+capacity. ECO is the repair on the routed database
+(cluster-routed-timing.rst). From R12 on, Hold is the worse of FF and SS,
+except at R12's global route (FF). R11's routed row is the global route's
+estimate, which the extraction did not replace. R14 is R13's flow without
+the hold-first step and the delay cells, run by make into
+build/layout/cluster. Its only setup misses are the north inputs, whose
+share of the cycle could not hold both setup and hold, and four stream
+outputs by at most 1.5 ps. R15 is R14's routed database repaired again
+with the constraints of commit 68b2a48, which give the north inputs
+150 ps, and with 5 ps of setup in hand in the ECO. R16 is the whole flow
+again with those constraints, run by make into build/layout/cluster. One
+north input path (op_sin_mask[3] to d_bundle[5]) misses by 0.6 ps after
+its ECO. The ten chains of R12 to R16 hold 615 or 616 flops, over the
+limit of 600, which the floorplan check fails (cluster-scan-chains.rst).
+R17 is R16's flow on the working tree of commit 68b2a48 with eleven scan
+ports (41,587 cells, 6,284 flops), run by make into build/layout/cluster,
+and its views, GDS and picture stand there. It meets setup and hold at
+both corners after the ECO (setup +1.4 ps, hold +6.6 ps at FF and
++22.4 ps at SS), routes without a violation, and passes the floorplan
+check with eleven chains of 571 and 572 flops.
+
+V1 to V10 place the synthesized top (top A to D in vexec-placement.rst) with
+the flow of their time. V5 and later have a north strip of 148 rows, and V9
+has the cluster and buffer macro pins on the top's tracks. Their WNS counts
+the paths from test_mode and scan_en, which only the flow constraints time.
+V9's worst register path is -130.3 ps at placement, inside the issue
+control.
+
+V11 to V13 place tops E and F (vexec-closure.rst), synthesized from commit
+c2b1316's issue control with the cluster as a black box, because the R10
+abstract has eight scan ports and the RTL eleven. The issue control meets
+in all three. Their worst register paths are -6.2 ps at placement (V11, a
+scan entry latch), -22.6 ps (V13, an issue field to u_cluster2), and
+-219.4 ps after routing (V13, the stream buffer's BIST select into its
+macros). V13 routed without design repair on the global routes.
+
 2. Records
 ==========
 
 The runs that decided something have their own records:
 
 - cluster-macro-array.rst: where the register file macros stand (R1, R2, R4).
-- cluster-scan-chains.rst: chain length of the first synthesis (R2, R4).
+- cluster-scan-chains.rst: chain length, from eight to eleven chains (R2 to R17).
 - cluster-bank-split.rst: banks on both sides of the datapath (R6 to R9).
+- cluster-core-size.rst: core sized from the placed cell area (R10 to R13).
+- cluster-routed-timing.rst: routed timing, north inputs and the ECO (R10 to R17).
+- vexec-placement.rst: first placements and clock tree of the top (V1 to V10).
+- vexec-closure.rst: issue control at placement, clock tree and routing of the top (V11 to V13).

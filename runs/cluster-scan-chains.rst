@@ -23,3 +23,19 @@ of its own), or a cluster of at most 4,800 flops. The stitching script
 takes its chain count from the scan ports, so no layout setting changes
 with it. Until then the chains are stitched over the limit, so that
 placement goes on, and the check fails.
+
+3. Ten and eleven chains
+========================
+
+With ten scan ports (R12 to R16) the cluster had 6,152 or 6,153 flops,
+about 650 more than the plan's 5,500, so its chains held 615 and 616
+flops and the check still failed:
+
+::
+
+    FAIL chain length           longest 616, limit 600
+    PASS chain balance          615 to 616
+
+The package then set eleven cluster chains (CLUSTER_CHAINS = 11). R17
+stitches 6,284 flops into eleven chains of 571 and 572, and the check
+passes. No layout setting changed with it.

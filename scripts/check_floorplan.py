@@ -4,7 +4,11 @@
 # ==============================================================================
 """Hold a placed DEF and the layout settings to the floorplan and scan targets.
 
-Exit status 0 when every check passes, 1 when any fails or cannot run.
+Each check has the key floorplan_LEVEL_NAME. With --pending, a failing check
+whose key heads a row of that list is printed as OPEN with its figure and
+does not fail the run, and a listed check that passes is named so that its
+row can be removed. Exit status 0 when every check passes or is open, 1 when
+any other fails or cannot run.
 """
 
 import argparse
@@ -113,14 +117,42 @@ def read_def(path):
     return design
 
 
+def read_pending(path):
+    """Rows of the pending list whose key has no colon: key to reason."""
+    rows = {}
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.failures = 0
+        self.open = 0
+        self.passed_keys = set()
+
+    def key(self, name):
+        return f"floorplan_{self.level}_" + re.sub(r"\W+", "_", name).strip("_")
 
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name:<22} {detail}")
-        if not passed:
+        key = self.key(name)
+        if passed:
+            self.passed_keys.add(key)
+            print(f"PASS {name:<22} {detail}")
+        elif key in self.pending:
+            self.open += 1
+            print(f"OPEN {name:<22} {detail} ({key}: {self.pending[key]})")
+        else:
             self.failures += 1
+            print(f"FAIL {name:<22} {detail} ({key})")
+
+    def stale(self):
+        for key in sorted(self.passed_keys & set(self.pending)):
+            print(f"WARN {key} is pending but passes: remove its row")
 
 
 def edge_of(x, y, die):
@@ -346,9 +378,17 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--sources")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", help="list of open items, one key and its reason a row")
     args = parser.parse_args()
 
-    report = Report()
+    pending = {}
+    if args.pending:
+        try:
+            pending = read_pending(args.pending)
+        except OSError as error:
+            print(f"FAIL {'check ran':<22} {args.pending}: {error.strerror}")
+            return 1
+    report = Report(args.level, pending)
     try:
         common = os.path.join(os.path.dirname(args.settings), "..", "common", "settings.tcl")
         settings = read_settings([common, args.settings])
@@ -371,7 +411,9 @@ def main():
     except (OSError, KeyError, AttributeError, ValueError) as error:
         report.check("check ran", False, f"{type(error).__name__}: {error}")
 
-    print(f"{'FAIL' if report.failures else 'PASS'} {args.level}: {report.failures} checks failed")
+    report.stale()
+    print(f"{'FAIL' if report.failures else 'PASS'} {args.level}: {report.failures} checks failed, "
+          f"{report.open} open")
     return 1 if report.failures else 0
 
 

@@ -7,8 +7,8 @@ patience = 2
 
 [files]
 synth = "build/synth/cluster/cluster.v"
-def   = "build/layout/cluster/final.def"
-gds   = "build/layout/cluster/final.gds"
+def   = "build/layout/cluster/5_eco.def"
+gds   = "build/layout/cluster/cluster.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -4,10 +4,9 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 
-# A routed stage is extracted, an earlier one estimated from its placement.
-if {[info exists ::env(STAGE_ROUTED)] && $::env(STAGE_ROUTED)} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
+# Behind the tree the parasitics are already in, from the stage's extraction
+# or estimated from its placement.
+if {![info exists ::clock_tree_built]} {
   estimate_parasitics -placement
 }
 

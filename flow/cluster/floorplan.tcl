@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows are added until the top, built around four of these, is 1.2 times as
-# tall as wide.
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+# The utilization counts the cell area at placement, which the taps, the port
+# buffers and the repair make larger than the netlist's. Rows are added until
+# the top, built around four of these, is 1.2 times as tall as wide.
+set placed_area [expr {$cell_area * $placed_growth}]
+set core_area   [expr {($placed_area + $macro_area) / $utilization}]
 set rows        [expr {3 * $band_rows + 2 * $edge_rows}]
 while 1 {
   set core_height [expr {$rows * $row_height}]
@@ -50,8 +52,8 @@ set core_y      $die_margin_y
 set die_width   [expr {$core_width + 2 * $die_margin_x}]
 set die_height  [expr {$core_height + 2 * $die_margin_y}]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.1f um2, %.1f um2 placed, macros %.1f um2, core %.3f x %.3f um" \
+  $cell_area $placed_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -8,12 +8,15 @@ set block_views      {}
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core is (cell area + macro area) / utilization. Its height is at least
+# The core is (cell area at placement + macro area) / utilization. The cell
+# area at placement is the scan netlist's times placed_growth, the ratio of
+# the two that the last placement measured. The core's height is at least
 # three macro bands of 63 rows with four rows above and below them, and more
 # where the block's aspect asks for it. The extra rows go between the bands,
 # where they carry the M2 and M4 routes that cross the macro columns. The
 # width follows from the area.
 set utilization      0.54
+set placed_growth    1.08
 set band_rows        63
 set edge_rows        4
 set die_margin_x     1.080

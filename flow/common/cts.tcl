@@ -106,9 +106,9 @@ detailed_placement
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints find only once the tree stands.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # ------------------------------------------------------------------------------
@@ -122,12 +122,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $out_dir/3_cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -digits 1 > $out_dir/3_cts_hold.rpt
-report_clock_skew -digits 1 > $out_dir/3_cts_skew.rpt
-report_design_area
-
+write_reports 3_cts
 save_stage 3_cts
 write_figures 3_cts
+write_port_clocks 3_cts

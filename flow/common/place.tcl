@@ -21,6 +21,9 @@ source $flow_dir/$level/pins.tcl
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# Every port that switches gets a buffer of its own, as the electrical rules
+# of sign-off ask.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 
@@ -32,11 +35,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $out_dir/2_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/2_place_hold.rpt
-report_design_area
-
+write_reports 2_place
 save_stage 2_place
 write_figures 2_place
 

@@ -82,6 +82,7 @@ proc write_figures {name {parasitics placement}} {
     puts $figures "setup_wns_ps   [format %.1f [expr {1e12 * [sta::worst_slack_scene $ss max]}]]"
     puts $figures "setup_tns_ps   [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
     puts $figures "hold_wns_ps    [format %.1f [expr {1e12 * [sta::worst_slack_scene $ff min]}]]"
+    puts $figures "hold_ss_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $ss min]}]]"
   }
   close $figures
 }
@@ -102,4 +103,146 @@ proc write_overflow {name report} {
   set figures [open $out_dir/$name.figures a]
   puts $figures "overflow_gcells $count"
   close $figures
+}
+
+# ------------------------------------------------------------------------------
+# Clock arrival at the port registers
+# ------------------------------------------------------------------------------
+# The port budgets count from the registers' mean clock arrival, and sign-off
+# holds every register on a port path to within 30 ps of that mean at each
+# corner. The arrival of a register is taken midway between its early and
+# late clock arrival, as sign-off takes it. Macros and clock gates are no
+# sinks of the tree and are left out.
+proc register_arrivals {clock corner} {
+  set pattern [format {\(%s \^\) r (-?[\d.]+):(-?[\d.]+)} $clock]
+  set arrivals {}
+  set block [ord::get_db_block]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name [$pin instance]]
+    set master [[$block findInst $name] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp $pattern $text -> early late]} {
+      dict set arrivals $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+# Registers that an input port reaches or that drive an output port. Clock
+# ports and the test controls, constant in every timed mode, are left out.
+proc port_registers {} {
+  set skip {scan_en test_mode}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip [get_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  return $registers
+}
+
+proc write_port_clocks {name} {
+  global out_dir corners
+  set report [open $out_dir/${name}_port_clocks.rpt w]
+  set figures [open $out_dir/$name.figures a]
+  set registers [port_registers]
+  foreach clock [all_clocks] {
+    set clock [get_name $clock]
+    foreach corner $corners {
+      set arrivals [register_arrivals $clock $corner]
+      if {![dict size $arrivals]} {
+        continue
+      }
+      set values [dict values $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set offsets {}
+      dict for {register arrival} $arrivals {
+        if {[dict exists $registers $register]} {
+          lappend offsets [list [expr {$arrival - $mean}] $register]
+        }
+      }
+      puts $report [format "%s %s: %d registers, mean %.1f ps, from %.1f to %.1f ps" $clock $corner \
+        [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      if {![llength $offsets]} {
+        continue
+      }
+      set offsets [lsort -real -index 0 $offsets]
+      lassign [lindex $offsets 0] early early_name
+      lassign [lindex $offsets end] late late_name
+      puts $report [format "%s %s: %d port registers, earliest %+.1f ps (%s), latest %+.1f ps (%s)" \
+        $clock $corner [llength $offsets] $early $early_name $late $late_name]
+      puts $figures [format "port_clock_%s_%s %+.1f %+.1f" $clock $corner $early $late]
+    }
+  }
+  close $report
+  close $figures
+}
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+proc write_reports {name} {
+  global out_dir
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out_dir/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $out_dir/${name}_hold.rpt
+  report_clock_skew -digits 1 > $out_dir/${name}_skew.rpt
+  report_design_area
+}
+
+proc write_drc_count {name report} {
+  global out_dir
+  set violations 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*bbox} $line]} {
+        incr violations
+      }
+    }
+    close $stream
+  }
+  set figures [open $out_dir/$name.figures a]
+  puts $figures "drc_violations $violations"
+  close $figures
+}
+
+# Skew and insertion delay of every clock at the slow corner, for the clock
+# tree check. The last stage that changes the tree writes it.
+proc write_clock_tree_report {} {
+  global out_dir
+  with_output_to_variable units report_units
+  set report [open $out_dir/clock_tree.rpt w]
+  puts $report $units
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach command [list \
+        [list report_clock_skew -setup -clock $name -scenes ss -digits 1] \
+        [list report_clock_skew -hold -clock $name -scenes ss -digits 1] \
+        [list report_clock_latency -clock $name -scenes ss -digits 1]] {
+      with_output_to_variable text $command
+      puts $report $text
+    }
+  }
+  close $report
 }

@@ -15,7 +15,12 @@ foreach {layer adjustment} $route_adjustments {
 file delete -force $out_dir/4_route_congestion.rpt
 global_route -congestion_report_file $out_dir/4_route_congestion.rpt -verbose
 
+# The constraints are read again, so that the port budgets count from the
+# mean clock arrival with the routed clock nets.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
@@ -24,42 +29,44 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
+# The routing is judged here, before the detailed route.
+estimate_parasitics -global_routing
+write_figures 4_route_global global
+write_overflow 4_route_global $out_dir/4_route_congestion.rpt
+
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there;
 # it stays for other kits and for the top.
 repair_antennas
 
 # ------------------------------------------------------------------------------
-# Detailed route
+# Detailed route and fill
 # ------------------------------------------------------------------------------
 detailed_route -output_drc $out_dir/4_route_drc.rpt -verbose 1
 check_antennas
 
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
+filler_placement $fill_masters
+global_connect
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage 4_route
 
+# ------------------------------------------------------------------------------
+# Extraction and reports
+# ------------------------------------------------------------------------------
+# The timer takes the extraction only from a SPEF, one read for each corner.
+# The constraints are read again so that the port budgets count from the
+# mean clock arrival with the extracted wires.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $out_dir/4_route_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -digits 1 > $out_dir/4_route_hold.rpt
-report_clock_skew -digits 1 > $out_dir/4_route_skew.rpt
-report_design_area
-
-write_figures 4_route extracted
-set violations 0
-if {[file exists $out_dir/4_route_drc.rpt]} {
-  set stream [open $out_dir/4_route_drc.rpt]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*bbox} $line]} {
-      incr violations
-    }
-  }
-  close $stream
+write_spef $out_dir/4_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/4_route.spef
 }
-set figures [open $out_dir/4_route.figures a]
-puts $figures "drc_violations $violations"
-close $figures
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+write_reports 4_route
+write_figures 4_route extracted
+write_drc_count 4_route $out_dir/4_route_drc.rpt
+write_port_clocks 4_route
+write_clock_tree_report

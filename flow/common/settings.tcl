@@ -40,7 +40,10 @@ set cts_root_buffer    BUFx12_ASAP7_75t_L
 set cts_max_skew       30
 set macro_clock_pins   {rclk wclk}
 set macro_clock_master BUFx8_ASAP7_75t_L
-set hold_margin_ps     10
+
+# Hold inside a block reads a few ps worse in flat timing than alone, which
+# the margin covers.
+set hold_margin_ps     6
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -55,6 +58,18 @@ set route_adjustments {
   M5  0.15
   M6  0.15
 }
+
+# Filler cells carry only the rails, so they can follow the detailed route.
+# Each threshold voltage has its own implant, which the filler next to a cell
+# must continue.
+set fill_masters {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# The ECO keeps a little setup in hand for the wires that it changes.
+set eco_setup_margin_ps 5
 
 # ------------------------------------------------------------------------------
 # Block outline

@@ -16,8 +16,8 @@ set_thread_count $threads
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
-# SS times setup, FF times hold. Every threshold voltage is read, because
-# synthesis and repair may mix them.
+# SS times setup, FF times hold, and TT serves only the typical timing view.
+# Every threshold voltage is read, because synthesis and repair may mix them.
 set corners {ss ff}
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
@@ -25,7 +25,7 @@ if {[info exists ::env(CORNERS)]} {
 define_corners {*}$corners
 
 foreach corner $corners {
-  set tag [dict get {ss SS ff FF} $corner]
+  set tag [dict get {ss SS tt TT ff FF} $corner]
   foreach vt $vt_flavors {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty -corner $corner \
@@ -66,22 +66,6 @@ if {[info exists ::env(STAGE_IN)]} {
   link_design $level
 }
 
-# Timing views leave out the driving cells, whose delay would otherwise count
-# into every arc of the view.
-if {[info exists ::env(SDC_VIEWS)]} {
-  set ::sdc_views 1
-}
-
-# Behind the tree the port budgets count from the registers' mean clock
-# arrival, and the clocks are propagated.
-if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SDC)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-
 # Clock nets on M5, whose resistance is a third of the mean the kit assumes.
 # M8 and M9 carry no resistance in the kit's values, so they are added.
 source $platform_dir/setRC.tcl
@@ -90,6 +74,34 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 set_wire_rc -clock -layer M5
 
 set_dont_use $dont_use
+
+# ------------------------------------------------------------------------------
+# Parasitics and constraints
+# ------------------------------------------------------------------------------
+# Timing views leave out the driving cells, whose delay would otherwise count
+# into every arc of the view.
+if {[info exists ::env(SDC_VIEWS)]} {
+  set ::sdc_views 1
+}
+
+# Behind the tree the port budgets count from the register nearest the mean
+# clock arrival, and the constraints pick that register as they are read. The
+# wires must be known by then, so a routed stage reads its extraction and a
+# placed one is estimated first.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+  if {[info exists ::env(STAGE_SPEF)]} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(STAGE_SPEF)
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+}
+read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
   source $::env(LAYOUT_HOOK)

@@ -120,3 +120,91 @@ if {$exit_latches ne {}} {
   }
   puts "scan exit latches: [llength $exit_latches] fixed beside their pins"
 }
+
+# ------------------------------------------------------------------------------
+# Scan entry latches
+# ------------------------------------------------------------------------------
+# The entry latch of a cluster chain also opens on the falling edge, so the
+# wire from it to the cluster's scan_in pin has half a period. The channels
+# have no rows, and the placer left the latches of the lower clusters between
+# their pin and the scan_in port on the south edge, up to 200 um from the
+# pin. Each is fixed on the free site nearest its pin. The port side is timed
+# as a multicycle path.
+proc nearest_free_site {rows x y width occupied} {
+  set candidates {}
+  foreach row $rows {
+    set step [[$row getSite] getWidth]
+    set left [lindex [$row getOrigin] 0]
+    set right [expr {$left + [$row getSiteCount] * $step - $width}]
+    set row_x [expr {max($left, min($x, $right))}]
+    set distance [expr {abs($row_x - $x) + abs([lindex [$row getOrigin] 1] - $y)}]
+    lappend candidates [list $distance $row $row_x]
+  }
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
+    lassign $candidate distance row row_x
+    set site_x [free_site $row $row_x $width $occupied]
+    if {$site_x ne "" && abs($site_x - $row_x) < [dbu 5.0]} {
+      return [list $row $site_x]
+    }
+  }
+  return ""
+}
+
+set entry_latches {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_lockup_cluster*_in [$inst getName]]} {
+    lappend entry_latches $inst
+  }
+}
+
+if {$entry_latches ne {}} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+        [string match TAPCELL* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set window [dbu 20.0]
+  set fixed {}
+  foreach latch $entry_latches {
+    set pin ""
+    foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      error "[$latch getName] drives no cluster pin"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set width [[$latch getMaster] getWidth]
+    set x [expr {$pin_x - $width / 2}]
+
+    set rows {}
+    foreach row [$block getRows] {
+      if {abs([lindex [$row getOrigin] 1] - $pin_y) < $window} {
+        lappend rows $row
+      }
+    }
+    set occupied {}
+    foreach box [concat $taps $fixed] {
+      if {abs([lindex $box 1] - $pin_y) < $window} {
+        lappend occupied $box
+      }
+    }
+    set site [nearest_free_site $rows $x $pin_y $width $occupied]
+    if {$site eq ""} {
+      error "no free site for [$latch getName] near [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    lassign $site row site_x
+    set y [lindex [$row getOrigin] 1]
+    $latch setOrient [$row getOrient]
+    $latch setLocation $site_x $y
+    $latch setPlacementStatus FIRM
+    lappend fixed [list $site_x $y [expr {$site_x + $width}] [expr {$y + [[$latch getMaster] getHeight]}]]
+  }
+  puts "scan entry latches: [llength $entry_latches] fixed beside their cluster pins"
+}

@@ -95,9 +95,9 @@ set bump_pad         20.0
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Cluster chains pass through the top from scan_in[10k+j] to scan_out[10k+j].
-# The top's own 18 chains follow them.
-set cluster_chains   10
+# Cluster chains pass through the top from scan_in[11k+j] to scan_out[11k+j].
+# The top's own 21 chains follow them.
+set cluster_chains   11
 set scan_enable      scan_en
 set scan_in_port     scan_in
 set scan_out_port    scan_out

@@ -1,0 +1,105 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed database
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+# Cells as routed
+# ------------------------------------------------------------------------------
+# Each cell's master and place are kept, so that the nets of every cell that
+# the repair adds, sizes or moves can be routed again.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Only the cells of failing paths change, and none moves, so that few nets
+# lose their wires. The new wires can cost a path that has just met a few ps,
+# which the setup margin keeps in hand.
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
+  -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves -skip_placing_again
+
+# The routed cells are locked while the new and resized ones are legalized,
+# so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of the changed cells lose their wires and are routed anew.
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed_cells cells added or changed, [dict size $changed_nets] nets routed again"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+detailed_route -output_drc $out_dir/5_eco_drc.rpt -verbose 1
+
+filler_placement $fill_masters
+global_connect
+
+save_stage 5_eco
+
+# ------------------------------------------------------------------------------
+# Extraction and reports
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_eco.spef
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+write_reports 5_eco
+write_figures 5_eco extracted
+write_drc_count 5_eco $out_dir/5_eco_drc.rpt
+write_port_clocks 5_eco
+write_clock_tree_report
