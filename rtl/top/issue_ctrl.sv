@@ -231,6 +231,7 @@ module issue_ctrl
 
   // ---------------------------------------------------------------- inserted copy bundle
   logic                                                  cb_valid;
+  logic [CLUSTERS-1:0]                                   cb_select;
   logic                                                  cb_ok;
   logic [CLUSTERS-1:0]                                   cb_en;
   logic [CLUSTERS-1:0][1:0]                              cb_dst;
@@ -575,19 +576,25 @@ module issue_ctrl
     end
   end
 
+  // cb_select holds one copy of cb_valid for each cluster. It switches that
+  // cluster's fields to the copy bundle, so that no single flop drives the
+  // field selects of all four clusters down the column.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cb_valid <= 1'b0;
-      cb_ok    <= 1'b0;
-      cb_en    <= '0;
+      cb_valid  <= 1'b0;
+      cb_select <= '0;
+      cb_ok     <= 1'b0;
+      cb_en     <= '0;
     end else if (clear) begin
-      cb_valid <= 1'b0;
-      cb_ok    <= 1'b0;
-      cb_en    <= '0;
+      cb_valid  <= 1'b0;
+      cb_select <= '0;
+      cb_ok     <= 1'b0;
+      cb_en     <= '0;
     end else begin
-      cb_valid <= q_valid && q_pending_any && !issue_copy;
-      cb_ok    <= form_ok;
-      cb_en    <= form_en;
+      cb_valid  <= q_valid && q_pending_any && !issue_copy;
+      cb_select <= {CLUSTERS{q_valid && q_pending_any && !issue_copy}};
+      cb_ok     <= form_ok;
+      cb_en     <= form_en;
     end
   end
 
@@ -674,7 +681,7 @@ module issue_ctrl
       cl_op_sin_mask[c*LANES +: LANES]               = q_sin_mask[c*LANES +: LANES];
       cl_op_sin_wdelay[c*WDELAY_BITS +: WDELAY_BITS] = q_write_delay[c][WR_SIN];
 
-      if (cb_valid) begin
+      if (cb_select[c]) begin
         cl_op_reads[c*2 +: 2]                          = 2'd0;
         cl_op_mac_op[c*MAC_OP_BITS +: MAC_OP_BITS]     = MAC_NOP;
         cl_op_alu_op[c*ALU_OP_BITS +: ALU_OP_BITS]     = ALU_MOV;
@@ -705,6 +712,9 @@ module issue_ctrl
   // cannot issue beside it.
   one_issuer : assert property (@(posedge clk) disable iff (!rst_n)
     cb_valid |-> (q_pending != '0));
+
+  select_copies : assert property (@(posedge clk) disable iff (!rst_n)
+    cb_select == {CLUSTERS{cb_valid}});
 
   write_order : assert property (@(posedge clk) disable iff (!rst_n)
     !(bundle_pop && head_order_conflict));

@@ -214,21 +214,30 @@ module stream_buffer
   // Macros and BIST muxes
   // --------------------------------------------------------------------------
   // Macro m holds beat bits [64m+63:64m], so macros 2k and 2k+1 hold the
-  // quarter of cluster k.
-  logic                  macro_ren;
-  logic                  macro_wen;
-  logic [ADDR_BITS-1:0]  macro_raddr;
-  logic [ADDR_BITS-1:0]  macro_waddr;
-
-  assign macro_ren   = bist_mode_q ? engine_ren   : read_issue;
-  assign macro_raddr = bist_mode_q ? engine_raddr : read_row;
-  assign macro_wen   = bist_mode_q ? engine_wen   : in_valid;
-  assign macro_waddr = bist_mode_q ? engine_waddr : write_row;
-
+  // quarter of cluster k. Each macro has its own copy of the BIST select
+  // beside it: one flop driving the muxes of all eight macros down the west
+  // strip missed by 219 ps once hold buffers landed on its trunk (run V13).
   for (genvar m = 0; m < SBUF_MACROS; m++) begin : g_macro
+    logic                  bist_select;
+    logic                  macro_ren;
+    logic                  macro_wen;
+    logic [ADDR_BITS-1:0]  macro_raddr;
+    logic [ADDR_BITS-1:0]  macro_waddr;
     logic [MACRO_BITS-1:0] macro_wdata;
 
-    assign macro_wdata = bist_mode_q ? engine_wdata : in_data[m*MACRO_BITS +: MACRO_BITS];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bist_select <= 1'b0;
+      end else begin
+        bist_select <= bist_mode;
+      end
+    end
+
+    assign macro_ren   = bist_select ? engine_ren   : read_issue;
+    assign macro_raddr = bist_select ? engine_raddr : read_row;
+    assign macro_wen   = bist_select ? engine_wen   : in_valid;
+    assign macro_waddr = bist_select ? engine_waddr : write_row;
+    assign macro_wdata = bist_select ? engine_wdata : in_data[m*MACRO_BITS +: MACRO_BITS];
 
     sram_64x64 u_sram (
       .clk   (clk),
