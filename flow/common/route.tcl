@@ -22,7 +22,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 global_route -start_incremental
-repair_design
+# At the top, design repair on global routes buffered nearly every net that
+# crosses the clusters (18,215 nets, 19,195 buffers in V11) and the global
+# route then overflowed, so the top leaves it to the placement stage.
+if {$route_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

@@ -44,6 +44,7 @@ set macro_clock_master BUFx8_ASAP7_75t_L
 # Hold inside a block reads a few ps worse in flat timing than alone, which
 # the margin covers.
 set hold_margin_ps     6
+set route_repair_design 1
 
 # ------------------------------------------------------------------------------
 # Routing

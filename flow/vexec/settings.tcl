@@ -109,3 +109,7 @@ set scan_exclude_clocks {tck}
 # ------------------------------------------------------------------------------
 set min_route_layer  M2
 set max_route_layer  M7
+
+# ---------------------------------------------------------------- routing
+# Design repair on global routes is left to the placement stage at the top.
+set route_repair_design 0
