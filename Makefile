@@ -284,7 +284,7 @@ ci-function: | build
 	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci-vexec
 	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci-cluster
 
-ci: ci-function synth-cluster layout-cluster-place layout-check equiv-cluster synth-vexec early
+ci: ci-function synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster synth-vexec early
 
 # ---------------------------------------------------------------- sign-off
 # The whole rebuild, outside CI: every level from the RTL to GDS, then the

@@ -12,6 +12,7 @@ PYTHON        ?= python3
 
 LAYOUT_NETLIST_cluster ?= build/synth/cluster/cluster.v
 LAYOUT_NETLIST_vexec   ?= build/synth/vexec/vexec.v
+LAYOUT_VIEWS_cluster   ?= $(LAYOUT_DIR)/cluster
 LAYOUT_SDC_cluster     ?= $(firstword $(wildcard constraints/cluster_flow.sdc) $(LAYOUT_DIR)/stub/cluster.sdc)
 LAYOUT_SDC_vexec       ?= $(firstword $(wildcard constraints/vexec_flow.sdc) $(LAYOUT_DIR)/stub/vexec.sdc)
 
@@ -21,7 +22,7 @@ LAYOUT_PLACE  := flow/common/place.tcl flow/common/scan_stitch.tcl
 
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) \
   LAYOUT_OUT=$(LAYOUT_DIR)/$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) \
-  LAYOUT_HOOK=$(LAYOUT_HOOK)
+  VIEWS_cluster=$(LAYOUT_VIEWS_cluster) LAYOUT_HOOK=$(LAYOUT_HOOK)
 
 # $(1) level, $(2) script, $(3) log name, $(4) input stage, $(5) more settings
 define layout_run
@@ -46,7 +47,8 @@ endef
 .PHONY: layout-cluster layout-cluster-floorplan layout-cluster-place layout-cluster-abstract
 .PHONY: layout-cluster-cts layout-cluster-route layout-cluster-eco layout-cluster-gds
 .PHONY: layout-cluster-picture
-.PHONY: layout-vexec layout-vexec-floorplan layout-vexec-place
+.PHONY: layout-vexec layout-vexec-floorplan layout-vexec-place layout-vexec-cts layout-vexec-route
+.PHONY: layout-vexec-eco layout-vexec-final layout-vexec-gds layout-vexec-picture
 
 layout: layout-cluster layout-vexec
 
@@ -118,8 +120,11 @@ $(CLUSTER_DIR)/cluster.png: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb flow/common/pict
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
+# The top reads the cluster's abstract, timing views and GDS from
+# LAYOUT_VIEWS_cluster, by default the cluster's own layout folder.
 VEXEC_DIR := $(LAYOUT_DIR)/vexec
-PICTURE_LEFS_vexec := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CLUSTER_DIR)/cluster.lef
+VEXEC_VIEWS := $(addprefix $(LAYOUT_VIEWS_cluster)/,cluster.lef cluster_ss.lib cluster_ff.lib)
+PICTURE_LEFS_vexec := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LAYOUT_VIEWS_cluster)/cluster.lef
 PICTURE_RESOLUTION_vexec := 0.2
 
 VEXEC_SOURCES := signoff/vexec_power_sources.toml
@@ -127,14 +132,53 @@ VEXEC_SOURCES := signoff/vexec_power_sources.toml
 layout-vexec: layout-vexec-place $(VEXEC_SOURCES)
 layout-vexec-floorplan: $(VEXEC_DIR)/1_floorplan.odb
 layout-vexec-place: $(VEXEC_DIR)/2_place.odb
+layout-vexec-cts: $(VEXEC_DIR)/3_cts.odb
+layout-vexec-route: $(VEXEC_DIR)/4_route.odb
+layout-vexec-eco: $(VEXEC_DIR)/5_eco.odb
+layout-vexec-gds: $(VEXEC_DIR)/final.gds
+layout-vexec-picture: $(VEXEC_DIR)/vexec.png
+layout-vexec-final: $(VEXEC_DIR)/final.odb $(VEXEC_DIR)/final.gds $(VEXEC_DIR)/vexec.png
 
 $(VEXEC_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_vexec) $(LAYOUT_SDC_vexec) $(LAYOUT_COMMON) \
-    $(CLUSTER_DIR)/cluster.lef $(CLUSTER_DIR)/cluster_ss.lib $(CLUSTER_DIR)/cluster_ff.lib \
-    flow/vexec/settings.tcl flow/vexec/floorplan.tcl flow/vexec/pins.tcl flow/vexec/pdn.tcl
+    $(VEXEC_VIEWS) flow/vexec/settings.tcl flow/vexec/floorplan.tcl flow/vexec/pins.tcl \
+    flow/vexec/pdn.tcl
 	$(call layout_run,vexec,floorplan.tcl,1_floorplan)
 
 $(VEXEC_DIR)/2_place.odb: $(VEXEC_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
 	$(call layout_run,vexec,../common/place.tcl,2_place,1_floorplan)
+
+$(VEXEC_DIR)/3_cts.odb: $(VEXEC_DIR)/2_place.odb flow/common/cts.tcl
+	$(call layout_run,vexec,../common/cts.tcl,3_cts,2_place)
+
+$(VEXEC_DIR)/4_route.odb: $(VEXEC_DIR)/3_cts.odb flow/common/route.tcl
+	$(call layout_run,vexec,../common/route.tcl,4_route,3_cts,CLOCK_TREE_BUILT=1)
+
+$(VEXEC_DIR)/5_eco.odb: $(VEXEC_DIR)/4_route.odb flow/common/eco.tcl
+	$(call layout_run,vexec,../common/eco.tcl,5_eco,4_route,CLOCK_TREE_BUILT=1 \
+	  STAGE_SPEF=$(VEXEC_DIR)/4_route.spef)
+
+# Sign-off reads the last stage under the names of its configuration.
+VEXEC_FINAL ?= 5_eco
+
+$(VEXEC_DIR)/final.odb: $(VEXEC_DIR)/$(VEXEC_FINAL).odb
+	cp $(VEXEC_DIR)/$(VEXEC_FINAL).def $(VEXEC_DIR)/final.def
+	cp $(VEXEC_DIR)/$(VEXEC_FINAL).v $(VEXEC_DIR)/final.v
+	cp $(VEXEC_DIR)/$(VEXEC_FINAL).spef $(VEXEC_DIR)/final.spef
+	cp $(VEXEC_DIR)/$(VEXEC_FINAL).odb $@
+
+# The cluster's GDS fills its four instances, and the stream buffer macros
+# have no layout in the kit.
+$(VEXEC_DIR)/final.gds: $(VEXEC_DIR)/final.odb $(LAYOUT_VIEWS_cluster)/cluster.gds flow/common/stream_gds.py
+	$(PYTHON) flow/common/stream_gds.py --def $(VEXEC_DIR)/final.def \
+	  --platform $(PLATFORM_DIR) --lef $(PICTURE_LEFS_vexec) --gds $(LAYOUT_VIEWS_cluster)/cluster.gds \
+	  --allow-empty 'fakeregfile_.*' -o $@ > $(VEXEC_DIR)/final_gds.log 2>&1 \
+	  || (tail -20 $(VEXEC_DIR)/final_gds.log; false)
+
+$(VEXEC_DIR)/vexec.png: $(VEXEC_DIR)/final.odb flow/common/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VEXEC_DIR)/final.def \
+	  PICTURE_LEFS="$(PICTURE_LEFS_vexec)" PICTURE_WIDTH=800 PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl \
+	  > $(VEXEC_DIR)/vexec_picture.log 2>&1
 
 $(VEXEC_SOURCES): flow/vexec/bumps.py flow/vexec/settings.tcl $(VEXEC_DIR)/1_floorplan.odb
 	$(PYTHON) flow/vexec/bumps.py --settings flow/vexec/settings.tcl \
@@ -183,7 +227,7 @@ layout-check-cluster: $(CLUSTER_DIR)/2_place.odb
 layout-check-vexec: $(VEXEC_DIR)/2_place.odb $(VEXEC_SOURCES)
 	$(PYTHON) scripts/check_floorplan.py --level vexec --def $(VEXEC_DIR)/2_place.def \
 	  --settings flow/vexec/settings.tcl --chains $(VEXEC_DIR)/scan_chains.txt \
-	  --sources $(VEXEC_SOURCES) --lef $(CLUSTER_DIR)/cluster.lef --pending signoff/pending
+	  --sources $(VEXEC_SOURCES) --lef $(LAYOUT_VIEWS_cluster)/cluster.lef --pending signoff/pending
 
 # The check must fail on its bad case, which no pending list excuses.
 layout-check-bad:

@@ -81,6 +81,16 @@ V13     vexec    top F, R10 abstract  placement  -125.7   -6674     +1.9        
 V13     vexec    top F, R10 abstract  tree       -560.0   -52778    +6.5        --        --    260.2 x 312.7 (0.780)
 V13     vexec    top F, R10 abstract  global     -616.3   -91493    +8.2        1626      --    260.2 x 312.7 (0.792)
 V13     vexec    top F, R10 abstract  routing    -500.7   -73025    +5.9        --        0     260.2 x 312.7 (0.792)
+V14     vexec    top G, R17 abstract  placement  0.0      0.0       +3.0        0         --    282.7 x 339.7 (0.770)
+V14     vexec    top G, R17 abstract  tree       0.0      0.0       +6.8        --        --    282.7 x 339.7 (0.780)
+V14     vexec    top G, R17 abstract  global     -48.4    -503.6    +8.1        106       --    282.7 x 339.7 (0.786)
+V14     vexec    top G, R17 abstract  routing    0.0      0.0       +8.0        --        0     282.7 x 339.7 (0.786)
+V14     vexec    top G, R17 abstract  ECO        0.0      0.0       +9.7        --        0     282.7 x 339.7 (0.790)
+V15     vexec    top G, R17 abstract  placement  0.0      0.0       +3.0        0         --    282.7 x 339.7 (0.770)
+V15     vexec    top G, R17 abstract  tree       0.0      0.0       +6.8        --        --    282.7 x 339.7 (0.780)
+V15     vexec    top G, R17 abstract  global     -48.4    -503.6    +8.1        106       --    282.7 x 339.7 (0.786)
+V15     vexec    top G, R17 abstract  routing    0.0      0.0       +8.0        --        0     282.7 x 339.7 (0.786)
+V15     vexec    top G, R17 abstract  ECO        0.0      0.0       +9.7        --        0     282.7 x 339.7 (0.790)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -155,6 +165,16 @@ scan entry latch), -22.6 ps (V13, an issue field to u_cluster2), and
 -219.4 ps after routing (V13, the stream buffer's BIST select into its
 macros). V13 routed without design repair on the global routes.
 
+V14 and V15 take top G (commit 67c7e57, synthesized against R17's slow
+view) on the eleven-port R17 abstract through the ECO stage
+(vexec-routed.rst). V14 ran a copy of the committed flow, and V15 the same
+flow by make into build/layout/vexec, which gave the same DEF and netlist.
+Both meet setup (SS) and hold (FF and SS) after routing and after the ECO,
+with zero violations from the router's checker and every port register
+within 19 ps of its clock's mean arrival. Their setup WNS of 0.0 ps is the
+time that the scan exit latches borrow, and the worst path between flops
+has +6.7 ps.
+
 2. Records
 ==========
 
@@ -167,3 +187,4 @@ The runs that decided something have their own records:
 - cluster-routed-timing.rst: routed timing, north inputs and the ECO (R10 to R17).
 - vexec-placement.rst: first placements and clock tree of the top (V1 to V10).
 - vexec-closure.rst: issue control at placement, clock tree and routing of the top (V11 to V13).
+- vexec-routed.rst: routing and ECO of the top on the eleven-port views (V14, V15).

@@ -58,7 +58,7 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 [[macro]]
 name = "cluster"
 lef  = "$cluster_views/cluster.lef"
-gds  = "$cluster_views/final.gds"
+gds  = "$cluster_views/cluster.gds"
 lib  = { slow = "$cluster_views/cluster_ss.lib", typical = "$cluster_views/cluster_tt.lib", fast = "$cluster_views/cluster_ff.lib" }
 
 # ---------------------------------------------------------------- scan
@@ -81,3 +81,14 @@ reason = "in test mode the reset wrapper bypasses its synchronizer and the teste
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n", "trst_n"]
 reason = "each reset is asserted at once and released through a two-flop synchronizer in its own domain"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "bist_ctrl"
+text   = ["default: begin"]
+reason = "the sequencer has seven states in three bits and is only ever loaded with one of them, so no input leads to the eighth code"
+
+[[coverage.exclude]]
+module = "ring_regs"
+text   = ["default: access_rdata"]
+reason = "the ring node refuses every window address but 0xA000, 0xA004 and 0xA008, so register index 3 never reaches the registers"

@@ -14,6 +14,20 @@ source $flow_dir/$level/settings.tcl
 set_thread_count $threads
 
 # ------------------------------------------------------------------------------
+# Hardened block views
+# ------------------------------------------------------------------------------
+# Each block's abstract and timing views stand beside the level's own folder,
+# unless VIEWS_<block> names another folder.
+set view_dirs {}
+foreach block $block_views {
+  if {[info exists ::env(VIEWS_$block)] && $::env(VIEWS_$block) ne ""} {
+    dict set view_dirs $block $::env(VIEWS_$block)
+  } else {
+    dict set view_dirs $block $out_dir/../$block
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 # SS times setup, FF times hold, and TT serves only the typical timing view.
@@ -38,7 +52,7 @@ foreach corner $corners {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
   foreach block $block_views {
-    read_liberty -corner $corner $out_dir/../$block/${block}_$corner.lib
+    read_liberty -corner $corner [dict get $view_dirs $block]/${block}_$corner.lib
   }
 }
 
@@ -53,7 +67,7 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 foreach block $block_views {
-  read_lef $out_dir/../$block/$block.lef
+  read_lef [dict get $view_dirs $block]/$block.lef
 }
 
 # ------------------------------------------------------------------------------

@@ -5,7 +5,8 @@
 """Stream a routed DEF to GDS and merge the layouts of the kit's cells.
 
 Exit status 0 when the GDS is written, 1 when a cell used by the design has
-no layout and is not allowed to stay empty, or when the DEF lost its vias.
+no layout and is not allowed to stay empty, when a hardened block's GDS does
+not fit its shell, or when the DEF lost its vias.
 """
 
 import argparse
@@ -13,6 +14,7 @@ import glob
 import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -38,11 +40,43 @@ def read_options(platform, lefs):
     return options
 
 
+def merge_block(layout, path):
+    """Fill the shell of a hardened block from its own GDS. The kit's cells are
+    already there and are emptied in the block's copy, so that their shapes
+    are not added twice. Its other cells (vias, fill) take the block's name as
+    a prefix, because the top's DEF may give cells of the same name another
+    layout."""
+    block = db.Layout()
+    block.read(path)
+    top = block.top_cell()
+    if layout.cell(top.name) is None:
+        print(f"error: the DEF places no {top.name}, the top cell of {path}")
+        return False
+    for cell in list(block.each_cell()):
+        if cell.cell_index() == top.cell_index():
+            continue
+        if re.search(r"_ASAP7_75t_\w+$", cell.name):
+            cell.clear_shapes()
+            cell.clear_insts()
+        elif layout.cell(cell.name) is not None and not layout.cell(cell.name).is_empty():
+            cell.name = f"{top.name}_{cell.name}"
+    if abs(block.dbu - layout.dbu) > 1e-12:
+        print(f"error: {path} has a database unit of {block.dbu} um, the DEF {layout.dbu} um")
+        return False
+    with tempfile.TemporaryDirectory() as folder:
+        stream = os.path.join(folder, "block.gds")
+        block.write(stream)
+        layout.read(stream)
+    print(f"merged {path}: {top.name}, {sum(1 for _ in top.each_child_cell())} child cells")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs of the macros")
+    parser.add_argument("--gds", nargs="*", default=[], help="GDS of the hardened blocks")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that may stay empty")
     parser.add_argument("-o", dest="output", required=True)
     args = parser.parse_args()
@@ -57,6 +91,9 @@ def main():
         gds = os.path.join(args.platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds")
         layout.read(gds)
         print(f"merged {gds}")
+    for path in args.gds:
+        if not merge_block(layout, os.path.abspath(path)):
+            return 1
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
