@@ -69,7 +69,8 @@ SIMD MAC            4 signed 16x16 multipliers in two stages, used twice for a v
                     and one 40-bit accumulator per lane.
 SIMD ALU            One stage: add, subtract, saturate, shift, select, minimum, maximum, move.
 Write stage         MAC, ALU, stream-in and copy receive writes to four bank write ports, with
-                    holding registers for write delays of 1 to 3 cycles on each slot.
+                    holding registers for write delays of 1 to 3 cycles on the ALU and
+                    stream-in slots. Parity is formed where each value is produced.
 Send register       One copy (136 bits with parity, lane mask, destination) at the east edge,
                     without a valid bit.
 Parity              Generation at every produced lane, checking on bank reads, sticky bit per bank.
@@ -228,8 +229,9 @@ writes alone, taken in the order MAC, ALU, stream-in. A later slot takes the fir
 cycle from W on that is neither an earlier slot's cycle in the same bank nor
 before an earlier slot's write of the same register. A bundle whose MAC, ALU and
 stream-in slots write one register therefore writes at W+1, W+2 and W+3, the
-largest delay. The cluster keeps holding registers for delays 1, 2 and 3 on each
-slot, and the bypass covers them. Q reserves the write cycles and holds the bundle
+largest delay. The MAC slot is always first and never delayed, so the cluster
+keeps holding registers for delays 1, 2 and 3 on the ALU and stream-in slots
+only, and the bypass covers them. Q reserves the write cycles and holds the bundle
 while any of them is already reserved. This refines the plan, which had no case
 of two writes of one bundle to one bank.
 

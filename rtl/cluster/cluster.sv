@@ -67,11 +67,12 @@ module cluster
   output logic [CLUSTER_CHAINS-1:0] scan_out
 );
 
-  // bypass entries: five from X1 and X2, the MAC product, twelve in the write stage
-  localparam int WRITE_ENTRIES = 12;
+  // bypass entries: five from X1 and X2, the MAC product, nine in the write stage
+  localparam int WRITE_ENTRIES = 9;
   localparam int ENTRIES       = 6 + WRITE_ENTRIES;
   localparam int LATE_ALU      = 1;
   localparam int LATE_MAC      = 4;
+  localparam int WAITS         = 6;
 
   typedef struct packed {
     logic [1:0]  reads;
@@ -79,7 +80,6 @@ module cluster
     logic [6:0]  mac_dst;
     logic [4:0]  mac_shift;
     logic [7:0]  mac_mask;
-    logic [1:0]  mac_wdelay;
     logic [3:0]  alu_op;
     logic [9:0]  alu_dst;
     logic [15:0] alu_imm;
@@ -139,7 +139,6 @@ module cluster
     d_bundle.mac_dst    <= op_mac_dst;
     d_bundle.mac_shift  <= op_mac_shift;
     d_bundle.mac_mask   <= op_mac_mask;
-    d_bundle.mac_wdelay <= op_mac_wdelay;
     d_bundle.alu_op     <= op_alu_op;
     d_bundle.alu_dst    <= op_alu_dst;
     d_bundle.alu_imm    <= op_alu_imm;
@@ -371,6 +370,7 @@ module cluster
   logic [ENTRIES-1:0][6:0]     entry_reg;
   logic [ENTRIES-1:0][7:0]     entry_mask;
   logic [ENTRIES-1:0][2:0]     entry_wait;
+  logic [ENTRIES-1:0][WAITS-1:0] entry_level;
   logic [ENTRIES-1:0][127:0]   entry_data;
   logic [ENTRIES-1:0]          entry_valid_next;
   logic [ENTRIES-1:0][6:0]     entry_reg_next;
@@ -378,19 +378,20 @@ module cluster
   logic [3:0]                  port_valid;
   logic [3:0][4:0]             port_row;
   logic [3:0][7:0]             port_mask;
-  logic [3:0][135:0]           port_word;
+  logic [3:0][VEC_PBITS-1:0]   port_word;
   logic [3:0][7:0]             held_mask;
   logic [3:0][127:0]           held_data;
   logic [127:0]                alu_result;
   logic [127:0]                mac_result;
+  logic [VEC_PBITS-1:0]        mac_word;
   logic [3:0][127:0]           operand;
   logic [3:0][7:0]             bank_lanes;
-  logic                        mac_half_shift;
 
   for (genvar slot = 0; slot < OPERAND_SLOTS; slot++) begin : g_slot
     cluster_operand #(
       .SLOT     (slot),
       .ENTRIES  (ENTRIES),
+      .WAITS    (WAITS),
       .LATE_ALU (LATE_ALU),
       .LATE_MAC (LATE_MAC)
     ) u_operand (
@@ -400,10 +401,9 @@ module cluster
       .capture          (capture[slot]),
       .source           (r_source[slot]),
       .source_next      (source_next[slot]),
-      .half_shift       ((slot < 2) && mac_half_shift),
       .bank_data        (bank_data),
       .entry_mask       (entry_mask),
-      .entry_wait       (entry_wait),
+      .entry_level      (entry_level),
       .entry_data       (entry_data),
       .entry_valid_next (entry_valid_next),
       .entry_reg_next   (entry_reg_next),
@@ -455,13 +455,11 @@ module cluster
   logic         mac_late_valid;
   logic [6:0]   mac_late_dst;
   logic [7:0]   mac_late_mask;
-  logic [1:0]   mac_late_wdelay;
   logic         mac_late_valid_next;
   logic [6:0]   mac_late_dst_next;
   logic         mac_product_valid;
   logic [6:0]   mac_product_dst;
   logic [7:0]   mac_product_mask;
-  logic [1:0]   mac_product_wdelay;
 
   assign mac_start = r_done && (mac_uses_ab(r_bundle.mac_op) || (r_bundle.mac_op == MAC_RDACC));
 
@@ -473,23 +471,25 @@ module cluster
     .start_op       (r_bundle.mac_op),
     .start_dst      (r_bundle.mac_dst),
     .start_mask     (r_bundle.mac_mask),
-    .start_wdelay   (r_bundle.mac_wdelay),
     .start_shift    (r_bundle.mac_shift),
     .operand_a      (operand[0]),
     .operand_b      (operand[1]),
-    .half_shift     (mac_half_shift),
     .late_valid     (mac_late_valid),
     .late_dst       (mac_late_dst),
     .late_mask      (mac_late_mask),
-    .late_wdelay    (mac_late_wdelay),
     .late_valid_next(mac_late_valid_next),
     .late_dst_next  (mac_late_dst_next),
     .product_valid  (mac_product_valid),
     .product_dst    (mac_product_dst),
     .product_mask   (mac_product_mask),
-    .product_wdelay (mac_product_wdelay),
-    .product_data   (mac_result)
+    .product_word   (mac_word)
   );
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      mac_result[16*lane +: 16] = mac_word[17*lane +: 16];
+    end
+  end
 
   // ---------------------------------------------------------------- X2 stage
   logic         x2_alu_write;
@@ -541,6 +541,19 @@ module cluster
     sin_x2 <= sin_x1;
   end
 
+  // ---------------------------------------------------------------- parity of produced values
+  // The ALU result and the stream-in quarter get their lane parity in X2, so
+  // that every write source carries whole 17-bit lanes.
+  logic [VEC_PBITS-1:0] alu_word;
+  logic [VEC_PBITS-1:0] sin_word;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      alu_word[17*lane +: 17] = {^alu_result[16*lane +: 16], alu_result[16*lane +: 16]};
+      sin_word[17*lane +: 17] = {^sin_x2[16*lane +: 16], sin_x2[16*lane +: 16]};
+    end
+  end
+
   // ---------------------------------------------------------------- T1: copy send and stream out
   logic send_clk;
   logic stream_clk;
@@ -555,9 +568,7 @@ module cluster
   always_ff @(posedge send_clk) begin
     copy_tx_dst  <= x2_alu_dst;
     copy_tx_mask <= x2_alu_mask;
-    for (int lane = 0; lane < LANES; lane++) begin
-      copy_tx_data[17*lane +: 17] <= {^alu_result[16*lane +: 16], alu_result[16*lane +: 16]};
-    end
+    copy_tx_data <= alu_word;
   end
 
   clock_gate u_stream_gate (
@@ -598,21 +609,20 @@ module cluster
     .alu_reg          (x2_alu_dst[6:0]),
     .alu_mask         (x2_alu_mask),
     .alu_wdelay       (x2_alu_wdelay),
-    .alu_data         (alu_result),
+    .alu_word         (alu_word),
     .mac_valid        (mac_product_valid),
     .mac_reg          (mac_product_dst),
     .mac_mask         (mac_product_mask),
-    .mac_wdelay       (mac_product_wdelay),
-    .mac_data         (mac_result),
+    .mac_word         (mac_word),
     .sin_valid        (x2_sin_write),
     .sin_reg          (x2_sin_dst),
     .sin_mask         (x2_sin_mask),
     .sin_wdelay       (x2_sin_wdelay),
-    .sin_data         (sin_x2),
+    .sin_word         (sin_word),
     .rx_valid         (rx_write),
     .rx_reg           (copy_rx_dst[6:0]),
     .rx_mask          (copy_rx_mask),
-    .rx_data          (copy_rx_data),
+    .rx_word          (copy_rx_data),
     .port_valid       (port_valid),
     .port_row         (port_row),
     .port_word        (port_word),
@@ -667,7 +677,7 @@ module cluster
   assign entry_valid[4]      = mac_late_valid;
   assign entry_reg[4]        = mac_late_dst;
   assign entry_mask[4]       = mac_late_mask;
-  assign entry_wait[4]       = 3'd1 + 3'(mac_late_wdelay);
+  assign entry_wait[4]       = 3'd1;
   assign entry_data[4]       = '0;
   assign entry_valid_next[4] = mac_late_valid_next;
   assign entry_reg_next[4]   = mac_late_dst_next;
@@ -675,13 +685,29 @@ module cluster
   assign entry_valid[5]      = mac_product_valid;
   assign entry_reg[5]        = mac_product_dst;
   assign entry_mask[5]       = mac_product_mask;
-  assign entry_wait[5]       = 3'(mac_product_wdelay);
+  assign entry_wait[5]       = 3'd0;
   assign entry_data[5]       = mac_result;
   assign entry_valid_next[5] = mac_late_valid;
   assign entry_reg_next[5]   = mac_late_dst;
 
   for (genvar entry = 0; entry < WRITE_ENTRIES; entry++) begin : g_write_wait
     assign entry_wait[6+entry] = 3'(write_wait[entry]);
+  end
+
+  // The wait of each entry is decoded once for all slots, and only over the
+  // waits that the entry can have: X1 2 to 5, X2 1 to 4, W 0 to 3, and the
+  // three holding registers of a slot 0 to 2, 0 to 1 and 0.
+  localparam int LEVEL_FIRST [ENTRIES] = '{2, 2, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  localparam int LEVEL_LAST  [ENTRIES] = '{5, 5, 4, 4, 1, 0, 3, 3, 2, 1, 0, 2, 1, 0, 0};
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_level
+    for (genvar level = 0; level < WAITS; level++) begin : g_bit
+      if ((level >= LEVEL_FIRST[entry]) && (level <= LEVEL_LAST[entry])) begin : g_range
+        assign entry_level[entry][level] = (entry_wait[entry] == 3'(level));
+      end else begin : g_outside
+        assign entry_level[entry][level] = 1'b0;
+      end
+    end
   end
 
   // ---------------------------------------------------------------- register file
@@ -728,10 +754,10 @@ module cluster
   localparam int SLOT_MAC  = 0;
   localparam int SLOT_ALU  = 1;
   localparam int SLOT_SIN  = 2;
-  localparam int ENTRY_AGE  [AGES] = '{0, 0, 1, 1, 1, 2, 2, 2, 3, 4, 5, 3, 4, 5, 3, 4, 5};
+  localparam int ENTRY_AGE  [AGES] = '{0, 0, 1, 1, 1, 2, 2, 2, 3, 4, 5, 3, 4, 5};
   localparam int ENTRY_SLOT [AGES] = '{SLOT_SIN, SLOT_ALU, SLOT_SIN, SLOT_ALU, SLOT_MAC, SLOT_MAC,
                                        SLOT_ALU, SLOT_SIN, SLOT_ALU, SLOT_ALU, SLOT_ALU,
-                                       SLOT_MAC, SLOT_MAC, SLOT_MAC, SLOT_SIN, SLOT_SIN, SLOT_SIN};
+                                       SLOT_SIN, SLOT_SIN, SLOT_SIN};
 
   for (genvar older = 0; older < AGES; older++) begin : g_order
     for (genvar newer = 0; newer < AGES; newer++) begin : g_pair
@@ -745,6 +771,17 @@ module cluster
       end
     end
   end
+
+  // Every waiting entry stays within its decoded range.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_range_check
+    a_wait_range : assert property (@(posedge clk) disable iff (srst)
+      entry_valid[entry] |-> ((entry_wait[entry] >= 3'(LEVEL_FIRST[entry])) &&
+                              (entry_wait[entry] <= 3'(LEVEL_LAST[entry]))));
+  end
+
+  // A MAC product is written without delay, always at W+1 (W at eight lanes).
+  a_mac_no_delay : assert property (@(posedge clk) disable iff (srst)
+    op_valid |-> (op_mac_wdelay == 2'd0));
 
   // Landing registers are written only by copy receive.
   a_local_landing : assert property (@(posedge clk) disable iff (srst)

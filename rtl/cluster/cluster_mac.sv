@@ -12,26 +12,20 @@ module cluster_mac
   input  logic [2:0]   start_op,
   input  logic [6:0]   start_dst,
   input  logic [7:0]   start_mask,
-  input  logic [1:0]   start_wdelay,
   input  logic [4:0]   start_shift,
   input  logic [127:0] operand_a,
   input  logic [127:0] operand_b,
 
-  // upper operand lanes move down for the second pass
-  output logic         half_shift,
-
   output logic         late_valid,
   output logic [6:0]   late_dst,
   output logic [7:0]   late_mask,
-  output logic [1:0]   late_wdelay,
   output logic         late_valid_next,
   output logic [6:0]   late_dst_next,
 
   output logic         product_valid,
   output logic [6:0]   product_dst,
   output logic [7:0]   product_mask,
-  output logic [1:0]   product_wdelay,
-  output logic [127:0] product_data
+  output logic [135:0] product_word
 );
 
   // With fewer multipliers than lanes, an operation takes one pass per half.
@@ -44,7 +38,6 @@ module cluster_mac
   logic [2:0]  x1_op;
   logic [6:0]  x1_dst;
   logic [7:0]  x1_mask;
-  logic [1:0]  x1_wdelay;
   logic [4:0]  x1_shift;
   logic        x1_negate;
 
@@ -67,17 +60,20 @@ module cluster_mac
       x1_op     <= start_op;
       x1_dst    <= start_dst;
       x1_mask   <= start_mask;
-      x1_wdelay <= start_wdelay;
       x1_shift  <= start_shift;
       x1_negate <= (start_op == MAC_MSU);
     end
   end
 
   // ---------------------------------------------------------------- X1 partial products
-  // The operand registers move lanes 4-7 down after the first pass, so the
-  // multipliers always take the low lanes and need no select of their own.
+  // The upper lanes of the operands are kept here for the second pass,
+  // because the operand registers are loaded by the next bundle's reads in
+  // the same cycle when it issues right behind with more than one read cycle.
   logic                       rows_enable;
   logic                       rows_clk;
+  logic                       half_shift;
+  logic [MAC_LANES-1:0][15:0] pass_a;
+  logic [MAC_LANES-1:0][15:0] pass_b;
   logic [MAC_LANES-1:0][39:0] compress_sum;
   logic [MAC_LANES-1:0][39:0] compress_carry;
   logic [MAC_LANES-1:0][39:0] x2_sum;
@@ -85,6 +81,42 @@ module cluster_mac
 
   assign rows_enable = x1_valid && mac_uses_ab(x1_op);
   assign half_shift  = rows_enable && !x1_last;
+
+  if (HALVES == 1) begin : g_one_pass
+    assign pass_a = operand_a;
+    assign pass_b = operand_b;
+  end else begin : g_two_passes
+    logic                       upper_clk;
+    logic [MAC_LANES-1:0][15:0] upper_a;
+    logic [MAC_LANES-1:0][15:0] upper_b;
+    logic [MAC_LANES-1:0]       take_upper;
+
+    clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (half_shift),
+      .test_enable (scan_en),
+      .gclk        (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      upper_a <= operand_a[127:64];
+      upper_b <= operand_b[127:64];
+    end
+
+    // one select a lane, to keep its fan-out off the multiplier inputs
+    always_ff @(posedge clk) begin
+      if (srst) begin
+        take_upper <= '0;
+      end else begin
+        take_upper <= {MAC_LANES{half_shift}};
+      end
+    end
+
+    for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_pass
+      assign pass_a[lane] = take_upper[lane] ? upper_a[lane] : operand_a[16*lane +: 16];
+      assign pass_b[lane] = take_upper[lane] ? upper_b[lane] : operand_b[16*lane +: 16];
+    end
+  end
 
   clock_gate u_rows_gate (
     .clk         (clk),
@@ -95,8 +127,8 @@ module cluster_mac
 
   for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_x1_lane
     cluster_mac_compress u_compress (
-      .a      (operand_a[16*lane +: 16]),
-      .b      (operand_b[16*lane +: 16]),
+      .a      (pass_a[lane]),
+      .b      (pass_b[lane]),
       .negate (x1_negate),
       .sum    (compress_sum[lane]),
       .carry  (compress_carry[lane])
@@ -116,7 +148,6 @@ module cluster_mac
   logic [2:0]                 x2_op;
   logic [6:0]                 x2_dst;
   logic [7:0]                 x2_mask;
-  logic [1:0]                 x2_wdelay;
   logic                       x2_accumulate;
   logic                       x2_product;
   logic [MAC_LANES-1:0][1:0]  x2_take;
@@ -166,7 +197,6 @@ module cluster_mac
       x2_op           <= x1_op;
       x2_dst          <= x1_dst;
       x2_mask         <= x1_mask;
-      x2_wdelay       <= x1_wdelay;
       x2_add_round    <= (x1_op == MAC_MUL);
       x2_pick         <= {x1_op == MAC_RDACC, x1_op == MAC_MULLO, x1_op == MAC_MUL};
       x2_fit_mask     <= x1_fit_mask;
@@ -187,6 +217,7 @@ module cluster_mac
   logic [LANES-1:0][39:0]     accumulator;
   logic [MAC_LANES-1:0][39:0] lane_total;
   logic [MAC_LANES-1:0][15:0] lane_result;
+  logic [MAC_LANES-1:0]       lane_parity;
 
   for (genvar lane = 0; lane < MAC_LANES; lane++) begin : g_x2_lane
     logic [39:0] upper;
@@ -198,19 +229,20 @@ module cluster_mac
     end
 
     cluster_mac_final u_final (
-      .take        (x2_take[lane]),
-      .add_round   (x2_add_round),
-      .pick        (x2_pick),
-      .fine        (x2_fine[lane]),
-      .coarse      (x2_coarse[lane]),
-      .fit_mask    (x2_fit_mask),
-      .round_select(x2_round_select),
-      .sum         (x2_sum[lane]),
-      .carry       (x2_carry[lane]),
-      .lower       (accumulator[lane]),
-      .upper       (upper),
-      .total       (lane_total[lane]),
-      .result      (lane_result[lane])
+      .take         (x2_take[lane]),
+      .add_round    (x2_add_round),
+      .pick         (x2_pick),
+      .fine         (x2_fine[lane]),
+      .coarse       (x2_coarse[lane]),
+      .fit_mask     (x2_fit_mask),
+      .round_select (x2_round_select),
+      .sum          (x2_sum[lane]),
+      .carry        (x2_carry[lane]),
+      .lower        (accumulator[lane]),
+      .upper        (upper),
+      .total        (lane_total[lane]),
+      .result       (lane_result[lane]),
+      .result_parity(lane_parity[lane])
     );
   end
 
@@ -240,7 +272,7 @@ module cluster_mac
   for (genvar half = 0; half < HALVES; half++) begin : g_product
     logic                       load;
     logic                       product_clk;
-    logic [MAC_LANES-1:0][15:0] value;
+    logic [MAC_LANES-1:0][16:0] value;
 
     assign load = x2_product && (x2_half == (half != 0));
 
@@ -252,17 +284,18 @@ module cluster_mac
     );
 
     always_ff @(posedge product_clk) begin
-      value <= lane_result;
+      for (int lane = 0; lane < MAC_LANES; lane++) begin
+        value[lane] <= {lane_parity[lane], lane_result[lane]};
+      end
     end
 
-    assign product_data[16*MAC_LANES*half +: 16*MAC_LANES] = value;
+    assign product_word[17*MAC_LANES*half +: 17*MAC_LANES] = value;
   end
 
   // The product is written once, after its last half.
   assign late_valid      = x2_product && x2_last && (x2_mask != 8'd0);
   assign late_dst        = x2_dst;
   assign late_mask       = x2_mask;
-  assign late_wdelay     = x2_wdelay;
   assign late_valid_next = x1_valid && mac_writes_reg(x1_op) && x1_last && (x1_mask != 8'd0);
   assign late_dst_next   = x1_dst;
 
@@ -278,7 +311,6 @@ module cluster_mac
     if (late_valid) begin
       product_dst    <= x2_dst;
       product_mask   <= x2_mask;
-      product_wdelay <= x2_wdelay;
     end
   end
 

@@ -14,7 +14,8 @@ module cluster_mac_final (
   input  logic [39:0] lower,
   input  logic [39:0] upper,
   output logic [39:0] total,
-  output logic [15:0] result
+  output logic [15:0] result,
+  output logic        result_parity
 );
 
   logic [39:0] accumulator;
@@ -83,5 +84,29 @@ module cluster_mac_final (
   assign result = ({16{pick[0]}} & product_rounded)
                 | ({16{pick[1]}} & total[15:0])
                 | ({16{pick[2]}} & readout);
+
+  // ---------------------------------------------------------------- even parity
+  // Formed beside the saturation selects rather than after them. Both
+  // saturation values, 16'h7fff and 16'h8000, have odd weight.
+  logic rounded_parity;
+  logic readout_parity;
+
+  assign rounded_parity = product_fits ? (^total[30:15]) : 1'b1;
+
+  always_comb begin
+    if (!shifted_fits) begin
+      readout_parity = 1'b1;
+    end else if (!round_bit) begin
+      readout_parity = ^shifted;
+    end else if (shifted == 16'h7fff) begin
+      readout_parity = 1'b1;
+    end else begin
+      readout_parity = ^incremented;
+    end
+  end
+
+  assign result_parity = (pick[0] && rounded_parity)
+                      || (pick[1] && (^total[15:0]))
+                      || (pick[2] && readout_parity);
 
 endmodule

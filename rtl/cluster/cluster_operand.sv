@@ -5,7 +5,8 @@ module cluster_operand
   import vexec_pkg::*;
 #(
   parameter int SLOT     = 0,
-  parameter int ENTRIES  = 18,
+  parameter int ENTRIES  = 15,
+  parameter int WAITS    = 6,
   parameter int LATE_ALU = 1,
   parameter int LATE_MAC = 4
 ) (
@@ -16,13 +17,12 @@ module cluster_operand
   input  logic                        capture,
   input  logic [7:0]                  source,
   input  logic [7:0]                  source_next,
-  input  logic                        half_shift,
 
   input  logic [3:0][135:0]           bank_data,
 
-  // values in flight; wait is the number of cycles to the bank write
+  // values in flight; the level is the number of cycles to the bank write, one-hot
   input  logic [ENTRIES-1:0][7:0]     entry_mask,
-  input  logic [ENTRIES-1:0][2:0]     entry_wait,
+  input  logic [ENTRIES-1:0][WAITS-1:0] entry_level,
   input  logic [ENTRIES-1:0][127:0]   entry_data,
   input  logic [ENTRIES-1:0]          entry_valid_next,
   input  logic [ENTRIES-1:0][6:0]     entry_reg_next,
@@ -44,8 +44,6 @@ module cluster_operand
   output logic [127:0]                operand,
   output logic [7:0]                  bank_lanes
 );
-
-  localparam int WAITS = 8;
 
   logic        landing;
   logic [6:0]  register_number;
@@ -115,10 +113,12 @@ module cluster_operand
   // ---------------------------------------------------------------- newest value a lane
   // No two writes of one bank share a cycle, so the longest wait that hits
   // a lane is the newest value. Copy receive waits one cycle, and it is
-  // merged last, because it comes straight from the port.
+  // merged last, because it comes straight from the port. An entry's level
+  // bits outside its range of waits are constant 0.
   logic [ENTRIES-1:0][7:0] entry_hit;
   logic [WAITS-1:0][7:0]   wait_hit;
   logic [WAITS-1:0][7:0]   wait_above;
+  logic [ENTRIES-1:0][7:0] entry_newer;
   logic [ENTRIES-1:0][7:0] entry_wins;
   logic [7:0]              entry_any;
   logic [7:0]              held_hit;
@@ -130,14 +130,20 @@ module cluster_operand
     wait_hit = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_hit[entry] = entry_match[entry] ? entry_mask[entry] : 8'd0;
-      wait_hit[entry_wait[entry]] = wait_hit[entry_wait[entry]] | entry_hit[entry];
+      for (int level = 0; level < WAITS; level++) begin
+        wait_hit[level] = wait_hit[level] | ({8{entry_level[entry][level]}} & entry_hit[entry]);
+      end
     end
     wait_above[WAITS-1] = 8'd0;
     for (int level = WAITS - 2; level >= 0; level--) begin
       wait_above[level] = wait_above[level+1] | wait_hit[level+1];
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_wins[entry] = entry_hit[entry] & ~wait_above[entry_wait[entry]];
+      entry_newer[entry] = 8'd0;
+      for (int level = 0; level < WAITS; level++) begin
+        entry_newer[entry] = entry_newer[entry] | ({8{entry_level[entry][level]}} & wait_above[level]);
+      end
+      entry_wins[entry] = entry_hit[entry] & ~entry_newer[entry];
     end
   end
 
@@ -200,19 +206,9 @@ module cluster_operand
   end
 
   // A late value is folded into the register in the next cycle, because the
-  // result registers move on while the bundle waits or a MAC half is pending.
-  // For the second MAC pass the upper lanes move down.
-  assign operand_load = capture || (|late_alu) || (|late_mac) || half_shift;
-
-  always_comb begin
-    if (capture) begin
-      operand_update = captured;
-    end else if (half_shift) begin
-      operand_update = {operand[127:64], operand[127:64]};
-    end else begin
-      operand_update = operand;
-    end
-  end
+  // result registers move on while the bundle waits for its last read.
+  assign operand_load   = capture || (|late_alu) || (|late_mac);
+  assign operand_update = capture ? captured : operand;
 
   clock_gate u_operand_gate (
     .clk         (clk),
@@ -236,10 +232,5 @@ module cluster_operand
       late_none <= ~(late_alu_next | late_mac_next);
     end
   end
-
-  // ---------------------------------------------------------------- contract
-  // A MAC slot never captures while its second pass is pending.
-  a_capture_not_shift : assert property (@(posedge clk) disable iff (srst)
-    !(capture && half_shift));
 
 endmodule

@@ -1,7 +1,9 @@
 // ============================================================================
 // cluster_write_hold.sv : holding registers for a delayed bank write
 // ============================================================================
-module cluster_write_hold (
+module cluster_write_hold
+  import vexec_pkg::*;
+(
   input  logic                 clk,
   input  logic                 srst,
   input  logic                 scan_en,
@@ -10,14 +12,14 @@ module cluster_write_hold (
   input  logic [6:0]           stage_reg,
   input  logic [7:0]           stage_mask,
   input  logic [1:0]           stage_wdelay,
-  input  logic [127:0]         stage_data,
+  input  logic [VEC_PBITS-1:0] stage_data,
 
   // holding registers for delays 1, 2 and 3, first at index 0
   output logic [2:0]           hold_valid,
   output logic [2:0][6:0]      hold_reg,
   output logic [2:0][7:0]      hold_mask,
   output logic [2:0][1:0]      hold_wait,
-  output logic [2:0][127:0]    hold_data,
+  output logic [2:0][VEC_PBITS-1:0] hold_data,
 
   // the same registers one cycle ahead, for the bypass match
   output logic [2:0]           hold_valid_next,
@@ -61,7 +63,7 @@ module cluster_write_hold (
   for (genvar index = 0; index < 3; index++) begin : g_hold
     logic [6:0]   register_number;
     logic [7:0]   mask;
-    logic [127:0] data;
+    logic [VEC_PBITS-1:0] data;
 
     if (index == 0) begin : g_first
       always_ff @(posedge hold_clk[index]) begin

@@ -4,87 +4,89 @@
 module cluster_write_stage
   import vexec_pkg::*;
 #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 9
 ) (
   input  logic                        clk,
   input  logic                        srst,
   input  logic                        scan_en,
 
-  // ALU result in X2
+  // ALU result in X2, with parity
   input  logic                        alu_valid,
   input  logic [6:0]                  alu_reg,
   input  logic [7:0]                  alu_mask,
   input  logic [1:0]                  alu_wdelay,
-  input  logic [127:0]                alu_data,
+  input  logic [VEC_PBITS-1:0]        alu_word,
 
-  // MAC product in W, from the product register
+  // MAC product in its write cycle, from the product register
   input  logic                        mac_valid,
   input  logic [6:0]                  mac_reg,
   input  logic [7:0]                  mac_mask,
-  input  logic [1:0]                  mac_wdelay,
-  input  logic [127:0]                mac_data,
+  input  logic [VEC_PBITS-1:0]        mac_word,
 
-  // stream-in quarter in X2
+  // stream-in quarter in X2, with parity
   input  logic                        sin_valid,
   input  logic [6:0]                  sin_reg,
   input  logic [7:0]                  sin_mask,
   input  logic [1:0]                  sin_wdelay,
-  input  logic [127:0]                sin_data,
+  input  logic [VEC_PBITS-1:0]        sin_word,
 
   // copy receive, straight from the port
   input  logic                        rx_valid,
   input  logic [6:0]                  rx_reg,
   input  logic [7:0]                  rx_mask,
-  input  logic [135:0]                rx_data,
+  input  logic [VEC_PBITS-1:0]        rx_word,
 
   // bank write ports
   output logic [3:0]                  port_valid,
   output logic [3:0][4:0]             port_row,
-  output logic [3:0][135:0]           port_word,
+  output logic [3:0][VEC_PBITS-1:0]   port_word,
   output logic [3:0][7:0]             port_mask,
 
   // the same ports one cycle later
   output logic [3:0][7:0]             held_mask,
-  output logic [3:0][127:0]           held_data,
+  output logic [3:0][VEC_BITS-1:0]    held_data,
 
   // every value this stage holds, with the cycles left to its write
   output logic [ENTRIES-1:0]          entry_valid,
   output logic [ENTRIES-1:0][6:0]     entry_reg,
   output logic [ENTRIES-1:0][7:0]     entry_mask,
   output logic [ENTRIES-1:0][1:0]     entry_wait,
-  output logic [ENTRIES-1:0][127:0]   entry_data,
+  output logic [ENTRIES-1:0][VEC_BITS-1:0] entry_data,
   output logic [ENTRIES-1:0]          entry_valid_next,
   output logic [ENTRIES-1:0][6:0]     entry_reg_next
 );
 
-  // entries: ALU and stream-in W registers, nine holding registers, copy
+  // entries: ALU and stream-in W registers, six holding registers, copy
   localparam int ALU_W  = 0;
   localparam int SIN_W  = 1;
   localparam int ALU_H  = 2;
-  localparam int MAC_H  = 5;
-  localparam int SIN_H  = 8;
-  localparam int COPY_W = 11;
+  localparam int SIN_H  = 5;
+  localparam int COPY_W = 8;
+
+  function automatic logic [VEC_BITS-1:0] value_of(input logic [VEC_PBITS-1:0] word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      value_of[16*lane +: 16] = word[17*lane +: 16];
+    end
+  endfunction
 
   // ---------------------------------------------------------------- W-stage registers
-  logic         alu_w_valid;
-  logic [6:0]   alu_w_reg;
-  logic [7:0]   alu_w_mask;
-  logic [1:0]   alu_w_wdelay;
-  logic [127:0] alu_w_data;
-  logic         sin_w_valid;
-  logic [6:0]   sin_w_reg;
-  logic [7:0]   sin_w_mask;
-  logic [1:0]   sin_w_wdelay;
-  logic [127:0] sin_w_data;
-  logic         copy_valid;
-  logic [6:0]   copy_reg;
-  logic [7:0]   copy_mask;
-  logic [135:0] copy_data;
-  logic [127:0] copy_value;
-  logic [7:0]   copy_parity;
-  logic         alu_w_clk;
-  logic         sin_w_clk;
-  logic         copy_clk;
+  logic                 alu_w_valid;
+  logic [6:0]           alu_w_reg;
+  logic [7:0]           alu_w_mask;
+  logic [1:0]           alu_w_wdelay;
+  logic [VEC_PBITS-1:0] alu_w_word;
+  logic                 sin_w_valid;
+  logic [6:0]           sin_w_reg;
+  logic [7:0]           sin_w_mask;
+  logic [1:0]           sin_w_wdelay;
+  logic [VEC_PBITS-1:0] sin_w_word;
+  logic                 copy_valid;
+  logic [6:0]           copy_reg;
+  logic [7:0]           copy_mask;
+  logic [VEC_PBITS-1:0] copy_word;
+  logic                 alu_w_clk;
+  logic                 sin_w_clk;
+  logic                 copy_clk;
 
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -109,7 +111,7 @@ module cluster_write_stage
     alu_w_reg    <= alu_reg;
     alu_w_mask   <= alu_mask;
     alu_w_wdelay <= alu_wdelay;
-    alu_w_data   <= alu_data;
+    alu_w_word   <= alu_word;
   end
 
   clock_gate u_sin_gate (
@@ -123,7 +125,7 @@ module cluster_write_stage
     sin_w_reg    <= sin_reg;
     sin_w_mask   <= sin_mask;
     sin_w_wdelay <= sin_wdelay;
-    sin_w_data   <= sin_data;
+    sin_w_word   <= sin_word;
   end
 
   clock_gate u_copy_gate (
@@ -136,17 +138,13 @@ module cluster_write_stage
   always_ff @(posedge copy_clk) begin
     copy_reg  <= rx_reg;
     copy_mask <= rx_mask;
-    copy_data <= rx_data;
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      copy_value[16*lane +: 16] = copy_data[17*lane +: 16];
-      copy_parity[lane]         = copy_data[17*lane + 16];
-    end
+    copy_word <= rx_word;
   end
 
   // ---------------------------------------------------------------- holding registers
+  logic [2:0][VEC_PBITS-1:0] alu_hold_word;
+  logic [2:0][VEC_PBITS-1:0] sin_hold_word;
+
   cluster_write_hold u_alu_hold (
     .clk             (clk),
     .srst            (srst),
@@ -155,32 +153,14 @@ module cluster_write_stage
     .stage_reg       (alu_w_reg),
     .stage_mask      (alu_w_mask),
     .stage_wdelay    (alu_w_wdelay),
-    .stage_data      (alu_w_data),
+    .stage_data      (alu_w_word),
     .hold_valid      (entry_valid[ALU_H +: 3]),
     .hold_reg        (entry_reg[ALU_H +: 3]),
     .hold_mask       (entry_mask[ALU_H +: 3]),
     .hold_wait       (entry_wait[ALU_H +: 3]),
-    .hold_data       (entry_data[ALU_H +: 3]),
+    .hold_data       (alu_hold_word),
     .hold_valid_next (entry_valid_next[ALU_H +: 3]),
     .hold_reg_next   (entry_reg_next[ALU_H +: 3])
-  );
-
-  cluster_write_hold u_mac_hold (
-    .clk             (clk),
-    .srst            (srst),
-    .scan_en         (scan_en),
-    .stage_valid     (mac_valid),
-    .stage_reg       (mac_reg),
-    .stage_mask      (mac_mask),
-    .stage_wdelay    (mac_wdelay),
-    .stage_data      (mac_data),
-    .hold_valid      (entry_valid[MAC_H +: 3]),
-    .hold_reg        (entry_reg[MAC_H +: 3]),
-    .hold_mask       (entry_mask[MAC_H +: 3]),
-    .hold_wait       (entry_wait[MAC_H +: 3]),
-    .hold_data       (entry_data[MAC_H +: 3]),
-    .hold_valid_next (entry_valid_next[MAC_H +: 3]),
-    .hold_reg_next   (entry_reg_next[MAC_H +: 3])
   );
 
   cluster_write_hold u_sin_hold (
@@ -191,22 +171,24 @@ module cluster_write_stage
     .stage_reg       (sin_w_reg),
     .stage_mask      (sin_w_mask),
     .stage_wdelay    (sin_w_wdelay),
-    .stage_data      (sin_w_data),
+    .stage_data      (sin_w_word),
     .hold_valid      (entry_valid[SIN_H +: 3]),
     .hold_reg        (entry_reg[SIN_H +: 3]),
     .hold_mask       (entry_mask[SIN_H +: 3]),
     .hold_wait       (entry_wait[SIN_H +: 3]),
-    .hold_data       (entry_data[SIN_H +: 3]),
+    .hold_data       (sin_hold_word),
     .hold_valid_next (entry_valid_next[SIN_H +: 3]),
     .hold_reg_next   (entry_reg_next[SIN_H +: 3])
   );
 
   // ---------------------------------------------------------------- stage entries
+  logic [ENTRIES-1:0][VEC_PBITS-1:0] entry_word;
+
   assign entry_valid[ALU_W]      = alu_w_valid;
   assign entry_reg[ALU_W]        = alu_w_reg;
   assign entry_mask[ALU_W]       = alu_w_mask;
   assign entry_wait[ALU_W]       = alu_w_wdelay;
-  assign entry_data[ALU_W]       = alu_w_data;
+  assign entry_word[ALU_W]       = alu_w_word;
   assign entry_valid_next[ALU_W] = alu_valid;
   assign entry_reg_next[ALU_W]   = alu_reg;
 
@@ -214,80 +196,76 @@ module cluster_write_stage
   assign entry_reg[SIN_W]        = sin_w_reg;
   assign entry_mask[SIN_W]       = sin_w_mask;
   assign entry_wait[SIN_W]       = sin_w_wdelay;
-  assign entry_data[SIN_W]       = sin_w_data;
+  assign entry_word[SIN_W]       = sin_w_word;
   assign entry_valid_next[SIN_W] = sin_valid;
   assign entry_reg_next[SIN_W]   = sin_reg;
+
+  assign entry_word[ALU_H +: 3]  = alu_hold_word;
+  assign entry_word[SIN_H +: 3]  = sin_hold_word;
 
   assign entry_valid[COPY_W]      = copy_valid;
   assign entry_reg[COPY_W]        = copy_reg;
   assign entry_mask[COPY_W]       = copy_mask;
   assign entry_wait[COPY_W]       = 2'd0;
-  assign entry_data[COPY_W]       = copy_value;
+  assign entry_word[COPY_W]       = copy_word;
   assign entry_valid_next[COPY_W] = rx_valid;
   assign entry_reg_next[COPY_W]   = rx_reg;
 
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_data
+    assign entry_data[entry] = value_of(entry_word[entry]);
+  end
+
   // ---------------------------------------------------------------- writers this cycle
-  // Every entry writes when its wait is zero; the MAC product register too.
+  // Every entry writes when its wait is zero, and the MAC product register
+  // in its own write cycle.
   localparam int WRITERS = ENTRIES + 1;
   localparam int MAC_W   = ENTRIES;
 
-  logic [WRITERS-1:0]        writer_valid;
-  logic [WRITERS-1:0][6:0]   writer_reg;
-  logic [WRITERS-1:0][7:0]   writer_mask;
-  logic [WRITERS-1:0][127:0] writer_data;
+  logic [WRITERS-1:0]                writer_valid;
+  logic [WRITERS-1:0][6:0]           writer_reg;
+  logic [WRITERS-1:0][7:0]           writer_mask;
+  logic [WRITERS-1:0][VEC_PBITS-1:0] writer_word;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       writer_valid[entry] = entry_valid[entry] && (entry_wait[entry] == 2'd0);
       writer_reg[entry]   = entry_reg[entry];
       writer_mask[entry]  = entry_mask[entry];
-      writer_data[entry]  = entry_data[entry];
+      writer_word[entry]  = entry_word[entry];
     end
-    writer_valid[MAC_W] = mac_valid && (mac_wdelay == 2'd0);
+    writer_valid[MAC_W] = mac_valid;
     writer_reg[MAC_W]   = mac_reg;
     writer_mask[MAC_W]  = mac_mask;
-    writer_data[MAC_W]  = mac_data;
+    writer_word[MAC_W]  = mac_word;
   end
 
   // ---------------------------------------------------------------- bank ports
+  // Every word carries its parity from where it was produced, so a port is
+  // a one-hot AND-OR of whole 17-bit lanes.
   logic [3:0][WRITERS-1:0] select;
-  logic [3:0][127:0]       port_data;
-  logic [3:0]              copy_selected;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       port_row[bank]  = '0;
       port_mask[bank] = '0;
-      port_data[bank] = '0;
+      port_word[bank] = '0;
       for (int writer = 0; writer < WRITERS; writer++) begin
         select[bank][writer] = writer_valid[writer] && (writer_reg[writer][1:0] == 2'(bank));
         if (select[bank][writer]) begin
           port_row[bank]  = port_row[bank] | writer_reg[writer][6:2];
           port_mask[bank] = port_mask[bank] | writer_mask[writer];
-          port_data[bank] = port_data[bank] | writer_data[writer];
+          port_word[bank] = port_word[bank] | writer_word[writer];
         end
       end
-      copy_selected[bank] = select[bank][COPY_W];
-      port_valid[bank]    = |select[bank];
-    end
-  end
-
-  // Even parity is made here for local values. A copy keeps the parity it was sent with.
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        port_word[bank][17*lane +: 16] = port_data[bank][16*lane +: 16];
-        port_word[bank][17*lane + 16]  = copy_selected[bank] ? copy_parity[lane]
-                                                             : ^port_data[bank][16*lane +: 16];
-      end
+      port_valid[bank] = |select[bank];
     end
   end
 
   // ---------------------------------------------------------------- ports held one cycle
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_held
-    logic         held_clk;
-    logic [7:0]   mask;
-    logic [127:0] data;
+    logic                held_clk;
+    logic [7:0]          mask;
+    logic [VEC_BITS-1:0] data;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -298,7 +276,7 @@ module cluster_write_stage
 
     always_ff @(posedge held_clk) begin
       mask <= port_mask[bank];
-      data <= port_data[bank];
+      data <= value_of(port_word[bank]);
     end
 
     assign held_mask[bank] = mask;
