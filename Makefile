@@ -290,16 +290,21 @@ ci: ci-function synth-cluster layout-cluster-place layout-check-cluster layout-c
 # The whole rebuild, outside CI: every level from the RTL to GDS, then the
 # cluster, whose pass the top's run needs.
 .PHONY: signoff-cluster signoff-vexec signoff
-signoff-cluster: synth-cluster layout-cluster
+signoff-cluster: synth-cluster
+	$(MAKE) layout-cluster
 	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
-signoff-vexec: synth-vexec layout-vexec
+# The top's synthesis reads the cluster's slow view, so it starts in a make
+# call of its own once the cluster's views exist.
+signoff-vexec:
+	$(MAKE) synth-vexec
+	$(MAKE) layout-vexec
 	signoff run signoff/vexec.toml -j $(THREADS) --out build/signoff/vexec
 # The own checks run after the top's sign-off, whatever its verdict.
 signoff:
 	rm -rf build/synth build/layout build/signoff build/equiv build/own
-	$(MAKE) signoff-cluster
-	$(MAKE) layout-cluster-abstract
-	$(MAKE) signoff-vexec || failed=1; $(MAKE) -k own-checks || failed=1; exit $${failed:-0}
+	$(MAKE) signoff-cluster || failed=1; \
+	$(MAKE) signoff-vexec || failed=1; \
+	$(MAKE) -k own-checks || failed=1; exit $${failed:-0}
 
 # ---------------------------------------------------------------- help
 .PHONY: help

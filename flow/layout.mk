@@ -66,7 +66,11 @@ CLUSTER_ABSTRACT_FROM ?= $(or $(basename $(notdir $(lastword $(wildcard \
 abstract_settings = $(if $(filter 2_place,$(CLUSTER_ABSTRACT_FROM)),,CLOCK_TREE_BUILT=1 \
   STAGE_SPEF=$(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).spef)
 
-layout-cluster: layout-cluster-place layout-cluster-abstract
+# The whole cluster: the views, GDS and picture are made from the final stage
+# in a second make call, because the abstract's source stage is chosen from
+# the files that exist when make starts.
+layout-cluster: layout-cluster-eco
+	$(MAKE) layout-cluster-abstract layout-cluster-gds layout-cluster-picture CLUSTER_ABSTRACT_FROM=$(CLUSTER_FINAL)
 layout-cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
 layout-cluster-place: $(CLUSTER_DIR)/2_place.odb
 layout-cluster-cts: $(CLUSTER_DIR)/3_cts.odb
@@ -129,7 +133,7 @@ PICTURE_RESOLUTION_vexec := 0.2
 
 VEXEC_SOURCES := signoff/vexec_power_sources.toml
 
-layout-vexec: layout-vexec-place $(VEXEC_SOURCES)
+layout-vexec: layout-vexec-final $(VEXEC_SOURCES)
 layout-vexec-floorplan: $(VEXEC_DIR)/1_floorplan.odb
 layout-vexec-place: $(VEXEC_DIR)/2_place.odb
 layout-vexec-cts: $(VEXEC_DIR)/3_cts.odb
