@@ -61,6 +61,10 @@ R17     cluster  tree, 11 scan ports  tree       -0.6     -0.9      +3.3        
 R17     cluster  tree, 11 scan ports  global     -7.2     -36.7     -8.0        61        --    220.2 x 67.2 (0.562)
 R17     cluster  tree, 11 scan ports  routing    -8.1     -54.1     +3.1        --        0     220.2 x 67.2 (0.562)
 R17     cluster  tree, 11 scan ports  ECO        +1.4     0.0       +6.6        --        0     220.2 x 67.2 (0.565)
+R18     cluster  commit 0f2089b       placement  +50.8    0.0       -0.3        0         --    209.7 x 63.7 (0.540)
+R18     cluster  commit 0f2089b       tree       +0.2     0.0       +1.4        --        --    209.7 x 63.7 (0.555)
+R18     cluster  commit 0f2089b       routing    +5.7     0.0       +1.3        --        0     209.7 x 63.7 (0.561)
+R18     cluster  commit 0f2089b       ECO        +1.7     0.0       +4.5        --        0     209.7 x 63.7 (0.564)
 V1      vexec    top A, R4 abstract   placement  -1261.0  -2752768  -9.5        0         --    254.3 x 305.6 (0.863)
 V2      vexec    top A, R4 abstract   placement  -438.5   -415563   -9.4        4         --    254.3 x 305.6 (0.863)
 V3      vexec    top A, R4 abstract   placement  -2625.6  -5259655  -11.8       40000     --    254.3 x 305.6 (0.879)
@@ -91,6 +95,10 @@ V15     vexec    top G, R17 abstract  tree       0.0      0.0       +6.8        
 V15     vexec    top G, R17 abstract  global     -48.4    -503.6    +8.1        106       --    282.7 x 339.7 (0.786)
 V15     vexec    top G, R17 abstract  routing    0.0      0.0       +8.0        --        0     282.7 x 339.7 (0.786)
 V15     vexec    top G, R17 abstract  ECO        0.0      0.0       +9.7        --        0     282.7 x 339.7 (0.790)
+V16     vexec    commit bac24e6, R18  placement  -473.0   -6012.1   +2.3        0         --    271.0 x 325.6 (0.772)
+V16     vexec    commit bac24e6, R18  tree       0.0      0.0       +5.3        --        --    271.0 x 325.6 (0.781)
+V16     vexec    commit bac24e6, R18  routing    0.0      0.0       +8.6        --        0     271.0 x 325.6 (0.793)
+V16     vexec    commit bac24e6, R18  ECO        0.0      0.0       +9.0        --        0     271.0 x 325.6 (0.795)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -149,6 +157,14 @@ and its views, GDS and picture stand there. It meets setup and hold at
 both corners after the ECO (setup +1.4 ps, hold +6.6 ps at FF and
 +22.4 ps at SS), routes without a violation, and passes the floorplan
 check with eleven chains of 571 and 572 flops.
+
+R18 and V16 are the make rebuilds of both levels from committed files
+(``make synth-cluster layout-cluster``, then ``make synth-vexec
+layout-vexec``), the databases that the first sign-off runs read. V16's
+placement WNS is a recovery check from the core reset synchronizer into the
+asynchronous resets before the reset tree is buffered; behind the tree it
+meets. Its ECO row reads 0.0 because the scan exit latches borrow time; the
+worst path between flops is positive.
 
 V1 to V10 place the synthesized top (top A to D in vexec-placement.rst) with
 the flow of their time. V5 and later have a north strip of 148 rows, and V9

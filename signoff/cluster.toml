@@ -87,3 +87,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and scan_out low"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["op_mac_wdelay", "test_mode"]
+reason = "the MAC slot is first in a bundle's write order and is never delayed, so op_mac_wdelay is always 0 and only an assertion reads it; the cluster has no asynchronous reset or clock mux for test_mode to act on, and its clock gates take scan_en"
