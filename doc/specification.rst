@@ -288,7 +288,8 @@ from the held bundle's decoded sources, and further copy bundles follow at least
 2 cycles apart. The held bundle issues exactly 4 cycles after the last of them
 when nothing else holds it, and takes the last operands from ``copy_rx_``
 through its bypass. With one remote operand and no other hold, the consumer
-therefore issues 5 cycles after the bundle ahead of it. The landing register keeps each operand for the bundle's later read
+therefore issues 6 cycles after the bundle ahead of it, which issued in the
+cycle before the held bundle reached Q. The landing register keeps each operand for the bundle's later read
 cycles. A landing destination is sent as ``op_alu_dst`` = {cluster, 1, reg} with
 reg[1:0] naming the read slot (0 MAC a, 1 MAC b, 2 ALU a, 3 ALU b).
 

@@ -22,6 +22,8 @@ module ring_master (
 
   logic [49:0] send_queue [0:DEPTH-1];
   logic [49:0] expect_queue [0:DEPTH-1];
+  logic        either_queue [0:DEPTH-1];
+  logic [49:0] error_queue  [0:DEPTH-1];
   int          send_head;
   int          send_tail;
   int          expect_head;
@@ -71,7 +73,16 @@ module ring_master (
     send_queue[send_tail % DEPTH] = {cmd, addr, data};
     send_tail++;
     expect_queue[expect_tail % DEPTH] = {want_cmd, want_addr, want_data};
+    either_queue[expect_tail % DEPTH] = 1'b0;
     expect_tail++;
+  endtask
+
+  // A request that may also be refused, with an error response and its data unchanged.
+  task automatic send_either(input logic [1:0] cmd, input logic [15:0] addr, input logic [31:0] data,
+                             input logic [1:0] want_cmd, input logic [31:0] want_data);
+    send(cmd, addr, data, want_cmd, addr, want_data);
+    either_queue[(expect_tail - 1) % DEPTH] = 1'b1;
+    error_queue[(expect_tail - 1) % DEPTH]  = {2'd3, addr, data};
   endtask
 
   task automatic flush();
@@ -97,8 +108,21 @@ module ring_master (
     wait_idle(400);
   endtask
 
+  // ring_clk edges since ring_rst_n rose
+  int release_edges;
+  initial release_edges = 0;
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      release_edges <= 0;
+    else if (release_edges < 8)
+      release_edges <= release_edges + 1;
+  end
+
   // ---------------------------------------------------------------- drive and check
   always @(negedge ring_clk) begin
+    // The release passes a two-flop synchronizer, and ring_in_ready is a register behind it.
+    if (ring_rst_n && acted && release_edges <= 2 && ring_in_ready !== 1'b0)
+      fail($sformatf("ring_in_ready is 1 %0d ring_clk edges after ring_rst_n rose", release_edges));
     if (!ring_rst_n) begin
       if (acted && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
         fail($sformatf("ring_in_ready %b ring_out_valid %b during ring reset", ring_in_ready, ring_out_valid));
@@ -118,7 +142,9 @@ module ring_master (
       if (ring_out_valid && ring_out_ready) begin
         if (expect_head == expect_tail)
           fail($sformatf("unexpected packet %s", show({ring_out_cmd, ring_out_addr, ring_out_data})));
-        if ({ring_out_cmd, ring_out_addr, ring_out_data} !== expect_queue[expect_head % DEPTH])
+        if ({ring_out_cmd, ring_out_addr, ring_out_data} !== expect_queue[expect_head % DEPTH] &&
+            !(either_queue[expect_head % DEPTH] &&
+              {ring_out_cmd, ring_out_addr, ring_out_data} === error_queue[expect_head % DEPTH]))
           fail($sformatf("packet %0d is %s, expected %s", received,
                          show({ring_out_cmd, ring_out_addr, ring_out_data}),
                          show(expect_queue[expect_head % DEPTH])));

@@ -132,4 +132,126 @@ module tap_master (
     move(1'b0);
   endtask
 
+  // Shift-IR in two halves with two cycles in Pause-IR between them.
+  task automatic load_ir_paused(input logic [3:0] code);
+    logic [3:0] captured;
+    logic       bit_out;
+    if (state == TLR)
+      move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      clock_bit(i == 1 || i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+      if (i == 1) begin
+        move(1'b0);
+        move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+    if (captured !== 4'b0001) begin
+      $display("BENCH FAIL: tap: instruction register captured %b with a pause, expected 0001", captured);
+      $finish;
+    end
+  endtask
+
+  // Shift a data register with two cycles in Pause-DR after bit pause_after.
+  task automatic shift_dr_paused(input int length, input int pause_after, input logic [63:0] data_in,
+                                 output logic [63:0] data_out);
+    logic bit_out;
+    if (state == TLR)
+      move(1'b0);
+    data_out = '0;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      clock_bit(i == length - 1 || i == pause_after, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == pause_after && i != length - 1) begin
+        move(1'b0);
+        move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+  endtask
+
+  // One shift of a data register from Select-DR to Update-DR, leaving with tms.
+  task automatic scan_dr(input int length, input logic [63:0] data_in, input logic leave,
+                         output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      clock_bit(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    move(1'b1);
+    move(leave);
+  endtask
+
+  // An instruction load whose Update-IR goes straight to Select-DR, then two data
+  // scans, the second entered from Update-DR without passing Run-Test/Idle.
+  task automatic load_ir_chained(input logic [3:0] code, input int length, input logic [63:0] data_in,
+                                 output logic [63:0] first, output logic [63:0] second);
+    logic [3:0] captured;
+    logic       bit_out;
+    if (state == TLR)
+      move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      clock_bit(i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    move(1'b1);
+    move(1'b1);
+    if (captured !== 4'b0001) begin
+      $display("BENCH FAIL: tap: instruction register captured %b, expected 0001", captured);
+      $finish;
+    end
+    scan_dr(length, data_in, 1'b1, first);
+    scan_dr(length, data_in, 1'b0, second);
+  endtask
+
+  // Capture, then Exit1, Pause, Exit2 and Update without a shift, for the
+  // instruction or a data register. The instruction becomes the captured 0001.
+  task automatic skip_ir();
+    if (state == TLR)
+      move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+  endtask
+
+  task automatic skip_dr();
+    if (state == TLR)
+      move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+  endtask
+
 endmodule

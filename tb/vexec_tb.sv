@@ -21,8 +21,9 @@ module vexec_tb;
   localparam int SIN_GAPS = 1;
   localparam int MODE_FIGURES = 1 << 9;
   localparam int MODE_PREFIX  = 1 << 10;
-  localparam int GAP_EXACT = 1, GAP_MAX = 2;
-  localparam int ACT_RING = 1, ACT_BIST = 2;
+  localparam int GAP_EXACT = 1, GAP_MAX = 2, GAP_MIN = 3;
+  localparam int ACT_RING = 1, ACT_BIST = 2, ACT_RING_DURING = 3;
+  localparam int SHORT_HOLD = 12;
 
   // ==========================================================================
   // Clocks
@@ -322,6 +323,7 @@ module vexec_tb;
   // switch to an armed segment at the end of a long hold
   logic   armed;
   int     armed_segment;
+  int     armed_hold;
   logic   hold_seen;
   logic   ops_switched;
   logic   sin_switched;
@@ -372,6 +374,7 @@ module vexec_tb;
     beats_out        = 0;
     armed            = 1'b0;
     armed_segment    = 0;
+    armed_hold       = LONG_HOLD;
     hold_seen        = 1'b0;
     ops_switched     = 1'b0;
     sin_switched     = 1'b0;
@@ -431,6 +434,16 @@ module vexec_tb;
       core_acted <= 1'b1;
   end
 
+  // clk edges since rst_n rose
+  int release_edges;
+  initial release_edges = 0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_edges <= 0;
+    else if (release_edges < 8)
+      release_edges <= release_edges + 1;
+  end
+
   always @(negedge clk) begin
     logic        ready;
     logic [3:0]  junk_valid;
@@ -453,6 +466,12 @@ module vexec_tb;
         if (after_core_reset && sout_valid)
           fail("sout_valid after core reset before any transfer");
 
+        // op_stall is 1 until the third clk edge after rst_n rises, then 0
+        if (release_edges <= 2 && op_stall !== 1'b1)
+          fail($sformatf("op_stall fell %0d clk edges after rst_n rose", release_edges));
+        if (release_edges == 3 && after_core_reset && op_stall !== 1'b0)
+          fail("op_stall still 1 three clk edges after rst_n rose");
+
         // op_stall and sin_ready are released together after a core reset
         if (after_core_reset && op_stall !== ~sin_ready)
           fail($sformatf("after core reset op_stall %b and sin_ready %b change in different cycles",
@@ -466,7 +485,7 @@ module vexec_tb;
         stall_run++;
         if (stall_run > 2 && sin_ready === 1'b1)
           run_sin_high++;
-        if (stall_run == LONG_HOLD && armed)
+        if (stall_run == armed_hold && armed)
           hold_seen = 1'b1;
       end else begin
         if (stall_run >= LONG_HOLD) begin
@@ -522,6 +541,9 @@ module vexec_tb;
                          current, sout_ptr - sout_start, sout_memory[2 * sout_ptr][15:0], gap, limit));
         if (kind == GAP_MAX && last_beat_cycle >= 0 && gap > limit)
           fail($sformatf("segment %0d beat %0d (bundle %0d) came %0d cycles after the previous, at most %0d expected",
+                         current, sout_ptr - sout_start, sout_memory[2 * sout_ptr][15:0], gap, limit));
+        if (kind == GAP_MIN && last_beat_cycle >= 0 && gap < limit)
+          fail($sformatf("segment %0d beat %0d (bundle %0d) came %0d cycles after the previous, at least %0d expected",
                          current, sout_ptr - sout_start, sout_memory[2 * sout_ptr][15:0], gap, limit));
         if (trace)
           $display("%0d: beat %0d of segment %0d", cycle, sout_ptr - sout_start, current);
@@ -656,11 +678,12 @@ module vexec_tb;
     finish_segment(s);
   endtask
 
-  task automatic arm_segment(int s);
+  task automatic arm_segment(int s, int hold = LONG_HOLD);
     if ((mode & MODE_PREFIX) == 0)
       fail($sformatf("segment %0d is cut short, but its stimulus does not allow that", current));
     armed         = 1'b1;
     armed_segment = s;
+    armed_hold    = hold;
     hold_seen     = 1'b0;
     ops_switched  = 1'b0;
     sin_switched  = 1'b0;
@@ -683,7 +706,7 @@ module vexec_tb;
     for (int a = 0; a < action_count; a++) begin
       if (action_field(a, 0) != s)
         continue;
-      case (action_field(a, 1))
+      case (action_field(a, 1) & 255)
         ACT_RING: begin
           u_ring.send(2'(action_field(a, 2) >> 16), 16'(action_field(a, 2)), 32'(action_field(a, 3)),
                       2'(action_field(a, 4) >> 16), 16'(action_field(a, 4)), 32'(action_field(a, 5)));
@@ -692,10 +715,26 @@ module vexec_tb;
           u_ring.wait_idle(2000);
           bist_run(1'b0);
         end
+        ACT_RING_DURING: ;
         default: fail("unknown action");
       endcase
     end
     u_ring.wait_idle(2000);
+  endtask
+
+  // Ring accesses while segment s runs, each after its delay in core cycles.
+  task automatic run_segment_with_accesses(int s);
+    start_segment(s);
+    for (int a = 0; a < action_count; a++) begin
+      if (action_field(a, 0) != s || (action_field(a, 1) & 255) != ACT_RING_DURING)
+        continue;
+      wait_cycles(action_field(a, 1) >> 8);
+      if (ops_ptr >= ops_end)
+        fail($sformatf("segment %0d ended before its ring access %0d", s, a));
+      u_ring.access(2'(action_field(a, 2) >> 16), 16'(action_field(a, 2)), 32'(action_field(a, 3)),
+                    2'(action_field(a, 4) >> 16), 32'(action_field(a, 5)));
+    end
+    finish_segment(s);
   endtask
 
   task automatic wait_cycles(int count);
@@ -793,12 +832,30 @@ module vexec_tb;
     u_tap.idle(3);
   endtask
 
+  // Asserted at once, to place the abort within a few core cycles.
+  task automatic trst_now();
+    trst_n = 1'b0;
+    #(60);
+    @(negedge tck);
+    trst_n = 1'b1;
+    u_tap.idle(3);
+  endtask
+
+  // BIST_STATUS must show neither running nor done.
+  task automatic check_aborted(string where);
+    logic [63:0] status;
+    u_tap.load_ir(TAP_BIST_STATUS);
+    u_tap.shift_dr(58, 64'h0, status);
+    if (status[57:56] !== 2'b00)
+      fail($sformatf("BIST_STATUS %h after %s, running and done must be clear", status[57:0], where));
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
   task automatic test_generic();
     for (int s = 0; s < segment_count; s++) begin
-      run_segment(s);
+      run_segment_with_accesses(s);
       run_actions(s);
     end
   endtask
@@ -846,6 +903,26 @@ module vexec_tb;
         #(80);
         check_idcode("during core reset");
       end
+
+      // test_mode passes the reset port straight to the reset pins, and the
+      // outputs must stay in reset while it is set
+      begin
+        #(1000);
+        test_mode = 1'b1;
+        #(500);
+        test_mode = 1'b0;
+      end
+
+      // Requests that reach the node within 3 ring cycles of the release may be
+      // refused. The ones after them must be performed.
+      begin
+        @(posedge rst_n);
+        u_ring.random_gaps = 1'b0;
+        u_ring.send_either(RING_READ, 16'hA000, 32'h0, RING_RESP_OK, RING_ID);
+        u_ring.send_either(RING_WRITE, 16'hA000, 32'h1234_5678, RING_RESP_OK, 32'h1234_5678);
+        u_ring.wait_idle(400);
+        u_ring.random_gaps = 1'b1;
+      end
     join
     wait_switch(64);
     finish_segment(1);
@@ -879,6 +956,8 @@ module vexec_tb;
 
   task automatic test_bist();
     logic [63:0] status;
+    logic [63:0] chained;
+    int          reference;
 
     // TAP access and a full run
     check_idcode("after reset");
@@ -886,6 +965,23 @@ module vexec_tb;
     check_idcode("after loading IDCODE");
     check_bypass(TAP_BYPASS);
     check_bypass(4'b0101);
+
+    // Pause-IR and Pause-DR in mid-shift, and updates without a shift
+    u_tap.load_ir_paused(TAP_BYPASS);
+    u_tap.shift_dr_paused(9, 4, 64'h0A5, status);
+    if (status[8:0] !== 9'h14A)
+      fail($sformatf("bypass with a pause returned %h, expected 14a", status[8:0]));
+    u_tap.load_ir_chained(TAP_IDCODE, 32, 64'h0, status, chained);
+    if (status[31:0] !== TAP_IDCODE_VALUE || chained[31:0] !== TAP_IDCODE_VALUE)
+      fail($sformatf("IDCODE %h and %h in chained scans", status[31:0], chained[31:0]));
+    u_tap.load_ir_chained(TAP_BYPASS, 9, 64'h0A5, status, chained);
+    if (status[8:0] !== 9'h14A || chained[8:0] !== 9'h14A)
+      fail($sformatf("bypass %h and %h in chained scans, expected 14a", status[8:0], chained[8:0]));
+    u_tap.skip_ir();
+    u_tap.skip_dr();
+    u_tap.shift_dr_paused(32, 12, 64'h0, status);
+    if (status[31:0] !== TAP_IDCODE_VALUE)
+      fail($sformatf("IDCODE %h after an instruction update without a shift", status[31:0]));
     bist_run(1'b1);
 
     // BIST started in mid-stream
@@ -909,21 +1005,89 @@ module vexec_tb;
     start_segment(2);
     wait_cycles(100);
     arm_segment(3);
+    // The drain and settling take about 30 cycles and the March about 640, so
+    // trst_n falls 250 to 290 cycles after op_stall rose, well inside the March.
     bist_start();
-    while (!hold_seen)
+    while (stall_run < 150)
       @(negedge clk);
-    wait_cycles(300);
+    wait_cycles(100);
     trst_pulse();
     wait_switch(400);
     check_idcode("after trst_n in mid-March");
-    u_tap.load_ir(TAP_BIST_STATUS);
-    u_tap.shift_dr(58, 64'h0, status);
-    if (status[57:56] !== 2'b00)
-      fail($sformatf("BIST_STATUS %h after trst_n, running and done must be clear", status[57:0]));
+    check_aborted("trst_n in mid-March");
     finish_segment(3);
 
     // a clean run after the abort
     bist_run(1'b0);
+    reference = last_hold_length;
+
+    // A second run with no bundle since the first. The request written 1 again
+    // while running changes nothing, and the ring is served during the run.
+    // PARITY_INJECT written then must not reach the macros.
+    u_tap.load_ir(TAP_BIST_CTRL);
+    bist_start();
+    fork
+      begin
+        u_ring.random_gaps = 1'b0;
+        u_ring.access(RING_READ, 16'hA000, 32'h0, RING_RESP_OK, RING_ID);
+        u_ring.access(RING_WRITE, 16'hA008, 32'h5, RING_RESP_OK, 32'h5);
+        u_ring.access(RING_READ, 16'hA008, 32'h0, RING_RESP_OK, 32'h5);
+        u_ring.access(RING_READ, 16'hA004, 32'h0, RING_RESP_OK, 32'h0);
+        u_ring.random_gaps = 1'b1;
+      end
+      begin
+        while (stall_run < 100)
+          @(negedge clk);
+        bist_start();
+      end
+    join
+    bist_wait(status);
+    if (status[55:0] !== 56'h0)
+      fail($sformatf("BIST with the request written twice failed: fail bits %h", status[55:0]));
+    while (op_stall !== 1'b0)
+      @(negedge clk);
+    @(negedge clk);
+    if (last_hold_length < reference - 8 || last_hold_length > reference + 8)
+      fail($sformatf("hold of %0d cycles with the request written twice, %0d for one run",
+                     last_hold_length, reference));
+    u_ring.access(RING_WRITE, 16'hA008, 32'h0, RING_RESP_OK, 32'h0);
+    bist_stop();
+
+    // trst_n while the pipeline drains, then while the engines are entered
+    for (int n = 0; n < 2; n++) begin
+      u_tap.load_ir(TAP_BIST_CTRL);
+      start_segment(4 + 2 * n);
+      wait_cycles(100);
+      arm_segment(5 + 2 * n, SHORT_HOLD);
+      bist_start();
+      while (stall_run < (n == 0 ? 4 : 17))
+        @(negedge clk);
+      trst_now();
+      wait_switch(400);
+      check_aborted(n == 0 ? "trst_n in the drain" : "trst_n as the engines are entered");
+      finish_segment(5 + 2 * n);
+    end
+
+    // Core reset in mid-March. BIST_STATUS captures zeros during the reset, and
+    // the request, still 1, starts a new run after it.
+    u_tap.load_ir(TAP_BIST_CTRL);
+    bist_start();
+    while (stall_run < 150)
+      @(negedge clk);
+    fork
+      core_reset_pulse(2500);
+      begin
+        #(100);
+        u_tap.load_ir(TAP_BIST_STATUS);
+        u_tap.shift_dr(58, 64'h0, status);
+        if (status[57:0] !== 58'h0)
+          fail($sformatf("BIST_STATUS %h during core reset, expected zeros", status[57:0]));
+      end
+    join
+    bist_wait(status);
+    if (status[55:0] !== 56'h0)
+      fail($sformatf("BIST after a core reset failed: fail bits %h", status[55:0]));
+    bist_stop();
   endtask
 
   // ==========================================================================

@@ -9,7 +9,6 @@ Usage: python3 tests/cases/generate.py [TEST ...]   (default: every test)
 import pathlib
 import random
 import re
-import signal
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -26,10 +25,10 @@ MODE_FIGURES = 1 << 9
 MODE_PREFIX = 1 << 10
 
 # ---------------------------------------------------------------- gap checks
-GAP_EXACT, GAP_MAX = 1, 2
+GAP_EXACT, GAP_MAX, GAP_MIN = 1, 2, 3
 
 # ---------------------------------------------------------------- actions
-ACT_RING, ACT_BIST = 1, 2
+ACT_RING, ACT_BIST, ACT_RING_DURING = 1, 2, 3
 
 # ---------------------------------------------------------------- register plan
 ONE = 120
@@ -480,10 +479,12 @@ def build_banks():
     def marker(k, n):
         return [alu(vm.ALU_MOVI, reg(k, SCRATCH[0]), imm=n, sout=1)]
 
-    # read cycles 1 to 4 in one cluster, each followed by a beat-emitting bundle
-    reads = {1: [0, 1, 2, 3], 2: [0, 4, 1, 5], 3: [2, 6, 10, 3], 4: [3, 7, 11, 15]}
+    # read cycles 1 to 4 in one cluster and every bank, each followed by a beat-emitting bundle
+    reads = [(1, [0, 1, 2, 3]), (2, [0, 4, 1, 5]), (3, [2, 6, 10, 3]), (4, [3, 7, 11, 15]),
+             (4, [0, 4, 8, 12]), (4, [1, 5, 9, 13]), (4, [2, 6, 10, 14]),
+             (3, [1, 5, 9, 0]), (3, [0, 4, 8, 1]), (3, [3, 7, 11, 2]), (2, [3, 7, 2, 6])]
     for k in range(4):
-        for cycles, (ma, mb, aa, ab) in reads.items():
+        for cycles, (ma, mb, aa, ab) in reads:
             segment.add({(k + 1) % 4: marker((k + 1) % 4, cycles)}, idle=12)
             segment.add({k: [mac(vm.MAC_MULLO, dst=SCRATCH[1], a=reg(k, ma), b=reg(k, mb)),
                              alu(vm.ALU_ADD, reg(k, DUMP), a=reg(k, aa), b=reg(k, ab), mask=0, sout=1)]},
@@ -559,6 +560,13 @@ def build_banks():
     # mask zero writes nothing but still emits
     segment.add({k: [alu(vm.ALU_MOVI, reg(k, 74), imm=0x1234, mask=0, sout=1)] for k in range(4)}, idle=12)
     dump(segment, [(k, 74) for k in range(4)])
+
+    # 255 x 257 = 65535 read out at shift 1 rounds to 32768, which saturates
+    segment.add({k: [alu(vm.ALU_MOVI, reg(k, 75), imm=255)] for k in range(4)}, idle=12)
+    segment.add({k: [alu(vm.ALU_MOVI, reg(k, 76), imm=257 if k % 2 else -257 & 0xFFFF)] for k in range(4)})
+    segment.add({k: [mac(vm.MAC_MACZ, a=reg(k, 75), b=reg(k, 76))] for k in range(4)})
+    segment.add({k: [mac(vm.MAC_RDACC, dst=77, shift=1)] for k in range(4)})
+    dump(segment, [(k, 77) for k in range(4)])
     test.run(segment)
     return test
 
@@ -640,10 +648,14 @@ def build_copies():
             segment.add({j: [alu(vm.ALU_MOVI, reg(j, SCRATCH[0]), imm=f)]})
         segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, r), mask=0, sout=1)]})
 
-    # remote operands with no other traffic: consumer issues 4 cycles after the inserted copy
+    # Remote operands with no other traffic. The consumer reaches Q one cycle after
+    # the bundle ahead when it follows that bundle's transfer directly, its copy
+    # bundle issues in the next cycle and the consumer 4 cycles after that. Each
+    # idle cycle between the two transfers adds one cycle.
     for n, (j, k) in enumerate(pairs):
         quiet = next(x for x in range(4) if x not in (j, k))
         segment.add({quiet: [alu(vm.ALU_MOVI, reg(quiet, SCRATCH[2]), imm=n, sout=1)]}, idle=16)
+        spacing = n % 4 if n % 4 < 3 else 0
         if n % 3 == 0:
             fields = [alu(vm.ALU_ADD, reg(k, DUMP), a=reg(j, c[n % 8]), b=reg(k, c[1]), mask=0, sout=1)]
         elif n % 3 == 1:
@@ -651,21 +663,52 @@ def build_copies():
         else:
             fields = [mac(vm.MAC_MULLO, dst=SCRATCH[3], a=reg(j, c[n % 8]), b=reg(k, ONE)),
                       alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, c[3]), mask=0, sout=1)]
-        segment.add({k: fields}, gap=(GAP_MAX, 5))
+        segment.add({k: fields}, idle=spacing, gap=(GAP_EXACT, 6 + spacing))
         if n % 3 == 2:
             segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[1]), imm=0)]})
             segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[1]), imm=1)]})
             segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, SCRATCH[3]), mask=0, sout=1)]})
 
-    # two remote operands from two clusters, and a remote source written just before
+    # Two remote operands from two clusters need two copy bundles at least 2 cycles
+    # apart, and a remote source written by the bundle ahead changes nothing.
     for k in range(4):
         j1, j2 = (k + 1) % 4, (k + 3) % 4
+        quiet = (k + 2) % 4
+        segment.add({quiet: [alu(vm.ALU_MOVI, reg(quiet, SCRATCH[2]), imm=k, sout=1)]}, idle=16)
         segment.add({k: [alu(vm.ALU_ADD, reg(k, DUMP), a=reg(j1, c[0]), b=reg(j2, c[1]), mask=0, sout=1)]},
-                    idle=16)
+                    gap=(GAP_MIN, 8))
         segment.add({j1: [alu(vm.ALU_ADDI, reg(j1, SCRATCH[4]), a=reg(j1, c[2]), imm=0x0101 * k, sout=1)]},
                     idle=16)
         segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(j1, SCRATCH[4]), mask=0, sout=1)]},
-                    gap=(GAP_MAX, 5))
+                    gap=(GAP_EXACT, 6))
+
+    # A copy held behind the bubbles of a bundle with three read cycles, whose
+    # three local writes and two copies to one bank of the copy's destination
+    # take the receive cycles around the copy's first ones. Every pair and bank.
+    for n, (j, k) in enumerate(pairs):
+        x, y = [m for m in range(4) if m not in (j, k)]
+        for b in range(4):
+            written, copied = 20 + b, 16 + b
+            segment.add({k: [mac(vm.MAC_MULLO, dst=written, a=reg(k, 0), b=reg(k, 4)),
+                             alu(vm.ALU_ADDI, reg(k, written), a=reg(k, 8), imm=rng.getrandbits(16), mask=0x0F),
+                             sin(written, mask=0x30)],
+                         x: [alu(vm.ALU_SUB, reg(k, 12 + b), a=reg(x, c[0]), b=reg(x, c[2]))],
+                         y: [alu(vm.ALU_ADD, reg(k, 24 + b), a=reg(y, c[1]), b=reg(y, c[3]))]}, idle=12)
+            segment.add({j: [alu(vm.ALU_ADD, reg(k, copied), a=reg(j, c[0]), b=reg(j, c[(n + b) % 3 + 1]),
+                                 sout=1)]})
+            for target in (written, copied, 12 + b, 24 + b):
+                segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, target), mask=0, sout=1)]})
+
+    # Back-to-back bundles that each send three copies to one cluster. The second
+    # finds no run of free switch cycles within 3 cycles of wait and is held.
+    for k in range(4):
+        senders = [j for j in range(4) if j != k]
+        for turn in range(2):
+            segment.add({j: [alu(vm.ALU_ADDI, reg(k, 16 + i + 3 * turn), a=reg(j, c[i + turn]),
+                                 imm=rng.getrandbits(16), sout=1)] for i, j in enumerate(senders)},
+                        idle=12 if turn == 0 else 0)
+        for i in range(3):
+            segment.add({k: [alu(vm.ALU_SUB, reg(k, DUMP), a=reg(k, 16 + i), b=reg(k, 19 + i), mask=0, sout=1)]})
 
     test.run(segment)
     return test
@@ -679,52 +722,37 @@ def segment_last_copy(segment):
     return -1
 
 
-class ScheduleTimeout(Exception):
-    pass
-
-
-def schedule(test, segment, seconds=60):
-    """Issue cycles from the model's hold-free schedule, or None where it places no issue time."""
-    def expire(signum, frame):
-        raise ScheduleTimeout
-
-    # At MAC_LANES = 4 the model finds no write placement for a bundle whose MAC, ALU
-    # and stream-in slots write one register, and searches for ever.
-    previous = signal.signal(signal.SIGALRM, expire)
-    signal.alarm(seconds)
-    try:
-        return vm.estimate_cycles([slots for slots, _ in segment.bundles], test.lanes)["issue"]
-    except ScheduleTimeout:
-        print(f"{test.name}: the model's schedule places no issue time, issue bounds left unchecked",
-              file=sys.stderr)
-        return None
-    finally:
-        signal.alarm(0)
-        signal.signal(signal.SIGALRM, previous)
+def schedule(test, segment):
+    """Issue cycles from the model's hold-free schedule."""
+    return vm.estimate_cycles([slots for slots, _ in segment.bundles], test.lanes)["issue"]
 
 
 def beat_times(test, segment):
     """Relative cycle of each bundle's stream-out beat: issue plus K - 1."""
     issue = schedule(test, segment)
-    if issue is None:
-        return None
     return [t + vm.read_cycles(slots) - 1 for t, (slots, _) in zip(issue, segment.bundles)]
 
 
 def check_estimate(test, segment):
-    """The model's hold-free schedule must not exceed the bounds taken from the specification."""
+    """The model's hold-free schedule must not exceed the bounds taken from the specification.
+
+    The schedule has no decoded stage ahead of Q and issues an inserted copy bundle in
+    the cycle after the bundle ahead, so bounds of bundles with remote operands are
+    taken from the specification alone.
+    """
     if not segment.gaps:
         return
     issue = beat_times(test, segment)
-    if issue is None:
-        return
     emitters = [i for i, (slots, _) in enumerate(segment.bundles)
                 if any(slot["valid"] and slot["alu_sout"] for slot in slots)]
     for n, index in enumerate(emitters):
         if index in segment.gaps and n > 0:
+            if vm.remote_operands(segment.bundles[index][0]):
+                continue
             kind, value = segment.gaps[index]
             estimate = issue[index] - issue[emitters[n - 1]]
-            if kind == GAP_MAX and estimate > value or kind == GAP_EXACT and estimate != value:
+            if (kind == GAP_MAX and estimate > value or kind == GAP_EXACT and estimate != value
+                    or kind == GAP_MIN and estimate < value):
                 raise RuntimeError(f"{test.name}: bundle {index} bound {value}, model schedule {estimate}")
 
 
@@ -929,6 +957,16 @@ def build_bist():
     test.fresh_model()
     segment = traffic_segment(test, 150, SOUT_MOSTLY, lead=0)
     test.run(segment)
+
+    # 4: cut by trst_n while the pipeline drains, 5: after it,
+    # 6: cut by trst_n while the engines are entered, 7: after it
+    for _ in range(2):
+        test.fresh_model()
+        segment = traffic_segment(test, 600, SOUT_ALWAYS | MODE_PREFIX)
+        test.run(segment)
+        test.fresh_model()
+        segment = traffic_segment(test, 150, SOUT_MOSTLY, lead=0)
+        test.run(segment)
     return test
 
 
@@ -1046,6 +1084,46 @@ def build_parity():
     test.ring(segment, vm.RING_WRITE, status, 1 << 4 * 1 + 1)
     test.ring(segment, vm.RING_READ, status)
     test.ring(segment, vm.RING_WRITE, status, 0xFFFF)
+    test.ring(segment, vm.RING_READ, status)
+
+    # Read-outs that round up near the limit, read back from the banks, must
+    # carry correct parity: 255 x 256 + m at shift 1 gives 7fc0, 7fff, 7fa0, 7f81.
+    segment = test.segment(SOUT_ALWAYS)
+    segment.add({k: [alu(vm.ALU_MOVI, reg(k, 44), imm=255)] for k in range(4)}, idle=16)
+    segment.add({k: [alu(vm.ALU_MOVI, reg(k, 45), imm=256)] for k in range(4)})
+    for n, offset in enumerate([127, 255, 63, 1]):
+        segment.add({k: [alu(vm.ALU_MOVI, reg(k, 46), imm=offset)] for k in range(4)})
+        segment.add({k: [mac(vm.MAC_MACZ, a=reg(k, 44), b=reg(k, 45))] for k in range(4)})
+        segment.add({k: [mac(vm.MAC_MAC, a=reg(k, 46), b=reg(k, ONE))] for k in range(4)})
+        segment.add({k: [mac(vm.MAC_RDACC, dst=48 + n, shift=1)] for k in range(4)})
+    for f in range(16):
+        segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[1]), imm=f)] for k in range(4)})
+    dump(segment, [(k, 48 + n) for k in range(4) for n in range(4)])
+    test.run(segment)
+    test.ring(segment, vm.RING_READ, status)
+
+    # A clear that meets a new error leaves the bit set. Cluster 0 reads a
+    # register with bad parity in every cycle while the ring clears its bit.
+    r = 57
+    bit = 1 << bank(r)
+    test.ring(segment, vm.RING_WRITE, inject, 0x1)
+    segment = test.segment(SOUT_ALWAYS)
+    segment.add({0: [alu(vm.ALU_ADDI, reg(0, r), a=reg(0, c[0]), imm=0x77)]}, idle=16)
+    for f in range(16):
+        segment.add({0: [alu(vm.ALU_MOVI, reg(0, SCRATCH[1]), imm=f)]})
+    test.run(segment)
+    test.ring(segment, vm.RING_WRITE, inject, 0)
+
+    segment = test.segment(SOUT_ALWAYS)
+    for t in range(1000):
+        segment.add({0: [alu(vm.ALU_MOV, reg(0, DUMP), a=reg(0, r), mask=0, sout=1)]}, idle=16 if t == 0 else 0)
+    test.run(segment)
+    during = test.segments.index(segment)
+    test.actions.append((during, ACT_RING_DURING | 200 << 8, vm.RING_WRITE << 16 | status, bit,
+                         vm.RING_RESP_OK << 16 | status, bit))
+    test.actions.append((during, ACT_RING_DURING, vm.RING_READ << 16 | status, 0,
+                         vm.RING_RESP_OK << 16 | status, bit))
+    test.ring(segment, vm.RING_WRITE, status, bit)
     test.ring(segment, vm.RING_READ, status)
     return test
 
