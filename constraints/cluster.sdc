@@ -77,31 +77,35 @@ set_load 5 [all_outputs]
 #   copy_rx_ in                 pin, bypass, operand reg   650 ps   396
 #   sout_, copy_tx_, status out edge register to pin       150 ps   920
 #   test_mode, scan_en          tree to every scan flop    500 ps   553
+#   scan_in, scan_out           chains only shift, so outside shift the
+#                               ports keep the whole period           0
 # In scan shift every port gets the tester's 5 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set north_in   [get_ports {op_* cfg_parity_clear* cfg_parity_inject bist_mode bist_start scan_in*}]
+set north_in   [get_ports {op_* cfg_parity_clear* cfg_parity_inject bist_mode bist_start}]
 set west_in    [get_ports {sin_data*}]
 set east_in    [get_ports {copy_rx_*}]
 set reset_in   [get_ports {srst}]
 set test_in    [get_ports {test_mode scan_en}]
-set north_out  [get_ports {cfg_parity_err* bist_done bist_fail* scan_out*}]
+set north_out  [get_ports {cfg_parity_err* bist_done bist_fail*}]
+set scan_ports_in  [get_ports {scan_in*}]
+set scan_ports_out [get_ports {scan_out*}]
 set east_out   [get_ports {sout_* copy_tx_*}]
 
 if {$shift_mode} {
   set budget [dict create north_in 5000 west_in 5000 east_in 5000 reset_in 5000 test_in 5000 \
-                          north_out 5000 east_out 5000]
+                          north_out 5000 east_out 5000 scan_ports_in 5000 scan_ports_out 5000]
 } else {
   set budget [dict create north_in 920 west_in 763 east_in 396 reset_in 658 test_in 553 \
-                          north_out 920 east_out 920]
+                          north_out 920 east_out 920 scan_ports_in 0 scan_ports_out 0]
 }
 
-foreach group {north_in west_in east_in reset_in test_in} {
+foreach group {north_in west_in east_in reset_in test_in scan_ports_in} {
   set_input_delay {*}$outside -max [dict get $budget $group] [set $group]
   set_input_delay {*}$outside -min 0 [set $group]
 }
-foreach group {north_out east_out} {
+foreach group {north_out east_out scan_ports_out} {
   set_output_delay {*}$outside -max [dict get $budget $group] [set $group]
   set_output_delay {*}$outside -min 0 [set $group]
 }

@@ -612,13 +612,14 @@ minimum delay is 0. They are listed below in ps.
 ==========================================  ====  ====  ==========================================  =====  =======
 Ports                                       Edge  Dir.  Cluster path                                Share  Outside
 ==========================================  ====  ====  ==========================================  =====  =======
-``op_``, ``cfg_``, ``bist_``, ``scan_in``   N     in    pin to edge register                        150    920
+``op_``, ``cfg_``, ``bist_``                N     in    pin to edge register                        150    920
 ``sin_data``                                W     in    pin, past the west banks, to its register   300    763
 ``srst``                                    N     in    pin to every synchronous-reset flop         400    658
 ``copy_rx_``                                E     in    pin, bypass, operand register               650    396
 ``test_mode``, ``scan_en``                  N     in    tree to every scan flop and clock gate      500    553
 ``sout_``, ``copy_tx_``                     E     out   T1 register to pin                          150    920
-``cfg_``, ``bist_``, ``scan_out``           N     out   register to pin                             150    920
+``cfg_``, ``bist_``                         N     out   register to pin                             150    920
+``scan_in``, ``scan_out``                   N     both  outside shift nothing samples them          all    0
 ==========================================  ====  ====  ==========================================  =====  =======
 
 The north inputs keep 150 ps because the 5% derate on a clock tree of about
@@ -630,7 +631,8 @@ level with the cluster, within the 763 ps outside. ``srst`` is not registered
 inside the cluster, so its share covers the whole reset tree. ``test_mode`` and
 ``scan_en`` are timed against their share only in the layout flow, where they are
 free, because every sign-off mode sets them by case analysis. In scan shift every
-port has 5,000 ps outside at the 10 ns period. In the layout flow, where
+port has 5,000 ps outside at the 10 ns period. Outside shift the chains do not
+shift, so the scan ports keep the whole period there. In the layout flow, where
 ``scan_en`` is free, the scan ports take a setup multicycle of 9 core cycles (hold
 8), which times them at the shift period and keeps their hold check at speed.
 

@@ -31,7 +31,7 @@ sdc  = ["constraints/cluster_bist.sdc"]
 # Outside share of each cluster interface; the derivation stands in
 # constraints/cluster.sdc.
 [[timing.port]]
-name      = ["op_*", "cfg_parity_clear*", "cfg_parity_inject", "bist_mode", "bist_start", "scan_in*"]
+name      = ["op_*", "cfg_parity_clear*", "cfg_parity_inject", "bist_mode", "bist_start"]
 modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.920]
 
@@ -56,9 +56,20 @@ modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.553]
 
 [[timing.port]]
-name      = ["sout_*", "copy_tx_*", "cfg_parity_err*", "bist_done", "bist_fail*", "scan_out*"]
+name      = ["sout_*", "copy_tx_*", "cfg_parity_err*", "bist_done", "bist_fail*"]
 modes     = ["func", "capture", "bist"]
 output_ns = [0.0, 0.920]
+
+# The chains only shift in shift mode; elsewhere the scan ports keep the period.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func", "capture", "bist"]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name      = ["*"]
