@@ -65,6 +65,10 @@ R18     cluster  commit 0f2089b       placement  +50.8    0.0       -0.3        
 R18     cluster  commit 0f2089b       tree       +0.2     0.0       +1.4        --        --    209.7 x 63.7 (0.555)
 R18     cluster  commit 0f2089b       routing    +5.7     0.0       +1.3        --        0     209.7 x 63.7 (0.561)
 R18     cluster  commit 0f2089b       ECO        +1.7     0.0       +4.5        --        0     209.7 x 63.7 (0.564)
+R19     cluster  commit 0f2089b       placement  +43.4    0.0       +0.4        0         --    209.7 x 63.7 (0.539)
+R19     cluster  commit 0f2089b       tree       -0.1     -0.1      +5.9        --        --    209.7 x 63.7 (0.555)
+R19     cluster  commit 0f2089b       routing    -4.6     -4.6      +4.0        --        0     209.7 x 63.7 (0.561)
+R19     cluster  commit 0f2089b       ECO        +0.3     0.0       +5.5        --        0     209.7 x 63.7 (0.564)
 V1      vexec    top A, R4 abstract   placement  -1261.0  -2752768  -9.5        0         --    254.3 x 305.6 (0.863)
 V2      vexec    top A, R4 abstract   placement  -438.5   -415563   -9.4        4         --    254.3 x 305.6 (0.863)
 V3      vexec    top A, R4 abstract   placement  -2625.6  -5259655  -11.8       40000     --    254.3 x 305.6 (0.879)
@@ -157,6 +161,12 @@ and its views, GDS and picture stand there. It meets setup and hold at
 both corners after the ECO (setup +1.4 ps, hold +6.6 ps at FF and
 +22.4 ps at SS), routes without a violation, and passes the floorplan
 check with eleven chains of 571 and 572 flops.
+
+R19 is R18's flow with the port nets held after the port buffers are placed
+(build/layout_fix). In R18 the repair had replaced the buffers of
+copy_rx_dst[4] and copy_rx_mask[4] with logic driven straight from the pins,
+which the first sign-off run of the cluster found; in R19 every input port
+drives one buffer. The first sign-off runs read R18 and V16, not R19.
 
 R18 and V16 are the make rebuilds of both levels from committed files
 (``make synth-cluster layout-cluster``, then ``make synth-vexec

@@ -24,6 +24,14 @@ global_placement -timing_driven -density $place_density
 # Every port that switches gets a buffer of its own, as the electrical rules
 # of sign-off ask.
 buffer_ports
+
+# The port nets are held, so that later repair cannot take the port buffers
+# out again: in R18 rebuffering left copy_rx_dst[4] and copy_rx_mask[4]
+# driving logic straight from their pins.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set_dont_touch [get_nets [get_full_name $port]]
+}
+
 estimate_parasitics -placement
 repair_design
 
