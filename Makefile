@@ -280,9 +280,12 @@ clock-tree-bad:
 
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci ci-function
+# The testbench passes, so its mutants run on every landing; coverage runs
+# from the RTL freeze on. The cluster is tested where it stands, so its mutants
+# are drawn in the top's run.
 ci-function: | build
-	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci-vexec
-	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci-cluster
+	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-vexec
+	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci-cluster
 
 ci: ci-function synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster synth-vexec early
 

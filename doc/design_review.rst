@@ -30,86 +30,88 @@ The findings and their coverage are listed below.
 ======  ==============================================  =========  ==============================================  ==============================================  ==============================
 ID      Failing case                                    Severity   Fix                                             Test or run                                     Status
 ======  ==============================================  =========  ==============================================  ==============================================  ==============================
-DR-1    A consumer whose R stage falls in the cycle     serious    The bypass also holds the inputs of every       +test=hazards: distance sweep 1 to 8 on one     not run yet
+DR-1    A consumer whose R stage falls in the cycle     serious    The bypass also holds the inputs of every       +test=hazards: distance sweep 1 to 8 on one     passes on 0f2089b (hazards)
         after the producer's W reads the row at the                write port for one more cycle.                  register for ALU, product, read-out,
         edge that writes it and gets the old word, and                                                             accumulate, stream-in and copy receive,
         no bypass source holds the new value. Holds                                                                plain and with two-read-cycle bundles.
         for every write source, and for a copy
         consumer pushed from distance 4 to 5 by one
         bubble.
-DR-2    A registered ``sout_ready`` lets a beat leave   serious    ``sout_ready`` enables the ``sout_`` registers  +test=workload: 1.00 stream-out beats a cycle.  not run yet
-        only every second cycle, and 6 staging entries             and the staging pop in its own cycle. The       +test=stream: random ``sout_ready``, and
+DR-2    A registered ``sout_ready`` lets a beat leave   serious    ``sout_ready`` enables the ``sout_`` registers  +test=workload: 1.00 stream-out beats a cycle.  passes on 0f2089b: 1.00 beats a
+        only every second cycle, and 6 staging entries             and the staging pop in its own cycle. The       +test=stream: random ``sout_ready``, and        cycle out (workload), stream run
         against a 7 to 9 cycle credit loop cap the                 staging is as deep as the credit loop counted   ``sout_ready`` low for 20 cycles, every beat
         output, and every other rate with it, at 0.67              in the RTL, 8 beats.                            and its order checked.
         to 0.86.
-DR-3    A one-beat prefetch refills each cycle only if  serious    Two-beat prefetch, read ahead from registered   +test=workload: 1.00 stream-in beats a cycle.   not run yet
-        a pop reaches the buffer read address in its               state.                                          +test=stream: back-to-back stream-in bundles
+DR-3    A one-beat prefetch refills each cycle only if  serious    Two-beat prefetch, read ahead from registered   +test=workload: 1.00 stream-in beats a cycle.   passes on 0f2089b: 1.00 beats a
+        a pop reaches the buffer read address in its               state.                                          +test=stream: back-to-back stream-in bundles    cycle in (workload), stream run
         own cycle, which the issue path cannot do, so                                                              with ``sin_valid`` gaps.
         the input gives two beats in three cycles.
-DR-4    Two copies of one bundle to one cluster: the    serious    The bundle issues, and the copies to one        +test=copies: two and three copies to one       not run yet
+DR-4    Two copies of one bundle to one cluster: the    serious    The bundle issues, and the copies to one        +test=copies: two and three copies to one       passes on 0f2089b (copies)
         switch drops one while the scoreboard marks                cluster take consecutive switch cycles,         cluster in one bundle, against the model,
         both written, or Q holds the bundle for ever.              waiting up to 3 cycles in their send registers  with a bound on hold cycles.
                                                                    for receive cycles that Q reserves. The
                                                                    scoreboard adds one cycle per cycle of wait.
-DR-5    A lane-masked copy writes all eight lanes at    serious    Each copy carries its lane mask, applied at     +test=copies: masked copies read at distances   model self-test passes, bench
-        the destination, because the copy carries no               the receive write and in the bypass.            4, 5, 6 and after landing. Model self-test for  not run yet
+DR-5    A lane-masked copy writes all eight lanes at    serious    Each copy carries its lane mask, applied at     +test=copies: masked copies read at distances   passes on 0f2089b (copies); model
+        the destination, because the copy carries no               the receive write and in the bypass.            4, 5, 6 and after landing. Model self-test for  self-test passes
         mask.                                                                                                      the result.
-DR-6    At ``MAC_LANES`` = 4 the upper half of a        serious    ``MAC_LANES`` = 4, chosen at first synthesis.   +test=hazards and +test=workload at             model self-test passes, bench
-        product leaves X2 a cycle later, so a consumer             Product and read-out written once at W+1,       ``MAC_LANES`` = 4. Model self-test at both      not run yet
-        at distance 2 reads stale lanes, and a                     distance 3, accumulate distance 2. The          values.
+DR-6    At ``MAC_LANES`` = 4 the upper half of a        serious    ``MAC_LANES`` = 4, chosen at first synthesis.   +test=hazards and +test=workload at             passes on 0f2089b (hazards,
+        product leaves X2 a cycle later, so a consumer             Product and read-out written once at W+1,       ``MAC_LANES`` = 4. Model self-test at both      workload: 16, 4, 4, 1, 1); model
+        at distance 2 reads stale lanes, and a                     distance 3, accumulate distance 2. The          values.                                         self-test passes
         workload with a MAC in every bundle holds                  workload issues a MAC every second bundle and
         every second bundle and understates peak                   expects 16, 4, 4, 1 and 1 a cycle.
         power.
-DR-7    An inserted copy that reaches the consumer      serious    The held bundle issues 4 cycles after the copy  +test=copies: remote operands in every cluster  not run yet
-        only through its landing register makes the                bundle and takes the operand from ``copy_rx_``  pair, cluster 0 to cluster 3 included, with
-        consumer issue 5 to 7 cycles after the copy                through its bypass.                             the consumer's beat at most 5 cycles after the
+DR-7    An inserted copy that reaches the consumer      serious    The held bundle issues 4 cycles after the copy  +test=copies: remote operands in every cluster  passes on 0f2089b (copies:
+        only through its landing register makes the                bundle and takes the operand from ``copy_rx_``  pair, cluster 0 to cluster 3 included, with     consumer 4 cycles after the copy
+        consumer issue 5 to 7 cycles after the copy                through its bypass.                             the consumer's beat at most 5 cycles after the  bundle)
         bundle, beyond the 4-cycle bound.                                                                          previous one.
-DR-8    Parity checked on bank reads that the bypass    serious    Even parity, checked only on lanes that an      +test=parity: after reset and after BIST, a     model self-test passes, bench
-        replaces, on lanes outside a masked write, on              operation takes from a bank (its lane mask,     distance-1 pair on a never-written register     not run yet
+DR-8    Parity checked on bank reads that the bypass    serious    Even parity, checked only on lanes that an      +test=parity: after reset and after BIST, a     passes on 0f2089b (parity), from
+        replaces, on lanes outside a masked write, on              operation takes from a bank (its lane mask,     distance-1 pair on a never-written register     random and all-ones starts too
         never-written rows and in BIST sets the sticky             all lanes for stream-out), never in BIST.       and masked writes leave the sticky bits 0, and
         bits in correct programs.                                                                                  injection sets them. Model self-test for the
                                                                                                                    checked lanes.
-DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         not run yet, no final netlists
-        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports
-        asynchronous resets of the top flops and                   reset port.                                     inactive.
+DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         passes: make scan-sim on the final
+        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      netlists of R18 and V16 (11 and 65
+        asynchronous resets of the top flops and                   reset port.                                     inactive.                                       chains)
         clears chains in mid-shift.
-DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``op_stall`` and ``sin_ready`` and   +test=bist: BIST started in mid-stream and      make bist-sim passes on the
-        high, drops about 61 accepted beats, leaves                waits for the drain. Its end or abort clears    ``trst_n`` in mid-March, then every ``sout_``   RTL (5,467 cycles), +test=bist
-        the pointers on stale rows and corrupts                    the buffer, skid buffers, scoreboard and        beat, ``sin_ready`` and the first stream-in     not run yet
+DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``op_stall`` and ``sin_ready`` and   +test=bist: BIST started in mid-stream and      passes on 0f2089b (bist); make
+        high, drops about 61 accepted beats, leaves                waits for the drain. Its end or abort clears    ``trst_n`` in mid-March, then every ``sout_``   bist-sim on the final netlists:
+        the pointers on stale rows and corrupts                    the buffer, skid buffers, scoreboard and        beat, ``sin_ready`` and the first stream-in     5,467 cycles
         bundles in I and R. A ``trst_n`` in mid-March              landing registers, and buffered beats are       bundle checked. make bist-sim: the whole
         leaves the same state.                                     stated as discarded.                            sequence through the TAP.
-DR-11   The budgets spend the whole 1,078 ps with no    serious    Budgets stated before derate, about 950 ps      Setup at SS in sign-off at each level, and      R10 (routed cluster) misses by
-        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    58.7 ps on ``sin_data`` with
-        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     the 100 ps west share, since
-        4 ps.                                                                                                      and R10.                                        widened to 300 ps. Sign-off
-                                                                                                                                                                   not run yet
-DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump pitch and count pass on
-        twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         S3 (stub top). IR not run yet
-        passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of
+DR-11   The budgets spend the whole 1,078 ps with no    serious    Budgets stated before derate, about 950 ps      Setup at SS in sign-off at each level, and      R18 cluster and V16 top meet setup
+        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    in the flow's timing; issue paths
+        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     into u_cluster2 and u_cluster3 +63
+        4 ps.                                                                                                      and R10.                                        to +66 ps through the cluster's
+                                                                                                                                                                   timing view (V15); sign-off timing
+                                                                                                                                                                   in runs/signoff-first.rst; a flat
+                                                                                                                                                                   SPEF run not yet
+DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump list check passes on V16 (6 x
+        twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         7 at 50 um, checkerboard); IR not
+        passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of     run yet
                                                                                                                    that list.
-DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   first-synthesis counts in the
-        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       run records. Chains failed at 8
-        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     a cluster (727 flops, R2, R4).
-                                                                                                                   level.                                          Not run yet at 10 and 18
-SR-1    A copy waiting in its send register is          serious    Q keeps the send registers in its reservation   +test=copies: a waiting send register,          not run yet
+DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R18 (11 of
+        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       536 to 537) and V16 (21 of 559 to
+        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     560, lockup latches)
+                                                                                                                   level.
+SR-1    A copy waiting in its send register is          serious    Q keeps the send registers in its reservation   +test=copies: a waiting send register,          passes on 0f2089b (copies)
         overwritten when the same cluster issues its               table and holds a bundle whose copy would load  back-to-back copies from one cluster into a
         next copy, while the scoreboard still expects              a send register that still holds a waiting      busy destination.
         the first.                                                 copy.
-SR-2    Two slots of one bundle write the same bank     serious    The later slots wait 1 to 3 cycles in holding   +test=banks: two and three writes of one        model self-test passes, bench
-        (MAC to r4, stream-in to r8), which needs two              registers. Q sends the delays with the bundle,  bundle to one bank, one register written by     not run yet
+SR-2    Two slots of one bundle write the same bank     serious    The later slots wait 1 to 3 cycles in holding   +test=banks: two and three writes of one        passes on 0f2089b (banks); model
+        (MAC to r4, stream-in to r8), which needs two              registers. Q sends the delays with the bundle,  bundle to one bank, one register written by     self-test passes
         writes on one port in W.                                   reserves the ports and holds while they are     two and three slots. Model self-test for the
                                                                    taken. Same-register lanes follow MAC, ALU,     lane order.
                                                                    stream-in.
-SR-3    Clusters with different read counts in one      serious    K is the largest read count over the four       +test=banks: bundles of 1 to 4 read cycles      not run yet
+SR-3    Clusters with different read counts in one      serious    K is the largest read count over the four       +test=banks: bundles of 1 to 4 read cycles      passes on 0f2089b (banks)
         bundle produce their stream-out quarters in                clusters, sent with the bundle, and every       with exact beat spacing, clusters with
         different cycles, so one beat is split or                  cluster delays all results by K - 1.            different read counts in one beat.
         mixed with the next.
-SR-4    A partly valid transfer (``op_valid`` = 0101):  moderate   A cycle with ``op_stall`` = 0 and any           +test=partial: every ``op_valid`` pattern with  not run yet
+SR-4    A partly valid transfer (``op_valid`` = 0101):  moderate   A cycle with ``op_stall`` = 0 and any           +test=partial: every ``op_valid`` pattern with  passes on 0f2089b (partial)
         if each cluster takes its slot on its own, the             ``op_valid`` bit set is one transfer, a 0 bit   random fields in the empty slots, transfers
         empty clusters take a later slot and the                   is an empty slot, and the four slots are        offered while stalled. +test=random against
         clusters leave lockstep.                                   stored together.                                the model.
-RT-1    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    Write delays 0 to 3, with holding registers     +test=banks: one register written by three      model self-test passes, bench
-        and stream-in slots write one register needs               for delays 1, 2 and 3 on each slot.             slots. Model self-test: the writes land at      not run yet
+RT-1    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    Write delays 0 to 3, with holding registers     +test=banks: one register written by three      passes on 0f2089b (banks); model
+        and stream-in slots write one register needs               for delays 1, 2 and 3 on each slot.             slots. Model self-test: the writes land at      self-test passes
         a fourth write cycle (W+1, W+2, W+3), because                                                              W+1, W+2 and W+3.
         the product lands at W+1 and each later slot
         lands after it. Delays of at most 2 never

@@ -497,10 +497,28 @@ Block height H                     20 + 4 h + 18, with H = 1.2 W and w h = 9,251
 Cluster outline w x h              from the two lines above                         170.5 x 54.3 um
 =================================  ===============================================  ===============
 
-These are planning figures until the RTL freeze, when the outline is derived
-again from the measured cell areas. The layout flow already sizes the cluster
-core from the synthesized cell area (198.9 x 60.5 um for the 34,331 cells of the
-third cluster synthesis). The west strip holds the two buffer macros of each
+At the RTL freeze the outline was derived again from the measured areas of
+run R18 (cluster) and V16 (top), which place the frozen RTL. They are listed
+below.
+
+=================================  ===============================================  ===============
+Quantity                           Arithmetic                                       Value
+=================================  ===============================================  ===============
+Cluster cell area at placement     36,107 cells synthesized, placed with buffers    5,986 um2
+Cluster macro area                 12 x 6.08 x 16.8 um                              1,226 um2
+Cluster core                       (5,986 + 1,226) / 0.54                           13,355 um2
+Cluster core w x h                 height 236 rows of 0.27 um                       209.7 x 63.7 um
+Top north strip                    148 rows, for the issue control and its checks   40 um
+Channels                           3 between clusters                               5.93 um each
+Block die                          width to height 1:1.200 around the column        273.2 x 327.8 um
+=================================  ===============================================  ===============
+
+The cluster core comes from its placed cell area at 54% utilization, which
+the floorplan check reads back (54.0% in R18). The north strip is twice the
+planned 20 um: at 20 um the issue control's registers spread down the side
+strips beside the clusters they drive and its hazard paths ran 600 to
+1,100 um (runs V1 to V5). The block keeps its 1:1.2 ratio by wider side
+strips. The west strip holds the two buffer macros of each
 cluster side by side (2 x 8.36 um) level with that cluster, so that its stream-in
 quarter enters the cluster's west edge directly. The east strip holds the copy
 switch and the output staging (8 entries of 512 bits and their muxes). The issue
