@@ -5,10 +5,14 @@ include = "signoff/cluster.limits.toml"
 design = "designs/cluster.json"
 patience = 2
 
+# The layout folder; -D layout=FOLDER points at another run of the flow.
+[vars]
+layout = "build/layout/cluster"
+
 [files]
 synth = "build/synth/cluster/cluster.v"
-def   = "build/layout/cluster/5_eco.def"
-gds   = "build/layout/cluster/cluster.gds"
+def   = "$layout/5_eco.def"
+gds   = "$layout/cluster.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -82,6 +82,42 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n", "trst_n"]
 reason = "each reset is asserted at once and released through a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_ctrl.status_done", "u_bist_ctrl.status_running", "u_ring_node.access_request", "u_ring_regs.access_acknowledge", "u_tap_ctrl.bist_request"]
+reason = "BIST status into tck, the ring request into clk, its acknowledge back into ring_clk and the BIST request into clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist_ctrl.status_fail"]
+to     = ["u_tap_ctrl.dr_shift"]
+reason = "the fail bits are captured only while the synchronized done is high, and change only while done is low"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ring_out_addr", "u_ring_node.ring_out_cmd", "u_ring_node.ring_out_data"]
+to     = ["u_ring_regs.access_rdata", "u_ring_regs.cfg_parity_clear", "u_ring_regs.cfg_parity_inject"]
+reason = "the request's address, command and write data stand still in the ring node's stage while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_regs.access_rdata"]
+to     = ["u_ring_node.ring_out_data"]
+reason = "the read data stands still while the synchronized acknowledge is high, and the ring node loads it only then"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.ring_out_data"]
+to     = ["scan_out"]
+modes  = ["func", "capture", "bist"]
+reason = "a chain that ends on a ring flop leaves through its exit latch to scan_out, which is sampled only in shift, where clk and ring_clk run in phase"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains where a chain passes between clk and ring_clk or between a cluster and the top"
+
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]
 module = "bist_ctrl"
