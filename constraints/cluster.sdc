@@ -78,7 +78,7 @@ set_load 5 [all_outputs]
 #   sout_, copy_tx_, status out edge register to pin       150 ps   920
 #   test_mode, scan_en          tree to every scan flop    500 ps   553
 #   scan_in, scan_out           chains only shift, so outside shift the
-#                               ports keep the whole period           0
+#                               ports keep nearly the whole period   100
 # In scan shift every port gets the tester's 5 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -98,7 +98,7 @@ if {$shift_mode} {
                           north_out 5000 east_out 5000 scan_ports_in 5000 scan_ports_out 5000]
 } else {
   set budget [dict create north_in 920 west_in 763 east_in 396 reset_in 658 test_in 553 \
-                          north_out 920 east_out 920 scan_ports_in 0 scan_ports_out 0]
+                          north_out 920 east_out 920 scan_ports_in 100 scan_ports_out 100]
 }
 
 foreach group {north_in west_in east_in reset_in test_in scan_ports_in} {

@@ -76,7 +76,7 @@ set tap_outside  [at_mean_arrival tck]
 # core clock interfaces: outside share in ps, functional and scan shift
 # The tester samples scan_out only in shift. In the other modes a chain's last
 # flop still drives it through its exit lockup latch, which opens on the falling
-# edge, so the port keeps the whole period there and no outside share.
+# edge, so the port keeps nearly the whole period there (100 ps outside).
 set core_ports [dict create \
   op_in     [list [get_ports {op_valid* op_mac_* op_alu_* op_sin_*}] input  445 5000] \
   op_out    [list [get_ports {op_stall}]                            output 445 5000] \
@@ -85,7 +85,7 @@ set core_ports [dict create \
   sout_in   [list [get_ports {sout_ready}]                          input  500 5000] \
   sout_out  [list [get_ports {sout_valid sout_data*}]               output 500 5000] \
   scan_in   [list [get_ports {scan_in*}]                            input  445 5000] \
-  scan_out  [list [get_ports {scan_out*}]                           output   0 5000] \
+  scan_out  [list [get_ports {scan_out*}]                           output 100 5000] \
   test_in   [list [get_ports {test_mode scan_en}]                   input  555 5000] \
 ]
 dict for {group entry} $core_ports {

@@ -637,7 +637,7 @@ Ports                                       Edge  Dir.  Cluster path            
 ``test_mode``, ``scan_en``                  N     in    tree to every scan flop and clock gate      500    553
 ``sout_``, ``copy_tx_``                     E     out   T1 register to pin                          150    920
 ``cfg_``, ``bist_``                         N     out   register to pin                             150    920
-``scan_in``, ``scan_out``                   N     both  outside shift nothing samples them          all    0
+``scan_in``, ``scan_out``                   N     both  outside shift nothing samples them          all    100
 ==========================================  ====  ====  ==========================================  =====  =======
 
 The north inputs keep 150 ps because the 5% derate on a clock tree of about
@@ -650,7 +650,7 @@ inside the cluster, so its share covers the whole reset tree. ``test_mode`` and
 ``scan_en`` are timed against their share only in the layout flow, where they are
 free, because every sign-off mode sets them by case analysis. In scan shift every
 port has 5,000 ps outside at the 10 ns period. Outside shift the chains do not
-shift, so the scan ports keep the whole period there. In the layout flow, where
+shift, so the scan ports keep nearly the whole period there. In the layout flow, where
 ``scan_en`` is free, the scan ports take a setup multicycle of 9 core cycles (hold
 8), which times them at the shift period and keeps their hold check at speed.
 

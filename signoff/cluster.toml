@@ -64,16 +64,17 @@ name      = ["sout_*", "copy_tx_*", "cfg_parity_err*", "bist_done", "bist_fail*"
 modes     = ["func", "capture", "bist"]
 output_ns = [0.0, 0.920]
 
-# The chains only shift in shift mode; elsewhere the scan ports keep the period.
+# The chains only shift in shift mode; elsewhere the scan ports keep nearly
+# the whole period (the sign-off command wants a budget above 0).
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func", "capture", "bist"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func", "capture", "bist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name      = ["*"]

@@ -43,7 +43,7 @@ input_ns  = [0.0, 0.445]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func", "capture", "bist"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 # ---------------------------------------------------------------- macros
 [[macro]]
