@@ -1,0 +1,116 @@
+# Headwind-VRF
+
+Headwind-VRF is the vector execution block (`vexec`) of one DSP core in a 5G
+radio-unit baseband SoC: the clustered vector register file and the SIMD
+execution units. Four identical cluster partitions (`cluster`) each hold a
+128 x 136-bit register file in 12 register-file macros, an operand collector
+with a lane-wise bypass, a SIMD MAC (four 16x16 multipliers, 40-bit
+accumulators) and a SIMD ALU. The top issues the four clusters' bundles in
+lockstep, resolves every hazard in one issue stage, moves copies between
+clusters through a 4 x 4 switch with an architectural latency of 4 cycles, and
+carries a 512-bit stream in (through a 64-beat buffer in 8 macros) and out,
+an IEEE 1149.1 TAP with memory BIST, and a configuration ring node. The block
+is built in ASAP7 for 900 MHz at SS, 0.63 V, 100 C.
+
+The specification is doc/specification.rst, the ports and registers are in
+doc/interface.rst, and the review findings with the test or run that covers
+each are in doc/design_review.rst.
+
+![Block floorplan: four clusters in a column, buffer macros on the west](doc/images/vexec.png)
+
+![Routed cluster partition](doc/images/cluster.png)
+
+## Status
+
+The block is **not signed off**. Both levels are routed from the committed
+files by make (runs R18 to R20 and V16 in runs/README.rst) and meet setup and
+hold at SS and FF in the flow's own timing, with zero violations from the
+router's checker. The first whole sign-off runs are recorded in
+runs/signoff-first.rst: the cluster passes equivalence, the RTL comparison,
+gate simulation, coverage, mutants, crossings, DRC, LVS and its clock checks,
+and misses its share of the IR drop (0.77% against 0.5%); at the top every
+functional path meets, and scan paths, the cell count (51,214 against 51,000)
+and one reset crossing remain open. Every open item stands in signoff/pending
+with its figure and cause. The cluster holds 4 MAC lanes (the count nearer the
+planned 29,000 cells), so the peak is 16 lane MACs a cycle and the
+specification's goal of 31 stays open. The block is about twice the planned
+size (263,532 placed cells against 133,000).
+
+## RTL freeze
+
+The RTL is frozen at commit 0f2089b. The outline is derived at the freeze from
+the measured areas of runs R18 and V16 (specification, section Floorplan): a
+cluster core of 209.7 x 63.7 um at 54% utilization, channels of 5.93 um and a
+die of 273.2 x 327.8 um (1:1.2). Later RTL changes need a reason from a report,
+a review or a failing test.
+
+## Targets and results
+
+The targets of the specification are listed below against what was measured,
+with the run that measured each.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | flow: cluster +1.7 ps, top 0.0 ps (latch time borrowing); sign-off: functional paths met, scan paths miss (cluster -62 ps, top -241 ps) | R18, V16; S-C1, S-V1 |
+| Hold at FF | 8 ps uncertainty | flow: cluster +4.5 ps, top +9.0 ps; sign-off: cluster +4.8 ps | R18, V16; S-C1 |
+| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; the top's port registers lie within 17 ps of the mean clock arrival | V16 |
+| SLVT share | at most 25% at each level | cluster 7.95%, top 7.14% | R18, V16 (scripts/slvt_share.py) |
+| Cluster utilization | 54% at placement | 54.0% | R18 (scripts/check_floorplan.py) |
+| Channels between clusters | at most 10 um | 5.93 um | V16 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V16 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains with lockup latches; shift simulation passes through all 65 | R18, V16, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists of R18 and V16 | make bist-sim-final |
+| Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 16 (MAC_LANES = 4), 4, 4, 1.00, 1.00 | +test=workload |
+| Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
+| Placed cells | about 133,000 | 263,532 (4 x 44,260 + 86,492) | R18, V16 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.77% (estimate: typical-only macro views); top not reported yet | S-C1 |
+| Sign-off | SIGNOFF PASS at both levels, four modes | not reached | runs/signoff-first.rst |
+
+
+## Building and testing
+
+The test command, which CI runs on every landing, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks at both levels,
+synthesizes the cluster, places it through global placement, holds the placed
+cluster to the floorplan and scan targets, proves the placed netlist equal to
+the RTL, synthesizes the top, and runs the sign-off command's early check on
+both levels. `make signoff` rebuilds every level from a clean checkout to GDS
+and runs the sign-off command and the project's own checks (`make own-checks`);
+it runs outside CI.
+
+Other targets: `make bench` (the testbench runs in the simulator), `make lint`,
+`make xcheck`, `make bist-sim`, `make scan-sim`, and the layout stages in
+flow/layout.mk (`make layout-cluster-place`, `layout-cluster-cts`,
+`layout-cluster-route`, and the same for `vexec`). Every output goes under
+build/, which is created as a plain folder when missing.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which judges what
+the project builds (configurations in signoff/, known misses in
+signoff/pending), and four tools for synthesis, place and route, simulation and
+equivalence checking. tools/README.rst names them, gives their versions and
+says which make target runs each; every command line that names them stands in
+tools/. Pictures, the GDS merge and the checks inside the sign-off command use
+OpenROAD, OpenSTA, KLayout, Verilator and Yosys as installed under
+$FLOW_HOME and on the PATH. The ASAP7 kit is read from
+$FLOW_HOME/platforms/asap7 and is not copied into the repository.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL: rtl/cluster, rtl/top, wrappers in rtl/common, macro models in rtl/models |
+| model/ | Bundle-level reference model in Python |
+| tb/, tests/ | The block's testbench, generated cases (tests/cases/generate.py), own check benches and bad inputs |
+| constraints/ | SDC per level and mode |
+| flow/ | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
+| scripts/ | Own checks of targets that the sign-off command does not measure |
+| signoff/ | Sign-off configurations, the specification's locked limits, pending misses |
+| designs/ | Design descriptions for the sign-off command |
+| doc/ | Specification, interface, review table |
+| runs/ | Run table and run records |
+| tools/ | Tool commands, synthesis script and versions |
