@@ -155,7 +155,7 @@ define expect_failure
 endef
 
 .PHONY: own-checks own-checks-bad
-own-checks: xcheck xcheck-final bist-sim-final scan-sim slvt-share cell-total ir-total clock-tree
+own-checks: xcheck xcheck-final bist-sim-final scan-sim slvt-share cell-total ir-total clock-tree flat-timing
 own-checks-bad: xcheck-bad bist-sim-bad scan-sim-bad slvt-share-bad cell-total-bad ir-total-bad clock-tree-bad
 
 # ---------------------------------------------------------------- unknown outputs after reset
@@ -288,6 +288,28 @@ ci-function: | build
 	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci-cluster
 
 ci: ci-function synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster synth-vexec early
+
+# ---------------------------------------------------------------- flat timing
+# The whole block in one timer, each cluster instance read from the cluster's
+# own netlist and parasitics. It fails on a negative worst slack, and on a
+# missing input, report line or figure.
+FLAT_DIR     := build/flat
+FLAT_MODES   ?= func
+FLAT_CORNERS ?= SS FF
+.PHONY: flat-timing
+flat-timing: | build
+	mkdir -p $(FLAT_DIR)
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner \
+	  TOP_NETLIST=$(call last_netlist,vexec) TOP_SPEF=build/layout/vexec/final.spef \
+	  CLUSTER_NETLIST=$(call last_netlist,cluster) CLUSTER_SPEF=build/layout/cluster/5_eco.spef \
+	  REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  slack=$$(awk '/^worst slack/ {print $$NF}' $(FLAT_DIR)/$${mode}_$$corner.rpt); \
+	  test -n "$$slack" || { echo "flat $$mode $$corner: no worst slack in the report"; exit 1; }; \
+	  echo "FIGURE flat_slack_$${mode}_$${corner}_ps $$slack"; \
+	  awk -v s="$$slack" 'BEGIN { exit !(s >= 0) }' || failed=1; \
+	done; done; exit $${failed:-0}
 
 # ---------------------------------------------------------------- sign-off
 # The whole rebuild, outside CI: every level from the RTL to GDS, then the
