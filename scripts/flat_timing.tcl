@@ -49,4 +49,4 @@ puts $out "mode $mode corner $corner check $check"
 close $out
 report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded >> $report
 report_worst_slack -$check >> $report
-report_tns >> $report
+report_tns -$check >> $report
