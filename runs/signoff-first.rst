@@ -19,7 +19,7 @@ Run        Level    Database                     Command                     Ver
 =========  =======  ===========================  ==========================  ==========================
 S-C1       cluster  R18 (commit 0f2089b)         signoff run, -j 4           FAIL (see 2)
 S-V1       vexec    V16 on R18 (commit bac24e6)  signoff run, -j 4           run in progress at landing
-S-C2       cluster  R20 (commit 5960363 flow)    signoff run, -j 4, --record run in progress at landing
+S-C2       cluster  R20 (commit 5960363 flow)    signoff run, -j 4, --record IR open, rest pass (see 2)
 =========  =======  ===========================  ==========================  ==========================
 
 Most checks that S-C1 and S-V1 marked FAIL did so only because a pending row
@@ -64,11 +64,21 @@ corners and clocks passed. Four items remained:
   its 12 M6 pin shapes, and the worst drop sits at the west register banks
   (5.4 mV at bank 0). This stays open.
 
+S-C2 ran on R20, the flow with the port nets held and the scan ports' 100 ps
+budget, synthesized and placed from the committed files. Its slack,
+electrical, structure, equivalence, RTL comparison, gate simulation, DRC,
+LVS, power and corners checks pass; the IR drop stays as in S-C1.
+
 3. What S-V1 found at the top
 =============================
 
-Lock, design, bench, coverage, LVS, grid, placement, antenna, macros, power,
-parasitics, electrical and corners passed at the time of landing. Every
+Lock, design, bench, coverage, gate simulation, LVS, grid, placement,
+antenna, routing, macros, power, parasitics, electrical and corners passed at
+the time of landing. The static IR drop reads 10.0% on VDD and 9.9% on VSS
+against the top's 1.9% share, 70 mV at the middle of u_cluster3: each cluster
+takes its current only over its 12 M6 pin shapes, so the top's M7 straps meet
+the cluster grid at a few points, and each cluster draws about 89 mW (72 mW
+of it the macros' Liberty power, an estimate). Every
 functional timing path met; the misses were scan paths:
 
 ::
@@ -92,7 +102,10 @@ settled. Each open item stands in signoff/pending.
 4. Not run or not finished
 ==========================
 
-S-V1 and S-C2 were still running when this record was written; their later
-checks (routing, DRC, IR, clocks, SDC, constraints, exceptions, gate
-simulation, mutants, levels, goals, faults and record) are not reported here.
-No flat timing across the hierarchy with each cluster's SPEF has been run.
+S-V1 was still running when this record was written; its later checks (DRC,
+clocks, SDC, constraints, exceptions, mutants, levels, goals, faults and
+record) are not reported here. The flat timing across the hierarchy (make
+flat-timing, each cluster instance with its own SPEF) ran in func at SS and
+FF only: setup -241 ps, all on the scan entry paths above, and hold -5.5 ps on
+sin_data into the stream buffer's port registers, where the flat run takes
+the mean clock arrival over the clusters' registers too.

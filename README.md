@@ -29,8 +29,8 @@ router's checker. The first whole sign-off runs are recorded in
 runs/signoff-first.rst: the cluster passes equivalence, the RTL comparison,
 gate simulation, coverage, mutants, crossings, DRC, LVS and its clock checks,
 and misses its share of the IR drop (0.77% against 0.5%); at the top every
-functional path meets, and scan paths, the cell count (51,214 against 51,000)
-and one reset crossing remain open. Every open item stands in signoff/pending
+functional path meets, and scan paths, the IR drop (10% against 1.9%), the
+cell count (51,214 against 51,000) and one reset crossing remain open. Every open item stands in signoff/pending
 with its figure and cause. The cluster holds 4 MAC lanes (the count nearer the
 planned 29,000 cells), so the peak is 16 lane MACs a cycle and the
 specification's goal of 31 stays open. The block is about twice the planned
@@ -63,7 +63,7 @@ with the run that measured each.
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 16 (MAC_LANES = 4), 4, 4, 1.00, 1.00 | +test=workload |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
 | Placed cells | about 133,000 | 263,532 (4 x 44,260 + 86,492) | R18, V16 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.77% (estimate: typical-only macro views); top not reported yet | S-C1 |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.77%, top 10.0% (estimates: typical-only macro views); the clusters take current over 12 M6 pin shapes only | S-C1, S-V1 |
 | Sign-off | SIGNOFF PASS at both levels, four modes | not reached | runs/signoff-first.rst |
 
 
