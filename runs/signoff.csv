@@ -1,0 +1,20 @@
+name,figure,value
+cluster,bench_alu_ops_per_cycle,4
+cluster,bench_bist_cycles,7056
+cluster,bench_copies_per_cycle,4
+cluster,bench_cycles,2497
+cluster,bench_macs_per_cycle,16
+cluster,bench_stream_in_beats_per_cycle,1
+cluster,bench_stream_out_beats_per_cycle,1
+cluster,cell_area_um2,6236.97
+cluster,core_area_um2,13360.9
+cluster,die_area_um2,13956.2
+cluster,excepted_endpoints,0
+cluster,exceptions,9
+cluster,hold_slack_ns,0.006439
+cluster,period_ns,1.111
+cluster,power_mw,89.4836
+cluster,setup_slack_ns,0.00092
+cluster,synth_cells,36107
+cluster,timed_endpoints,53251
+cluster,wire_length_um,453346
