@@ -62,7 +62,7 @@ DR-6    At ``MAC_LANES`` = 4 the upper half of a        serious    ``MAC_LANES``
         power.
 DR-7    An inserted copy that reaches the consumer      serious    The held bundle issues 4 cycles after the copy  +test=copies: remote operands in every cluster  passes on 0f2089b (copies:
         only through its landing register makes the                bundle and takes the operand from ``copy_rx_``  pair, cluster 0 to cluster 3 included, with     consumer 4 cycles after the copy
-        consumer issue 5 to 7 cycles after the copy                through its bypass.                             the consumer's beat at most 5 cycles after the  bundle)
+        consumer issue 5 to 7 cycles after the copy                through its bypass.                             the consumer's beat exactly 6 cycles after the  bundle)
         bundle, beyond the 4-cycle bound.                                                                          previous one.
 DR-8    Parity checked on bank reads that the bypass    serious    Even parity, checked only on lanes that an      +test=parity: after reset and after BIST, a     passes on 0f2089b (parity), from
         replaces, on lanes outside a masked write, on              operation takes from a bank (its lane mask,     distance-1 pair on a never-written register     random and all-ones starts too
