@@ -102,9 +102,11 @@ settled. Each open item stands in signoff/pending.
 4. Not run or not finished
 ==========================
 
-S-V1 was still running when this record was written; its later checks (DRC,
-clocks, SDC, constraints, exceptions, mutants, levels, goals, faults and
-record) are not reported here. The flat timing across the hierarchy (make
+Later in S-V1 the clocks, constrained and exceptions checks passed, and the
+sdc check failed only on the scan_out budget of 0 ps outside shift, which
+commit 6101cce raised to 100 ps. S-V1 was still running its DRC and mutants
+when this record was written; those, levels, goals, faults and record are not
+reported here. The flat timing across the hierarchy (make
 flat-timing, each cluster instance with its own SPEF) ran in func at SS and
 FF only: setup -241 ps, all on the scan entry paths above, and hold -5.5 ps on
 sin_data into the stream buffer's port registers, where the flat run takes
