@@ -366,12 +366,14 @@ Resets
 
 Each domain has its own asynchronous active-low reset (``rst_n``, ``ring_rst_n``,
 ``trst_n``). Each is asserted at once and released through a two-flop reset
-synchronizer in its own domain. In ``test_mode`` the synchronizer passes the reset
-port straight through, so that shifting through its flops never resets a chain.
-The clusters receive a registered synchronous reset (``srst``) from the top,
-because ASAP7 scan flops have no asynchronous reset. At the top only control
-flops (valid bits, pointers, state machines) are reset. No port accepts a
-transfer while the logic behind it is in reset.
+synchronizer in its own domain. The ring node also takes ``rst_n``, through a reset
+synchronizer clocked by ``ring_clk`` and then a two-flop synchronizer, and refuses
+register accesses while the core is in reset. In ``test_mode`` each reset
+synchronizer passes its reset port straight through, so that shifting through its
+flops never resets a chain. The clusters receive a registered synchronous reset
+(``srst``) from the top, because ASAP7 scan flops have no asynchronous reset. At the
+top only control flops (valid bits, pointers, state machines) are reset. No port
+accepts a transfer while the logic behind it is in reset.
 
 The effect of each reset alone is given below.
 
@@ -400,7 +402,7 @@ TAP, ``trst_n``         The TAP controller is in Test-Logic-Reset, the instructi
 After a core reset is released, ``op_stall`` and ``sin_ready`` change in the
 same cycle, and not before every cluster has left ``srst``. The first transfer is
 taken in the first cycle with ``op_stall`` = 0. A ring request that reaches the
-node within 3 ``ring_clk`` cycles of the release may still get an error response.
+node within 4 ``ring_clk`` cycles of the release may still get an error response.
 Any later one is performed. After a ring reset the first packet is taken in the
 first cycle with ``ring_in_ready`` = 1. After a TAP reset the controller leaves
 Test-Logic-Reset on the first ``tms`` = 0.

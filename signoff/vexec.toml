@@ -80,7 +80,7 @@ reason = "in test mode the reset wrapper bypasses its synchronizer and the teste
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n", "trst_n"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer in its own domain"
+reason = "each reset is asserted at once and released through a two-flop synchronizer in its own domain, and the core reset through a second one clocked by ring_clk for the ring node"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -913,7 +913,7 @@ module vexec_tb;
         test_mode = 1'b0;
       end
 
-      // Requests that reach the node within 3 ring cycles of the release may be
+      // Requests that reach the node within 4 ring cycles of the release may be
       // refused. The ones after them must be performed.
       begin
         @(posedge rst_n);

@@ -22,7 +22,13 @@ module reset_sync (
   end
 
   // In test mode the reset port drives the reset pins directly, so that
-  // shifting through the synchronizer flops never resets the chains.
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // shifting through the synchronizer flops never resets the chains. The
+  // port's test-mode gate is kept as a cell of its own, so that with
+  // test_mode at 0 the port stops there. Synthesis otherwise merges the
+  // select into one cell with a redundant term that still reads the port.
+  (* keep *) logic port_in_test;
+
+  assign port_in_test = rst_n_in && test_mode;
+  assign rst_n_out    = port_in_test || (second_stage && !test_mode);
 
 endmodule

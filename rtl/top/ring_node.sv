@@ -34,21 +34,12 @@ module ring_node
   // --------------------------------------------------------------------------
   // Core domain status
   // --------------------------------------------------------------------------
-  // The core reset port clears alive_capture at once, and it is set again
-  // only after the synchronizer has passed the low on. Every core reset,
-  // however short, is then seen as core_alive low, and accesses are refused
-  // until three ring cycles after the reset ends.
-  logic alive_capture;
+  // core_rst_n is the core reset after a reset synchronizer in this domain,
+  // so every core reset, however short, holds it low past a ring_clk edge,
+  // and it rises on an edge. It falls at once, so it passes a synchronizer
+  // before the packet stage reads it.
   logic core_alive;
   logic acknowledge_sync;
-
-  always_ff @(posedge ring_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      alive_capture <= 1'b0;
-    end else begin
-      alive_capture <= alive_capture || !core_alive;
-    end
-  end
 
   sync_2ff #(
     .WIDTH       (1),
@@ -56,7 +47,7 @@ module ring_node
   ) u_alive_sync (
     .clk   (ring_clk),
     .rst_n (rst_n),
-    .d     (alive_capture),
+    .d     (core_rst_n),
     .q     (core_alive)
   );
 

@@ -74,6 +74,7 @@ module vexec
   // --------------------------------------------------------------------------
   logic rst_n_sync;
   logic ring_rst_n_sync;
+  logic ring_core_rst_n_sync;
   logic tck_rst_n_sync;
 
   reset_sync u_core_reset (
@@ -88,6 +89,14 @@ module vexec
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_rst_n_sync)
+  );
+
+  // Core reset in the ring domain
+  reset_sync u_ring_core_reset (
+    .clk       (ring_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_core_rst_n_sync)
   );
 
   reset_sync u_tap_reset (
@@ -390,7 +399,7 @@ module vexec
   ring_node u_ring_node (
     .ring_clk           (ring_clk),
     .rst_n              (ring_rst_n_sync),
-    .core_rst_n         (rst_n),
+    .core_rst_n         (ring_core_rst_n_sync),
     .ring_in_valid      (ring_in_valid),
     .ring_in_ready      (ring_in_ready),
     .ring_in_cmd        (ring_in_cmd),
