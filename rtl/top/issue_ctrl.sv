@@ -532,34 +532,23 @@ module issue_ctrl
   end
 
   // A remote operand waits while its register has a MAC or copy write out of
-  // bypass reach. This is found for every pending operand beside the forming.
-  logic [CLUSTERS-1:0][OPERAND_SLOTS-1:0] remote_busy;
+  // bypass reach. Only the operand that a source cluster moves can hold the
+  // copy bundle, so form_reg is looked up in that cluster's table alone.
+  logic [CLUSTERS-1:0] source_busy;
 
   always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      for (int i = 0; i < OPERAND_SLOTS; i++) begin
-        remote_busy[c][i] = 1'b0;
-        for (int p = 6; p <= 13; p++) begin
-          for (int k = 0; k < 2; k++) begin
-            int                  slot;
-            logic                entry_valid;
-            logic [REG_BITS-1:0] entry_reg;
-            slot        = (k == 0) ? SLOT_MAC : SLOT_COPY;
-            entry_valid = 1'b0;
-            entry_reg   = '0;
-            for (int j = 0; j < CLUSTERS; j++) begin
-              entry_valid = entry_valid | (q_src_from[c][i][j] & tab_valid[j][slot][p]);
-              entry_reg   = entry_reg | ({REG_BITS{q_src_from[c][i][j]}} & tab_reg[j][slot][p]);
-            end
-            remote_busy[c][i] = remote_busy[c][i] || (entry_valid && (entry_reg == q_src_reg[c][i]));
-          end
-        end
+    for (int j = 0; j < CLUSTERS; j++) begin
+      source_busy[j] = 1'b0;
+      for (int p = 6; p <= 13; p++) begin
+        source_busy[j] = source_busy[j] ||
+                         (tab_valid[j][SLOT_MAC][p] && (tab_reg[j][SLOT_MAC][p] == form_reg[j])) ||
+                         (tab_valid[j][SLOT_COPY][p] && (tab_reg[j][SLOT_COPY][p] == form_reg[j]));
       end
     end
   end
 
   always_comb begin
-    form_ok   = !(|(form_pick & remote_busy));
+    form_ok   = !(|(form_en & source_busy));
     form_wait = '0;
     for (int j = 0; j < CLUSTERS; j++) begin
       logic found;
@@ -718,6 +707,15 @@ module issue_ctrl
 
   write_order : assert property (@(posedge clk) disable iff (!rst_n)
     !(bundle_pop && head_order_conflict));
+
+  // A pending operand names exactly one source cluster, the one whose table
+  // the copy bundle looks up for it.
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_source_check
+    for (genvar i = 0; i < OPERAND_SLOTS; i++) begin : g_slot
+      one_source : assert property (@(posedge clk) disable iff (!rst_n)
+        (q_valid && q_pending[c][i]) |-> $onehot(q_src_from[c][i]));
+    end
+  end
 
   no_remote_at_issue : assert property (@(posedge clk) disable iff (!rst_n)
     issue_bundle |-> (q_pending == '0));
