@@ -75,8 +75,8 @@ set tap_outside  [at_mean_arrival tck]
 
 # core clock interfaces: outside share in ps, functional and scan shift
 # The tester samples scan_out only in shift. In the other modes a chain's last
-# flop still drives it through its exit lockup latch, which opens on the falling
-# edge, so the port keeps nearly the whole period there (100 ps outside).
+# flop still drives it, so the port keeps nearly the whole period there (100 ps
+# outside).
 set core_ports [dict create \
   op_in     [list [get_ports {op_valid* op_mac_* op_alu_* op_sin_*}] input  445 5000] \
   op_out    [list [get_ports {op_stall}]                            output 445 5000] \
@@ -140,6 +140,27 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Status crossing into the TAP: no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# ---------------------------------------------------------------- scan paths
+# Outside shift, scan_en is 0, so every scan flop loads its D input and the
+# cluster chains' entry latches reach nothing that is ever selected. The
+# equivalence and RTL checks prove the final netlist equal to the RTL with
+# scan_en at 0 and the clusters' scan_in pins cut, so these paths carry no
+# function in func, capture and bist.
+if {$sdc_mode in {func capture bist}} {
+  set_false_path -through [get_pins u_cluster*/scan_in*]
+}
+
+# In shift, scan_en is 1 and every scan flop loads SI. The ring request's
+# fields reach the core's read-data and parity registers only at their D pins,
+# inside the scan flop's own mux, where case analysis cannot block them, and
+# clk and ring_clk are pulsed in phase with a skew that these paths never see
+# in use. The chains cross between the clocks through lockup latches, whose
+# hold checks stay.
+if {$shift_mode} {
+  set_false_path -hold -from [get_clocks ring_clk] \
+    -to [get_pins {u_ring_regs.access_rdata*/D u_ring_regs.cfg_parity_*/D}]
+}
 
 # ---------------------------------------------------------------- layout flow
 # The layout flow leaves test_mode and scan_en free, so the scan ports, the

@@ -583,9 +583,12 @@ which hold up to 12,600, or about 563 flops each. The top therefore has 65 scan
 ports: port j = 11k + i carries cluster k chain i (j = 0 to 43), and ports 44 to
 64 carry the top's own chains.
 
-A lockup latch stands wherever a chain passes between ``clk`` and ``ring_clk`` or
-between a cluster and the top. Clock gates take ``scan_en`` on their test enable,
-and a flop with an asynchronous reset gets a scan mux. ASAP7 scan flops have only
+A lockup latch stands wherever a chain passes between ``clk`` and ``ring_clk``, and
+where a cluster chain enters its cluster from the top's ``scan_in`` port. The
+cluster's ``scan_out`` pin drives the top's port directly, because a latch there
+would open at the falling edge, where the shift output budget ends. Clock gates
+take ``scan_en`` on their test enable, and a flop with an asynchronous reset gets a
+scan mux. ASAP7 scan flops have only
 an inverted output, so chains invert. The scan ports exist in the RTL with outputs
 tied low, and the chains are stitched in the layout flow.
 

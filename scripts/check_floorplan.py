@@ -312,9 +312,9 @@ def check_chains(report, design, chains_path, settings):
             chains.append(current)
         elif words[0] == "passing":
             passing += 1
-            if "lockups" not in words:
+            if len(words) != 7 or words[5] != "lockup":
                 current = None
-                report.check("cluster crossings", False, f"{words[1]} passes a cluster without lockups")
+                report.check("cluster crossings", False, f"{words[1]} enters a cluster without a lockup latch")
         elif words[0] == "lockup" and current is not None:
             current["lockups"] += 1
             current["locked"] = True

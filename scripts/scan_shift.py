@@ -54,7 +54,7 @@ def read_chains(path):
                 raise ChainError(f"{path}:{number}: unknown output pin {fields[3]}")
             chain["length"] += fields[0] == "flop"
             chain["inversions"] += OUTPUT_PINS[fields[3]]
-        elif fields[0] == "passing" and len(fields) == 8 and fields[5] == "lockups":
+        elif fields[0] == "passing" and len(fields) == 7 and fields[5] == "lockup":
             passing.append({"in": port_bit(fields[1], path, number),
                             "out": port_bit(fields[2], path, number),
                             "block": fields[3], "block_chain": int(fields[4])})

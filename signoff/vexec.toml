@@ -110,7 +110,7 @@ scheme = "other"
 from   = ["u_ring_node.ring_out_data"]
 to     = ["scan_out"]
 modes  = ["func", "capture", "bist"]
-reason = "a chain that ends on a ring flop leaves through its exit latch to scan_out, which is sampled only in shift, where clk and ring_clk run in phase"
+reason = "a chain that ends on a ring flop drives its scan_out port, which the tester samples only in shift, where clk and ring_clk run in phase"
 
 # ---------------------------------------------------------------- structure
 [[allow]]

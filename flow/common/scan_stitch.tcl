@@ -165,7 +165,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ------------------------------------------------------------------------------
 # Cluster chains through the top
 # ------------------------------------------------------------------------------
-# Each passes a lockup latch on the cluster's clock on the way in and out.
+# Each enters its cluster through a lockup latch on the cluster's clock, which
+# holds the tester's bit for half a period against the cluster's later clock.
+# The cluster's scan_out drives the port directly, since a latch there would
+# open at the falling edge, where the shift output budget ends.
 set cluster_index 0
 foreach cluster $passing {
   set clock_net [[$cluster findITerm clk] getNet]
@@ -187,15 +190,10 @@ foreach cluster $passing {
     $cluster_in connect $entry_net
 
     set cluster_out [$cluster findITerm "$scan_out_port\[$chain\]"]
-    set exit [odb::dbInst_create $block [$db findMaster $lockup_master] ${prefix}_out]
-    set exit_net [odb::dbNet_create $block ${prefix}_out_q]
-    [$exit findITerm CLK] connect $clock_net
-    [$exit findITerm D] connect [iterm_net $cluster_out ${prefix}_out_d]
-    [$exit findITerm Q] connect $exit_net
-    connect_scan_out "$scan_out_port\[$port\]" $exit_net
+    connect_scan_out "$scan_out_port\[$port\]" [iterm_net $cluster_out scan_cluster${cluster_index}_${chain}_out]
 
-    puts $chain_file "passing $scan_in_port\[$port\] $scan_out_port\[$port\] [$cluster getName] $chain lockups [$entry getName] [$exit getName]"
-    incr lockups 2
+    puts $chain_file "passing $scan_in_port\[$port\] $scan_out_port\[$port\] [$cluster getName] $chain lockup [$entry getName]"
+    incr lockups
   }
   incr cluster_index
 }
