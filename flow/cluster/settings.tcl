@@ -69,9 +69,12 @@ set lanes            8
 # ------------------------------------------------------------------------------
 set rail_width       0.018
 set rail_pitch       0.540
+# M5 straps every 2.7 um, so that the rows beside a macro's halo reach a
+# strap within one pitch. At 5.4 um the macro clock buffers there dropped
+# 4 mV, against 1 mV in the open core.
 set m5_width         0.120
 set m5_spacing       0.072
-set m5_pitch         5.400
+set m5_pitch         2.700
 set m5_offset        0.300
 set m6_width         0.288
 set m6_spacing       0.096
