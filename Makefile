@@ -30,6 +30,21 @@ SS_LIBS      := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SE
 build:
 	mkdir -p build
 
+# ---------------------------------------------------------------- macro views
+# Sign-off reads the register-file macros from run-time copies of the kit's
+# views without their placeholder power, so that the specification's fixed
+# macro power (power.macro_mw) is the whole of it.
+MACRO_VIEWS := build/kit/fakeregfile_32x46.lib build/kit/fakeregfile_64x64.lib
+.PHONY: macro-views macro-views-bad
+macro-views: $(MACRO_VIEWS)
+build/kit/%.lib: scripts/macro_power_view.py | build
+	mkdir -p build/kit
+	python3 scripts/macro_power_view.py $(LIB_DIR)/$*.lib -o $@
+# The copy must fail on a view whose power group is left open.
+macro-views-bad: | build
+	$(call expect_failure,python3 scripts/macro_power_view.py tests/cases/bad_macro_view.lib \
+	  -o build/own/macro/bad.lib,build/own/macro/bad.log,is not closed)
+
 # ---------------------------------------------------------------- synthesis
 .PHONY: synth-cluster synth-vexec
 synth-cluster: build/synth/cluster/cluster.v
@@ -106,9 +121,9 @@ VIEW_FILES    = $(foreach corner,ss tt ff,build/layout/cluster/cluster_$(corner)
 CLUSTER_VIEWS = $(if $(filter 3,$(words $(wildcard $(VIEW_FILES)))),build/layout/cluster,build/layout/cluster/no-views)
 .PHONY: early early-cluster early-vexec
 early: early-cluster early-vexec
-early-cluster: $(EARLY_CLUSTER) | build
+early-cluster: $(EARLY_CLUSTER) macro-views | build
 	signoff run signoff/cluster.toml -j $(THREADS) --early $(EARLY_CLUSTER) --out build/signoff/early-cluster
-early-vexec: $(EARLY_VEXEC) | build
+early-vexec: $(EARLY_VEXEC) macro-views | build
 	signoff run signoff/vexec.toml -j $(THREADS) --early $(EARLY_VEXEC) -D cluster_views=$(CLUSTER_VIEWS) \
 	  --out build/signoff/early-vexec
 
@@ -156,7 +171,8 @@ endef
 
 .PHONY: own-checks own-checks-bad
 own-checks: xcheck xcheck-final bist-sim-final scan-sim slvt-share cell-total ir-total clock-tree flat-timing
-own-checks-bad: xcheck-bad bist-sim-bad scan-sim-bad slvt-share-bad cell-total-bad ir-total-bad clock-tree-bad
+own-checks-bad: xcheck-bad bist-sim-bad scan-sim-bad slvt-share-bad cell-total-bad ir-total-bad clock-tree-bad \
+  macro-views-bad
 
 # ---------------------------------------------------------------- unknown outputs after reset
 .PHONY: xcheck xcheck-synth xcheck-final xcheck-bad
@@ -283,7 +299,7 @@ clock-tree-bad:
 # The testbench passes, so its mutants run on every landing; coverage runs
 # from the RTL freeze on. The cluster is tested where it stands, so its mutants
 # are drawn in the top's run.
-ci-function: | build
+ci-function: macro-views | build
 	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-vexec
 	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci-cluster
 
@@ -315,12 +331,12 @@ flat-timing: | build
 # The whole rebuild, outside CI: every level from the RTL to GDS, then the
 # cluster, whose pass the top's run needs.
 .PHONY: signoff-cluster signoff-vexec signoff
-signoff-cluster: synth-cluster
+signoff-cluster: synth-cluster macro-views
 	$(MAKE) layout-cluster
 	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
 # The top's synthesis reads the cluster's slow view, so it starts in a make
 # call of its own once the cluster's views exist.
-signoff-vexec:
+signoff-vexec: macro-views
 	$(MAKE) synth-vexec
 	$(MAKE) layout-vexec
 	signoff run signoff/vexec.toml -j $(THREADS) --out build/signoff/vexec

@@ -88,13 +88,18 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
 # ---------------------------------------------------------------- macros
+# The register-file macros are read from run-time copies of the kit's views
+# without its placeholder power (make macro-views), so that power.macro_mw,
+# the specification's fixed power of each macro, is the whole of it.
 [[macro]]
 name  = "fakeregfile_32x46"
+lib   = { typical = "build/kit/fakeregfile_32x46.lib" }
 model = ["rtl/models/fakeregfile_32x46.v"]
 
 # The stream buffer lies in the rest of the design that the testbench runs.
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = { typical = "build/kit/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # ---------------------------------------------------------------- scan

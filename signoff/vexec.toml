@@ -39,20 +39,25 @@ name      = ["scan_in*", "test_mode", "scan_en"]
 modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.445]
 
-# scan_out is sampled only in shift; elsewhere the exit latch keeps the period.
+# scan_out is sampled only in shift; elsewhere the chains' last flops keep the period.
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func", "capture", "bist"]
 output_ns = [0.0, 0.1]
 
 # ---------------------------------------------------------------- macros
+# The register-file macros are read from run-time copies of the kit's views
+# without its placeholder power (make macro-views), so that power.macro_mw,
+# the specification's fixed power of each macro, is the whole of it.
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = { typical = "build/kit/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # Inside the hardened cluster; named here too, as every level that holds it must.
 [[macro]]
 name  = "fakeregfile_32x46"
+lib   = { typical = "build/kit/fakeregfile_32x46.lib" }
 model = ["rtl/models/fakeregfile_32x46.v"]
 
 [[macro]]
