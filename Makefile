@@ -279,15 +279,17 @@ ir-total-bad:
 	  $(OWN_DIR)/ir/bad.log,over $(IR_TOTAL_PCT))
 
 # ---------------------------------------------------------------- clock tree
-# Skew within 5% of each clock's period. The insertion delay is held to the
-# 300 ps of unshared clock path on which the budgets across a partition edge
-# count 30 ps of derate.
+# Skew within 5% of each clock's period among the registers, the clusters'
+# registers counted at the top through their own arrivals. The insertion delay
+# is held to the 300 ps of unshared clock path on which the budgets across a
+# partition edge count 30 ps of derate.
 CLOCK_SKEW_PCT     := 5
 CLOCK_INSERTION_PS := 300
 .PHONY: clock-tree clock-tree-bad
 clock-tree:
 	python3 scripts/clock_tree.py --skew-pct $(CLOCK_SKEW_PCT) --insertion-ps $(CLOCK_INSERTION_PS) \
 	  --clock clk=1.111 --clock ring_clk=10 --clock tck=40 \
+	  --block cluster=build/layout/cluster/clock_tree.rpt \
 	  cluster=build/layout/cluster/clock_tree.rpt vexec=build/layout/vexec/clock_tree.rpt
 clock-tree-bad:
 	$(call expect_failure,python3 scripts/clock_tree.py --skew-pct $(CLOCK_SKEW_PCT) \

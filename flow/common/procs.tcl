@@ -227,21 +227,31 @@ proc write_drc_count {name report} {
   close $figures
 }
 
-# Skew and insertion delay of every clock at the slow corner, for the clock
-# tree check. The last stage that changes the tree writes it.
+# Clock arrival at every sink of every clock, late at the slow corner, for
+# the clock tree check. Clock gates are left out, since their enables are
+# timed by gating checks. The last stage that changes the tree writes it.
 proc write_clock_tree_report {} {
   global out_dir
   with_output_to_variable units report_units
   set report [open $out_dir/clock_tree.rpt w]
-  puts $report $units
+  puts $report [string trim $units]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    foreach command [list \
-        [list report_clock_skew -setup -clock $name -scenes ss -digits 1] \
-        [list report_clock_skew -hold -clock $name -scenes ss -digits 1] \
-        [list report_clock_latency -clock $name -scenes ss -digits 1]] {
-      with_output_to_variable text $command
-      puts $report $text
+    foreach pin [all_registers -clock $name -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master]} {
+        continue
+      } elseif {[string match fakeregfile* $master]} {
+        set kind macro
+      } elseif {[string match D?Lx* $master]} {
+        set kind latch
+      } elseif {[string match {*_ASAP7_*} $master]} {
+        set kind flop
+      } else {
+        set kind block:$master
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      puts $report [format "sink %-9s %-14s %9.1f %s" $name $kind $arrival [get_full_name $pin]]
     }
   }
   close $report
