@@ -82,6 +82,24 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 detailed_route -output_drc $out_dir/5_eco_drc.rpt -verbose 1
 
+# The router can leave a few violations where a changed net meets a crowded
+# spot. Those nets lose their wires and are routed again, at most twice.
+for {set round 0} {$round < 2} {incr round} {
+  set nets [drc_nets $out_dir/5_eco_drc.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  puts "eco: [llength $nets] nets in violation routed again"
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/5_eco_drc.rpt -verbose 1
+}
+
 filler_placement $fill_masters
 global_connect
 

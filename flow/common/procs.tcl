@@ -210,6 +210,29 @@ proc write_reports {name} {
   report_design_area
 }
 
+# Signal nets named in a router violation report.
+proc drc_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $report]} {
+    return {}
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $stream
+  return [dict values $nets]
+}
+
 proc write_drc_count {name report} {
   global out_dir
   set violations 0
