@@ -172,7 +172,7 @@ endef
 .PHONY: own-checks own-checks-bad
 own-checks: xcheck xcheck-final bist-sim-final scan-sim slvt-share cell-total ir-total clock-tree flat-timing
 own-checks-bad: xcheck-bad bist-sim-bad scan-sim-bad slvt-share-bad cell-total-bad ir-total-bad clock-tree-bad \
-  macro-views-bad
+  macro-views-bad pin-order-bad
 
 # ---------------------------------------------------------------- unknown outputs after reset
 .PHONY: xcheck xcheck-synth xcheck-final xcheck-bad
@@ -296,6 +296,78 @@ clock-tree-bad:
 	  --insertion-ps $(CLOCK_INSERTION_PS) --clock clk=1.111 --clock ring_clk=10 --clock tck=40 \
 	  cluster=tests/cases/bad_clock_tree.rpt,$(OWN_DIR)/clock/bad.log,cluster clk skew)
 
+# ---------------------------------------------------------------- hand-off views
+# Each level's routed database and views, the mode constraints, scan chains,
+# pin order and simulation logs, with a MANIFEST of sources and sha256 sums.
+# A layout file is made here only when it is missing, so that a newer script
+# or RTL file never starts a layout from this target.
+# The simulations are not started from here, so that the hand-off carries the
+# runs that were checked. A missing log, one older than its netlist or one
+# without its PASS line stops the target (make bist-sim-final scan-sim).
+HANDOFF_DIR   := build/handoff
+HANDOFF_MODES := func shift capture bist
+
+# Hand-off name=source, the routed stage under the level's name
+handoff_stage   = $(foreach ext,odb def v spef,$(1).$(ext)=build/layout/$(1)/$(2).$(ext))
+handoff_sdc     = $(foreach sdc,$(1) $(addprefix $(1)_,$(HANDOFF_MODES)),constraints/$(sdc).sdc=constraints/$(sdc).sdc)
+handoff_sources = $(filter build/layout/%,$(foreach pair,$(1),$(lastword $(subst =, ,$(pair)))))
+handoff_missing = $(filter-out $(wildcard $(call handoff_sources,$(1))),$(call handoff_sources,$(1)))
+
+HANDOFF_cluster := $(call handoff_stage,cluster,5_eco) $(call handoff_sdc,cluster) \
+  $(foreach view,cluster.gds cluster.lef cluster_ss.lib cluster_tt.lib cluster_ff.lib scan_chains.txt,\
+    $(view)=build/layout/cluster/$(view)) \
+  scan_shift.log=$(SCAN_DIR)/cluster/run.log
+HANDOFF_vexec   := $(call handoff_stage,vexec,final) $(call handoff_sdc,vexec) \
+  vexec.gds=build/layout/vexec/final.gds scan_chains.txt=build/layout/vexec/scan_chains.txt \
+  scan_shift.log=$(SCAN_DIR)/vexec/run.log bist.log=$(OWN_DIR)/bist/netlist/run.log
+
+# $(1) level, $(2) simulation logs, $(3) netlists that each must have run on
+define handoff_logs
+	@for log in $(2); do \
+	  test -f $$log || { echo "handoff $(1): $$log missing, run make bist-sim-final scan-sim"; failed=1; continue; }; \
+	  for netlist in $(3); do \
+	    grep -sqxF $$netlist $$(dirname $$log)/files.f && test $$log -nt $$netlist \
+	      || { echo "handoff $(1): $$log is no run on the present $$netlist"; failed=1; }; \
+	  done; \
+	  grep -qE '^[A-Z]+ PASS' $$log || { echo "handoff $(1): $$log holds no PASS line"; failed=1; }; \
+	done; exit $${failed:-0}
+endef
+
+# $(1) level, $(2) routed stage, $(3) hand-off names with their sources. The
+# level is written beside its folder and moved in at the end, so that a failed
+# copy leaves no partial hand-off under the level's name.
+define handoff_copy
+	rm -rf $(HANDOFF_DIR)/$(1).partial && mkdir -p $(HANDOFF_DIR)/$(1).partial/constraints
+	printf '%s\n' '# hand-off of $(1): file, source, sha256' \
+	  '# pin_order.txt is written by scripts/pin_order.py from the DEF named as its source' \
+	  '# the constraints source /opt/signoff/sdc.tcl, installed with the sign-off command' \
+	  > $(HANDOFF_DIR)/$(1).partial/MANIFEST
+	python3 scripts/pin_order.py build/layout/$(1)/$(2).def -o $(HANDOFF_DIR)/$(1).partial/pin_order.txt
+	@for pair in $(3); do cp $${pair#*=} $(HANDOFF_DIR)/$(1).partial/$${pair%%=*}; done
+	@cd $(HANDOFF_DIR)/$(1).partial && for pair in $(3) pin_order.txt=build/layout/$(1)/$(2).def; do \
+	  printf '%-32s %-36s %s\n' $${pair%%=*} $${pair#*=} $$(sha256sum $${pair%%=*} | cut -d' ' -f1); \
+	done >> MANIFEST
+	rm -rf $(HANDOFF_DIR)/$(1) && mv $(HANDOFF_DIR)/$(1).partial $(HANDOFF_DIR)/$(1)
+	@echo "handoff $(1): $$(grep -vc '^#' $(HANDOFF_DIR)/$(1)/MANIFEST) files in $(HANDOFF_DIR)/$(1)"
+endef
+
+.PHONY: handoff handoff-cluster handoff-vexec pin-order-bad
+handoff: handoff-cluster handoff-vexec
+
+handoff-cluster: $(call handoff_missing,$(HANDOFF_cluster)) | build
+	$(call handoff_logs,cluster,$(SCAN_DIR)/cluster/run.log,build/layout/cluster/5_eco.v)
+	$(call handoff_copy,cluster,5_eco,$(HANDOFF_cluster))
+
+handoff-vexec: $(call handoff_missing,$(HANDOFF_vexec)) | build
+	$(call handoff_logs,vexec,$(SCAN_DIR)/vexec/run.log $(OWN_DIR)/bist/netlist/run.log,\
+	  build/layout/vexec/final.v build/layout/cluster/5_eco.v)
+	$(call handoff_copy,vexec,final,$(HANDOFF_vexec))
+
+# The pin order must fail on a signal pin that was never placed.
+pin-order-bad:
+	$(call expect_failure,python3 scripts/pin_order.py tests/cases/bad_pin_order.def \
+	  -o $(OWN_DIR)/pin_order/bad.txt,$(OWN_DIR)/pin_order/bad.log,sout_data.0. has no placed location)
+
 # ---------------------------------------------------------------- continuous integration
 .PHONY: ci ci-function
 # The testbench passes, so its mutants run on every landing; coverage runs
@@ -356,3 +428,4 @@ help:
 	@echo "         layout-cluster layout-vexec signoff-cluster signoff-vexec signoff"
 	@echo "         own-checks own-checks-bad xcheck bist-sim scan-sim slvt-share cell-total"
 	@echo "         ir-total clock-tree (xcheck and bist-sim take NETLIST=...)"
+	@echo "         handoff pin-order-bad"

@@ -86,6 +86,11 @@ Other targets: `make bench` (the testbench runs in the simulator), `make lint`,
 flow/layout.mk (`make layout-cluster-place`, `layout-cluster-cts`,
 `layout-cluster-route`, and the same for `vexec`). Every output goes under
 build/, which is created as a plain folder when missing.
+`make handoff` copies the hand-off views of both levels (routed database, DEF,
+netlist, SPEF, GDS, the cluster's LEF and Liberty views, mode constraints, scan
+chains and pin order) and the BIST and shift simulation logs into
+build/handoff/, listed with their sources and sha256 sums in a MANIFEST, and
+stops on a missing or stale log.
 
 ## Tools
 
