@@ -55,7 +55,10 @@ set quarter_buses {
 # M8 and M9 mesh under the bumps. The via arrays get explicit pitches,
 # because the generator's defaults break the rule deck's cut spacing
 # (0.045 um for V6 and V7). A V7 cut is 0.032 um wide, so 0.080 um, the M8
-# track pitch, clears it by 3 nm.
+# track pitch, clears it by 3 nm. No signal routes above M7, so the M8 and M9
+# straps are 1.9 um wide, near the 2 um limit, with the 1 um spacing that
+# straps over 1 um need. At 0.4 ohm a square this mesh carries the whole
+# block's current from the bumps, which stand 71 um apart on each net.
 set rail_width       0.018
 set rail_pitch       0.540
 set m5_width         0.120
@@ -70,14 +73,14 @@ set m7_width         0.544
 set m7_spacing       0.320
 set m7_pitch         4.800
 set m7_offset        1.200
-set m8_width         1.600
-set m8_spacing       3.400
-set m8_pitch         10.000
-set m8_offset        2.500
-set m9_width         1.600
-set m9_spacing       3.400
-set m9_pitch         10.000
-set m9_offset        2.500
+set m8_width         1.900
+set m8_spacing       1.050
+set m8_pitch         5.900
+set m8_offset        1.000
+set m9_width         1.900
+set m9_spacing       1.050
+set m9_pitch         5.900
+set m9_offset        1.000
 set cut_pitch_m6_m7  {0.340 0.080}
 set cut_pitch_m7_m8  {0.080 0.080}
 set cut_pitch_m8_m9  {0.114 0.114}
