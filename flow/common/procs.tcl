@@ -273,7 +273,9 @@ proc write_clock_tree_report {} {
       } else {
         set kind block:$master
       }
-      set arrival [get_property $pin arrival_max_rise]
+      # A falling-edge register takes its clock from the inverted edge, whose
+      # rise at the pin comes half a period late.
+      set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
       puts $report [format "sink %-9s %-14s %9.1f %s" $name $kind $arrival [get_full_name $pin]]
     }
   }
