@@ -21,6 +21,11 @@ lint_run        = $(LINT_CMD) --top $(1) $(addprefix --ours ,$(2)) --empty-black
 LAYOUT         ?= laypnr -threads $(THREADS) -exit
 LAYOUT_HOOK    ?=
 
+# ---------------------------------------------------------------- flat timing
+# The place-and-route tool's timer reads the whole block with every cluster
+# flat in about 20 seconds a mode and corner, where sta took over ten minutes.
+TIMER          ?= laypnr -threads $(THREADS) -exit
+
 # ---------------------------------------------------------------- simulation
 SIM            ?= poppy
 SIM_CMD         = $(SIM) sim --threads $(THREADS)
