@@ -142,12 +142,14 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # ---------------------------------------------------------------- scan paths
-# Outside shift, scan_en is 0, so every scan flop loads its D input and the
-# cluster chains' entry latches reach nothing that is ever selected. The
-# equivalence and RTL checks prove the final netlist equal to the RTL with
-# scan_en at 0 and the clusters' scan_in pins cut, so these paths carry no
-# function in func, capture and bist.
+# Outside shift, scan_en is 0, so every scan flop loads its D input, and
+# neither the scan_in ports nor the cluster chains' entry latches reach
+# anything that is ever selected. The equivalence and RTL checks prove the
+# final netlist equal to the RTL with scan_en at 0 and the scan_in ports and
+# the clusters' scan_in pins cut, so these paths carry no function in func,
+# capture and bist.
 if {$sdc_mode in {func capture bist}} {
+  set_false_path -from [get_ports scan_in*]
   set_false_path -through [get_pins u_cluster*/scan_in*]
 }
 
