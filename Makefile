@@ -384,7 +384,7 @@ ci: ci-function synth-cluster layout-cluster-place layout-check-cluster layout-c
 # own netlist and parasitics. It fails on a negative worst slack, and on a
 # missing input, report line or figure.
 FLAT_DIR     := build/flat
-FLAT_MODES   ?= func
+FLAT_MODES   ?= func shift capture bist
 FLAT_CORNERS ?= SS FF
 .PHONY: flat-timing
 flat-timing: | build
@@ -394,7 +394,7 @@ flat-timing: | build
 	  TOP_NETLIST=$(call last_netlist,vexec) TOP_SPEF=build/layout/vexec/final.spef \
 	  CLUSTER_NETLIST=$(call last_netlist,cluster) CLUSTER_SPEF=build/layout/cluster/5_eco.spef \
 	  REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
-	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  $(TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  slack=$$(awk '/^worst slack/ {print $$NF}' $(FLAT_DIR)/$${mode}_$$corner.rpt); \
 	  test -n "$$slack" || { echo "flat $$mode $$corner: no worst slack in the report"; exit 1; }; \
 	  echo "FIGURE flat_slack_$${mode}_$${corner}_ps $$slack"; \

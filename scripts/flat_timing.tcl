@@ -1,9 +1,9 @@
 # ==============================================================================
 # flat_timing.tcl : whole-block timing across the cluster boundary
 # ==============================================================================
-# Run in sta from the repository root with MODE (func, shift, capture, bist),
-# CORNER (SS or FF), TOP_NETLIST, TOP_SPEF, CLUSTER_NETLIST, CLUSTER_SPEF and
-# REPORT set. Every cluster instance is read flat from the cluster's own
+# Run in a timer that takes OpenSTA's commands, from the repository root,
+# with MODE (func, shift, capture, bist), CORNER (SS or FF), TOP_NETLIST,
+# TOP_SPEF, CLUSTER_NETLIST, CLUSTER_SPEF and REPORT set. Every cluster instance is read flat from the cluster's own
 # netlist and parasitics, so the paths that cross a partition edge are timed
 # end to end instead of through the cluster's timing view.
 
