@@ -97,9 +97,16 @@ foreach element $elements {
   dict lappend domains [lindex $element 3] $element
 }
 
+# The smallest domain goes first, so that every chain ends in the core clock's
+# domain, against whose registers the scan_out budget is timed.
+set sizes {}
+foreach domain [dict keys $domains] {
+  lappend sizes [list [llength [dict get $domains $domain]] $domain]
+}
+
 set order {}
 set southward 1
-foreach domain [lsort [dict keys $domains]] {
+foreach domain [lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}] {
   set members [lsort -real -index 4 [dict get $domains $domain]]
   set count [llength $members]
   set strips [expr {max(1, round(2.0 * $scan_chains * $count / $total))}]
@@ -130,6 +137,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
   set members [lrange $order $first $last]
   lappend lengths [llength $members]
+
+  # A chain that ends on a synchronizer's first stage would carry that
+  # stage's output to a port, so the last two elements trade places.
+  if {[string match *first_stage* [[lindex $members end 0] getName]] && [llength $members] > 1} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
 
   set in_port  "$scan_in_port\[[expr {$first_port + $chain}]\]"
   set out_port "$scan_out_port\[[expr {$first_port + $chain}]\]"
