@@ -35,6 +35,11 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_do
   -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves -skip_placing_again
 
+# A hold buffer on a short input path can take the last picoseconds of its
+# setup, so setup is repaired once more behind it.
+repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
+  -skip_cell_moves -skip_placing_again
+
 # The routed cells are locked while the new and resized ones are legalized,
 # so that only those move.
 set locked {}
