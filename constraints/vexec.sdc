@@ -175,8 +175,8 @@ if {$sdc_mode eq "flow"} {
   set_multicycle_path -hold  8 -from [get_ports {scan_in* scan_en test_mode}]
   set_multicycle_path -setup 9 -to   [get_ports {scan_out*}]
   set_multicycle_path -hold  8 -to   [get_ports {scan_out*}]
-  # The controls' input delays count from clk, so the crossing bounds into
-  # ring_clk and tck caught them at one core period and won over the
-  # multicycle. The shift mode times them into the ring flops at 10 ns.
-  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks {ring_clk tck}]
+  # The controls' and scan inputs' delays count from clk, so the crossing
+  # bounds into ring_clk and tck caught them at one core period and won over
+  # the multicycle. The shift mode times them into the ring flops at 10 ns.
+  set_false_path -from [get_ports {scan_en test_mode scan_in*}] -to [get_clocks {ring_clk tck}]
 }
