@@ -153,6 +153,14 @@ if {$sdc_mode in {func capture bist}} {
   set_false_path -through [get_pins u_cluster*/scan_in*]
 }
 
+# The tester samples scan_out only in shift. In the other modes the chains'
+# last flops still drive it, over wires that run from each cluster's north
+# chains to the south edge, but the port carries no function there: the RTL
+# ties it low, and the equivalence and RTL checks leave it out.
+if {$sdc_mode in {func capture bist}} {
+  set_false_path -to [get_ports scan_out*]
+}
+
 # In shift, scan_en is 1 and every scan flop loads SI. The ring request's
 # fields reach the core's read-data and parity registers only at their D pins,
 # inside the scan flop's own mux, where case analysis cannot block them, and
