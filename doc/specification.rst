@@ -546,11 +546,26 @@ Power Grid
 ==========
 
 The cluster grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6, and straps over each macro reach its M4 supply pins. The top grid has M7
-straps onto the clusters' M6 and an M8 and M9 mesh. The bumps form one array of
-50 um pitch over the block with VDD and VSS alternating, so that the bumps of one
-rail are 70.7 um apart on the diagonal, and each bump is modelled as feed points
-on the M9 straps under a 20 um pad.
+M6, and straps over each macro reach its M4 supply pins. The grid pitches are
+given below. The cluster's M5 straps stand every 2.7 um, so that the rows beside
+a macro's halo, where the macro clock buffers stand, reach a strap within one
+pitch. The top grid has M7 straps onto the clusters' M6 and an M8 and M9 mesh.
+No signal routes above M7, so the mesh straps are 1.9 um wide, near the 2 um
+limit of both layers, with the 1 um spacing that straps over 1 um wide need. The
+bumps form one array of 50 um pitch over the block with VDD and VSS alternating,
+so that the bumps of one rail are 70.7 um apart on the diagonal, and each bump is
+modelled as feed points on the M9 straps under a 20 um pad.
+
+=========  =====  ===========  ================  ==============================
+Level      Layer  Width (um)   Pitch a net (um)  Use
+=========  =====  ===========  ================  ==============================
+both       M1 M2  0.018        0.54              followpin rails
+cluster    M5     0.120        2.7               straps, over macros every 1.512
+cluster    M6     0.288        5.4               straps and the cluster's pins
+top        M5 M6  as cluster   5.4               straps
+top        M7     0.544        4.8               straps across the clusters
+top        M8 M9  1.900        5.9               mesh under the bumps
+=========  =====  ===========  ================  ==============================
 
 The static drop must be at most 3% of a rail at 1.25 times peak power. Static
 drop is linear in current, so this is 2.4% at peak power. The cluster and top
@@ -568,7 +583,11 @@ The top takes the larger share because every amp of the block passes the sparse
 bump array and the thin M9, while a cluster is only 54 um tall under M7 straps
 that feed it along its whole length. Peak power is the power of the sustained
 workload run, with 1.0 mW for each fakeregfile_32x46 and 1.6 mW for each
-fakeregfile_64x64 (60.8 mW for the 56 macros).
+fakeregfile_64x64 (60.8 mW for the 56 macros). The kit's register-file views carry
+placeholder internal power (1.345 pJ a clock edge on each clock pin of the 32x46
+macro), to which the sign-off command adds the fixed figure. Sign-off therefore
+reads the macros from run-time copies of the kit's views without their power
+groups (scripts/macro_power_view.py), with every timing line unchanged.
 
 Test
 ====
