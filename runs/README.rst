@@ -69,6 +69,12 @@ R19     cluster  commit 0f2089b       placement  +43.4    0.0       +0.4        
 R19     cluster  commit 0f2089b       tree       -0.1     -0.1      +5.9        --        --    209.7 x 63.7 (0.555)
 R19     cluster  commit 0f2089b       routing    -4.6     -4.6      +4.0        --        0     209.7 x 63.7 (0.561)
 R19     cluster  commit 0f2089b       ECO        +0.3     0.0       +5.5        --        0     209.7 x 63.7 (0.564)
+R21     cluster  commit c804223       placement  +40.7    0.0       -0.2        0         --    209.7 x 63.7 (0.539)
+R21     cluster  commit c804223       tree       -0.2     -0.2      +4.3        --        --    209.7 x 63.7 (0.553)
+R21     cluster  commit c804223       global     -6.1     -11.9     -5.7        108       --    209.7 x 63.7 (0.560)
+R21     cluster  commit c804223       routing    +3.2     0.0       +1.7        --        0     209.7 x 63.7 (0.560)
+R21     cluster  commit c804223       ECO        -0.2     -0.2      +3.4        --        0     209.7 x 63.7 (0.563)
+R22     cluster  commit 3d8af34       ECO        +4.4     0.0       +3.4        --        0     209.7 x 63.7 (0.563)
 V1      vexec    top A, R4 abstract   placement  -1261.0  -2752768  -9.5        0         --    254.3 x 305.6 (0.863)
 V2      vexec    top A, R4 abstract   placement  -438.5   -415563   -9.4        4         --    254.3 x 305.6 (0.863)
 V3      vexec    top A, R4 abstract   placement  -2625.6  -5259655  -11.8       40000     --    254.3 x 305.6 (0.879)
@@ -103,6 +109,29 @@ V16     vexec    commit bac24e6, R18  placement  -473.0   -6012.1   +2.3        
 V16     vexec    commit bac24e6, R18  tree       0.0      0.0       +5.3        --        --    271.0 x 325.6 (0.781)
 V16     vexec    commit bac24e6, R18  routing    0.0      0.0       +8.6        --        0     271.0 x 325.6 (0.793)
 V16     vexec    commit bac24e6, R18  ECO        0.0      0.0       +9.0        --        0     271.0 x 325.6 (0.795)
+V17     vexec    commit 46f19d0, R20  placement  -305.9   -4779.9   +1.8        0         --    271.0 x 325.6 (0.771)
+V17     vexec    commit 46f19d0, R20  tree       +40.8    0.0       +6.6        --        --    271.0 x 325.6 (0.781)
+V17     vexec    commit 46f19d0, R20  global     -105.8   -656.2    +0.3        814       --    271.0 x 325.6 (0.794)
+V17     vexec    commit 46f19d0, R20  routing    -98.7    -382.0    +3.1        --        0     271.0 x 325.6 (0.794)
+V18     vexec    commit 22d438b, R21  placement  -17.0    --        +3.0        0         --    271.0 x 325.6 (0.762)
+V18     vexec    commit 22d438b, R21  tree       +32.7    0.0       +7.0        --        --    271.0 x 325.6 (0.771)
+V18     vexec    commit 22d438b, R21  global     +7.2     0.0       +8.6        20        --    271.0 x 325.6 (0.780)
+V18     vexec    commit 22d438b, R21  routing    +4.0     0.0       +2.4        --        238   271.0 x 325.6 (0.780)
+V19     vexec    commit b596691, R21  placement  -137.7   --        +3.0        0         --    271.0 x 325.6 (0.761)
+V19     vexec    commit b596691, R21  tree       +48.3    0.0       +6.4        --        --    271.0 x 325.6 (0.768)
+V19     vexec    commit b596691, R21  global     +6.2     0.0       +8.2        94        --    271.0 x 325.6 (0.778)
+V19     vexec    commit b596691, R21  routing    +17.9    0.0       +4.9        --        0     271.0 x 325.6 (0.778)
+V19     vexec    commit b596691, R21  ECO        +18.1    0.0       +8.5        --        0     271.0 x 325.6 (0.779)
+V20     vexec    commit e05aede, R21  placement  -84.1    -134.1    +3.0        0         --    271.0 x 325.6 (0.763)
+V20     vexec    commit e05aede, R21  tree       -161.5   -161.5    +6.1        --        --    271.0 x 325.6 (0.769)
+V20     vexec    commit e05aede, R21  global     -193.8   -222.8    +6.3        54        --    271.0 x 325.6 (0.780)
+V20     vexec    commit e05aede, R21  routing    -103.4   -272.5    +5.6        --        0     271.0 x 325.6 (0.780)
+V20     vexec    commit e05aede, R21  ECO        -103.5   -103.5    +8.0        --        0     271.0 x 325.6 (0.782)
+V22     vexec    commit 5823dce, R22  placement  -92.8    -92.8     +3.0        0         --    271.0 x 325.6 (0.762)
+V22     vexec    commit 5823dce, R22  tree       +7.7     0.0       +6.5        --        --    271.0 x 325.6 (0.770)
+V22     vexec    commit 5823dce, R22  global     +3.4     0.0       +6.9        20        --    271.0 x 325.6 (0.779)
+V22     vexec    commit 5823dce, R22  routing    +3.8     0.0       +6.8        --        0     271.0 x 325.6 (0.779)
+V22     vexec    commit 5823dce, R22  ECO        +3.8     0.0       +8.8        --        0     271.0 x 325.6 (0.782)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -201,6 +230,33 @@ within 19 ps of its clock's mean arrival. Their setup WNS of 0.0 ps is the
 time that the scan exit latches borrow, and the worst path between flops
 has +6.7 ps.
 
+R21 is R20's flow with the cluster's M5 straps every 2.7 um in place of
+5.4 um (commit c804223), after the cluster's first sign-off IR analysis
+found the rows beside each macro's halo, where the macro clock buffers
+stand, up to 4.2 mV down, against about 1 mV in the open core. It routes
+with no violations, and the ECO leaves -0.2 ps of setup in the flow. Its
+sign-off run S-C3 passed the IR drop and missed setup by 1.1 ps on one
+input port path, where the ECO's hold buffer followed its setup repair
+(runs/signoff-second.rst). R22 is R21 with a second setup repair behind the
+hold repair (commit 3d8af34): the same database up to routing, and +4.4 ps
+of setup and +3.4 ps of hold after the ECO.
+
+V17 is the committed flow of the session's start on the first synthesis
+without exit latches at the cluster chains. Its ECO repaired 4,418 nets,
+and detailed routing left 34 violations beside the west buffer macros, so
+extraction refused the layout; the ECO now routes such nets again (commit
+8e42e15). V18 to V22 take the top's synthesis after the copy-wait change
+(46,479 cells, commit 22d438b) and the reset change. V18 widened the M8 and
+M9 straps to 1.9 um at 0.6 um spacing, which left 238 spacing violations
+between VDD and VSS straps (1 um is needed beside straps over 1 um wide);
+V19 has them every 5.9 um and routes clean with +18.1 ps and +8.5 ps after
+the ECO. V20 orders the scan domains from the smallest, so that no chain
+ends in ring_clk. Its flow figure of -103.5 ps is scan_in[44] into a
+ring_clk flop, bounded at one core period by the flow constraints only,
+which commit 5823dce makes false into ring_clk in the flow, as for scan_en.
+V21 was stopped at placement when R22 replaced R21. V22 is the top of the
+session's sign-off run S-V2, on R22's views.
+
 2. Records
 ==========
 
@@ -214,3 +270,4 @@ The runs that decided something have their own records:
 - vexec-placement.rst: first placements and clock tree of the top (V1 to V10).
 - vexec-closure.rst: issue control at placement, clock tree and routing of the top (V11 to V13).
 - vexec-routed.rst: routing and ECO of the top on the eleven-port views (V14, V15).
+- signoff-first.rst and signoff-second.rst: the sign-off runs of both levels.

@@ -6,15 +6,15 @@ cluster,bench_cycles,2497
 cluster,bench_macs_per_cycle,16
 cluster,bench_stream_in_beats_per_cycle,1
 cluster,bench_stream_out_beats_per_cycle,1
-cluster,cell_area_um2,6236.97
+cluster,cell_area_um2,6230.76
 cluster,core_area_um2,13360.9
 cluster,die_area_um2,13956.2
 cluster,excepted_endpoints,0
 cluster,exceptions,9
-cluster,hold_slack_ns,0.006439
+cluster,hold_slack_ns,0.002467
 cluster,period_ns,1.111
-cluster,power_mw,89.4836
-cluster,setup_slack_ns,0.00092
+cluster,power_mw,29.6316
+cluster,setup_slack_ns,0.003517
 cluster,synth_cells,36107
 cluster,timed_endpoints,53251
-cluster,wire_length_um,453346
+cluster,wire_length_um,452384
