@@ -120,6 +120,13 @@ foreach domain [lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}] {
     lappend order {*}$piece
     set southward [expr {!$southward}]
   }
+
+  # The domain's last element feeds the lockup latch into the next domain,
+  # which a synchronizer's first stage must not do, so such a stage trades
+  # places with the element before it.
+  if {[string match *first_stage* [[lindex $order end 0] getName]] && [llength $members] > 1} {
+    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+  }
 }
 
 # ------------------------------------------------------------------------------
