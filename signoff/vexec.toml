@@ -5,14 +5,16 @@ include = ["signoff/vexec.limits.toml", "signoff/vexec_power_sources.toml"]
 design = "designs/vexec.json"
 patience = 3
 
-# The cluster's views; -D cluster_views=FOLDER points at another layout.
+# The layout folders; -D layout=FOLDER and -D cluster_views=FOLDER point at
+# other runs of the flow.
 [vars]
+layout        = "build/layout/vexec"
 cluster_views = "build/layout/cluster"
 
 [files]
 synth = "build/synth/vexec/vexec.v"
-def   = "build/layout/vexec/final.def"
-gds   = "build/layout/vexec/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -112,10 +114,10 @@ reason = "the read data stands still while the synchronized acknowledge is high,
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ring_node.ring_out_data"]
-to     = ["scan_out"]
+from   = ["scan_in"]
+to     = ["scan_lockup_cluster*_*_in"]
 modes  = ["func", "capture", "bist"]
-reason = "a chain that ends on a ring flop drives its scan_out port, which the tester samples only in shift, where clk and ring_clk run in phase"
+reason = "the tester drives scan_in only in shift, where it is timed against clk; in the other modes its paths are false, and each entry latch feeds only its cluster's scan_in pin, whose flops take SI only while scan_en is 1"
 
 # ---------------------------------------------------------------- structure
 [[allow]]
