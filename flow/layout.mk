@@ -98,8 +98,16 @@ $(CLUSTER_DIR)/5_eco.odb: $(CLUSTER_DIR)/4_route.odb flow/common/eco.tcl
 	$(call layout_run,cluster,../common/eco.tcl,5_eco,4_route,CLOCK_TREE_BUILT=1 \
 	  STAGE_SPEF=$(CLUSTER_DIR)/4_route.spef)
 
-$(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl
+# The top's drop analysis draws a block's current at the middle of each
+# supply pin shape, so the M6 straps are given as segments of one M6 pitch,
+# which the cluster's cells draw their current along.
+CLUSTER_PIN_SEGMENT := 5.4
+
+$(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl \
+    flow/common/split_pins.py
 	$(call layout_run,cluster,abstract.tcl,abstract_lef,$(CLUSTER_ABSTRACT_FROM),$(abstract_settings))
+	$(PYTHON) flow/common/split_pins.py $@ --length $(CLUSTER_PIN_SEGMENT) -o $@.split
+	mv $@.split $@
 
 # One session a corner, or the fast view takes the slow clock-to-output. The
 # views are written without driving cells on the inputs.
