@@ -70,7 +70,7 @@ DR-8    Parity checked on bank reads that the bypass    serious    Even parity, 
         bits in correct programs.                                                                                  injection sets them. Model self-test for the
                                                                                                                    checked lanes.
 DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         passes: make scan-sim on the final
-        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      netlists of R18 and V16 (11 and 65
+        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      netlists of R22 and V22 (11 and 65
         asynchronous resets of the top flops and                   reset port.                                     inactive.                                       chains)
         clears chains in mid-shift.
 DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``op_stall`` and ``sin_ready`` and   +test=bist: BIST started in mid-stream and      passes on 0f2089b (bist); make
@@ -89,10 +89,10 @@ DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um arr
         twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         7 at 50 um, checkerboard); IR not
         passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of     run yet
                                                                                                                    that list.
-DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R18 (11 of
-        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       536 to 537) and V16 (21 of 559 to
-        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     560, lockup latches)
-                                                                                                                   level.
+DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R22 (11 of
+        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       536 to 537) and V22 (21 of 559 to
+        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     560, lockup latches, 44 cluster
+                                                                                                                   level.                                          chains entering through a latch)
 SR-1    A copy waiting in its send register is          serious    Q keeps the send registers in its reservation   +test=copies: a waiting send register,          passes on 0f2089b (copies)
         overwritten when the same cluster issues its               table and holds a bundle whose copy would load  back-to-back copies from one cluster into a
         next copy, while the scoreboard still expects              a send register that still holds a waiting      busy destination.

@@ -19,7 +19,11 @@ Run        Level    Database                         Command                    
 =========  =======  ===============================  =============================  ==========================
 S-C3       cluster  R21 (commit c804223)             signoff run, -j 8, --record    stopped, see 2
 S-C4       cluster  R22 (commit 3d8af34)             signoff run, -j 8, --record    SIGNOFF PASS
-S-V2       vexec    V22 on R22 (commit c7eebcd)       signoff run, -j 8, --record    running
+S-V2       vexec    V22 on R22 (commit c7eebcd)      signoff run, -j 4, --record    @SV2_VERDICT@
+S-V3       vexec    V23 on R22 (commit f3ab49a)      --only crossings,structure     PARTIAL: both pass
+S-V4       vexec    V24 on R22 (commit 6fa8739)      --only crossings, structure,   FAIL, on a stale pending row
+                                                     grid, macros, slack, power,
+                                                     ir
 =========  =======  ===============================  =============================  ==========================
 
 2. The cluster
@@ -101,8 +105,78 @@ The record option wrote its 19 figures to runs/signoff.csv.
 3. The top
 ==========
 
-S-V2 ran on V22, the top laid out on R22's views. Its results are added here
-when it ends.
+S-V2 judged V22, the top laid out on R22's views from the synthesis after
+the reset and copy-wait changes (46,479 cells). Against the first run S-V1,
+every scan path now meets: the exit latches are gone, the scan_in ports,
+the clusters' scan_in pins and the scan_out ports are false outside shift,
+and hold from ring_clk into the D pins of the core's ring registers is false
+in shift. Size passes at 46,310 logic cells against 51,000, and setup and
+hold meet in every mode at every corner. Its check lines are given below.
+
+::
+
+@SV2_LINES@
+
+Two items failed. The crossings check took the scan_in ports, false outside
+shift, for asynchronous inputs into the 44 entry latches, and found the
+top's first chain passing from u_ring_node.u_acknowledge_sync.first_stage
+straight into the lockup latch towards clk:
+
+::
+
+    fail unlisted/func: 44 crossings with no [[crossing]] entry: scan_in[42]
+      (asynchronous) to scan_lockup_cluster3_9_in (clk)
+    fail synchroniser/u_bist_ctrl.status_done: ... stage 1 of 2
+      (u_ring_node.u_acknowledge_sync.first_stage) must feed one flip-flop of its
+      own clock and nothing else, and feeds scan_lockup_0_62, ...
+
+The IR drop read 1.98% on VSS against the top's 1.9% share (VDD passed),
+13.9 mV at the middle of u_cluster2 against at most 5.8 mV at any cell of
+the top. The drop analysis draws a block's current at the middle of each
+supply pin shape, and each of the cluster's M6 straps was one shape across
+the whole cluster, so every strap took its share of the cluster's 42 mA at
+one point (the current file shows 2.2 mA on each M6 segment into those
+points).
+
+Three changes followed: the scan_in ports are listed as a crossing of their
+own outside shift, the stitch moves a synchronizer's first stage off the end
+of a clock domain (V23), and the cluster's LEF gives each supply strap as
+segments of 5.4 um, the same metal (V24). V23 and V24 are V22's netlist laid
+out again with these changes; both route clean with +10.2 ps of setup and
++8.1 ps of hold in the flow. S-V3 and S-V4 are partial runs on them, since a
+whole run of the top takes over two hours:
+
+::
+
+    PASS  structure    7 of 7 items passed, 113 s
+    PASS  grid         7 of 7 items passed, 204 s
+    PASS  crossings    13 of 13 items passed, 299 s
+    PASS  macros       11 of 11 items passed, 1556 s
+    PASS  power        5 of 5 items passed, 1579 s
+    PASS  slack        90 of 90 items passed, 1954 s
+    FAIL  ir           2 of 3 items passed, 1971 s
+    SIGNOFF FAIL vexec (not signed off): 6 passed; failed: ir; not run: ...
+
+The ir item of S-V4 failed only because the pending row written for S-V2's
+miss had nothing left under it ("nothing fails under the pending row
+vexec:ir: remove the row"): both drops are within the top's share, and the
+row is removed.
+
+=============================  ===============  ===============  =====================
+Figure                         S-V2 (V22)       S-V4 (V24)       Limit or note
+=============================  ===============  ===============  =====================
+setup slack, SS                @SV2_SETUP@      +24.7 ps         shift 0.0 ps (latch)
+hold slack, FF                 @SV2_HOLD@       +8.1 ps
+power (workload)               166.5 mW         166.5 mW         118.5 mW the clusters
+static IR drop                 1.98% (13.9 mV)  0.86% (6.0 mV)   1.9%, the top's share
+synthesized logic cells        46,310           46,310           51,000
+=============================  ===============  ===============  =====================
+
+With S-C4's 0.21%, the drop summed over both levels is 1.07% at peak power
+(scripts/ir_total.py on S-C4 and S-V4), 1.34% at 1.25 times peak against 3%.
+The checks that S-V4 did not run (equivalence, RTL comparison, gate
+simulation, mutants, DRC, LVS, routing, clocks, constraints, levels, goals,
+record) have not been run on V24; on V22 they are as listed above.
 
 4. Own checks on R22 and V22
 ============================

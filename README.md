@@ -22,19 +22,22 @@ each are in doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. Both levels are routed from the committed
-files by make (runs R18 to R20 and V16 in runs/README.rst) and meet setup and
-hold at SS and FF in the flow's own timing, with zero violations from the
-router's checker. The first whole sign-off runs are recorded in
-runs/signoff-first.rst: the cluster passes equivalence, the RTL comparison,
-gate simulation, coverage, mutants, crossings, DRC, LVS and its clock checks,
-and misses its share of the IR drop (0.77% against 0.5%); at the top every
-functional path meets, and scan paths, the IR drop (10% against 1.9%), the
-cell count (51,214 against 51,000) and one reset crossing remain open. Every open item stands in signoff/pending
-with its figure and cause. The cluster holds 4 MAC lanes (the count nearer the
-planned 29,000 cells), so the peak is 16 lane MACs a cycle and the
-specification's goal of 31 stays open. The block is about twice the planned
-size (263,532 placed cells against 133,000).
+The block is **not signed off**. The cluster partition signs off: run S-C4
+on layout R22 gives SIGNOFF PASS in all four modes, with setup +3.5 ps at SS,
+hold +2.5 ps at FF and a static drop of 0.21% against its 0.5% share. The
+top's whole run S-V2 (layout V22) passes size, timing in every mode and
+corner, power, LVS, routing and gate simulation, and failed its crossings
+check (scan_in taken for an asynchronous input outside shift, and a
+synchronizer's first stage feeding a lockup latch) and its IR drop by 0.08%
+on VSS. Both are mended in the committed flow and pass in partial runs on
+its layout V24 (crossings, structure, grid, macros, slack, power and IR:
+0.86% against the top's 1.9%), which has not had a whole run yet. The
+records are in runs/signoff-second.rst, and every open item stands in
+signoff/pending with its figure and cause. The cluster holds 4 MAC lanes
+(the count nearer the planned 29,000 cells), so the peak is 16 lane MACs a
+cycle and the specification's goal of 31 stays open. The block is about
+twice the planned size (257,466 placed cells against 133,000), and the top's
+clock tree clocks its registers about 55 ps after the clusters' registers.
 
 ## RTL freeze
 
@@ -42,7 +45,12 @@ The RTL is frozen at commit 0f2089b. The outline is derived at the freeze from
 the measured areas of runs R18 and V16 (specification, section Floorplan): a
 cluster core of 209.7 x 63.7 um at 54% utilization, channels of 5.93 um and a
 die of 273.2 x 327.8 um (1:1.2). Later RTL changes need a reason from a report,
-a review or a failing test.
+a review or a failing test. Two have been made since, each for a sign-off
+report: the core reset reaches the ring node through a reset synchronizer
+clocked by `ring_clk` (commit 68c8a5f, the crossings check of the first top
+run), and the issue control looks up the copy wait once for each source
+cluster (commit 22d438b, the size check: 51,315 logic cells against 51,000,
+now 46,310).
 
 ## Targets and results
 
@@ -51,20 +59,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | flow: cluster +1.7 ps, top 0.0 ps (latch time borrowing); sign-off: functional paths met, scan paths miss (cluster -62 ps, top -241 ps) | R18, V16; S-C1, S-V1 |
-| Hold at FF | 8 ps uncertainty | flow: cluster +4.5 ps, top +9.0 ps; sign-off: cluster +4.8 ps | R18, V16; S-C1 |
-| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; the top's port registers lie within 17 ps of the mean clock arrival | V16 |
-| SLVT share | at most 25% at each level | cluster 7.95%, top 7.14% | R18, V16 (scripts/slvt_share.py) |
-| Cluster utilization | 54% at placement | 54.0% | R18 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.93 um | V16 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V16 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains with lockup latches; shift simulation passes through all 65 | R18, V16, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists of R18 and V16 | make bist-sim-final |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +24.7 ps (V24), 0.0 ps in shift (latch); flat across the hierarchy +15.0 ps (func), 0.0 ps (shift) | S-C4, S-V4, make flat-timing on R22 and V22 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.1 ps (V24); flat -5.7 ps on op ports (the flat mean arrival counts the clusters' earlier registers) | S-C4, S-V4, make flat-timing |
+| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 19.4 ps of the mean arrival in the cluster | S-C4 |
+| SLVT share | at most 25% at each level | cluster 7.20%, top 5.20% | R22, V22 (scripts/slvt_share.py) |
+| Cluster utilization | 54% at placement | 53.9% | R22 (scripts/check_floorplan.py) |
+| Channels between clusters | at most 10 um | 5.93 um | V22 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V22 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains, each entering through a lockup latch; shift simulation passes through all 65 | R22, V22, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R22 and V22 |
+| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 39.1 ps, 259.3 ps; top clk 110.4 ps, 637.9 ps counted to every register of the block | make clock-tree on R22 and V22 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 16 (MAC_LANES = 4), 4, 4, 1.00, 1.00 | +test=workload |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 263,532 (4 x 44,260 + 86,492) | R18, V16 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.77%, top 10.0% (estimates: typical-only macro views); the clusters take current over 12 M6 pin shapes only | S-C1, S-V1 |
-| Sign-off | SIGNOFF PASS at both levels, four modes | not reached | runs/signoff-first.rst |
+| Placed cells | about 133,000 | 257,466 (4 x 44,418 + 79,794) | R22, V22 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.21%, top 0.86% on V24 (1.98% on V22, before the segmented cluster pins), macros at the specification's fixed power | S-C4, S-V2, S-V4 |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS; top: not reached; S-V2 on V22 failed crossings and IR, both mended and passing in partial runs on V24 | runs/signoff-second.rst |
 
 
 ## Building and testing
