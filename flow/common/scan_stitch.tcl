@@ -97,19 +97,29 @@ foreach element $elements {
   dict lappend domains [lindex $element 3] $element
 }
 
-# The smallest domain goes first, so that every chain ends in the core clock's
-# domain, against whose registers the scan_out budget is timed.
+# A synchronizer's first stage must feed nothing but its second stage, so one
+# that would stand before a lockup latch trades places with the element
+# ahead of it.
+proc clear_first_stage {sequence index} {
+  if {$index > 0 && [string match *first_stage* [[lindex $sequence $index 0] getName]]} {
+    set sequence [lreplace $sequence [expr {$index - 1}] $index \
+      [lindex $sequence $index] [lindex $sequence [expr {$index - 1}]]]
+  }
+  return $sequence
+}
+
 set sizes {}
 foreach domain [dict keys $domains] {
   lappend sizes [list [llength [dict get $domains $domain]] $domain]
 }
 
-set order {}
+set sequences {}
 set southward 1
-foreach domain [lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}] {
+foreach domain [lmap size [lsort -integer -decreasing -index 0 $sizes] {lindex $size 1}] {
   set members [lsort -real -index 4 [dict get $domains $domain]]
   set count [llength $members]
   set strips [expr {max(1, round(2.0 * $scan_chains * $count / $total))}]
+  set sequence {}
   for {set strip 0} {$strip < $strips} {incr strip} {
     set first [expr {$strip * $count / $strips}]
     set last  [expr {($strip + 1) * $count / $strips - 1}]
@@ -117,16 +127,20 @@ foreach domain [lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}] {
     if {$southward} {
       set piece [lreverse $piece]
     }
-    lappend order {*}$piece
+    lappend sequence {*}$piece
     set southward [expr {!$southward}]
   }
+  lappend sequences [clear_first_stage $sequence [expr {[llength $sequence] - 1}]]
+}
 
-  # The domain's last element feeds the lockup latch into the next domain,
-  # which a synchronizer's first stage must not do, so such a stage trades
-  # places with the element before it.
-  if {[string match *first_stage* [[lindex $order end 0] getName]] && [llength $members] > 1} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-  }
+# The smaller domains go into the largest, the core clock's, half a chain
+# from its start, so that every chain starts and ends in the core clock's
+# domain, against which scan_in and scan_out are timed.
+set order [lindex $sequences 0]
+if {[llength $sequences] > 1} {
+  set insert_at [expr {min([llength $order], $chain_length / 2)}]
+  set order [clear_first_stage $order [expr {$insert_at - 1}]]
+  set order [linsert $order $insert_at {*}[concat {*}[lrange $sequences 1 end]]]
 }
 
 # ------------------------------------------------------------------------------
