@@ -84,7 +84,7 @@ set core_ports [dict create \
   sin_out   [list [get_ports {sin_ready}]                           output 555 5000] \
   sout_in   [list [get_ports {sout_ready}]                          input  500 5000] \
   sout_out  [list [get_ports {sout_valid sout_data*}]               output 500 5000] \
-  scan_in   [list [get_ports {scan_in*}]                            input  445 5000] \
+  scan_in   [list [get_ports {scan_in*}]                            input  100 5000] \
   scan_out  [list [get_ports {scan_out*}]                           output 100 5000] \
   test_in   [list [get_ports {test_mode scan_en}]                   input  555 5000] \
 ]
@@ -149,9 +149,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # the clusters' scan_in pins cut, so these paths carry no function in func,
 # capture and bist.
 if {$sdc_mode in {func capture bist}} {
-  set_false_path -from [get_ports scan_in*]
+  set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
   set_false_path -through [get_pins u_cluster*/scan_in*]
 }
+
+# A chain that starts on a ring_clk flop keeps the crossing's one-period
+# bound from scan_in outside shift, which a full false path would remove.
+# The tester drives scan_in only in shift, so its outside share there is the
+# same 100 ps as scan_out's.
 
 # The tester samples scan_out only in shift. In the other modes the chains'
 # last flops still drive it, over wires that run from each cluster's north

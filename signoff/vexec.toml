@@ -37,9 +37,15 @@ sdc  = ["constraints/vexec_bist.sdc"]
 # Scan ports outside scan shift, where the chains that pass through the
 # clusters are timed like the north interface.
 [[timing.port]]
-name      = ["scan_in*", "test_mode", "scan_en"]
+name      = ["test_mode", "scan_en"]
 modes     = ["func", "capture", "bist"]
 input_ns  = [0.0, 0.445]
+
+# scan_in is driven only in shift; elsewhere it keeps the same share as scan_out.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func", "capture", "bist"]
+input_ns  = [0.0, 0.1]
 
 # scan_out is sampled only in shift; elsewhere the chains' last flops keep the period.
 [[timing.port]]
