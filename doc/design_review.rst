@@ -78,17 +78,17 @@ DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``
         the pointers on stale rows and corrupts                    the buffer, skid buffers, scoreboard and        beat, ``sin_ready`` and the first stream-in     5,467 cycles
         bundles in I and R. A ``trst_n`` in mid-March              landing registers, and buffered beats are       bundle checked. make bist-sim: the whole
         leaves the same state.                                     stated as discarded.                            sequence through the TAP.
-DR-11   The budgets spend the whole 1,078 ps with no    serious    Budgets stated before derate, about 950 ps      Setup at SS in sign-off at each level, and      R18 cluster and V16 top meet setup
-        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    in the flow's timing; issue paths
-        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     into u_cluster2 and u_cluster3 +63
-        4 ps.                                                                                                      and R10.                                        to +66 ps through the cluster's
-                                                                                                                                                                   timing view (V15); sign-off timing
-                                                                                                                                                                   in runs/signoff-first.rst; a flat
-                                                                                                                                                                   SPEF run not yet
-DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump list check passes on V16 (6 x
-        twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         7 at 50 um, checkerboard); IR not
-        passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of     run yet
-                                                                                                                   that list.
+DR-11   The budgets spend the whole 1,078 ps with no    serious    Budgets stated before derate, about 950 ps      Setup at SS in sign-off at each level, and      setup met at SS in sign-off:
+        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    cluster +3.5 ps (S-C4), top in
+        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     every mode (S-V2, V22; +24.7 ps on
+        4 ps.                                                                                                      and R10.                                        V24, S-V4); flat timing on R22 and
+                                                                                                                                                                   V22 +15.0 ps setup, hold -5.7 ps at
+                                                                                                                                                                   FF on op ports (open,
+                                                                                                                                                                   signoff/pending)
+DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump list check passes on V22 (6 x
+        twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         7 at 50 um, checkerboard); sign-off
+        passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of     IR at the top 1.98% on V22 (S-V2),
+                                                                                                                   that list.                                      0.86% on V24 (S-V4) against 1.9%
 DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R22 (11 of
         600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       536 to 537) and V22 (21 of 559 to
         narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     560, lockup latches, 44 cluster

@@ -132,6 +132,17 @@ V22     vexec    commit 5823dce, R22  tree       +7.7     0.0       +6.5        
 V22     vexec    commit 5823dce, R22  global     +3.4     0.0       +6.9        20        --    271.0 x 325.6 (0.779)
 V22     vexec    commit 5823dce, R22  routing    +3.8     0.0       +6.8        --        0     271.0 x 325.6 (0.779)
 V22     vexec    commit 5823dce, R22  ECO        +3.8     0.0       +8.8        --        0     271.0 x 325.6 (0.782)
+V23     vexec    V22 netlist, R22     placement  -173.9   -1078.1   +2.4        0         --    271.0 x 325.6 (0.762)
+V23     vexec    V22 netlist, R22     tree       +23.6    0.0       +6.1        --        --    271.0 x 325.6 (0.770)
+V23     vexec    V22 netlist, R22     global     -38.6    -40.7     +6.6        38        --    271.0 x 325.6 (0.781)
+V23     vexec    V22 netlist, R22     routing    +10.3    0.0       +6.4        --        0     271.0 x 325.6 (0.781)
+V23     vexec    V22 netlist, R22     ECO        +10.2    0.0       +8.1        --        0     271.0 x 325.6 (0.783)
+V24     vexec    V22 netlist, R22     ECO        +10.2    0.0       +8.1        --        0     271.0 x 325.6 (0.783)
+V25     vexec    V22 netlist, R22     placement  -305.3   -2002.5   +3.0        0         --    271.0 x 325.6 (0.761)
+V25     vexec    V22 netlist, R22     tree       +28.3    0.0       +6.8        --        --    271.0 x 325.6 (0.770)
+V25     vexec    V22 netlist, R22     global     -1.0     -1.0      +7.3        60        --    271.0 x 325.6 (0.781)
+V25     vexec    V22 netlist, R22     routing    +16.3    0.0       +6.3        --        0     271.0 x 325.6 (0.781)
+V25     vexec    V22 netlist, R22     ECO        +16.0    0.0       +7.8        --        0     271.0 x 325.6 (0.783)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -255,7 +266,18 @@ ends in ring_clk. Its flow figure of -103.5 ps is scan_in[44] into a
 ring_clk flop, bounded at one core period by the flow constraints only,
 which commit 5823dce makes false into ring_clk in the flow, as for scan_en.
 V21 was stopped at placement when R22 replaced R21. V22 is the top of the
-session's sign-off run S-V2, on R22's views.
+session's sign-off run S-V2, on R22's views. S-V2's crossings check found the
+top's first chain passing from u_ring_node.u_acknowledge_sync.first_stage
+straight into the lockup latch towards clk, which a synchronizer's first
+stage must not feed. V23 is V22's netlist (the synthesized netlist of S-V2)
+laid out again with the stitch that moves such a stage off a domain's end
+(flow of commit f3ab49a); it routes clean with +10.2 ps and +8.1 ps after
+the ECO. V24 is V23 with the cluster's supply straps given as segments in
+its LEF (commit 6fa8739), the same database up to the ECO. S-V2's
+constrained check then found the crossing from scan_in into the ring_clk
+flop that began the first chain unbounded; V25 stitches the ring_clk domain
+inside chain 0 (commit a68cd6c), so that every chain starts and ends in the
+core clock's domain, and routes clean with +16.0 ps and +7.8 ps.
 
 2. Records
 ==========
