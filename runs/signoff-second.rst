@@ -19,7 +19,7 @@ Run        Level    Database                         Command                    
 =========  =======  ===============================  =============================  ==========================
 S-C3       cluster  R21 (commit c804223)             signoff run, -j 8, --record    stopped, see 2
 S-C4       cluster  R22 (commit 3d8af34)             signoff run, -j 8, --record    SIGNOFF PASS
-S-V2       vexec    V22 on R22 (commit c7eebcd)      signoff run, -j 4, --record    @SV2_VERDICT@
+S-V2       vexec    V22 on R22 (commit c7eebcd)      signoff run, -j 4, --record    FAIL, see 3
 S-V3       vexec    V23 on R22 (commit f3ab49a)      --only crossings,structure     PARTIAL: both pass
 S-V4       vexec    V24 on R22 (commit 6fa8739)      --only crossings, structure,   FAIL, on a stale pending row
                                                      grid, macros, slack, power,
@@ -111,13 +111,51 @@ every scan path now meets: the exit latches are gone, the scan_in ports,
 the clusters' scan_in pins and the scan_out ports are false outside shift,
 and hold from ring_clk into the D pins of the core's ring registers is false
 in shift. Size passes at 46,310 logic cells against 51,000, and setup and
-hold meet in every mode at every corner. Its check lines are given below.
+hold meet in every mode at every corner. It took 155 minutes at 4 cores.
+Its check lines are given below.
 
 ::
 
-@SV2_LINES@
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  structure    7 of 7 items passed, 103 s
+    PASS  placement    4 of 4 items passed, 134 s
+    PASS  grid         7 of 7 items passed, 748 s
+    PASS  lvs          7 of 7 items passed, 1324 s
+    FAIL  crossings    8 of 13 items passed, 1417 s
+    PASS  parasitics   3 of 3 items passed, 2334 s
+    PASS  electrical   25 of 25 items passed, 2334 s
+    PASS  bench        16 of 16 items passed, 2335 s
+    PASS  slack        90 of 90 items passed, 2343 s
+    PASS  corners      17 of 17 items passed, 2346 s
+    PASS  power        5 of 5 items passed, 2405 s
+    PASS  coverage     5 of 5 items passed, 2620 s
+    PASS  macros       11 of 11 items passed, 2878 s
+    OPEN  ir           1 of 2 items passed, 3137 s
+    PASS  routing      6 of 6 items passed, 3966 s
+    PASS  gatesim      22 of 22 items passed, 4421 s
+    PASS  exceptions   3 of 3 items passed, 7917 s
+    PASS  clocks       44 of 44 items passed, 7921 s
+    FAIL  constrained  30 of 33 items passed, 7921 s
+    PASS  sdc          44 of 44 items passed, 7933 s
+    PASS  drc          3 of 3 items passed, 9120 s
+    PASS  mutants      2 of 2 items passed, 9287 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        4 of 5 items passed, 0 s
+    SIGNOFF FAIL vexec (not signed off): 23 passed; failed: equiv, rtl, crossings, constrained;
+      open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-Two items failed. The crossings check took the scan_in ports, false outside
+Four items failed and two stayed open. The equivalence and RTL checks
+stopped on the configuration: its [[inserted]] entry named the clusters'
+scan_in pins, and the command matches that entry against the top's own ports
+only ("u_cluster*/scan_in* matches no port of the final netlist"). The entry
+is gone; those 44 pins, which the stitch drives through the entry latches
+where the RTL connects them to the scan_in ports, are the miss that S-V1
+found and that stays open (signoff/pending). The goal of 31 lane MACs a
+cycle stays open against 16. The constrained check found the crossing from
+scan_in, false outside shift, into the ring_clk flop that began the top's
+first chain without a bound. The crossings check took the scan_in ports, false outside
 shift, for asynchronous inputs into the 44 entry latches, and found the
 top's first chain passing from u_ring_node.u_acknowledge_sync.first_stage
 straight into the lockup latch towards clk:
@@ -165,9 +203,9 @@ row is removed.
 =============================  ===============  ===============  =====================
 Figure                         S-V2 (V22)       S-V4 (V24)       Limit or note
 =============================  ===============  ===============  =====================
-setup slack, SS                @SV2_SETUP@      +24.7 ps         shift 0.0 ps (latch)
-hold slack, FF                 @SV2_HOLD@       +8.1 ps
-power (workload)               166.5 mW         166.5 mW         118.5 mW the clusters
+setup slack, SS                +14.7 ps         +24.7 ps         shift 0.0 ps (latch)
+hold slack, FF                 +8.6 ps           +8.1 ps
+power (workload)               165.7 mW         166.5 mW         118.5 mW the clusters
 static IR drop                 1.98% (13.9 mV)  0.86% (6.0 mV)   1.9%, the top's share
 synthesized logic cells        46,310           46,310           51,000
 =============================  ===============  ===============  =====================
@@ -178,11 +216,13 @@ The checks that S-V4 did not run (equivalence, RTL comparison, gate
 simulation, mutants, DRC, LVS, routing, clocks, constraints, levels, goals,
 record) have not been run on V24; on V22 they are as listed above.
 
-4. Own checks on R22 and V22
+4. Own checks on R22 and V25
 ============================
 
 The project's own scripts ran on the final netlists and databases of R22
-and V22. Their results are listed below.
+and V22, and again on V25, the layout of the committed flow. V25's results
+are listed below; on V22 they differed only in the figures noted after the
+table.
 
 =======================  ========================================  ==========================
 Check                    Result                                    Target
@@ -190,20 +230,25 @@ Check                    Result                                    Target
 make scan-sim            pass: 11 cluster chains, 65 top chains    every chain shifts
 make bist-sim-final      pass: 56 macros in 5,467 cycles           under 50,000 cycles
 make xcheck-final        pass: 2,000 idle cycles                   no unknown control output
-make slvt-share          cluster 7.20%, top 5.20%                  at most 25%
-make cell-total          257,466 placed cells                      about 133,000 (fails)
+make slvt-share          cluster 7.20%, top 3.85%                  at most 25%
+make cell-total          259,978 placed cells                      about 133,000 (fails)
 make clock-tree          cluster 39.1 ps skew, 259.3 ps insertion  55.5 ps, 300 ps
-make clock-tree          top clk 110.4 ps skew, 637.9 ps           55.5 ps, 300 ps (fails)
-make flat-timing         setup +15.0 ps (func), 0.0 ps (shift)     not negative
-make flat-timing         hold -5.7 ps at FF, every mode            not negative (fails)
+make clock-tree          top clk 110.3 ps skew, 624.6 ps           55.5 ps, 300 ps (fails)
+make clock-tree          top tck 33.7 ps skew, 349.3 ps            2,000 ps, 300 ps (fails)
+make flat-timing         setup +31.2 ps (func), 0.0 ps (shift)     not negative
+make flat-timing         hold -8.1 ps at FF, every mode            not negative (fails)
 floorplan and scan       pass at both levels                       make layout-check
 =======================  ========================================  ==========================
+
+On V22 the top's SLVT share was 5.20%, its placed cells 79,794, its clk
+skew and insertion 110.4 ps and 637.9 ps, tck's insertion 269.1 ps, and the
+flat timing +15.0 ps of setup and -5.7 ps of hold.
 
 The top's clock tree balances each cluster pin against the longest clock
 path of the cluster's timing view, which the macro clock buffers set (about
 293 ps at SS), while the cluster's registers average 241.5 ps. The top's
-registers therefore arrive about 55 ps after the clusters' (596 to 638 ps
-against 527 to 601 ps), which the clock tree check reads as 110.4 ps of
+registers therefore arrive about 55 ps after the clusters' (587 to 625 ps
+against 514 to 572 ps on V25), which the clock tree check reads as 110.4 ps of
 skew. The same offset gives the flat hold miss on the op ports, because the
 flat run takes the port budgets from the mean arrival over all registers.
 A delay at each cluster's clock pin after the tree, or macro clock buffers

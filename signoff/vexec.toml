@@ -77,9 +77,9 @@ lib  = { slow = "$cluster_views/cluster_ss.lib", typical = "$cluster_views/clust
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_cluster*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement, through lockup latches into each cluster's scan_in pins; the RTL leaves scan_in unread and scan_out low"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and scan_out low"
 
 # ---------------------------------------------------------------- crossings
 # Test mode passes the reset ports straight to the reset pins, so the

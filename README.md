@@ -25,19 +25,22 @@ each are in doc/design_review.rst.
 The block is **not signed off**. The cluster partition signs off: run S-C4
 on layout R22 gives SIGNOFF PASS in all four modes, with setup +3.5 ps at SS,
 hold +2.5 ps at FF and a static drop of 0.21% against its 0.5% share. The
-top's whole run S-V2 (layout V22) passes size, timing in every mode and
-corner, power, LVS, routing and gate simulation, and failed its crossings
-check (scan_in taken for an asynchronous input outside shift, and a
-synchronizer's first stage feeding a lockup latch) and its IR drop by 0.08%
-on VSS. Both are mended in the committed flow and pass in partial runs on
-its layout V24 (crossings, structure, grid, macros, slack, power and IR:
-0.86% against the top's 1.9%), which has not had a whole run yet. The
-records are in runs/signoff-second.rst, and every open item stands in
-signoff/pending with its figure and cause. The cluster holds 4 MAC lanes
-(the count nearer the planned 29,000 cells), so the peak is 16 lane MACs a
-cycle and the specification's goal of 31 stays open. The block is about
-twice the planned size (257,466 placed cells against 133,000), and the top's
-clock tree clocks its registers about 55 ps after the clusters' registers.
+top's whole run S-V2 (layout V22, 155 minutes) passes size, timing in every
+mode and corner, power, LVS, DRC, routing, gate simulation, mutants and
+levels. It failed its crossings and constrained checks on the scan inputs
+and the chain order, its IR drop by 0.08% on VSS, and its equivalence and
+RTL comparison on the 44 cluster scan_in pins that the stitch drives through
+the entry lockup latches. The first three are mended in the committed flow
+and pass in partial runs on the later layouts (crossings and structure on
+V23 and V25, IR 0.86% against the top's 1.9% on V24); the last needs the
+entry latches in the RTL. The committed flow builds V25, which has not had a
+whole run. The records are in runs/signoff-second.rst, and every open item
+stands in signoff/pending with its figure and cause. The cluster holds 4 MAC
+lanes (the count nearer the planned 29,000 cells), so the peak is 16 lane
+MACs a cycle and the specification's goal of 31 stays open. The block is
+about twice the planned size (259,978 placed cells against 133,000), and the
+top's clock tree clocks its registers about 55 ps after the clusters'
+registers.
 
 ## RTL freeze
 
@@ -59,21 +62,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +24.7 ps (V24), 0.0 ps in shift (latch); flat across the hierarchy +15.0 ps (func), 0.0 ps (shift) | S-C4, S-V4, make flat-timing on R22 and V22 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.1 ps (V24); flat -5.7 ps on op ports (the flat mean arrival counts the clusters' earlier registers) | S-C4, S-V4, make flat-timing |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +24.7 ps (V24), 0.0 ps in shift (latch); flat across the hierarchy +31.2 ps (func), 0.0 ps (shift) | S-C4, S-V4, make flat-timing on R22 and V25 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.1 ps (V24); flat -8.1 ps on op ports (the flat mean arrival counts the clusters' earlier registers) | S-C4, S-V4, make flat-timing |
 | Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 19.4 ps of the mean arrival in the cluster | S-C4 |
-| SLVT share | at most 25% at each level | cluster 7.20%, top 5.20% | R22, V22 (scripts/slvt_share.py) |
+| SLVT share | at most 25% at each level | cluster 7.20%, top 3.85% | R22, V25 (scripts/slvt_share.py) |
 | Cluster utilization | 54% at placement | 53.9% | R22 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.93 um | V22 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V22 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains, each entering through a lockup latch; shift simulation passes through all 65 | R22, V22, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R22 and V22 |
-| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 39.1 ps, 259.3 ps; top clk 110.4 ps, 637.9 ps counted to every register of the block | make clock-tree on R22 and V22 |
+| Channels between clusters | at most 10 um | 5.93 um | V25 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V25 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains, each entering through a lockup latch; shift simulation passes through all 65 | R22, V25, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R22 and V25 |
+| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 39.1 ps, 259.3 ps; top clk 110.3 ps, 624.6 ps counted to every register of the block, tck 349.3 ps | make clock-tree on R22 and V25 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 16 (MAC_LANES = 4), 4, 4, 1.00, 1.00 | +test=workload |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 257,466 (4 x 44,418 + 79,794) | R22, V22 (scripts/cell_total.py) |
+| Placed cells | about 133,000 | 259,978 (4 x 44,418 + 82,306) | R22, V25 (scripts/cell_total.py) |
 | Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.21%, top 0.86% on V24 (1.98% on V22, before the segmented cluster pins), macros at the specification's fixed power | S-C4, S-V2, S-V4 |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS; top: not reached; S-V2 on V22 failed crossings and IR, both mended and passing in partial runs on V24 | runs/signoff-second.rst |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS; top: not reached; S-V2 on V22 failed crossings, constrained, equivalence and RTL comparison, IR open; see Status | runs/signoff-second.rst |
 
 
 ## Building and testing
