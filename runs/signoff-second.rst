@@ -24,6 +24,8 @@ S-V3       vexec    V23 on R22 (commit f3ab49a)      --only crossings,structure 
 S-V4       vexec    V24 on R22 (commit 6fa8739)      --only crossings, structure,   FAIL, on a stale pending row
                                                      grid, macros, slack, power,
                                                      ir
+S-V5       vexec    V25 on R22 (commit f3acb98)      --only crossings, structure,   FAIL, on a stale pending row
+                                                     slack, power, ir
 =========  =======  ===============================  =============================  ==========================
 
 2. The cluster
@@ -215,6 +217,27 @@ With S-C4's 0.21%, the drop summed over both levels is 1.07% at peak power
 The checks that S-V4 did not run (equivalence, RTL comparison, gate
 simulation, mutants, DRC, LVS, routing, clocks, constraints, levels, goals,
 record) have not been run on V24; on V22 they are as listed above.
+
+S-V2's constrained check then led to V25 (commit f3acb98 and the stitch of
+commit a68cd6c): scan_in keeps the one-period bound into ring_clk outside
+shift with a 100 ps outside share, and the ring_clk domain stands inside
+chain 0, so that no chain starts or ends outside the core clock's domain.
+S-V5 is a partial run on V25:
+
+::
+
+    PASS  structure    7 of 7 items passed, 101 s
+    PASS  crossings    13 of 13 items passed, 207 s
+    PASS  power        5 of 5 items passed, 1239 s
+    PASS  slack        90 of 90 items passed, 1269 s
+    FAIL  ir           2 of 3 items passed, 1837 s
+
+Setup at SS is +8.0 ps in func, capture and bist (0.0 ps in shift, where a
+lockup latch borrows), hold at FF +8.0 ps, and the IR drop 0.77% (5.4 mV)
+against the top's 1.9%. Its ir item failed only on the pending row for
+S-V2's miss, which the run read before the row was removed. The constrained,
+equivalence, RTL, DRC, LVS, routing, clocks, mutants and remaining checks
+have not run on V25.
 
 4. Own checks on R22 and V25
 ============================

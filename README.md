@@ -32,7 +32,7 @@ and the chain order, its IR drop by 0.08% on VSS, and its equivalence and
 RTL comparison on the 44 cluster scan_in pins that the stitch drives through
 the entry lockup latches. The first three are mended in the committed flow
 and pass in partial runs on the later layouts (crossings and structure on
-V23 and V25, IR 0.86% against the top's 1.9% on V24); the last needs the
+V23 and V25, IR 0.77% against the top's 1.9% on V25, timing in every mode on V25); the last needs the
 entry latches in the RTL. The committed flow builds V25, which has not had a
 whole run. The records are in runs/signoff-second.rst, and every open item
 stands in signoff/pending with its figure and cause. The cluster holds 4 MAC
@@ -62,8 +62,8 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +24.7 ps (V24), 0.0 ps in shift (latch); flat across the hierarchy +31.2 ps (func), 0.0 ps (shift) | S-C4, S-V4, make flat-timing on R22 and V25 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.1 ps (V24); flat -8.1 ps on op ports (the flat mean arrival counts the clusters' earlier registers) | S-C4, S-V4, make flat-timing |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +8.0 ps (V25), 0.0 ps in shift (latch); flat across the hierarchy +31.2 ps (func), 0.0 ps (shift) | S-C4, S-V5, make flat-timing on R22 and V25 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.0 ps (V25); flat -8.1 ps on op ports (the flat mean arrival counts the clusters' earlier registers) | S-C4, S-V5, make flat-timing |
 | Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 19.4 ps of the mean arrival in the cluster | S-C4 |
 | SLVT share | at most 25% at each level | cluster 7.20%, top 3.85% | R22, V25 (scripts/slvt_share.py) |
 | Cluster utilization | 54% at placement | 53.9% | R22 (scripts/check_floorplan.py) |
@@ -75,7 +75,7 @@ with the run that measured each.
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 16 (MAC_LANES = 4), 4, 4, 1.00, 1.00 | +test=workload |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
 | Placed cells | about 133,000 | 259,978 (4 x 44,418 + 82,306) | R22, V25 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.21%, top 0.86% on V24 (1.98% on V22, before the segmented cluster pins), macros at the specification's fixed power | S-C4, S-V2, S-V4 |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.21%, top 0.77% on V25 (1.98% on V22, before the segmented cluster pins), macros at the specification's fixed power; summed 0.98% at peak, 1.22% at 1.25 times peak | S-C4, S-V2, S-V5 |
 | Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS; top: not reached; S-V2 on V22 failed crossings, constrained, equivalence and RTL comparison, IR open; see Status | runs/signoff-second.rst |
 
 
