@@ -79,7 +79,7 @@ lib  = { slow = "$cluster_views/cluster_ss.lib", typical = "$cluster_views/clust
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and scan_out low"
+reason = "the top's own chains are stitched after global placement: the RTL passes the clusters' scan_in bits only through their entry lockup latches, leaves the top's scan_in bits unread and holds scan_out low"
 
 # ---------------------------------------------------------------- crossings
 # Test mode passes the reset ports straight to the reset pins, so the
@@ -121,7 +121,7 @@ reason = "the read data stands still while the synchronized acknowledge is high,
 [[crossing]]
 scheme = "other"
 from   = ["scan_in"]
-to     = ["scan_lockup_cluster*_*_in"]
+to     = ["scan_lockup_cluster*"]
 modes  = ["func", "capture", "bist"]
 reason = "the tester drives scan_in only in shift, where it is timed against clk; in the other modes its paths are false, and each entry latch feeds only its cluster's scan_in pin, whose flops take SI only while scan_en is 1"
 

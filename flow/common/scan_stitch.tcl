@@ -201,8 +201,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ------------------------------------------------------------------------------
 # Each enters its cluster through a lockup latch on the cluster's clock, which
 # holds the tester's bit for half a period against the cluster's later clock.
-# The cluster's scan_out drives the port directly, since a latch there would
-# open at the falling edge, where the shift output budget ends.
+# Where the RTL already holds that latch, between the port and the cluster's
+# scan_in pin, it is checked and kept; otherwise one is inserted here. The
+# cluster's scan_out drives the port directly, since a latch there would open
+# at the falling edge, where the shift output budget ends.
+proc entry_latch {cluster_in master} {
+  set net [$cluster_in getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[[[$iterm getInst] getMaster] getName] eq $master && [[$iterm getMTerm] getName] eq "Q"} {
+        return [$iterm getInst]
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
 set cluster_index 0
 foreach cluster $passing {
   set clock_net [[$cluster findITerm clk] getNet]
@@ -215,13 +233,22 @@ foreach cluster $passing {
       puts "scan stitch: [$cluster getName] has no $scan_in_port\[$chain\], port $port left open"
       continue
     }
-    $cluster_in disconnect
-    set entry [odb::dbInst_create $block [$db findMaster $lockup_master] ${prefix}_in]
-    set entry_net [odb::dbNet_create $block ${prefix}_in_q]
-    [$entry findITerm CLK] connect $clock_net
-    [$entry findITerm D] connect [port_net "$scan_in_port\[$port\]"]
-    [$entry findITerm Q] connect $entry_net
-    $cluster_in connect $entry_net
+    set entry [entry_latch $cluster_in $lockup_master]
+    if {$entry ne ""} {
+      set port_net [port_net "$scan_in_port\[$port\]"]
+      if {[[$entry findITerm D] getNet] ne $port_net || [[$entry findITerm CLK] getNet] ne $clock_net} {
+        error "[$entry getName] before [$cluster getName] $scan_in_port\[$chain\] is not fed by\
+          $scan_in_port\[$port\] on the cluster's clock"
+      }
+    } else {
+      $cluster_in disconnect
+      set entry [odb::dbInst_create $block [$db findMaster $lockup_master] ${prefix}_in]
+      set entry_net [odb::dbNet_create $block ${prefix}_in_q]
+      [$entry findITerm CLK] connect $clock_net
+      [$entry findITerm D] connect [port_net "$scan_in_port\[$port\]"]
+      [$entry findITerm Q] connect $entry_net
+      $cluster_in connect $entry_net
+    }
 
     set cluster_out [$cluster findITerm "$scan_out_port\[$chain\]"]
     connect_scan_out "$scan_out_port\[$port\]" [iterm_net $cluster_out scan_cluster${cluster_index}_${chain}_out]

@@ -150,10 +150,23 @@ proc nearest_free_site {rows x y width occupied} {
   return ""
 }
 
+# The entry latches are found by what they drive, since those of the RTL
+# and those that the stitch inserts are named differently.
 set entry_latches {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_lockup_cluster*_in [$inst getName]]} {
-    lappend entry_latches $inst
+  if {[[$inst getMaster] getName] ne $lockup_master} {
+    continue
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$q_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] &&
+        [string match "$scan_in_port\\\[*" [[$iterm getMTerm] getName]]} {
+      lappend entry_latches $inst
+      break
+    }
   }
 }
 

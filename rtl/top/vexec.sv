@@ -437,6 +437,21 @@ module vexec
   // --------------------------------------------------------------------------
   // Scan chains are stitched in the layout. Cluster k takes scan_in chains
   // CLUSTER_CHAINS*k onward, and every scan output is 0 until then.
+  //
+  // Each cluster chain enters through a lockup latch on the cluster's clock,
+  // transparent while clk is low, which holds the tester's bit for half a
+  // period against the cluster's clock, later than the top's. The latches
+  // stand here rather than in the layout alone, so that the netlist that
+  // leaves synthesis and the routed one drive the clusters' scan_in pins alike.
+  logic [CLUSTERS*CLUSTER_CHAINS-1:0] cluster_scan_in;
+
+  for (genvar k = 0; k < CLUSTERS*CLUSTER_CHAINS; k++) begin : scan_lockup_cluster
+    lockup_latch u_entry (
+      .clk (clk),
+      .d   (scan_in[k]),
+      .q   (cluster_scan_in[k])
+    );
+  end
 
   cluster u_cluster0 (
     .clk               (clk),
@@ -481,7 +496,7 @@ module vexec
     .bist_fail         (cluster_bist_fail[0*BIST_MACROS +: BIST_MACROS]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[0*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
+    .scan_in           (cluster_scan_in[0*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
     .scan_out          ()
   );
 
@@ -528,7 +543,7 @@ module vexec
     .bist_fail         (cluster_bist_fail[1*BIST_MACROS +: BIST_MACROS]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[1*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
+    .scan_in           (cluster_scan_in[1*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
     .scan_out          ()
   );
 
@@ -575,7 +590,7 @@ module vexec
     .bist_fail         (cluster_bist_fail[2*BIST_MACROS +: BIST_MACROS]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[2*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
+    .scan_in           (cluster_scan_in[2*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
     .scan_out          ()
   );
 
@@ -622,7 +637,7 @@ module vexec
     .bist_fail         (cluster_bist_fail[3*BIST_MACROS +: BIST_MACROS]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[3*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
+    .scan_in           (cluster_scan_in[3*CLUSTER_CHAINS +: CLUSTER_CHAINS]),
     .scan_out          ()
   );
 
