@@ -118,6 +118,10 @@ $(CLUSTER_DIR)/cluster_%.lib: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/c
 # macros have no layout in the kit and stay empty cells in the GDS.
 CLUSTER_FINAL ?= 5_eco
 
+# The eco stage writes the clock tree report, from the final tree.
+$(CLUSTER_DIR)/clock_tree.rpt: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb
+	@test -f $@ || { echo "$@ was not written by the $(CLUSTER_FINAL) stage"; false; }
+
 $(CLUSTER_DIR)/cluster.gds: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb flow/common/stream_gds.py
 	$(PYTHON) flow/common/stream_gds.py --def $(CLUSTER_DIR)/$(CLUSTER_FINAL).def \
 	  --platform $(PLATFORM_DIR) --lef $(PICTURE_LEFS_cluster) --allow-empty 'fakeregfile_.*' \
@@ -159,7 +163,9 @@ $(VEXEC_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_vexec) $(LAYOUT_SDC_vexec) $(LAYO
 $(VEXEC_DIR)/2_place.odb: $(VEXEC_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
 	$(call layout_run,vexec,../common/place.tcl,2_place,1_floorplan)
 
-$(VEXEC_DIR)/3_cts.odb: $(VEXEC_DIR)/2_place.odb flow/common/cts.tcl
+# The tree also reads the cluster's clock tree report, whose register arrivals
+# set the delay at each cluster's clock pin.
+$(VEXEC_DIR)/3_cts.odb: $(VEXEC_DIR)/2_place.odb flow/common/cts.tcl $(LAYOUT_VIEWS_cluster)/clock_tree.rpt
 	$(call layout_run,vexec,../common/cts.tcl,3_cts,2_place)
 
 $(VEXEC_DIR)/4_route.odb: $(VEXEC_DIR)/3_cts.odb flow/common/route.tcl

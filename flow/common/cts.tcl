@@ -109,6 +109,58 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Hardened blocks' clock pins
+# ------------------------------------------------------------------------------
+# The tree builder balances a block's clock pin against the longest clock
+# path of the block's timing view, which in the cluster is the macros' path
+# (293 ps at SS in R22), while the cluster's registers arrive about 50 ps
+# earlier on average. The block's registers then clock ahead of this level's.
+# Buffers in series at each block's clock pin delay it until the mean arrival
+# of the block's registers, the pin's arrival plus the block's own mean from
+# its clock tree report, meets the mean of this level's registers. Both are
+# late arrivals at the slow corner.
+foreach view $block_views {
+  set report [dict get $view_dirs $view]/clock_tree.rpt
+  foreach inst [block_insts] {
+    if {[[$inst getMaster] getName] ne $view} {
+      continue
+    }
+    foreach {pin_name clock} $block_clock_pins {
+      set pin [get_pins [$inst getName]/$pin_name]
+      set block_mean [block_register_mean $report $clock]
+      set buffers 0
+      while 1 {
+        set level_mean [level_register_mean $clock]
+        set pin_arrival [sink_arrival $pin]
+        set shortfall [expr {$level_mean - $pin_arrival - $block_mean}]
+        if {$shortfall < $block_clock_tolerance_ps} {
+          break
+        }
+        if {$buffers >= $block_clock_max_buffers} {
+          error "[$inst getName]/$pin_name still $shortfall ps early after $buffers buffers"
+        }
+        set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${pin_name}_delay
+        set iterm [$inst findITerm $pin_name]
+        lassign [$iterm getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin \
+          -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
+        [$iterm getNet] setSigType CLOCK
+        estimate_parasitics -placement
+        incr buffers
+      }
+      puts [format "block clock: %s/%s %d buffers, pin %.1f ps, registers %.1f ps against %.1f ps" \
+        [$inst getName] $pin_name $buffers $pin_arrival [expr {$pin_arrival + $block_mean}] $level_mean]
+    }
+  }
+}
+if {[llength $block_views]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew -digits 1
 
 # ------------------------------------------------------------------------------

@@ -31,6 +31,62 @@ report_worst_slack -min -digits 1
 # lose their wires. The new wires can cost a path that has just met a few ps,
 # which the setup margin keeps in hand.
 global_route -start_incremental
+
+# Each block's clock pin is balanced again on the routed wires: the tree's
+# routes to the four cluster pins came out up to 25 ps apart from their
+# estimates in V26. A pin whose block registers miss this level's mean by
+# more than half a buffer gains a delay buffer, or loses the one that drives
+# it, once for each whole buffer's delay. The nets that remain are routed
+# again. Removal takes the delay buffer that drives the pin, so that the one
+# before it drives the pin in its place.
+set balanced_nets {}
+foreach view $block_views {
+  set report [dict get $view_dirs $view]/clock_tree.rpt
+  foreach inst [block_insts] {
+    if {[[$inst getMaster] getName] ne $view} {
+      continue
+    }
+    foreach {pin_name clock} $block_clock_pins {
+      set pin [get_pins [$inst getName]/$pin_name]
+      set iterm [$inst findITerm $pin_name]
+      set block_mean [block_register_mean $report $clock]
+      set level_mean [level_register_mean $clock]
+      set pin_arrival [sink_arrival $pin]
+      set shortfall [expr {$level_mean - $pin_arrival - $block_mean}]
+      set steps [expr {int(round($shortfall / $block_clock_step_ps))}]
+      set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${pin_name}_delay
+      for {set step 0} {$step < $steps} {incr step} {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin \
+          -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+        [$iterm getNet] setSigType CLOCK
+      }
+      for {set step 0} {$step > $steps} {incr step -1} {
+        set pin_net [$iterm getNet]
+        set driver ""
+        foreach candidate [$pin_net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne $block_clock_buffer ||
+            ![string match ${name}* [$driver getName]] || [llength [$pin_net getITerms]] != 2} {
+          puts "block clock: [$inst getName]/$pin_name has no more delay buffers to remove"
+          break
+        }
+        set input_net [[$driver findITerm A] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $pin_net
+        $iterm connect $input_net
+        dict set balanced_nets [$input_net getName] $input_net
+      }
+      puts [format "block clock: %s/%s %+d buffers for %.1f ps, pin %.1f ps, registers %.1f ps against %.1f ps" \
+        [$inst getName] $pin_name $steps $shortfall $pin_arrival [expr {$pin_arrival + $block_mean}] $level_mean]
+    }
+  }
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
   -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves -skip_placing_again
@@ -74,6 +130,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed_nets [dict merge $changed_nets $balanced_nets]
 foreach net [dict values $changed_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

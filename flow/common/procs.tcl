@@ -281,3 +281,48 @@ proc write_clock_tree_report {} {
   }
   close $report
 }
+
+# ------------------------------------------------------------------------------
+# Hardened blocks' clock pins
+# ------------------------------------------------------------------------------
+# Late arrivals at the slow corner: this level's registers, and a block's own
+# registers from its clock tree report.
+proc sink_arrival {pin} {
+  return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc level_register_mean {clock} {
+  set block [ord::get_db_block]
+  set values {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] ||
+        [string match fakeregfile* [$master getName]]} {
+      continue
+    }
+    lappend values [sink_arrival $pin]
+  }
+  if {![llength $values]} {
+    error "no register of this level on $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc block_register_mean {report clock} {
+  if {![file exists $report]} {
+    error "the block's clock tree report $report is missing"
+  }
+  set stream [open $report]
+  set values {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^sink\s+(\S+)\s+flop\s+(-?[\d.]+)\s} $line -> name arrival] && $name eq $clock} {
+      lappend values $arrival
+    }
+  }
+  close $stream
+  if {![llength $values]} {
+    error "$report lists no flop on $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}

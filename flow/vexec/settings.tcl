@@ -23,6 +23,16 @@ set cluster_grid     0.192
 set cluster_halo_x   1.080
 set cluster_halo_y   3.000
 
+# Each cluster's clock pin is delayed after the tree until the cluster's
+# registers meet the top's in mean arrival (flow/common/cts.tcl), and
+# balanced again on the routed wires (flow/common/eco.tcl). In V26 each
+# BUFx4 of a chain added 25 ps at SS on the routed wires.
+set block_clock_pins        {clk clk}
+set block_clock_buffer      BUFx4_ASAP7_75t_L
+set block_clock_tolerance_ps 7.5
+set block_clock_step_ps     25
+set block_clock_max_buffers 8
+
 # ------------------------------------------------------------------------------
 # Stream buffer macros
 # ------------------------------------------------------------------------------
