@@ -32,6 +32,16 @@ report_worst_slack -min -digits 1
 # which the setup margin keeps in hand.
 global_route -start_incremental
 
+# The timing-driven placement can buffer a port's net away from its pin, and
+# buffer_ports then adds no buffer there, while the port nets are held from
+# repair: in V28 the 44 cluster scan_in ports drove buffers up to 214 um
+# away, and sign-off run S-V7 found four of those wires over the slew limit.
+# At the levels that set a reach (the top), such a port gets a buffer at its
+# pin here, and its nets are routed again with the rest.
+if {$port_buffer_reach ne ""} {
+  buffer_far_ports $port_buffer_reach $port_buffer_cell
+}
+
 # Each block's clock pin is balanced again on the routed wires: the tree's
 # routes to the four cluster pins came out up to 25 ps apart from their
 # estimates in V26. A pin whose block registers miss this level's mean by

@@ -326,3 +326,47 @@ proc block_register_mean {report clock} {
   }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+# ------------------------------------------------------------------------------
+# Input ports without a buffer at their pin
+# ------------------------------------------------------------------------------
+# An input port whose nearest load stands farther than reach (um) from its pin
+# gets a buffer there; the port net's hold is lifted for it and set again.
+# Returns the number of buffers.
+proc buffer_far_ports {reach cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest <= [dbu $reach]} {
+      continue
+    }
+    set x [expr {max([$core xMin], min([$core xMax], $pin_x))}]
+    set y [expr {max([$core yMin], min([$core yMax], $pin_y))}]
+    set sta_net [get_nets [$net getName]]
+    unset_dont_touch $sta_net
+    insert_buffer -buffer_cell $cell -net $sta_net -location [list [microns $x] [microns $y]] \
+      -buffer_name port_input -net_name port_input
+    set_dont_touch [get_nets [$net getName]]
+    puts [format "port buffer: %s, its nearest load was %.1f um away" [$bterm getName] [microns $nearest]]
+    incr count
+  }
+  return $count
+}
+

@@ -95,6 +95,40 @@ tapcell -distance $tap_distance \
 source $flow_dir/vexec/pins.tcl
 
 # ------------------------------------------------------------------------------
+# TAP region
+# ------------------------------------------------------------------------------
+# The TAP's data register bits followed their BIST connections down both side
+# strips, up to 130 um from the tck pin, and tck's tree took 332.6 ps to
+# reach them (V28, own clock tree check). The TAP is held in a region at the
+# north edge, centered on the tck pin, where other cells may also stand.
+if {[llength $tap_region_size]} {
+  lassign $tap_region_size region_width region_height
+  set pin_box [[$block findBTerm $tap_clock_port] getBBox]
+  set center_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set core [$block getCoreArea]
+  set x0 [expr {max([$core xMin], $center_x - [dbu [expr {$region_width / 2.0}]])}]
+  set x1 [expr {min([$core xMax], $x0 + [dbu $region_width])}]
+  set y1 [$core yMax]
+  set y0 [expr {$y1 - [dbu $region_height]}]
+  set region [odb::dbRegion_create $block tap_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region tap_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $tap_region_insts {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts [format "tap region: %d cells in %.2f %.2f %.2f %.2f" $members \
+    [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+}
+
+# ------------------------------------------------------------------------------
 # Power grid and scan flops
 # ------------------------------------------------------------------------------
 source $flow_dir/vexec/pdn.tcl

@@ -33,6 +33,15 @@ set block_clock_tolerance_ps 7.5
 set block_clock_step_ps     25
 set block_clock_max_buffers 8
 
+# The TAP's cells stand in a region of width and height (um) at the north
+# edge, centered on the tck pin (flow/vexec/floorplan.tcl); empty for none.
+set tap_region_size  {}
+set tap_region_insts {u_tap_ctrl.* u_tap_reset.*}
+set tap_clock_port   tck
+
+# Input ports drive a buffer at their pin (flow/common/eco.tcl).
+set port_buffer_reach 20.0
+
 # ------------------------------------------------------------------------------
 # Stream buffer macros
 # ------------------------------------------------------------------------------
