@@ -37,9 +37,10 @@ global_route -start_incremental
 # repair: in V28 the 44 cluster scan_in ports drove buffers up to 214 um
 # away, and sign-off run S-V7 found four of those wires over the slew limit.
 # At the levels that set a reach (the top), such a port gets a buffer at its
-# pin here, and its nets are routed again with the rest.
+# pin here, and more along the way to a far load, and its nets are routed
+# again with the rest.
 if {$port_buffer_reach ne ""} {
-  buffer_far_ports $port_buffer_reach $port_buffer_cell
+  buffer_far_ports $port_buffer_reach $port_buffer_cell $port_buffer_span
 }
 
 # Each block's clock pin is balanced again on the routed wires: the tree's

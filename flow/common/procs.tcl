@@ -332,8 +332,11 @@ proc block_register_mean {report clock} {
 # ------------------------------------------------------------------------------
 # An input port whose nearest load stands farther than reach (um) from its pin
 # gets a buffer there; the port net's hold is lifted for it and set again.
+# Where the farthest load stands more than span (um) from the pin, further
+# buffers stand on the straight line towards it, at most span apart, since a
+# wire of 214 um reached 0.54 ns of slew from any driver (S-V8 partial run).
 # Returns the number of buffers.
-proc buffer_far_ports {reach cell} {
+proc buffer_far_ports {reach cell span} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set count 0
@@ -359,13 +362,36 @@ proc buffer_far_ports {reach cell} {
     }
     set x [expr {max([$core xMin], min([$core xMax], $pin_x))}]
     set y [expr {max([$core yMin], min([$core yMax], $pin_y))}]
+    set far_x $x
+    set far_y $y
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set far_x $load_x
+        set far_y $load_y
+      }
+    }
     set sta_net [get_nets [$net getName]]
     unset_dont_touch $sta_net
-    insert_buffer -buffer_cell $cell -net $sta_net -location [list [microns $x] [microns $y]] \
-      -buffer_name port_input -net_name port_input
+    set buffer [insert_buffer -buffer_cell $cell -net $sta_net -location [list [microns $x] [microns $y]] \
+      -buffer_name port_input -net_name port_input]
     set_dont_touch [get_nets [$net getName]]
-    puts [format "port buffer: %s, its nearest load was %.1f um away" [$bterm getName] [microns $nearest]]
     incr count
+    set steps [expr {int(ceil(double($farthest) / [dbu $span])) - 1}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set fraction [expr {double($step) / ($steps + 1)}]
+      set step_x [expr {round($x + ($far_x - $x) * $fraction)}]
+      set step_y [expr {round($y + ($far_y - $y) * $fraction)}]
+      set driven [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$driven getName]] \
+        -location [list [microns $step_x] [microns $step_y]] -buffer_name port_input -net_name port_input]
+      incr count
+    }
+    puts [format "port buffer: %s, nearest load %.1f um and farthest %.1f um away, %d buffers" \
+      [$bterm getName] [microns $nearest] [microns $farthest] [expr {$steps + 1}]]
   }
   return $count
 }

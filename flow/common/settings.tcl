@@ -51,6 +51,7 @@ set route_repair_design 1
 # none. The top sets it.
 set port_buffer_reach  ""
 set port_buffer_cell   BUFx4_ASAP7_75t_L
+set port_buffer_span   80.0
 
 # ------------------------------------------------------------------------------
 # Routing
