@@ -361,6 +361,13 @@ top, through the two-flop synchronizer wrapper or a four-phase handshake built
 from it. A crossing is bounded by a maximum delay of one core period, without
 clock latency, and has no hold check.
 
+The top's tree balances each cluster's ``clk`` pin against the cluster
+view's longest clock path, the path to its register-file macros (about
+293 ps at SS), while the cluster's flops arrive about 50 ps earlier on
+average. The top's flow therefore delays each cluster's clock pin after the
+tree, and again after routing, by buffers in series, until the cluster's
+mean flop arrival meets the mean of the top's flops at SS.
+
 Resets
 ------
 
@@ -603,13 +610,17 @@ ports: port j = 11k + i carries cluster k chain i (j = 0 to 43), and ports 44 to
 64 carry the top's own chains.
 
 A lockup latch stands wherever a chain passes between ``clk`` and ``ring_clk``, and
-where a cluster chain enters its cluster from the top's ``scan_in`` port. The
-cluster's ``scan_out`` pin drives the top's port directly, because a latch there
-would open at the falling edge, where the shift output budget ends. Clock gates
-take ``scan_en`` on their test enable, and a flop with an asynchronous reset gets a
-scan mux. ASAP7 scan flops have only
-an inverted output, so chains invert. The scan ports exist in the RTL with outputs
-tied low, and the chains are stitched in the layout flow.
+where a cluster chain enters its cluster from the top's ``scan_in`` port. The 44
+entry latches stand in the top's RTL (``scan_lockup_cluster``, one
+``lockup_latch`` on ``clk`` between each scan input bit and its cluster's
+``scan_in`` pin), so that the synthesized and the routed netlists drive the
+cluster pins alike; the stitch finds them in place. The cluster's ``scan_out``
+pin drives the top's port directly, because a latch there would open at the
+falling edge, where the shift output budget ends. Clock gates take ``scan_en``
+on their test enable, and a flop with an asynchronous reset gets a scan mux.
+ASAP7 scan flops have only an inverted output, so chains invert. The scan ports
+exist in the RTL with outputs tied low, and the top's own chains and the
+clusters' chains are stitched in the layout flow.
 
 A shift simulation runs through every chain of the final netlists with an
 alternating pattern and the reset ports inactive. A gate-level simulation of the

@@ -143,6 +143,17 @@ V25     vexec    V22 netlist, R22     tree       +28.3    0.0       +6.8        
 V25     vexec    V22 netlist, R22     global     -1.0     -1.0      +7.3        60        --    271.0 x 325.6 (0.781)
 V25     vexec    V22 netlist, R22     routing    +16.3    0.0       +6.3        --        0     271.0 x 325.6 (0.781)
 V25     vexec    V22 netlist, R22     ECO        +16.0    0.0       +7.8        --        0     271.0 x 325.6 (0.783)
+V26     vexec    commit 4f89dd9, R22  placement  -186.6   -490.3    +2.1        0         --    271.0 x 325.6 (0.762)
+V26     vexec    commit 4f89dd9, R22  tree       +1.0     0.0       +7.2        --        --    271.0 x 325.6 (0.769)
+V26     vexec    commit 4f89dd9, R22  global     +34.6    0.0       +8.4        44        --    271.0 x 325.6 (0.779)
+V26     vexec    commit 4f89dd9, R22  routing    +28.0    0.0       +2.8        --        0     271.0 x 325.6 (0.779)
+V26     vexec    commit 4f89dd9, R22  ECO        +27.9    0.0       +6.0        --        0     271.0 x 325.6 (0.781)
+V27     vexec    commit 4f89dd9, R22  global     -60.5    -804.7    +6.9        174       --    271.0 x 325.6 (0.789)
+V28     vexec    commit 4f89dd9, R22  ECO        +27.9    0.0       +6.0        --        0     271.0 x 325.6 (0.781)
+V29     vexec    commit 4f89dd9, R22  global     -23.5    -27.3     +6.0        530       --    271.0 x 325.6 (0.779)
+V29     vexec    commit 4f89dd9, R22  ECO        +6.1     0.0       +8.4        --        0     271.0 x 325.6 (0.783)
+V30     vexec    commit 4f89dd9, R22  ECO        +27.9    0.0       +6.0        --        0     271.0 x 325.6 (0.781)
+V32     vexec    commit 4f89dd9, R22  ECO        +27.9    0.0       +6.0        --        0     271.0 x 325.6 (0.781)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -279,6 +290,17 @@ flop that began the first chain unbounded; V25 stitches the ring_clk domain
 inside chain 0 (commit a68cd6c), so that every chain starts and ends in the
 core clock's domain, and routes clean with +16.0 ps and +7.8 ps.
 
+V26 to V32 lay out the top's synthesis with the scan entry latches in the
+RTL (commit 4f89dd9), on R22's views; R23, the cluster laid out again by
+that commit's flow, is byte for byte R22. V26 delays each cluster's clock
+pin after the tree, V27 is V26 without the delay and was stopped after
+global route, V28 balances the pins again in the ECO, V29 adds a region for
+the TAP, and V30 and V32 take V28's routing through the ECO with port
+buffers (runs/vexec-clock-balance.rst). V28's floorplan to routing is
+V26's, V30 and V32 share V28's routing, and V31 (the committed flow of
+commit bd4959c from the netlist, not listed) gave V28's routing and V30's
+ECO again, byte for byte.
+
 2. Records
 ==========
 
@@ -292,4 +314,5 @@ The runs that decided something have their own records:
 - vexec-placement.rst: first placements and clock tree of the top (V1 to V10).
 - vexec-closure.rst: issue control at placement, clock tree and routing of the top (V11 to V13).
 - vexec-routed.rst: routing and ECO of the top on the eleven-port views (V14, V15).
-- signoff-first.rst and signoff-second.rst: the sign-off runs of both levels.
+- vexec-clock-balance.rst: entry latches in the RTL, the clusters' clock pins, the TAP region and port buffers (V26 to V32).
+- signoff-first.rst, signoff-second.rst and signoff-third.rst: the sign-off runs of both levels.

@@ -25,16 +25,16 @@ vexec,bench_cycles,2497
 vexec,bench_macs_per_cycle,16
 vexec,bench_stream_in_beats_per_cycle,1
 vexec,bench_stream_out_beats_per_cycle,1
-vexec,cell_area_um2,11058.5
+vexec,cell_area_um2,10983.5
 vexec,core_area_um2,88251.5
 vexec,die_area_um2,89544.9
 vexec,excepted_endpoints,4140
 vexec,exceptions,22
-vexec,hold_slack_ns,0.008603
+vexec,hold_slack_ns,0.008745
 vexec,max_delays_ns,1.111
 vexec,period_ns,1.111
-vexec,power_mw,165.658
+vexec,power_mw,165.873
 vexec,setup_slack_ns,0
-vexec,synth_cells,46787
-vexec,timed_endpoints,105989
-vexec,wire_length_um,721810
+vexec,synth_cells,47200
+vexec,timed_endpoints,105993
+vexec,wire_length_um,741949

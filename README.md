@@ -48,12 +48,15 @@ The RTL is frozen at commit 0f2089b. The outline is derived at the freeze from
 the measured areas of runs R18 and V16 (specification, section Floorplan): a
 cluster core of 209.7 x 63.7 um at 54% utilization, channels of 5.93 um and a
 die of 273.2 x 327.8 um (1:1.2). Later RTL changes need a reason from a report,
-a review or a failing test. Two have been made since, each for a sign-off
+a review or a failing test. Three have been made since, each for a sign-off
 report: the core reset reaches the ring node through a reset synchronizer
 clocked by `ring_clk` (commit 68c8a5f, the crossings check of the first top
-run), and the issue control looks up the copy wait once for each source
+run), the issue control looks up the copy wait once for each source
 cluster (commit 22d438b, the size check: 51,315 logic cells against 51,000,
-now 46,310).
+then 46,310), and the 44 scan entry lockup latches of the cluster chains
+stand in the top's RTL (commit 4f89dd9, the equivalence and RTL checks of
+run S-V2, which found the layout driving the clusters' scan_in pins through
+latches that the RTL did not have).
 
 ## Targets and results
 
