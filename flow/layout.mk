@@ -194,7 +194,7 @@ $(VEXEC_DIR)/final.gds: $(VEXEC_DIR)/final.odb $(LAYOUT_VIEWS_cluster)/cluster.g
 
 $(VEXEC_DIR)/vexec.png: $(VEXEC_DIR)/final.odb flow/common/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VEXEC_DIR)/final.def \
-	  PICTURE_LEFS="$(PICTURE_LEFS_vexec)" PICTURE_WIDTH=800 PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(PICTURE_LEFS_vexec)" PICTURE_WIDTH=1600 PICTURE_CLOCK=1 PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl \
 	  > $(VEXEC_DIR)/vexec_picture.log 2>&1
 
