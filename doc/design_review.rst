@@ -69,30 +69,34 @@ DR-8    Parity checked on bank reads that the bypass    serious    Even parity, 
         never-written rows and in BIST sets the sticky             all lanes for stream-out), never in BIST.       and masked writes leave the sticky bits 0, and
         bits in correct programs.                                                                                  injection sets them. Model self-test for the
                                                                                                                    checked lanes.
-DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         passes: make scan-sim on the final
-        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      netlists of R22 and V22 (11 and 65
-        asynchronous resets of the top flops and                   reset port.                                     inactive.                                       chains)
-        clears chains in mid-shift.
+DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         passes: make scan-sim on the
+        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      final netlists of R22 and V32
+        asynchronous resets of the top flops and                   reset port.                                     inactive.                                       (11 and 65 chains, up to 560
+        clears chains in mid-shift.                                                                                                                                flops, 592 cycles)
 DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``op_stall`` and ``sin_ready`` and   +test=bist: BIST started in mid-stream and      passes on 0f2089b (bist); make
         high, drops about 61 accepted beats, leaves                waits for the drain. Its end or abort clears    ``trst_n`` in mid-March, then every ``sout_``   bist-sim on the final netlists:
         the pointers on stale rows and corrupts                    the buffer, skid buffers, scoreboard and        beat, ``sin_ready`` and the first stream-in     5,467 cycles
         bundles in I and R. A ``trst_n`` in mid-March              landing registers, and buffered beats are       bundle checked. make bist-sim: the whole
         leaves the same state.                                     stated as discarded.                            sequence through the TAP.
 DR-11   The budgets spend the whole 1,078 ps with no    serious    Budgets stated before derate, about 950 ps      Setup at SS in sign-off at each level, and      setup met at SS in sign-off:
-        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    cluster +3.5 ps (S-C4), top in
-        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     every mode (S-V2, V22; +24.7 ps on
-        4 ps.                                                                                                      and R10.                                        V24, S-V4); flat timing on R22 and
-                                                                                                                                                                   V22 +15.0 ps setup, hold -5.7 ps at
-                                                                                                                                                                   FF on op ports (open,
-                                                                                                                                                                   signoff/pending)
-DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump list check passes on V22 (6 x
-        twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         7 at 50 um, checkerboard); sign-off
-        passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of     IR at the top 1.98% on V22 (S-V2),
-                                                                                                                   that list.                                      0.86% on V24 (S-V4) against 1.9%
-DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R22 (11 of
-        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       536 to 537) and V22 (21 of 559 to
-        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     560, lockup latches, 44 cluster
-                                                                                                                   level.                                          chains entering through a latch)
+        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    cluster +3.5 ps (S-C4), top
+        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     +44.8 ps in func (S-V7 on V28,
+        4 ps.                                                                                                      and R10.                                        and slack 90 of 90 on V32 in
+                                                                                                                                                                   S-V9); flat timing on R22 and
+                                                                                                                                                                   V32 +34.98 ps setup in func
+                                                                                                                                                                   and +5.34 ps hold at FF in
+                                                                                                                                                                   every mode (make flat-timing)
+DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump list check passes (6 x 7
+        twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         at 50 um, checkerboard);
+        passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of     sign-off IR at the top 0.86%
+                                                                                                                   that list.                                      on V28 (S-V7) against 1.9%,
+                                                                                                                                                                   cluster 0.21% (S-C4)
+DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R22 (11
+        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       of 536 to 537) and V32 (21 of
+        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     559 to 560, lockup latches, 44
+                                                                                                                   level.                                          cluster chains entering
+                                                                                                                                                                   through the RTL's entry
+                                                                                                                                                                   latches)
 SR-1    A copy waiting in its send register is          serious    Q keeps the send registers in its reservation   +test=copies: a waiting send register,          passes on 0f2089b (copies)
         overwritten when the same cluster issues its               table and holds a bundle whose copy would load  back-to-back copies from one cluster into a
         next copy, while the scoreboard still expects              a send register that still holds a waiting      busy destination.

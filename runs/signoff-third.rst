@@ -95,3 +95,18 @@ ports at their pins. Electrical failed on the same four pins, now at
 0.54 ns from the port buffer across the same wire. S-V9 ran them on V32,
 whose ECO also puts buffers at most 80 um apart towards the far load: 25 of
 25 electrical items and 90 of 90 slack items pass, hold +8.7 ps.
+
+3. The cluster again (S-C5)
+===========================
+
+The top's RTL change made the cluster's pass of S-C4 stale for the top's
+levels check, since the cluster's run reads the whole RTL for its
+testbench. S-C5 ran the cluster's whole sign-off again on R22, the same
+database (R23, the cluster laid out again by the committed flow, is byte
+for byte R22). It gave SIGNOFF PASS in 36 minutes at 8 cores, with the
+same 19 figures that S-C4 wrote to runs/signoff.csv (setup +3.5 ps, hold
++2.5 ps, 29.6 mW, 36,107 synthesized cells). Its verdict line:
+
+::
+
+    SIGNOFF PASS cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
