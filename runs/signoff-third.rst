@@ -110,3 +110,86 @@ same 19 figures that S-C4 wrote to runs/signoff.csv (setup +3.5 ps, hold
 ::
 
     SIGNOFF PASS cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+4. The top on V32 (S-V10)
+=========================
+
+S-V10 ran whole on V32, after S-C5, in 89 minutes at 8 cores. Every check
+that applies passed, and the one open item is the throughput goal, which
+stands on the pending list. Its check lines and the main items are given
+below.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 61 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 75 s
+    PASS  design       14 of 14 items passed, 106 s
+    PASS  placement    4 of 4 items passed, 136 s
+    PASS  bench        16 of 16 items passed, 194 s
+    PASS  crossings    13 of 13 items passed, 265 s
+    PASS  coverage     5 of 5 items passed, 289 s
+    PASS  grid         7 of 7 items passed, 592 s
+    PASS  rtl          6 of 6 items passed, 726 s
+    PASS  equiv        6 of 6 items passed, 728 s
+    PASS  gatesim      22 of 22 items passed, 939 s
+    PASS  macros       11 of 11 items passed, 1192 s
+    PASS  power        5 of 5 items passed, 1233 s
+    PASS  lvs          7 of 7 items passed, 1245 s
+    PASS  parasitics   3 of 3 items passed, 1440 s
+    PASS  electrical   25 of 25 items passed, 1441 s
+    PASS  slack        90 of 90 items passed, 1448 s
+    PASS  corners      17 of 17 items passed, 1449 s
+    PASS  ir           2 of 2 items passed, 1693 s
+    PASS  routing      6 of 6 items passed, 1987 s
+    PASS  drc          3 of 3 items passed, 3924 s
+    PASS  mutants      2 of 2 items passed, 4010 s
+    PASS  exceptions   3 of 3 items passed, 5297 s
+    PASS  constrained  33 of 33 items passed, 5298 s
+    PASS  clocks       44 of 44 items passed, 5298 s
+    PASS  sdc          44 of 44 items passed, 5304 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        4 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vexec (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+::
+
+    setup/func/SS    +0.044787 ns  sout_ready to u_out_staging.sout_data[301]$_DFFE_PP_/D
+    hold/func/FF     +0.008745 ns  u_issue_ctrl.q_sin_mask[29]$_DFFE_PP_/QN to u_issue_ctrl.q_alu_imm[51]$_DFFE_PP_/SI
+    setup/shift/SS    0 ns         scan_in[0] to scan_lockup_cluster[0].u_entry.u_latch/D
+    drop/VDD         0.85857 % (at most 1.9), 6.01 mV at clkbuf_leaf_138_clk
+    drop/VSS         0.74229 % (at most 1.9), 5.2 mV at clkbuf_leaf_69_clk
+    power total      165.9 mW on the run test=workload, mode func, corner TT
+
+The zero setup slack in shift is the entry latch's time borrowing at its D
+pin, as in earlier runs. The run wrote its 20 figures to runs/signoff.csv.
+make ir-total sums the cluster's drop of S-C5 and the top's of S-V10 to
+1.070% at peak, within 2.4% (3% at 1.25 times peak).
+
+5. The project's own checks on V32
+==================================
+
+Run on R22 and V32 after the layout (make xcheck-final bist-sim-final
+scan-sim slvt-share cell-total clock-tree flat-timing ir-total, and
+scripts/check_floorplan.py on V32's placement):
+
+=======================  ========================================================  ======
+Check                    Result                                                    Verdict
+=======================  ========================================================  ======
+Unknown outputs          XCHECK PASS: 2000 idle cycles, RTL and final netlist      pass
+Memory BIST              BIST PASS: 56 macros in 5467 cycles                       pass
+Scan shift               11 cluster chains (569 cycles), 65 top chains (592)       pass
+SLVT share               cluster 7.20%, top 5.60%, at most 25%                     pass
+Placed cells             257,663 against 133,000 (+93.7%)                          miss
+Clock tree               clk skew 62.0 ps (55.5), insertion 650.9 ps (300);        miss
+                         tck insertion 332.6 ps (300); cluster 39.1 and 259.3 ps
+Flat timing              setup +34.98 ps at SS, hold +5.34 ps at FF, every mode    pass
+IR total                 1.070% at peak against 2.4%                               pass
+Floorplan and chains     21 chains of 559 to 560, 44 cluster chains, outline,      pass
+                         channels, bumps
+=======================  ========================================================  ======

@@ -25,7 +25,7 @@ vexec,bench_cycles,2497
 vexec,bench_macs_per_cycle,16
 vexec,bench_stream_in_beats_per_cycle,1
 vexec,bench_stream_out_beats_per_cycle,1
-vexec,cell_area_um2,10983.5
+vexec,cell_area_um2,10991.3
 vexec,core_area_um2,88251.5
 vexec,die_area_um2,89544.9
 vexec,excepted_endpoints,4140
@@ -37,4 +37,4 @@ vexec,power_mw,165.873
 vexec,setup_slack_ns,0
 vexec,synth_cells,47200
 vexec,timed_endpoints,105993
-vexec,wire_length_um,741949
+vexec,wire_length_um,742026

@@ -22,25 +22,23 @@ each are in doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. The cluster partition signs off: run S-C4
-on layout R22 gives SIGNOFF PASS in all four modes, with setup +3.5 ps at SS,
+The block is **not signed off**. The cluster partition signs off: run S-C5 on
+layout R22 gives SIGNOFF PASS in all four modes, with setup +3.5 ps at SS,
 hold +2.5 ps at FF and a static drop of 0.21% against its 0.5% share. The
-top's whole run S-V2 (layout V22, 155 minutes) passes size, timing in every
-mode and corner, power, LVS, DRC, routing, gate simulation, mutants and
-levels. It failed its crossings and constrained checks on the scan inputs
-and the chain order, its IR drop by 0.08% on VSS, and its equivalence and
-RTL comparison on the 44 cluster scan_in pins that the stitch drives through
-the entry lockup latches. The first three are mended in the committed flow
-and pass in partial runs on the later layouts (crossings and structure on
-V23 and V25, IR 0.77% against the top's 1.9% on V25, timing in every mode on V25); the last needs the
-entry latches in the RTL. The committed flow builds V25, which has not had a
-whole run. The records are in runs/signoff-second.rst, and every open item
-stands in signoff/pending with its figure and cause. The cluster holds 4 MAC
-lanes (the count nearer the planned 29,000 cells), so the peak is 16 lane
-MACs a cycle and the specification's goal of 31 stays open. The block is
-about twice the planned size (259,978 placed cells against 133,000), and the
-top's clock tree clocks its registers about 55 ps after the clusters'
-registers.
+top's whole run S-V10 on layout V32 gives SIGNOFF OPEN: 28 checks pass in all
+four modes (timing at every corner with setup +44.8 ps in func and hold +8.7
+ps, electrical rules, power, IR drop, DRC, LVS, equivalence, crossings,
+constraints, gate simulation, mutants and levels), and the one open item is
+the throughput goal. The cluster holds 4 MAC lanes (the count nearer the
+planned 29,000 cells), so the peak is 16 lane MACs a cycle and the
+specification's goal of 31 stays open. Three of the project's own checks miss:
+the block is about twice the planned size (257,663 placed cells against
+133,000; about half of the cells that the top's layout adds are hold buffers),
+the top's clk skew reads 62.0 ps against 55.5 ps with the clusters' registers
+counted through their own arrival, and the insertion delay of clk (650.9 ps,
+through the top's tree and the cluster's) and of tck (332.6 ps) stands over
+300 ps. The records are in runs/signoff-third.rst, and every open item stands
+in signoff/pending with its figure and cause.
 
 ## RTL freeze
 
@@ -65,21 +63,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +8.0 ps (V25), 0.0 ps in shift (latch); flat across the hierarchy +31.2 ps (func), 0.0 ps (shift) | S-C4, S-V5, make flat-timing on R22 and V25 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.0 ps (V25); flat -8.1 ps on op ports (the flat mean arrival counts the clusters' earlier registers) | S-C4, S-V5, make flat-timing |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +44.8 ps in func (V32), 0.0 ps in shift (latch); flat across the hierarchy +34.98 ps (func), 0.0 ps (shift) | S-C5, S-V10, make flat-timing on R22 and V32 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.7 ps (V32); flat +5.34 ps in every mode | S-C5, S-V10, make flat-timing |
 | Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 19.4 ps of the mean arrival in the cluster | S-C4 |
-| SLVT share | at most 25% at each level | cluster 7.20%, top 3.85% | R22, V25 (scripts/slvt_share.py) |
+| SLVT share | at most 25% at each level | cluster 7.20%, top 5.60% | R22, V32 (scripts/slvt_share.py) |
 | Cluster utilization | 54% at placement | 53.9% | R22 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.93 um | V25 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V25 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains, each entering through a lockup latch; shift simulation passes through all 65 | R22, V25, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R22 and V25 |
-| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 39.1 ps, 259.3 ps; top clk 110.3 ps, 624.6 ps counted to every register of the block, tck 349.3 ps | make clock-tree on R22 and V25 |
+| Channels between clusters | at most 10 um | 5.93 um | V32 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V32 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R22, V32, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R22 and V32 |
+| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 39.1 ps, 259.3 ps; top clk 62.0 ps, 650.9 ps counted to every register of the block, tck 332.6 ps | make clock-tree on R22 and V32 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 16 (MAC_LANES = 4), 4, 4, 1.00, 1.00 | +test=workload |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 259,978 (4 x 44,418 + 82,306) | R22, V25 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.21%, top 0.77% on V25 (1.98% on V22, before the segmented cluster pins), macros at the specification's fixed power; summed 0.98% at peak, 1.22% at 1.25 times peak | S-C4, S-V2, S-V5 |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS; top: not reached; S-V2 on V22 failed crossings, constrained, equivalence and RTL comparison, IR open; see Status | runs/signoff-second.rst |
+| Placed cells | about 133,000 | 257,663 (4 x 44,418 + 79,991) | R22, V32 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.21%, top 0.86% on V32, macros at the specification's fixed power; summed 1.07% at peak, 1.34% at 1.25 times peak | S-C5, S-V10, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C5); top: SIGNOFF OPEN, the throughput goal open (S-V10) | runs/signoff-third.rst |
 
 
 ## Building and testing
