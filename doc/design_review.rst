@@ -79,18 +79,19 @@ DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``
         bundles in I and R. A ``trst_n`` in mid-March              landing registers, and buffered beats are       bundle checked. make bist-sim: the whole
         leaves the same state.                                     stated as discarded.                            sequence through the TAP.
 DR-11   The budgets spend the whole 1,078 ps with no    serious    Budgets stated before derate, about 950 ps      Setup at SS in sign-off at each level, and      setup met at SS in sign-off:
-        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    cluster +3.5 ps (S-C4), top
-        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     +44.8 ps in func (S-V7 on V28,
-        4 ps.                                                                                                      and R10.                                        and slack 90 of 90 on V32 in
-                                                                                                                                                                   S-V9); flat timing on R22 and
-                                                                                                                                                                   V32 +34.98 ps setup in func
-                                                                                                                                                                   and +5.34 ps hold at FF in
-                                                                                                                                                                   every mode (make flat-timing)
+        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    cluster +3.5 ps (S-C5), top
+        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     +44.8 ps in func on V32
+        4 ps.                                                                                                      and R10.                                        (S-V10); flat timing on R22
+                                                                                                                                                                   and V32 +34.98 ps setup in
+                                                                                                                                                                   func and +5.34 ps hold at FF
+                                                                                                                                                                   in every mode (make
+                                                                                                                                                                   flat-timing)
 DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump list check passes (6 x 7
         twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array.         at 50 um, checkerboard);
         passes on the model and misses on silicon.                                                                 make layout-check-bumps: pitch and count of     sign-off IR at the top 0.86%
-                                                                                                                   that list.                                      on V28 (S-V7) against 1.9%,
-                                                                                                                                                                   cluster 0.21% (S-C4)
+                                                                                                                   that list.                                      on V32 (S-V10) against 1.9%,
+                                                                                                                                                                   cluster 0.21% (S-C5); summed
+                                                                                                                                                                   1.07% at peak (make ir-total)
 DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R22 (11
         600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       of 536 to 537) and V32 (21 of
         narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     559 to 560, lockup latches, 44
