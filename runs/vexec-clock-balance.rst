@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Top: entry latches in the RTL and the clusters' clock pins
-=========================================================
+==========================================================
 
 1. Inputs
 =========
