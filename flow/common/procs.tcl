@@ -83,6 +83,10 @@ proc write_figures {name {parasitics placement}} {
     puts $figures "setup_tns_ps   [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
     puts $figures "hold_wns_ps    [format %.1f [expr {1e12 * [sta::worst_slack_scene $ff min]}]]"
     puts $figures "hold_ss_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $ss min]}]]"
+    # Pins over the slew limit, which sign-off's electrical check counts: in
+    # S-V7 four such pins failed a layout whose figures showed nothing.
+    with_output_to_variable slews {report_check_types -max_slew -violators}
+    puts $figures "slew_violations [regexp -all {\(VIOLATED\)} $slews]"
   }
   close $figures
 }
