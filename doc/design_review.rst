@@ -23,29 +23,32 @@ A testbench run is named by its plusargs (+test=NAME), a check of the project's
 own by its make target, and a layout run by its number in the run table. The
 model self-test checks the architectural result where a row names it, and it
 passes. The status gives what has run and its result, and "not run yet" where
-nothing has.
+nothing has. Runs on commit 0f2089b were made at ``MAC_LANES`` = 4. A status at
+8 is a run of the RTL with ``MAC_LANES`` = 8, in which all eleven testbench runs
+pass, and a status at 4 is a run of the same RTL with ``MAC_LANES`` set to 4 and
+the cases generated again for it.
 
 The findings and their coverage are listed below.
 
 ======  ==============================================  =========  ==============================================  ==============================================  ==============================
 ID      Failing case                                    Severity   Fix                                             Test or run                                     Status
 ======  ==============================================  =========  ==============================================  ==============================================  ==============================
-DR-1    A consumer whose R stage falls in the cycle     serious    The bypass also holds the inputs of every       +test=hazards: distance sweep 1 to 8 on one     passes on 0f2089b (hazards)
-        after the producer's W reads the row at the                write port for one more cycle.                  register for ALU, product, read-out,
-        edge that writes it and gets the old word, and                                                             accumulate, stream-in and copy receive,
-        no bypass source holds the new value. Holds                                                                plain and with two-read-cycle bundles.
+DR-1    A consumer whose R stage falls in the cycle     serious    The bypass also holds the inputs of every       +test=hazards: distance sweep 1 to 8 on one     passes at ``MAC_LANES`` = 8
+        after the producer's W reads the row at the                write port for one more cycle.                  register for ALU, product, read-out,            (hazards), and on 0f2089b at 4
+        edge that writes it and gets the old word, and                                                             accumulate, stream-in and copy receive, plain
+        no bypass source holds the new value. Holds                                                                and with two-read-cycle bundles.
         for every write source, and for a copy
         consumer pushed from distance 4 to 5 by one
         bubble.
-DR-2    A registered ``sout_ready`` lets a beat leave   serious    ``sout_ready`` enables the ``sout_`` registers  +test=workload: 1.00 stream-out beats a cycle.  passes on 0f2089b: 1.00 beats a
-        only every second cycle, and 6 staging entries             and the staging pop in its own cycle. The       +test=stream: random ``sout_ready``, and        cycle out (workload), stream run
-        against a 7 to 9 cycle credit loop cap the                 staging is as deep as the credit loop counted   ``sout_ready`` low for 20 cycles, every beat
-        output, and every other rate with it, at 0.67              in the RTL, 8 beats.                            and its order checked.
+DR-2    A registered ``sout_ready`` lets a beat leave   serious    ``sout_ready`` enables the ``sout_`` registers  +test=workload: 1.00 stream-out beats a cycle.  passes at ``MAC_LANES`` = 8
+        only every second cycle, and 6 staging entries             and the staging pop in its own cycle. The       +test=stream: random ``sout_ready``, and        and on 0f2089b: 1.00 beats a
+        against a 7 to 9 cycle credit loop cap the                 staging is as deep as the credit loop counted   ``sout_ready`` low for 20 cycles, every beat    cycle out (workload), stream
+        output, and every other rate with it, at 0.67              in the RTL, 8 beats.                            and its order checked.                          run
         to 0.86.
-DR-3    A one-beat prefetch refills each cycle only if  serious    Two-beat prefetch, read ahead from registered   +test=workload: 1.00 stream-in beats a cycle.   passes on 0f2089b: 1.00 beats a
-        a pop reaches the buffer read address in its               state.                                          +test=stream: back-to-back stream-in bundles    cycle in (workload), stream run
-        own cycle, which the issue path cannot do, so                                                              with ``sin_valid`` gaps.
-        the input gives two beats in three cycles.
+DR-3    A one-beat prefetch refills each cycle only if  serious    Two-beat prefetch, read ahead from registered   +test=workload: 1.00 stream-in beats a cycle.   passes at ``MAC_LANES`` = 8
+        a pop reaches the buffer read address in its               state.                                          +test=stream: back-to-back stream-in bundles    and on 0f2089b: 1.00 beats a
+        own cycle, which the issue path cannot do, so                                                              with ``sin_valid`` gaps.                        cycle in (workload), stream
+        the input gives two beats in three cycles.                                                                                                                 run
 DR-4    Two copies of one bundle to one cluster: the    serious    The bundle issues, and the copies to one        +test=copies: two and three copies to one       passes on 0f2089b (copies)
         switch drops one while the scoreboard marks                cluster take consecutive switch cycles,         cluster in one bundle, against the model,
         both written, or Q holds the bundle for ever.              waiting up to 3 cycles in their send registers  with a bound on hold cycles.
@@ -54,12 +57,15 @@ DR-4    Two copies of one bundle to one cluster: the    serious    The bundle is
 DR-5    A lane-masked copy writes all eight lanes at    serious    Each copy carries its lane mask, applied at     +test=copies: masked copies read at distances   passes on 0f2089b (copies); model
         the destination, because the copy carries no               the receive write and in the bypass.            4, 5, 6 and after landing. Model self-test for  self-test passes
         mask.                                                                                                      the result.
-DR-6    At ``MAC_LANES`` = 4 the upper half of a        serious    ``MAC_LANES`` = 4, chosen at first synthesis.   +test=hazards and +test=workload at             passes on 0f2089b (hazards,
-        product leaves X2 a cycle later, so a consumer             Product and read-out written once at W+1,       ``MAC_LANES`` = 4. Model self-test at both      workload: 16, 4, 4, 1, 1); model
-        at distance 2 reads stale lanes, and a                     distance 3, accumulate distance 2. The          values.                                         self-test passes
-        workload with a MAC in every bundle holds                  workload issues a MAC every second bundle and
-        every second bundle and understates peak                   expects 16, 4, 4, 1 and 1 a cycle.
-        power.
+DR-6    At ``MAC_LANES`` = 4 the upper half of a        serious    ``MAC_LANES`` = 8, the plan's value, because 4  +test=hazards and +test=workload at             passes at 8 (hazards,
+        product leaves X2 a cycle later, so a consumer             missed the throughput goal (16 lane MACs a      ``MAC_LANES`` = 8, and again at 4 with the      workload: 32, 4, 4, 1, 1);
+        at distance 2 reads stale lanes, and a                     cycle against 31). Product and read-out         cases generated for 4. Model self-test at both  passes at 4 (hazards,
+        workload with a MAC in every bundle holds                  written at W, distance 2, accumulate distance   values.                                         workload: 16, 4, 4, 1, 1);
+        every second bundle and understates peak                   1. The workload issues a MAC in every bundle                                                    model self-test passes
+        power.                                                     and expects 32, 4, 4, 1 and 1 a cycle. At 4,
+                                                                   still accepted, they are written once at W+1,
+                                                                   distance 3, accumulate distance 2, and the
+                                                                   workload issues a MAC every second bundle.
 DR-7    An inserted copy that reaches the consumer      serious    The held bundle issues 4 cycles after the copy  +test=copies: remote operands in every cluster  passes on 0f2089b (copies:
         only through its landing register makes the                bundle and takes the operand from ``copy_rx_``  pair, cluster 0 to cluster 3 included, with     consumer 4 cycles after the copy
         consumer issue 5 to 7 cycles after the copy                through its bypass.                             the consumer's beat exactly 6 cycles after the  bundle)
@@ -102,9 +108,9 @@ SR-1    A copy waiting in its send register is          serious    Q keeps the s
         overwritten when the same cluster issues its               table and holds a bundle whose copy would load  back-to-back copies from one cluster into a
         next copy, while the scoreboard still expects              a send register that still holds a waiting      busy destination.
         the first.                                                 copy.
-SR-2    Two slots of one bundle write the same bank     serious    The later slots wait 1 to 3 cycles in holding   +test=banks: two and three writes of one        passes on 0f2089b (banks); model
-        (MAC to r4, stream-in to r8), which needs two              registers. Q sends the delays with the bundle,  bundle to one bank, one register written by     self-test passes
-        writes on one port in W.                                   reserves the ports and holds while they are     two and three slots. Model self-test for the
+SR-2    Two slots of one bundle write the same bank     serious    The later slots wait 1 to 3 cycles in holding   +test=banks: two and three writes of one        passes at ``MAC_LANES`` = 8
+        (MAC to r4, stream-in to r8), which needs two              registers. Q sends the delays with the bundle,  bundle to one bank, one register written by     (banks), and on 0f2089b at 4;
+        writes on one port in W.                                   reserves the ports and holds while they are     two and three slots. Model self-test for the    model self-test passes
                                                                    taken. Same-register lanes follow MAC, ALU,     lane order.
                                                                    stream-in.
 SR-3    Clusters with different read counts in one      serious    K is the largest read count over the four       +test=banks: bundles of 1 to 4 read cycles      passes on 0f2089b (banks)
@@ -115,10 +121,10 @@ SR-4    A partly valid transfer (``op_valid`` = 0101):  moderate   A cycle with 
         if each cluster takes its slot on its own, the             ``op_valid`` bit set is one transfer, a 0 bit   random fields in the empty slots, transfers
         empty clusters take a later slot and the                   is an empty slot, and the four slots are        offered while stalled. +test=random against
         clusters leave lockstep.                                   stored together.                                the model.
-RT-1    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    Write delays 0 to 3, with holding registers     +test=banks: one register written by three      passes on 0f2089b (banks); model
-        and stream-in slots write one register needs               for delays 1, 2 and 3 on each slot.             slots. Model self-test: the writes land at      self-test passes
-        a fourth write cycle (W+1, W+2, W+3), because                                                              W+1, W+2 and W+3.
-        the product lands at W+1 and each later slot
-        lands after it. Delays of at most 2 never
+RT-1    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    Write delays 0 to 3, with holding registers     +test=banks: one register written by three      passes at 8 and at 4 (banks);
+        and stream-in slots write one register needs a             for delays 1, 2 and 3 on each slot. The design  slots, at ``MAC_LANES`` = 8 and at 4. Model     model self-test passes
+        fourth write cycle (W+1, W+2, W+3), because                now runs at ``MAC_LANES`` = 8, where the three  self-test: the writes land at W+1, W+2 and W+3
+        the product lands at W+1 and each later slot               writes land at W, W+1 and W+2 and delay 3 is    at 4.
+        lands after it. Delays of at most 2 never                  not used.
         place it, so Q holds it for ever.
 ======  ==============================================  =========  ==============================================  ==============================================  ==============================

@@ -316,9 +316,10 @@ Case                                        Outcome
 Register read and written by one bundle     The read sees the old value.
 Register written by two slots of a bundle   Lane by lane, MAC first, then ALU, then stream-in, so the
                                             stream-in lanes win over the ALU lanes and those over the MAC lanes.
-Two writes to one bank in one cycle         Never occur. The later slots of one bundle wait 1 to 3 cycles
-                                            in holding registers, and Q holds a bundle whose write cycles
-                                            are reserved. The result is that of program order.
+Two writes to one bank in one cycle         Never occur. The later slots of one bundle wait 1 or 2 cycles
+                                            (1 to 3 at ``MAC_LANES`` = 4) in holding registers, and Q holds
+                                            a bundle whose write cycles are reserved. The result is that of
+                                            program order.
 Two copies of one bundle to one cluster     Both are written, in consecutive switch cycles in ascending
                                             source cluster. A copy waits in its send register at most 3
                                             cycles. For one register the highest source cluster's lanes

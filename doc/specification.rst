@@ -34,22 +34,25 @@ the layout runs.
 =========  ===========  =========  =============  ================  ========================  =========================
 Level      Module       Instances  Planned cells  First synthesis   Macros                    Routing layers
 =========  ===========  =========  =============  ================  ========================  =========================
-cluster    ``cluster``  4          29,000 each    34,319 each       12 x fakeregfile_32x46    M1 to M6
+cluster    ``cluster``  4          29,000 each    39,672 each       12 x fakeregfile_32x46    M1 to M6
 top        ``vexec``    1          17,000 own     43,872 own        8 x fakeregfile_64x64     M1 to M7, M8 and M9 power
 =========  ===========  =========  =============  ================  ========================  =========================
 
 The plan is 4 x 29,000 + 17,000 = 133,000 placed cells and 56 macros. The
 parameter ``MAC_LANES`` is the number of physical 16x16 multipliers in a cluster.
-It is 4, chosen at first synthesis as the accepted value whose cluster is nearer
-the planned 29,000 cells (34,319 cells at 4 against 39,672 at 8). This refines
-the architecture plan, which planned 8. A vector MAC operation passes the
-multipliers twice, lanes 0 to 3 and then lanes 4 to 7.
+It is 8, the value of the architecture plan, so that a vector MAC operation takes
+all eight lanes through the multipliers in one pass. The first synthesis had set
+it to 4, whose cluster is nearer the planned 29,000 cells (34,319 cells at 4
+against 39,672 at 8), but at 4 the peak is 16 lane MACs a cycle and the
+throughput target of 31 lane MACs a cycle cannot be met. The RTL and the
+reference model still accept 4, at which a vector MAC operation passes the
+multipliers twice, lanes 0 to 3 and then lanes 4 to 7. No other value is
+implemented.
 
-The peak rate per cycle is 16 lane MACs (a vector MAC operation in every cluster
-every second cycle), 4 vector ALU operations, 4 copies, one stream beat in and
-one stream beat out. The sustained workload issues a MAC operation in every
-cluster in every second bundle, and an ALU copy, a stream-in write and a
-stream-out quarter in every cluster in every bundle.
+The peak rate per cycle is 32 lane MACs (a vector MAC operation in every cluster
+in every cycle), 4 vector ALU operations, 4 copies, one stream beat in and one
+stream beat out. The sustained workload issues a MAC operation, an ALU copy, a
+stream-in write and a stream-out quarter in every cluster in every bundle.
 
 Units
 =====
@@ -65,8 +68,8 @@ Operand collector   Four read slots (MAC a, MAC b, ALU a, ALU b) and a crossbar 
                     Each distinct register of a bundle is read once.
 Landing registers   Four per cluster, one per read slot, loaded by inserted copies.
 Bypass              Forwards every value in flight to the read slots, lane by lane, newest first.
-SIMD MAC            4 signed 16x16 multipliers in two stages, used twice for a vector operation,
-                    and one 40-bit accumulator per lane.
+SIMD MAC            8 signed 16x16 multipliers in two stages, one for each lane, and one 40-bit
+                    accumulator per lane.
 SIMD ALU            One stage: add, subtract, saturate, shift, select, minimum, maximum, move.
 Write stage         MAC, ALU, stream-in and copy receive writes to four bank write ports, with
                     holding registers for write delays of 1 to 3 cycles on the ALU and
@@ -139,12 +142,13 @@ D      t+1           cluster   Bundle registered at the north edge, stream-in qu
                                west edge
 I      t+2           cluster   Bank read address register, BIST mux, macro read address
 R      t+3           cluster   Macro data (218 ps), crossbar, bypass, operand registers
-X1     t+4           cluster   ALU result register, MAC partial products of lanes 0 to 3
-X2     t+5           cluster   MAC lanes 0 to 3 done, partial products of lanes 4 to 7,
+X1     t+4           cluster   ALU result register, MAC partial products of all 8 lanes
+                               compressed to two rows
+X2     t+5           cluster   MAC final add, accumulators and product register loaded,
                                ALU result delayed one stage
-W      t+6           cluster   ALU and stream-in write port inputs presented, MAC lanes 4
-                               to 7 done
-W+1    t+7           cluster   MAC product or read-out write port inputs presented
+W      t+6           cluster   MAC product or read-out, ALU and stream-in write port inputs
+                               presented
+W+1    t+7           cluster   Write port inputs of an ALU or stream-in write delayed by one
 T1     t+5           cluster   Copy send register and stream-out register loaded at its end
 T2     t+6 + wait    top       Switch register, output staging entry
 RX     t+7 + wait    cluster   ``copy_rx_`` at the destination, into the bypass directly
@@ -153,6 +157,10 @@ WR     t+8 + wait    cluster   Receive write port inputs presented
 
 The D stage exists so that the issue path fits its budget (section 13), and it
 keeps every issue distance and the copy latency.
+
+At ``MAC_LANES`` = 4 the MAC runs X1 and X2 twice, lanes 0 to 3 first and lanes 4
+to 7 one cycle later, so lanes 4 to 7 are done in W and the product or read-out
+write port inputs are presented at W+1.
 
 Read cycles
 -----------
@@ -177,20 +185,26 @@ listed below. A producer with K read cycles adds K - 1.
 Producer                                   Same cluster        Other cluster
 =========================================  ==================  ====================
 ALU result                                 1                   4, as a copy
-MAC product (MUL, MULLO) or read-out       3                   through an ALU move
-Accumulate (MACZ, MAC, MSU) into the acc.  2                   not applicable
+MAC product (MUL, MULLO) or read-out       2                   through an ALU move
+Accumulate (MACZ, MAC, MSU) into the acc.  1                   not applicable
 Stream-in write                            1                   through an ALU move
 Copy receive                               4 + wait            not applicable
 =========================================  ==================  ====================
 
-Every MAC operation other than NOP and the reserved code occupies the MAC slot
-for two cycles, whatever its lane mask, and the MAC stages of two bundles with
-MAC operations in any clusters are at least two cycles apart. After a bundle
-issued in cycle t with K read cycles, the next such bundle issues in cycle t'
-with K' read cycles only where t' + K' is at least t + K + 2. A product or
-read-out is written once, after its upper half, at W+1. The RTL and the reference
-model also accept ``MAC_LANES`` = 8, at which a MAC operation occupies its slot
-for one cycle and the product and accumulate distances are 2 and 1.
+A MAC operation occupies the MAC slot for one cycle, so every cluster can issue
+one in every bundle. A product or read-out is written once, at W. A consumer at
+distance 2 takes a product from the product register at its X1, and a MAC, MSU
+or read-out at distance 1 reads the accumulators in its X2, one cycle after the
+producer's X2 has loaded them.
+
+The RTL and the reference model also accept ``MAC_LANES`` = 4. There every MAC
+operation other than NOP and the reserved code occupies the MAC slot for two
+cycles, whatever its lane mask, and the MAC stages of two bundles with MAC
+operations in any clusters are at least two cycles apart. After a bundle issued
+in cycle t with K read cycles, the next such bundle issues in cycle t' with K'
+read cycles only where t' + K' is at least t + K + 2. A product or read-out is
+written once, after its upper half, at W+1, and the product and accumulate
+distances are 3 and 2.
 
 Hazards and holds
 -----------------
@@ -207,7 +221,7 @@ following is true:
   of its register landing after its earliest receive cycle (3.7)
 * a stream-in slot is set and no beat is prefetched
 * a stream-out flag is set and no output staging credit is free
-* the MAC slot is busy (3.4)
+* the MAC slot is busy, at ``MAC_LANES`` = 4 only (3.4)
 * a source is remote and its inserted copy has not issued 4 cycles before (3.8)
 * BIST is starting or running, or the core domain is in reset
 
@@ -222,18 +236,20 @@ Writes of one bundle
 
 Each bank has one write port, and the issue stage allows at most one write per
 bank per cycle. It keeps a reservation table of every bank write port for the
-future cycles. A MAC write is presented at W+1. An ALU or stream-in write is
+future cycles. A MAC write is presented at W. An ALU or stream-in write is
 presented at W plus its write delay (``op_alu_wdelay``, ``op_sin_wdelay``, 0 to
 3), and ``op_mac_wdelay`` is always 0. The delays follow from the bundle's own
 writes alone, taken in the order MAC, ALU, stream-in. A later slot takes the first
 cycle from W on that is neither an earlier slot's cycle in the same bank nor
 before an earlier slot's write of the same register. A bundle whose MAC, ALU and
-stream-in slots write one register therefore writes at W+1, W+2 and W+3, the
-largest delay. The MAC slot is always first and never delayed, so the cluster
-keeps holding registers for delays 1, 2 and 3 on the ALU and stream-in slots
-only, and the bypass covers them. Q reserves the write cycles and holds the bundle
-while any of them is already reserved. This refines the plan, which had no case
-of two writes of one bundle to one bank.
+stream-in slots write one register therefore writes at W, W+1 and W+2, and no
+bundle needs a delay of 3. At ``MAC_LANES`` = 4 the MAC write is presented at W+1,
+and the same bundle writes at W+1, W+2 and W+3, the largest delay. The MAC slot is
+always first and never delayed, so the cluster keeps holding registers for delays
+1, 2 and 3 on the ALU and stream-in slots only, and the bypass covers them. The
+third holding register of each slot serves only at 4 lanes. Q reserves the write
+cycles and holds the bundle while any of them is already reserved. This refines
+the plan, which had no case of two writes of one bundle to one bank.
 
 Slots of one bundle that write the same register write in the order MAC, ALU,
 stream-in, lane by lane, so that the stream-in lanes win over the ALU lanes and

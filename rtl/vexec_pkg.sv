@@ -16,7 +16,7 @@ package vexec_pkg;
   localparam int BANK_ROWS       = 32;
   localparam int BANK_MACROS     = 3;
   localparam int ACC_BITS        = 40;
-  localparam int MAC_LANES       = 4;
+  localparam int MAC_LANES       = 8;
   localparam int OPERAND_SLOTS   = 4;
 
   localparam int BEAT_BITS       = CLUSTERS * VEC_BITS;
