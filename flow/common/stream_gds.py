@@ -132,7 +132,11 @@ def main():
         print("error: the DEF's vias were not read")
         return 1
 
-    layout.write(args.output)
+    # Without timestamps the same layout gives the same file, whose checksum
+    # the top's sign-off compares with the block's own run.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"wrote {args.output}")
     return 0
 
