@@ -41,13 +41,13 @@ top        ``vexec``    1          17,000 own     43,872 own        8 x fakeregf
 The plan is 4 x 29,000 + 17,000 = 133,000 placed cells and 56 macros. The
 parameter ``MAC_LANES`` is the number of physical 16x16 multipliers in a cluster.
 It is 8, the value of the architecture plan, so that a vector MAC operation takes
-all eight lanes through the multipliers in one pass. The first synthesis had set
-it to 4, whose cluster is nearer the planned 29,000 cells (34,319 cells at 4
-against 39,672 at 8), but at 4 the peak is 16 lane MACs a cycle and the
-throughput target of 31 lane MACs a cycle cannot be met. The RTL and the
-reference model still accept 4, at which a vector MAC operation passes the
-multipliers twice, lanes 0 to 3 and then lanes 4 to 7. No other value is
-implemented.
+all eight lanes through the multipliers in one pass. The first synthesis ran at
+both values, and ``MAC_LANES`` was then set to 4, whose cluster is nearer the
+planned 29,000 cells (34,319 cells at 4 against 39,672 at 8), but at 4 the peak
+is 16 lane MACs a cycle and the throughput target of 31 lane MACs a cycle cannot
+be met. The RTL and the reference model still accept 4, at which a vector MAC
+operation passes the multipliers twice, lanes 0 to 3 and then lanes 4 to 7. No
+other value is implemented.
 
 The peak rate per cycle is 32 lane MACs (a vector MAC operation in every cluster
 in every cycle), 4 vector ALU operations, 4 copies, one stream beat in and one
@@ -705,7 +705,7 @@ shift, so the scan ports keep nearly the whole period there. In the layout flow,
 ``scan_en`` is free, the scan ports take a setup multicycle of 9 core cycles (hold
 8), which times them at the shift period and keeps their hold check at speed.
 
-The outside shares fit the top's planned paths. The issue path keeps 800 ps of
+The outside shares fit the top's planned paths. The issue path keeps 750 ps of
 its 900 ps at the top, the copy T1 to T2 path 550 ps beside the cluster's 150 ps,
 and the copy T2 to R path 200 ps beside the cluster's 650 ps. A flat timing run
 across the hierarchy checks the sums.
