@@ -5,10 +5,10 @@ import random
 import sys
 
 from vexec_model import (
-    ADDR_ID, ADDR_PARITY_INJECT, ADDR_PARITY_STATUS, ALU_ADD, ALU_ADDS, ALU_MOV,
-    ALU_MOVI, ALU_SAT, ALU_SEL, ALU_SHRA, ID_VALUE, MAC_MAC, MAC_MACZ, MAC_MUL,
-    MAC_MULLO, MAC_RDACC, RING_RESP_ERR, RING_RESP_OK, Schedule, VexecModel, decode,
-    encode, estimate_cycles, lanes_of, min_distance, read_cycles, vector_of)
+    ADDR_ID, ADDR_PARITY_INJECT, ADDR_PARITY_STATUS, ALU_ADD, ALU_ADDI, ALU_ADDS, ALU_MOV,
+    ALU_MOVI, ALU_SAT, ALU_SEL, ALU_SHRA, ALU_SUB, ID_VALUE, MAC_MAC, MAC_MACZ, MAC_MUL,
+    MAC_MULLO, MAC_RDACC, RING_RESP_ERR, RING_RESP_OK, ModelError, Schedule, VexecModel,
+    decode, encode, estimate_cycles, lanes_of, min_distance, read_cycles, vector_of)
 
 
 def reg(cluster, number):
@@ -213,6 +213,111 @@ def test_mac_slot_after_two_read_cycles():
     assert min_distance(wide, narrow, 4) == 3
     assert min_distance(narrow, narrow, 4) == 2
     assert min_distance(narrow, narrow, 8) == 1
+
+
+# ---------------------------------------------------------------- program order around a product
+def rounded_product(a, b):
+    def signed(value):
+        return value - 0x10000 if value & 0x8000 else value
+    return max(-0x8000, min(0x7FFF, (signed(a) * signed(b) + 0x4000) >> 15)) & 0xFFFF
+
+
+def test_product_overtaken_by_newer_writes():
+    rng = random.Random(9)
+    values = {r: [rng.getrandbits(16) for _ in range(8)] for r in (1, 2, 5, 7, 13)}
+    beat = [rng.getrandbits(16) for _ in range(8)]
+
+    # a stream-in write after a product of the same register wins
+    model = VexecModel()
+    for r, lanes in values.items():
+        model.write_register(0, r, vector_of(lanes))
+    model.push_beat(vector_of(beat))
+    model.transfer(one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=0xFF))
+    model.transfer(one(0, sin_en=1, sin_dst=5, sin_mask=0xFF))
+    model.transfer(one(0, alu_op=ALU_ADD, alu_dst=6, alu_src_a=5, alu_src_b=7, alu_mask=0xFF))
+    assert lanes_of(model.register(0, 6)) == [(s + v) & 0xFFFF for s, v in zip(beat, values[7])]
+
+    # MAC, ALU and stream-in writes of one register in one bundle, lane by lane
+    model = VexecModel()
+    for r, lanes in values.items():
+        model.write_register(0, r, vector_of(lanes))
+    model.push_beat(vector_of(beat))
+    model.transfer(one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=0xFF,
+                       alu_op=ALU_MOVI, alu_dst=5, alu_imm=0x1234, alu_mask=0x0F,
+                       sin_en=1, sin_dst=5, sin_mask=0x03))
+    products = [rounded_product(a, b) for a, b in zip(values[1], values[2])]
+    assert lanes_of(model.register(0, 5)) == beat[:2] + [0x1234] * 2 + products[4:]
+
+    # a masked product keeps the other lanes
+    model = VexecModel()
+    for r, lanes in values.items():
+        model.write_register(0, r, vector_of(lanes))
+    model.transfer(one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=0x0F))
+    assert lanes_of(model.register(0, 5)) == products[:4] + values[5][4:]
+
+    # a second product between the first and its reader changes nothing
+    model = VexecModel()
+    for r, lanes in values.items():
+        model.write_register(0, r, vector_of(lanes))
+    model.transfer(one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=0xFF))
+    model.transfer(one(0, mac_op=MAC_MUL, mac_dst=9, mac_src_a=7, mac_src_b=13, mac_mask=0xFF))
+    model.transfer(one(0, alu_op=ALU_ADD, alu_dst=6, alu_src_a=5, alu_src_b=13, alu_mask=0xFF))
+    assert lanes_of(model.register(0, 6)) == [(p + v) & 0xFFFF for p, v in zip(products, values[13])]
+    assert read_cycles(one(0, alu_op=ALU_ADD, alu_src_a=5, alu_src_b=13)) == 2
+
+
+def test_parity_of_a_replaced_bad_row():
+    def run(mask, fillers):
+        model = VexecModel(bypass_bundles=5)
+        for r in (1, 2, 7):
+            model.write_register(0, r, splat(3))
+        model.ring_write(ADDR_PARITY_INJECT, 0x1)
+        model.transfer(one(0, alu_op=ALU_MOVI, alu_dst=5, alu_imm=0x0101, alu_mask=0xFF))
+        model.ring_write(ADDR_PARITY_INJECT, 0)
+        for _ in range(8):
+            model.transfer(one(1, alu_op=ALU_MOVI, alu_dst=reg(1, 9), alu_mask=0xFF))
+        model.transfer(one(0, mac_op=MAC_MUL, mac_dst=5, mac_src_a=1, mac_src_b=2, mac_mask=mask))
+        for _ in range(fillers):
+            model.transfer(one(1, alu_op=ALU_MOVI, alu_dst=reg(1, 9), alu_mask=0xFF))
+        model.transfer(one(0, alu_op=ALU_ADD, alu_dst=6, alu_src_a=5, alu_src_b=7, alu_mask=0xFF))
+        return model.parity_status()
+
+    assert run(0xFF, 1) == 0 and run(0xFF, 2) == 0 and run(0xFF, 12) == 0
+    assert run(0xFE, 1) == 1 << 1
+
+
+def test_copies_into_own_writes_of_one_bank():
+    def bundle(own_register, targets):
+        mac_dst, alu_dst, sin_dst = (4, 4, 4) if own_register else (4, 8, 12)
+        return {1: dict(valid=1, mac_op=MAC_MUL, mac_dst=mac_dst, mac_src_a=reg(1, 1), mac_src_b=reg(1, 2),
+                        mac_mask=0xFF, alu_op=ALU_MOVI, alu_dst=reg(1, alu_dst), alu_mask=0x0F,
+                        sin_en=1, sin_dst=sin_dst, sin_mask=0x03),
+                0: dict(valid=1, alu_op=ALU_ADD, alu_dst=reg(1, targets[0]), alu_src_a=reg(0, 5),
+                        alu_src_b=reg(0, 6), alu_mask=0xFF),
+                2: dict(valid=1, alu_op=ALU_ADDI, alu_dst=reg(1, targets[1]), alu_src_a=reg(2, 5), alu_mask=0xFF),
+                3: dict(valid=1, alu_op=ALU_SUB, alu_dst=reg(1, targets[2]), alu_src_a=reg(3, 5),
+                        alu_src_b=reg(3, 6), alu_mask=0xFF)}
+
+    # copies take waits 0 to 2 in other banks, 1 to 3 in the bank of the own writes
+    for lanes in (8, 4):
+        schedule = Schedule(lanes)
+        schedule.issue(bundle(False, (1, 2, 3)))
+        assert sorted(cycle for cluster, cycle in schedule.switch_port) == [6, 7, 8]
+        schedule = Schedule(lanes)
+        schedule.issue(bundle(False, (16, 20, 0)))
+        assert sorted(cycle for cluster, cycle in schedule.switch_port) == [7, 8, 9]
+
+    # one register written by all three slots: at four lanes the own writes take
+    # W+1 to W+3, so three copies into that bank would need a wait of 4
+    schedule = Schedule(8)
+    schedule.issue(bundle(True, (16, 20, 0)))
+    assert sorted(cycle for cluster, cycle in schedule.switch_port) == [7, 8, 9]
+    for targets in ((16, 20, 0), (4, 4, 4)):
+        try:
+            Schedule(4).issue(bundle(True, targets))
+        except ModelError:
+            continue
+        raise AssertionError("the bundle issues at four lanes")
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

@@ -68,6 +68,9 @@ COPY_SWITCH_STAGE = 6
 COPY_WRITE_STAGE = 8
 MAX_WRITE_DELAY = 3
 MAX_COPY_WAIT = 3
+# Every reservation ends within this many cycles of issue, so a bundle that
+# finds no place in that span never issues.
+ISSUE_HORIZON = 32
 
 
 class ModelError(Exception):
@@ -636,11 +639,14 @@ class Schedule:
         t = self._earliest(slots)
         if last_copy is not None:
             t = max(t, last_copy + self.distance["copy"])
+        give_up = t + ISSUE_HORIZON
         while True:
             placed = self._place(slots, t, reads)
             if placed is not None:
                 break
             t += 1
+            if t > give_up:
+                raise ModelError("no issue cycle places the bundle's writes and copies, it never issues")
         ports, switch, plan = placed
         self.bank_port |= ports
         self.switch_port |= switch

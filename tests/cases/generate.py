@@ -70,6 +70,18 @@ def empty_slot():
     return {key: 0 for key in vm.SLOT_KEYS}
 
 
+def normalize_parts(parts):
+    """The four slots of a bundle given as parts, for the model's decode helpers."""
+    slots = []
+    for k in range(vm.CLUSTERS):
+        slot = empty_slot()
+        for fields in parts.get(k, []):
+            slot.update(fields)
+        slot["valid"] = int(k in parts)
+        slots.append(slot)
+    return slots
+
+
 def junk_slot(rng):
     """Random fields with the valid bit clear; the block must ignore all of them."""
     slot = {key: rng.getrandbits(width) for _, key, width in vm.PORT_FIELDS}
@@ -427,10 +439,104 @@ def build_hazards():
     dump(segment, [(k, r) for k in range(4) for r in targets[k]])
     dump(segment, [(k, r) for k in range(4) for r in WAW_REGS])
     test.run(segment)
+
+    build_product_order(test)
     return test
 
 
 WAW_REGS = [60, 61, 62, 63, 64, 65, 66, 67]
+
+# Register n of the product-order cases is ORDER + n, in the bank of n.
+ORDER = 80
+ORDER_REGS = [ORDER + n for n in (1, 2, 3, 4, 5, 6, 7, 9, 13, 17, 21)]
+
+
+def order(n):
+    return ORDER + n
+
+
+def build_product_order(test):
+    """A product read at the product distance, against newer writes and wide consumers."""
+    rng = test.rng
+    segment = test.segment(SOUT_ALWAYS)
+    init_registers(segment, {k: ORDER_REGS for k in range(4)}, idle=16)
+    target = order(5)
+    distance = vm.DISTANCE[test.lanes]["product"]
+    n = 0
+
+    def producer(k, op, dst, a, b, mask=FULL):
+        if op == vm.MAC_RDACC:
+            return mac(op, dst=dst, shift=rng.randrange(0, 24), mask=mask)
+        return mac(op, dst=dst, a=reg(k, a), b=reg(k, b), mask=mask)
+
+    # product, then a newer stream-in or ALU write of its register
+    for op in (vm.MAC_MUL, vm.MAC_RDACC):
+        for newer in ("sin", "alu"):
+            for mask in (FULL, 0x3C):
+                k, marker = n % 4, (n + 1) % 4
+                n += 1
+                segment.add({k: [producer(k, op, target, order(1), order(2))],
+                             marker: [alu(vm.ALU_MOVI, reg(marker, SCRATCH[4]), imm=n, sout=1)]}, idle=12)
+                if newer == "sin":
+                    segment.add({k: [sin(target, mask=mask)]})
+                else:
+                    segment.add({k: [alu(vm.ALU_MOVI, reg(k, target), imm=rng.getrandbits(16), mask=mask)]})
+                segment.add({k: [alu(vm.ALU_ADD, reg(k, order(6)), a=reg(k, target), b=reg(k, order(7)), sout=1)]},
+                            gap=(GAP_EXACT, distance))
+
+    # product, ALU and stream-in writes of one register in one bundle, and a
+    # masked product alone, each read twice
+    for masks in ((FULL, 0x0F, 0x03), (0x5A, 0x3C, 0x81), (0x0F, 0, 0), (0xF0, 0, 0), (0x96, 0, 0)):
+        k, marker = n % 4, (n + 1) % 4
+        n += 1
+        fields = [producer(k, vm.MAC_MUL, target, order(1), order(2), mask=masks[0])]
+        if masks[1]:
+            fields.append(alu(vm.ALU_MOVI, reg(k, target), imm=rng.getrandbits(16), mask=masks[1]))
+        if masks[2]:
+            fields.append(sin(target, mask=masks[2]))
+        segment.add({k: fields, marker: [alu(vm.ALU_MOVI, reg(marker, SCRATCH[4]), imm=n, sout=1)]}, idle=12)
+        segment.add({marker: [alu(vm.ALU_MOVI, reg(marker, SCRATCH[5]), imm=n)]})
+        segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, target), mask=0, sout=1)]},
+                    gap=(GAP_EXACT, distance))
+        segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, target), mask=0, sout=1)]}, gap=(GAP_EXACT, 1))
+
+    # Two products back to back, then a consumer of the first with 2 to 4 read
+    # cycles, which reads it in each of its read cycles. The second product
+    # has replaced the first in the product register by the consumer's X1. At
+    # MAC_LANES = 4 the MAC slot holds the second product one cycle.
+    # Operand slots are MAC a, MAC b, ALU a, ALU b, and distinct registers of
+    # one bank are read in slot order.
+    t, o = target, [order(13), order(17), order(21)]
+    consumers = [
+        ("alu", (None, None, t, o[0])), ("alu", (None, None, o[0], t)),
+        ("alu", (o[1], ONE, t, o[0])), ("alu", (o[1], ONE, o[0], t)), ("alu", (t, o[1], t, o[0])),
+        ("alu", (o[1], o[2], t, o[0])), ("alu", (o[1], o[2], o[0], t)),
+        ("mac", (t, o[0], None, None)), ("mac", (o[0], t, None, None)),
+        ("mac", (t, o[0], o[1], None)), ("mac", (o[0], t, o[1], None)),
+        ("mac", (t, o[0], o[1], o[2])), ("mac", (o[0], t, o[1], o[2])),
+    ]
+    for op in (vm.MAC_MUL, vm.MAC_RDACC):
+        for kind, (mac_a, mac_b, alu_a, alu_b) in consumers:
+            k, marker = n % 4, (n + 1) % 4
+            n += 1
+            segment.add({k: [producer(k, op, target, order(1), order(2))],
+                         marker: [alu(vm.ALU_MOVI, reg(marker, SCRATCH[4]), imm=n, sout=1)]}, idle=12)
+            segment.add({k: [producer(k, op, order(9), order(3), order(4))]})
+            fields = []
+            if mac_a is not None:
+                fields.append(mac(vm.MAC_MULLO, dst=order(10), a=reg(k, mac_a), b=reg(k, mac_b)))
+            if alu_b is not None:
+                fields.append(alu(vm.ALU_ADD, reg(k, order(6) if kind == "alu" else DUMP), a=reg(k, alu_a),
+                                  b=reg(k, alu_b), mask=FULL if kind == "alu" else 0, sout=1))
+            elif alu_a is not None:
+                fields.append(alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, alu_a), mask=0, sout=1))
+            else:
+                fields.append(alu(vm.ALU_MOVI, reg(k, DUMP), imm=n, mask=0, sout=1))
+            reads = vm.read_cycles(normalize_parts({k: fields}))
+            segment.add({k: fields}, gap=(GAP_EXACT, distance + reads - 1))
+            if mac_a is not None:
+                segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, order(10)), mask=0, sout=1)]})
+    test.run(segment)
 
 
 def build_waw(segment, rng):
@@ -711,7 +817,56 @@ def build_copies():
             segment.add({k: [alu(vm.ALU_SUB, reg(k, DUMP), a=reg(k, 16 + i), b=reg(k, 19 + i), mask=0, sout=1)]})
 
     test.run(segment)
+    build_copies_into_writes(test)
     return test
+
+
+def build_copies_into_writes(test):
+    """Three copies into cluster 1 while its own three slots write bank 0.
+
+    The copies wait for receive cycles after the bundle's own bank 0 writes.
+    Each case is a segment of its own, so that a bundle that never issues
+    stops the run at the segment limit with the case named.
+    """
+    rng = test.rng
+    c = CONSTS
+    k = 1
+    cases = [
+        ("other banks", "three", (1, 2, 3), (FULL, FULL, FULL), 6),
+        ("bank 0", "three", (16, 20, 0), (FULL, FULL, FULL), 7),
+        ("bank 0, one register written by three slots", "one", (16, 20, 0), (FULL, FULL, FULL), 7),
+        ("the register written by three slots", "one", (4, 4, 4), (0xF0, 0x3C, 0x06), 7),
+    ]
+    for name, own, targets, masks, bound in cases:
+        segment = test.segment(SOUT_ALWAYS)
+        if own == "three":
+            fields = [mac(vm.MAC_MUL, dst=4, a=reg(k, c[0]), b=reg(k, c[1])),
+                      alu(vm.ALU_ADD, reg(k, 8), a=reg(k, c[2]), b=reg(k, c[3])),
+                      sin(12)]
+        else:
+            fields = [mac(vm.MAC_MUL, dst=4, a=reg(k, c[0]), b=reg(k, c[1])),
+                      alu(vm.ALU_MOVI, reg(k, 4), imm=rng.getrandbits(16), mask=0x0F),
+                      sin(4, mask=0x03)]
+        segment.add({k: fields,
+                     0: [alu(vm.ALU_ADD, reg(k, targets[0]), a=reg(0, c[0]), b=reg(0, c[1]), mask=masks[0], sout=1)],
+                     2: [alu(vm.ALU_ADDI, reg(k, targets[1]), a=reg(2, c[2]), imm=rng.getrandbits(16), mask=masks[1])],
+                     3: [alu(vm.ALU_SUB, reg(k, targets[2]), a=reg(3, c[1]), b=reg(3, c[3]), mask=masks[2])]},
+                    idle=16)
+        for f in range(3):
+            segment.add({0: [alu(vm.ALU_MOVI, reg(0, SCRATCH[0]), imm=f)]})
+        segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, targets[2]), mask=0, sout=1)]},
+                    gap=(GAP_EXACT, bound))
+        dump(segment, [(k, r) for r in sorted(set(targets) | {4, 8, 12})])
+
+        # The bench's segment limit ends a run whose bundle never issues. The
+        # bound is left out where the model finds no issue cycle, because its
+        # schedule cannot give one.
+        try:
+            schedule(test, segment)
+        except vm.ModelError:
+            segment.gaps = {}
+            print(f"copies: with copies into {name}, the bundle never issues at MAC_LANES = {test.lanes}")
+        test.run(segment)
 
 
 def segment_last_copy(segment):
@@ -1125,7 +1280,51 @@ def build_parity():
                          vm.RING_RESP_OK << 16 | status, bit))
     test.ring(segment, vm.RING_WRITE, status, bit)
     test.ring(segment, vm.RING_READ, status)
+
+    build_parity_product(test, segment)
     return test
+
+
+def build_parity_product(test, last):
+    """A product that replaces a bad row before it is read leaves no error."""
+    rng = test.rng
+    c = CONSTS
+    status = vm.ADDR_PARITY_STATUS
+    inject = vm.ADDR_PARITY_INJECT
+    rows = [64, 65, 66, 67]
+
+    # lane 0 of one row in every bank of cluster 0 written with bad parity
+    test.ring(last, vm.RING_WRITE, inject, 0x1)
+    segment = test.segment(SOUT_ALWAYS)
+    for n, r in enumerate(rows):
+        segment.add({0: [alu(vm.ALU_MOVI, reg(0, r), imm=rng.getrandbits(16))]}, idle=16 if n == 0 else 0)
+    for f in range(16):
+        segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[1]), imm=f)]})
+    test.run(segment)
+    test.ring(segment, vm.RING_WRITE, inject, 0)
+    test.ring(segment, vm.RING_READ, status)
+
+    # A product over each row, read at distance 2 (bank 1), 3 (bank 2) and after
+    # its write (bank 3). In bank 0 the product leaves lane 0 out, so the read at
+    # distance 2 takes the bad lane from the bank and must set the bit. At
+    # MAC_LANES = 4 the product distance is 3, and Q holds the first reader.
+    product = vm.DISTANCE[test.lanes]["product"]
+    segment = test.segment(SOUT_ALWAYS)
+    for n, (r, distance, mask) in enumerate(((65, 2, FULL), (66, 3, FULL), (67, 14, FULL), (64, 2, 0xFE))):
+        segment.add({0: [mac(vm.MAC_MUL, dst=r, a=reg(0, c[0]), b=reg(0, c[1]), mask=mask)],
+                     1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[4]), imm=n, sout=1)]}, idle=16 if n == 0 else 12)
+        for f in range(distance - 1):
+            segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[5]), imm=f)]})
+        segment.add({0: [alu(vm.ALU_ADD, reg(0, DUMP), a=reg(0, r), b=reg(0, spare(r)), mask=0, sout=1)]},
+                    gap=(GAP_EXACT, max(distance, product)) if distance < 4 else None)
+    for f in range(16):
+        segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[1]), imm=f)]})
+    test.run(segment)
+    if test.model.parity_status() != 1:
+        raise RuntimeError(f"parity: the model's status after the products is {test.model.parity_status():04x}")
+    test.ring(segment, vm.RING_READ, status)
+    test.ring(segment, vm.RING_WRITE, status, 0xFFFF)
+    test.ring(segment, vm.RING_READ, status)
 
 
 # ============================================================================
