@@ -213,7 +213,8 @@ Every hold is decided in Q, and a held bundle is sent to the clusters as a
 bubble. Q holds the bundle at its head in the cycles in which any of the
 following is true:
 
-* a used source has a pending write that the bypass cannot deliver at its R stage
+* a used source has a pending write that the bypass cannot deliver in the read
+  cycle that reads it, or in the cycle after for a value still in X1 or X2
 * a write would land at or before an older pending write of its register (WAW)
 * a write cycle of the bundle is already reserved on its bank write port (3.6)
 * a copy finds no switch destination port within 3 cycles of wait, would load
@@ -230,6 +231,15 @@ the stream-in quarter, the copy receive data, the landing registers, the inputs
 of every write port, the same inputs held one more cycle, and the holding
 registers. A bank read launched at the edge that writes the same row returns the
 old word, and the held inputs cover that cycle.
+
+An ALU result still in X1 or a product or read-out still in X2 in the read cycle
+is not yet available. The operand slot marks the lanes in which that value is
+the newest, by the same lane-wise choice, and takes them from the ALU result or
+the product register in the next cycle, when they are folded into the operand
+register. A consumer with several read cycles therefore takes such a value one
+cycle after the read cycle that reads its register, whatever its X1 cycle, and
+a newer value in flight for a lane, or a lane outside the producer's mask, is
+never replaced by it. Lanes taken so are not parity-checked.
 
 Writes of one bundle
 --------------------
@@ -280,8 +290,15 @@ write port of each copy. Copies of one bundle to one destination cluster take
 consecutive switch cycles in ascending order of source cluster, from the first
 wait at which all of them find both free, so that for a register written by
 several of them the highest source cluster's lanes win. Every copy of a bundle is
-written after the destination cluster's own writes of that bundle. The scoreboard
-makes each destination readable one cycle later for each cycle of wait.
+written after the destination cluster's own writes of the same register in that
+bundle. The scoreboard makes each destination readable one cycle later for each
+cycle of wait.
+
+At ``MAC_LANES`` = 4 the hold rules can keep a bundle forever. Where its MAC, ALU
+and stream-in slots write one register of a cluster, at W+1 to W+3 on that bank,
+three copies into the same bank of that cluster would need a wait of 4, so the
+bundle is never issued. This is a known fault at four lanes only. At eight lanes
+the own writes end at W+2 and the copies take waits 1 to 3.
 
 Q also keeps the send registers in its reservation table and holds a bundle whose
 copy would load a send register before the switch has taken the copy waiting
