@@ -72,8 +72,9 @@ SIMD MAC            8 signed 16x16 multipliers in two stages, one for each lane,
                     accumulator per lane.
 SIMD ALU            One stage: add, subtract, saturate, shift, select, minimum, maximum, move.
 Write stage         MAC, ALU, stream-in and copy receive writes to four bank write ports, with
-                    holding registers for write delays of 1 to 3 cycles on the ALU and
-                    stream-in slots. Parity is formed where each value is produced.
+                    holding registers for write delays of 1 and 2 cycles on the ALU and
+                    stream-in slots (1 to 3 at ``MAC_LANES`` = 4). Parity is formed where each
+                    value is produced.
 Send register       One copy (136 bits with parity, lane mask, destination) at the east edge,
                     without a valid bit.
 Parity              Generation at every produced lane, checking on bank reads, sticky bit per bank.
@@ -237,19 +238,21 @@ Writes of one bundle
 Each bank has one write port, and the issue stage allows at most one write per
 bank per cycle. It keeps a reservation table of every bank write port for the
 future cycles. A MAC write is presented at W. An ALU or stream-in write is
-presented at W plus its write delay (``op_alu_wdelay``, ``op_sin_wdelay``, 0 to
-3), and ``op_mac_wdelay`` is always 0. The delays follow from the bundle's own
-writes alone, taken in the order MAC, ALU, stream-in. A later slot takes the first
-cycle from W on that is neither an earlier slot's cycle in the same bank nor
-before an earlier slot's write of the same register. A bundle whose MAC, ALU and
-stream-in slots write one register therefore writes at W, W+1 and W+2, and no
-bundle needs a delay of 3. At ``MAC_LANES`` = 4 the MAC write is presented at W+1,
-and the same bundle writes at W+1, W+2 and W+3, the largest delay. The MAC slot is
-always first and never delayed, so the cluster keeps holding registers for delays
-1, 2 and 3 on the ALU and stream-in slots only, and the bypass covers them. The
-third holding register of each slot serves only at 4 lanes. Q reserves the write
-cycles and holds the bundle while any of them is already reserved. This refines
-the plan, which had no case of two writes of one bundle to one bank.
+presented at W plus its write delay (``op_alu_wdelay``, ``op_sin_wdelay``), and
+``op_mac_wdelay`` is always 0. The delays follow from the bundle's own writes
+alone, taken in the order MAC, ALU, stream-in. A later slot takes the first cycle
+from W on that is neither an earlier slot's cycle in the same bank nor before an
+earlier slot's write of the same register. A bundle whose MAC, ALU and stream-in
+slots write one register therefore writes at W, W+1 and W+2, the largest delay.
+At ``MAC_LANES`` = 4 the MAC write is presented at W+1, and the same bundle writes
+at W+1, W+2 and W+3. The MAC slot is always first and never delayed, so the
+cluster keeps holding registers on the ALU and stream-in slots only, for delays 1
+and 2 (1 to 3 at ``MAC_LANES`` = 4), and the bypass covers them. The largest
+delay (``MAX_WRITE_DELAY``, 2 or 3) also sets how many future cycles the write
+slots of the reservation table keep, and the cluster asserts that no delay at its
+ports exceeds it. Q reserves the write cycles and holds the bundle while any of
+them is already reserved. This refines the plan, which had no case of two writes
+of one bundle to one bank.
 
 Slots of one bundle that write the same register write in the order MAC, ALU,
 stream-in, lane by lane, so that the stream-in lanes win over the ALU lanes and

@@ -35,6 +35,14 @@ package vexec_pkg;
   localparam int IMM_BITS        = 16;
   localparam int WDELAY_BITS     = 2;
 
+  // ---------------------------------------------------------------- write delays
+  // The third write of a bundle lands at W+2, or at W+3 at four MAC lanes,
+  // where the product is written a cycle late. A slot keeps one holding
+  // register for each cycle of delay. Counted from issue, W is cycle 6, and
+  // four read cycles move every write three cycles later.
+  localparam int MAX_WRITE_DELAY = (MAC_LANES == LANES) ? 2 : 3;
+  localparam int LAST_WRITE_AT   = 6 + MAX_WRITE_DELAY + 3;
+
   // ---------------------------------------------------------------- MAC opcodes
   localparam logic [2:0] MAC_NOP   = 3'd0;
   localparam logic [2:0] MAC_MUL   = 3'd1;

@@ -67,12 +67,17 @@ module cluster
   output logic [CLUSTER_CHAINS-1:0] scan_out
 );
 
-  // bypass entries: five from X1 and X2, the MAC product, nine in the write stage
-  localparam int WRITE_ENTRIES = 9;
-  localparam int ENTRIES       = 6 + WRITE_ENTRIES;
-  localparam int LATE_ALU      = 1;
-  localparam int LATE_MAC      = 4;
-  localparam int WAITS         = 6;
+  // bypass entries: five from X1 and X2, the MAC product, then the write stage
+  // with two W registers, the holding registers of two slots and copy receive
+  localparam int HOLDS          = MAX_WRITE_DELAY;
+  localparam int WRITE_ENTRIES  = 3 + 2 * HOLDS;
+  localparam int ENTRIES        = 6 + WRITE_ENTRIES;
+  localparam int LATE_ALU       = 1;
+  localparam int LATE_MAC       = 4;
+  localparam int ALU_HOLD_FIRST = 8;
+  localparam int SIN_HOLD_FIRST = ALU_HOLD_FIRST + HOLDS;
+  localparam int COPY_ENTRY     = SIN_HOLD_FIRST + HOLDS;
+  localparam int WAITS          = 3 + HOLDS;
 
   typedef struct packed {
     logic [1:0]  reads;
@@ -695,14 +700,37 @@ module cluster
   end
 
   // The wait of each entry is decoded once for all slots, and only over the
-  // waits that the entry can have: X1 2 to 5, X2 1 to 4, W 0 to 3, and the
-  // three holding registers of a slot 0 to 2, 0 to 1 and 0.
-  localparam int LEVEL_FIRST [ENTRIES] = '{2, 2, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  localparam int LEVEL_LAST  [ENTRIES] = '{5, 5, 4, 4, 1, 0, 3, 3, 2, 1, 0, 2, 1, 0, 0};
+  // waits that the entry can have: X1 2 to HOLDS+2, X2 1 to HOLDS+1, W 0 to
+  // HOLDS, and 0 to HOLDS-1-i for holding register i of a slot.
+  function automatic int hold_index(input int entry);
+    hold_index = (entry >= SIN_HOLD_FIRST) ? entry - SIN_HOLD_FIRST : entry - ALU_HOLD_FIRST;
+  endfunction
+
+  function automatic int level_first(input int entry);
+    case (entry)
+      0, 1:    level_first = 2;
+      2, 3, 4: level_first = 1;
+      default: level_first = 0;
+    endcase
+  endfunction
+
+  function automatic int level_last(input int entry);
+    if ((entry >= ALU_HOLD_FIRST) && (entry < COPY_ENTRY)) begin
+      level_last = HOLDS - 1 - hold_index(entry);
+    end else begin
+      case (entry)
+        0, 1:    level_last = HOLDS + 2;
+        2, 3:    level_last = HOLDS + 1;
+        4:       level_last = 1;
+        6, 7:    level_last = HOLDS;
+        default: level_last = 0;
+      endcase
+    end
+  endfunction
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_level
     for (genvar level = 0; level < WAITS; level++) begin : g_bit
-      if ((level >= LEVEL_FIRST[entry]) && (level <= LEVEL_LAST[entry])) begin : g_range
+      if ((level >= level_first(entry)) && (level <= level_last(entry))) begin : g_range
         assign entry_level[entry][level] = (entry_wait[entry] == 3'(level));
       end else begin : g_outside
         assign entry_level[entry][level] = 1'b0;
@@ -754,17 +782,39 @@ module cluster
   localparam int SLOT_MAC  = 0;
   localparam int SLOT_ALU  = 1;
   localparam int SLOT_SIN  = 2;
-  localparam int ENTRY_AGE  [AGES] = '{0, 0, 1, 1, 1, 2, 2, 2, 3, 4, 5, 3, 4, 5};
-  localparam int ENTRY_SLOT [AGES] = '{SLOT_SIN, SLOT_ALU, SLOT_SIN, SLOT_ALU, SLOT_MAC, SLOT_MAC,
-                                       SLOT_ALU, SLOT_SIN, SLOT_ALU, SLOT_ALU, SLOT_ALU,
-                                       SLOT_SIN, SLOT_SIN, SLOT_SIN};
+
+  function automatic int entry_age(input int entry);
+    if (entry >= ALU_HOLD_FIRST) begin
+      entry_age = 3 + hold_index(entry);
+    end else begin
+      case (entry)
+        0, 1:    entry_age = 0;
+        2, 3, 4: entry_age = 1;
+        default: entry_age = 2;
+      endcase
+    end
+  endfunction
+
+  function automatic int entry_slot(input int entry);
+    if (entry >= SIN_HOLD_FIRST) begin
+      entry_slot = SLOT_SIN;
+    end else if (entry >= ALU_HOLD_FIRST) begin
+      entry_slot = SLOT_ALU;
+    end else begin
+      case (entry)
+        0, 2, 7: entry_slot = SLOT_SIN;
+        1, 3, 6: entry_slot = SLOT_ALU;
+        default: entry_slot = SLOT_MAC;
+      endcase
+    end
+  endfunction
 
   for (genvar older = 0; older < AGES; older++) begin : g_order
     for (genvar newer = 0; newer < AGES; newer++) begin : g_pair
-      localparam int OLDER_AGE = ENTRY_AGE[older] + ((ENTRY_SLOT[older] == SLOT_MAC) ? MAC_EXTRA : 0);
-      localparam int NEWER_AGE = ENTRY_AGE[newer] + ((ENTRY_SLOT[newer] == SLOT_MAC) ? MAC_EXTRA : 0);
+      localparam int OLDER_AGE = entry_age(older) + ((entry_slot(older) == SLOT_MAC) ? MAC_EXTRA : 0);
+      localparam int NEWER_AGE = entry_age(newer) + ((entry_slot(newer) == SLOT_MAC) ? MAC_EXTRA : 0);
       if ((OLDER_AGE > NEWER_AGE) ||
-          ((OLDER_AGE == NEWER_AGE) && (ENTRY_SLOT[older] < ENTRY_SLOT[newer]))) begin : g_check
+          ((OLDER_AGE == NEWER_AGE) && (entry_slot(older) < entry_slot(newer)))) begin : g_check
         a_write_order : assert property (@(posedge clk) disable iff (srst)
           (entry_valid[older] && entry_valid[newer] && (entry_reg[older] == entry_reg[newer]))
           |-> (entry_wait[older] < entry_wait[newer]));
@@ -775,9 +825,14 @@ module cluster
   // Every waiting entry stays within its decoded range.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_range_check
     a_wait_range : assert property (@(posedge clk) disable iff (srst)
-      entry_valid[entry] |-> ((entry_wait[entry] >= 3'(LEVEL_FIRST[entry])) &&
-                              (entry_wait[entry] <= 3'(LEVEL_LAST[entry]))));
+      entry_valid[entry] |-> ((entry_wait[entry] >= 3'(level_first(entry))) &&
+                              (entry_wait[entry] <= 3'(level_last(entry)))));
   end
+
+  // The holding registers cover delays up to MAX_WRITE_DELAY, which is 2 at
+  // eight MAC lanes.
+  a_delay_limit : assert property (@(posedge clk) disable iff (srst)
+    op_valid |-> ((op_alu_wdelay <= 2'(MAX_WRITE_DELAY)) && (op_sin_wdelay <= 2'(MAX_WRITE_DELAY))));
 
   // A MAC product is written without delay, always at W+1 (W at eight lanes).
   a_mac_no_delay : assert property (@(posedge clk) disable iff (srst)

@@ -4,7 +4,7 @@
 module cluster_write_stage
   import vexec_pkg::*;
 #(
-  parameter int ENTRIES = 9
+  parameter int ENTRIES = 3 + 2 * MAX_WRITE_DELAY
 ) (
   input  logic                        clk,
   input  logic                        srst,
@@ -56,12 +56,12 @@ module cluster_write_stage
   output logic [ENTRIES-1:0][6:0]     entry_reg_next
 );
 
-  // entries: ALU and stream-in W registers, six holding registers, copy
+  // entries: ALU and stream-in W registers, holding registers of both, copy
   localparam int ALU_W  = 0;
   localparam int SIN_W  = 1;
   localparam int ALU_H  = 2;
-  localparam int SIN_H  = 5;
-  localparam int COPY_W = 8;
+  localparam int SIN_H  = ALU_H + MAX_WRITE_DELAY;
+  localparam int COPY_W = SIN_H + MAX_WRITE_DELAY;
 
   function automatic logic [VEC_BITS-1:0] value_of(input logic [VEC_PBITS-1:0] word);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -142,8 +142,8 @@ module cluster_write_stage
   end
 
   // ---------------------------------------------------------------- holding registers
-  logic [2:0][VEC_PBITS-1:0] alu_hold_word;
-  logic [2:0][VEC_PBITS-1:0] sin_hold_word;
+  logic [MAX_WRITE_DELAY-1:0][VEC_PBITS-1:0] alu_hold_word;
+  logic [MAX_WRITE_DELAY-1:0][VEC_PBITS-1:0] sin_hold_word;
 
   cluster_write_hold u_alu_hold (
     .clk             (clk),
@@ -154,13 +154,13 @@ module cluster_write_stage
     .stage_mask      (alu_w_mask),
     .stage_wdelay    (alu_w_wdelay),
     .stage_data      (alu_w_word),
-    .hold_valid      (entry_valid[ALU_H +: 3]),
-    .hold_reg        (entry_reg[ALU_H +: 3]),
-    .hold_mask       (entry_mask[ALU_H +: 3]),
-    .hold_wait       (entry_wait[ALU_H +: 3]),
+    .hold_valid      (entry_valid[ALU_H +: MAX_WRITE_DELAY]),
+    .hold_reg        (entry_reg[ALU_H +: MAX_WRITE_DELAY]),
+    .hold_mask       (entry_mask[ALU_H +: MAX_WRITE_DELAY]),
+    .hold_wait       (entry_wait[ALU_H +: MAX_WRITE_DELAY]),
     .hold_data       (alu_hold_word),
-    .hold_valid_next (entry_valid_next[ALU_H +: 3]),
-    .hold_reg_next   (entry_reg_next[ALU_H +: 3])
+    .hold_valid_next (entry_valid_next[ALU_H +: MAX_WRITE_DELAY]),
+    .hold_reg_next   (entry_reg_next[ALU_H +: MAX_WRITE_DELAY])
   );
 
   cluster_write_hold u_sin_hold (
@@ -172,13 +172,13 @@ module cluster_write_stage
     .stage_mask      (sin_w_mask),
     .stage_wdelay    (sin_w_wdelay),
     .stage_data      (sin_w_word),
-    .hold_valid      (entry_valid[SIN_H +: 3]),
-    .hold_reg        (entry_reg[SIN_H +: 3]),
-    .hold_mask       (entry_mask[SIN_H +: 3]),
-    .hold_wait       (entry_wait[SIN_H +: 3]),
+    .hold_valid      (entry_valid[SIN_H +: MAX_WRITE_DELAY]),
+    .hold_reg        (entry_reg[SIN_H +: MAX_WRITE_DELAY]),
+    .hold_mask       (entry_mask[SIN_H +: MAX_WRITE_DELAY]),
+    .hold_wait       (entry_wait[SIN_H +: MAX_WRITE_DELAY]),
     .hold_data       (sin_hold_word),
-    .hold_valid_next (entry_valid_next[SIN_H +: 3]),
-    .hold_reg_next   (entry_reg_next[SIN_H +: 3])
+    .hold_valid_next (entry_valid_next[SIN_H +: MAX_WRITE_DELAY]),
+    .hold_reg_next   (entry_reg_next[SIN_H +: MAX_WRITE_DELAY])
   );
 
   // ---------------------------------------------------------------- stage entries
@@ -200,8 +200,8 @@ module cluster_write_stage
   assign entry_valid_next[SIN_W] = sin_valid;
   assign entry_reg_next[SIN_W]   = sin_reg;
 
-  assign entry_word[ALU_H +: 3]  = alu_hold_word;
-  assign entry_word[SIN_H +: 3]  = sin_hold_word;
+  assign entry_word[ALU_H +: MAX_WRITE_DELAY] = alu_hold_word;
+  assign entry_word[SIN_H +: MAX_WRITE_DELAY] = sin_hold_word;
 
   assign entry_valid[COPY_W]      = copy_valid;
   assign entry_reg[COPY_W]        = copy_reg;

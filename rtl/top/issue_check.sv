@@ -7,7 +7,7 @@ module issue_check
   input  logic [1:0]                                reads,
   input  logic [3:0]                                reads_is,
   input  logic                                      mac_used,
-  input  logic [CLUSTERS-1:0][3:0][13:6]            port_use,
+  input  logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6] port_use,
   input  logic [CLUSTERS-1:0][CLUSTERS-1:0]        copy_to,
   input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]    copy_port,
   input  logic [CLUSTERS-1:0][3:0]                  copy_block,
@@ -33,7 +33,16 @@ module issue_check
   logic [CLUSTERS-1:0][3:0]       copy_free;
 
   // ---------------------------------------------------------------- local writes
-  assign local_ok = !(|(port_use & port_view));
+  always_comb begin
+    local_ok = 1'b1;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (|(port_use[c][b] & port_view[c][b][LAST_WRITE_AT:6])) begin
+          local_ok = 1'b0;
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- views at the copy cycles
   // Wait w captures at 6+K-1+w and lands at 8+K-1+w. Cycles past the views are free.

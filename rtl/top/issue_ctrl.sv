@@ -82,8 +82,8 @@ module issue_ctrl
   logic [3:0]                                            head_reads_is;
   logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                head_write_reg;
   logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]             head_write_delay;
-  logic [CLUSTERS-1:0][2:0][13:6]                        head_write_at;
-  logic [CLUSTERS-1:0][3:0][13:6]                        head_port_use;
+  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]             head_write_at;
+  logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             head_port_use;
   logic [CLUSTERS-1:0][1:0]                              head_copy_rel;
   logic [CLUSTERS-1:0][REG_BITS-1:0]                     head_copy_reg;
   logic [CLUSTERS-1:0][3:0]                              head_copy_block;
@@ -159,8 +159,8 @@ module issue_ctrl
   logic [3:0]                                            n_reads_is;
   logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                n_write_reg;
   logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]             n_write_delay;
-  logic [CLUSTERS-1:0][2:0][13:6]                        n_write_at;
-  logic [CLUSTERS-1:0][3:0][13:6]                        n_port_use;
+  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]             n_write_at;
+  logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             n_port_use;
   logic [CLUSTERS-1:0][1:0]                              n_copy_rel;
   logic [CLUSTERS-1:0][REG_BITS-1:0]                     n_copy_reg;
   logic [CLUSTERS-1:0][3:0]                              n_copy_block;
@@ -199,8 +199,8 @@ module issue_ctrl
   logic [CLUSTERS-1:0][3:0]                              q_copy_reads_is;
   logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                q_write_reg;
   logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]             q_write_delay;
-  logic [CLUSTERS-1:0][2:0][13:6]                        q_write_at;
-  logic [CLUSTERS-1:0][3:0][13:6]                        q_port_use;
+  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]             q_write_at;
+  logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             q_port_use;
   logic [CLUSTERS-1:0][1:0]                              q_copy_rel;
   logic [CLUSTERS-1:0][REG_BITS-1:0]                     q_copy_reg;
   logic [CLUSTERS-1:0][3:0]                              q_copy_block;

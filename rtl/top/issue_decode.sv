@@ -28,8 +28,8 @@ module issue_decode
   output logic [3:0]                                           reads_is,
   output logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]               write_reg,
   output logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]            write_delay,
-  output logic [CLUSTERS-1:0][2:0][13:6]                       write_at,
-  output logic [CLUSTERS-1:0][3:0][13:6]                       port_use,
+  output logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]            write_at,
+  output logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]            port_use,
   output logic [CLUSTERS-1:0][1:0]                             copy_rel,
   output logic [CLUSTERS-1:0][REG_BITS-1:0]                    copy_reg,
   output logic [CLUSTERS-1:0][3:0]                             copy_block,
@@ -51,6 +51,9 @@ module issue_decode
   localparam int MAC_EXTRA = (MAC_LANES == 4) ? 1 : 0;
   localparam logic [3:0] BASE_LOCAL = 4'd6;
   localparam logic [3:0] BASE_MAC   = 4'(6 + MAC_EXTRA);
+
+  // latest write offset at one read cycle
+  localparam int LAST_ONE_READ = LAST_WRITE_AT - 3;
 
   logic [CLUSTERS-1:0][OPERAND_SLOTS-1:0] src_used;
   logic [CLUSTERS-1:0]                    alu_active_c;
@@ -176,9 +179,9 @@ module issue_decode
 
       write_delay[c][WR_MAC] = 2'd0;
 
-      write_delay[c][WR_ALU] = 2'd3;
+      write_delay[c][WR_ALU] = 2'(MAX_WRITE_DELAY);
       alu_set = 1'b0;
-      for (int d = 0; d < 4; d++) begin
+      for (int d = 0; d <= MAX_WRITE_DELAY; d++) begin
         logic [3:0] cycle;
         logic       blocked;
         cycle   = BASE_LOCAL + 4'(d);
@@ -190,9 +193,9 @@ module issue_decode
       end
       alu_cycle = BASE_LOCAL + {2'b0, write_delay[c][WR_ALU]};
 
-      write_delay[c][WR_SIN] = 2'd3;
+      write_delay[c][WR_SIN] = 2'(MAX_WRITE_DELAY);
       sin_set = 1'b0;
-      for (int d = 0; d < 4; d++) begin
+      for (int d = 0; d <= MAX_WRITE_DELAY; d++) begin
         logic [3:0] cycle;
         logic       blocked;
         cycle   = BASE_LOCAL + 4'(d);
@@ -215,14 +218,14 @@ module issue_decode
   // ---------------------------------------------------------------- write cycles
   // Offsets from issue, one-hot by slot and by bank port. They are formed for one
   // read cycle and moved by K-1 last, because K is the deepest decode.
-  logic [CLUSTERS-1:0][2:0][10:6]         write_first;
-  logic [CLUSTERS-1:0][3:0][10:6]         port_first;
+  logic [CLUSTERS-1:0][2:0][LAST_ONE_READ:6] write_first;
+  logic [CLUSTERS-1:0][3:0][LAST_ONE_READ:6] port_first;
 
   always_comb begin
     port_first = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int k = 0; k < 3; k++) begin
-        for (int p = 6; p <= 10; p++) begin
+        for (int p = 6; p <= LAST_ONE_READ; p++) begin
           write_first[c][k][p] = write_en[c][k] && (write_offset[c][k] == 4'(p));
           port_first[c][write_reg[c][k][1:0]][p] = port_first[c][write_reg[c][k][1:0]][p] ||
                                                    write_first[c][k][p];
@@ -237,7 +240,7 @@ module issue_decode
     for (int s = 0; s < 4; s++) begin
       if (reads == 2'(s)) begin
         for (int c = 0; c < CLUSTERS; c++) begin
-          for (int p = 6; p <= 10; p++) begin
+          for (int p = 6; p <= LAST_ONE_READ; p++) begin
             for (int k = 0; k < 3; k++) begin
               write_at[c][k][p + s] = write_first[c][k][p];
             end

@@ -8,7 +8,7 @@ module issue_lookup
   input  logic [CLUSTERS-1:0][OPERAND_SLOTS-1:0][REG_BITS-1:0]  src_reg,
   input  logic [3:0]                                            reads_is,
   input  logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                write_reg,
-  input  logic [CLUSTERS-1:0][2:0][13:6]                        write_at,
+  input  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]             write_at,
   input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]               copy_port,
   input  logic [CLUSTERS-1:0][REG_BITS-1:0]                     copy_reg,
 
@@ -40,10 +40,10 @@ module issue_lookup
   endfunction
 
   // The start is given one-hot: the write's own offset, blocked from one past it.
-  function automatic logic [8:0] from_onehot(input logic [14:5] suffix, input logic [13:6] at);
+  function automatic logic [8:0] from_onehot(input logic [14:5] suffix, input logic [LAST_WRITE_AT:6] at);
     for (int k = 0; k < 9; k++) begin
       from_onehot[k] = 1'b0;
-      for (int p = 6; p <= 13; p++) begin
+      for (int p = 6; p <= LAST_WRITE_AT; p++) begin
         if ((p + 1 + k) <= 14) begin
           from_onehot[k] = from_onehot[k] || (at[p] && suffix[p + 1 + k]);
         end

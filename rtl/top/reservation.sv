@@ -15,8 +15,8 @@ module reservation
   input  logic [CLUSTERS-1:0][3:0]                          bundle_reads_is,
   input  logic                                              bundle_mac_used,
   input  logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]            bundle_write_reg,
-  input  logic [CLUSTERS-1:0][2:0][13:6]                    bundle_write_at,
-  input  logic [CLUSTERS-1:0][3:0][13:6]                    bundle_port_use,
+  input  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]         bundle_write_at,
+  input  logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]         bundle_port_use,
   input  logic [CLUSTERS-1:0][CLUSTERS-1:0]                 bundle_copy_to,
   input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]            bundle_copy_port,
   input  logic [CLUSTERS-1:0][REG_BITS-1:0]                 bundle_copy_reg,
@@ -106,7 +106,7 @@ module reservation
           hit    = 1'b0;
           reg_in = '0;
           if (k < SLOT_COPY) begin
-            hit    = (p < 13) && bundle_write_at[c][k][(p < 13) ? p + 1 : 13];
+            hit    = (p < LAST_WRITE_AT) && bundle_write_at[c][k][(p < LAST_WRITE_AT) ? p + 1 : LAST_WRITE_AT];
             reg_in = bundle_write_reg[c][k];
           end else begin
             for (int j = 0; j < CLUSTERS; j++) begin
@@ -136,7 +136,7 @@ module reservation
         for (int p = 6; p <= 13; p++) begin
           logic hit;
           logic one;
-          hit = (p < 13) && bundle_port_use[c][b][(p < 13) ? p + 1 : 13];
+          hit = (p < LAST_WRITE_AT) && bundle_port_use[c][b][(p < LAST_WRITE_AT) ? p + 1 : LAST_WRITE_AT];
           bundle_port_double[c][b][p] = 1'b0;
           for (int j = 0; j < CLUSTERS; j++) begin
             one = bundle_copy_port[j][c][b] && land_at[j][p + 1];
@@ -209,26 +209,51 @@ module reservation
   end
 
   // ---------------------------------------------------------------- table registers
+  // A local write lands at most LAST_WRITE_AT cycles after issue, so the write
+  // slots keep fewer cycles than copy receive.
+  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT-1:6]               write_tab_valid;
+  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT-1:6][REG_BITS-1:0] write_tab_reg;
+  logic [CLUSTERS-1:0][13:6]                                 copy_tab_valid;
+  logic [CLUSTERS-1:0][13:6][REG_BITS-1:0]                   copy_tab_reg;
+
+  always_comb begin
+    tab_valid = '0;
+    tab_reg   = '0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int k = 0; k < SLOT_COPY; k++) begin
+        tab_valid[c][k][LAST_WRITE_AT-1:6] = write_tab_valid[c][k];
+        tab_reg[c][k][LAST_WRITE_AT-1:6]   = write_tab_reg[c][k];
+      end
+      tab_valid[c][SLOT_COPY] = copy_tab_valid[c];
+      tab_reg[c][SLOT_COPY]   = copy_tab_reg[c];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tab_valid    <= '0;
-      port         <= '0;
-      switch_valid <= '0;
-      send_count   <= '0;
-      mac_count    <= '0;
+      write_tab_valid <= '0;
+      copy_tab_valid  <= '0;
+      port            <= '0;
+      switch_valid    <= '0;
+      send_count      <= '0;
+      mac_count       <= '0;
     end else if (clear) begin
-      tab_valid    <= '0;
-      port         <= '0;
-      switch_valid <= '0;
-      send_count   <= '0;
-      mac_count    <= '0;
+      write_tab_valid <= '0;
+      copy_tab_valid  <= '0;
+      port            <= '0;
+      switch_valid    <= '0;
+      send_count      <= '0;
+      mac_count       <= '0;
     end else begin
       for (int c = 0; c < CLUSTERS; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          for (int p = 6; p <= 13; p++) begin
-            tab_valid[c][k][p] <= issue_bundle ? go_tab_valid[c][k][p] :
-                                  ((p < 13) ? tab_valid[c][k][p+1] : 1'b0);
+        for (int k = 0; k < SLOT_COPY; k++) begin
+          for (int p = 6; p < LAST_WRITE_AT; p++) begin
+            write_tab_valid[c][k][p] <= issue_bundle ? go_tab_valid[c][k][p] : tab_valid[c][k][p+1];
           end
+        end
+        for (int p = 6; p <= 13; p++) begin
+          copy_tab_valid[c][p] <= issue_bundle ? go_tab_valid[c][SLOT_COPY][p] :
+                                  ((p < 13) ? tab_valid[c][SLOT_COPY][p+1] : 1'b0);
         end
         for (int b = 0; b < 4; b++) begin
           for (int p = 7; p <= 13; p++) begin
@@ -253,13 +278,20 @@ module reservation
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int p = 6; p <= 13; p++) begin
+      for (int k = 0; k < SLOT_COPY; k++) begin
+        for (int p = 6; p < LAST_WRITE_AT; p++) begin
           if (issue_bundle) begin
-            tab_reg[c][k][p] <= go_tab_reg[c][k][p];
-          end else if (p < 13) begin
-            tab_reg[c][k][p] <= tab_reg[c][k][p+1];
+            write_tab_reg[c][k][p] <= go_tab_reg[c][k][p];
+          end else begin
+            write_tab_reg[c][k][p] <= tab_reg[c][k][p+1];
           end
+        end
+      end
+      for (int p = 6; p <= 13; p++) begin
+        if (issue_bundle) begin
+          copy_tab_reg[c][p] <= go_tab_reg[c][SLOT_COPY][p];
+        end else if (p < 13) begin
+          copy_tab_reg[c][p] <= tab_reg[c][SLOT_COPY][p+1];
         end
       end
       for (int p = 0; p <= 11; p++) begin
