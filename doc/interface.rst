@@ -205,11 +205,11 @@ Port                   Dir.  Width  Edge   Meaning
 ``op_alu_imm``         in    16     N      immediate
 ``op_alu_sout``        in    1      N      stream-out flag
 ``op_alu_mask``        in    8      N      ALU lane mask
-``op_alu_wdelay``      in    2      N      write delay, 0 to 3 cycles
+``op_alu_wdelay``      in    2      N      write delay, 0 to 1 cycle (0 to 2 at ``MAC_LANES`` = 4)
 ``op_sin_en``          in    1      N      stream-in slot present
 ``op_sin_dst``         in    7      N      stream-in destination register
 ``op_sin_mask``        in    8      N      stream-in lane mask
-``op_sin_wdelay``      in    2      N      write delay, 0 to 3 cycles
+``op_sin_wdelay``      in    2      N      write delay, 0 to 2 cycles (0 to 3 at ``MAC_LANES`` = 4)
 ``sin_data``           in    128    W      quarter, valid in the Q cycle of a bundle with ``op_sin_en``
 ``sout_valid``         out   1      E      T1 register, 1 while ``sout_data`` holds a new quarter
 ``sout_data``          out   128    E      T1 register

@@ -71,10 +71,9 @@ Bypass              Forwards every value in flight to the read slots, lane by la
 SIMD MAC            8 signed 16x16 multipliers in two stages, one for each lane, and one 40-bit
                     accumulator per lane.
 SIMD ALU            One stage: add, subtract, saturate, shift, select, minimum, maximum, move.
-Write stage         MAC, ALU, stream-in and copy receive writes to four bank write ports, with
-                    holding registers for write delays of 1 and 2 cycles on the ALU and
-                    stream-in slots (1 to 3 at ``MAC_LANES`` = 4). Parity is formed where each
-                    value is produced.
+Write stage         MAC, ALU, stream-in and copy receive writes to four bank write ports. The
+                    ALU slot keeps one holding register and the stream-in slot two (two and
+                    three at ``MAC_LANES`` = 4). Parity is formed where each value is produced.
 Send register       One copy (136 bits with parity, lane mask, destination) at the east edge,
                     without a valid bit.
 Parity              Generation at every produced lane, checking on bank reads, sticky bit per bank.
@@ -255,14 +254,18 @@ from W on that is neither an earlier slot's cycle in the same bank nor before an
 earlier slot's write of the same register. A bundle whose MAC, ALU and stream-in
 slots write one register therefore writes at W, W+1 and W+2, the largest delay.
 At ``MAC_LANES`` = 4 the MAC write is presented at W+1, and the same bundle writes
-at W+1, W+2 and W+3. The MAC slot is always first and never delayed, so the
-cluster keeps holding registers on the ALU and stream-in slots only, for delays 1
-and 2 (1 to 3 at ``MAC_LANES`` = 4), and the bypass covers them. The largest
-delay (``MAX_WRITE_DELAY``, 2 or 3) also sets how many future cycles the write
-slots of the reservation table keep, and the cluster asserts that no delay at its
-ports exceeds it. Q reserves the write cycles and holds the bundle while any of
-them is already reserved. This refines the plan, which had no case of two writes
-of one bundle to one bank.
+at W+1, W+2 and W+3. The MAC slot is always first and never delayed, so only the
+ALU and stream-in slots have holding registers, one for each cycle of delay, and
+the bypass covers them. The ALU write waits for the MAC write alone, so its delay
+is at most 1 (``MAX_ALU_DELAY``) and the ALU slot keeps one holding register.
+The stream-in write can wait for both, so its delay is at most 2
+(``MAX_WRITE_DELAY``) and the stream-in slot keeps two. At ``MAC_LANES`` = 4 both
+limits are one higher, with two holding registers on the ALU slot and three on
+the stream-in slot. Each write slot of the reservation table keeps the future
+cycles up to its own latest write, and the cluster asserts that no delay at its
+ports exceeds the largest delay of its slot. Q reserves the write cycles and
+holds the bundle while any of them is already reserved. This refines the plan,
+which had no case of two writes of one bundle to one bank.
 
 Slots of one bundle that write the same register write in the order MAC, ALU,
 stream-in, lane by lane, so that the stream-in lanes win over the ALU lanes and

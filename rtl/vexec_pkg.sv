@@ -43,6 +43,11 @@ package vexec_pkg;
   localparam int MAX_WRITE_DELAY = (MAC_LANES == LANES) ? 2 : 3;
   localparam int LAST_WRITE_AT   = 6 + MAX_WRITE_DELAY + 3;
 
+  // The ALU write waits only for the product, so it lands at most one cycle
+  // after it and keeps one holding register less than stream-in.
+  localparam int MAX_ALU_DELAY   = MAX_WRITE_DELAY - 1;
+  localparam int ALU_WDELAY_BITS = $clog2(MAX_ALU_DELAY + 1);
+
   // ---------------------------------------------------------------- MAC opcodes
   localparam logic [2:0] MAC_NOP   = 3'd0;
   localparam logic [2:0] MAC_MUL   = 3'd1;

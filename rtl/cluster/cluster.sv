@@ -69,15 +69,16 @@ module cluster
 
   // bypass entries: five from X1 and X2, the MAC product, then the write stage
   // with two W registers, the holding registers of two slots and copy receive
-  localparam int HOLDS          = MAX_WRITE_DELAY;
-  localparam int WRITE_ENTRIES  = 3 + 2 * HOLDS;
+  localparam int ALU_HOLDS      = MAX_ALU_DELAY;
+  localparam int SIN_HOLDS      = MAX_WRITE_DELAY;
+  localparam int WRITE_ENTRIES  = 3 + ALU_HOLDS + SIN_HOLDS;
   localparam int ENTRIES        = 6 + WRITE_ENTRIES;
   localparam int LATE_ALU       = 1;
   localparam int LATE_MAC       = 4;
   localparam int ALU_HOLD_FIRST = 8;
-  localparam int SIN_HOLD_FIRST = ALU_HOLD_FIRST + HOLDS;
-  localparam int COPY_ENTRY     = SIN_HOLD_FIRST + HOLDS;
-  localparam int WAITS          = 3 + HOLDS;
+  localparam int SIN_HOLD_FIRST = ALU_HOLD_FIRST + ALU_HOLDS;
+  localparam int COPY_ENTRY     = SIN_HOLD_FIRST + SIN_HOLDS;
+  localparam int WAITS          = 3 + SIN_HOLDS;
 
   typedef struct packed {
     logic [1:0]  reads;
@@ -700,8 +701,9 @@ module cluster
   end
 
   // The wait of each entry is decoded once for all slots, and only over the
-  // waits that the entry can have: X1 2 to HOLDS+2, X2 1 to HOLDS+1, W 0 to
-  // HOLDS, and 0 to HOLDS-1-i for holding register i of a slot.
+  // waits that the entry can have. With H holding registers in its slot, an
+  // entry waits 2 to H+2 in X1, 1 to H+1 in X2, 0 to H in W and 0 to H-1-i in
+  // holding register i.
   function automatic int hold_index(input int entry);
     hold_index = (entry >= SIN_HOLD_FIRST) ? entry - SIN_HOLD_FIRST : entry - ALU_HOLD_FIRST;
   endfunction
@@ -715,14 +717,19 @@ module cluster
   endfunction
 
   function automatic int level_last(input int entry);
-    if ((entry >= ALU_HOLD_FIRST) && (entry < COPY_ENTRY)) begin
-      level_last = HOLDS - 1 - hold_index(entry);
+    if ((entry >= SIN_HOLD_FIRST) && (entry < COPY_ENTRY)) begin
+      level_last = SIN_HOLDS - 1 - hold_index(entry);
+    end else if ((entry >= ALU_HOLD_FIRST) && (entry < SIN_HOLD_FIRST)) begin
+      level_last = ALU_HOLDS - 1 - hold_index(entry);
     end else begin
       case (entry)
-        0, 1:    level_last = HOLDS + 2;
-        2, 3:    level_last = HOLDS + 1;
+        0:       level_last = SIN_HOLDS + 2;
+        1:       level_last = ALU_HOLDS + 2;
+        2:       level_last = SIN_HOLDS + 1;
+        3:       level_last = ALU_HOLDS + 1;
         4:       level_last = 1;
-        6, 7:    level_last = HOLDS;
+        6:       level_last = ALU_HOLDS;
+        7:       level_last = SIN_HOLDS;
         default: level_last = 0;
       endcase
     end
@@ -829,10 +836,10 @@ module cluster
                               (entry_wait[entry] <= 3'(level_last(entry)))));
   end
 
-  // The holding registers cover delays up to MAX_WRITE_DELAY, which is 2 at
-  // eight MAC lanes.
+  // Each slot's holding registers cover its own largest delay, 1 for the ALU
+  // and 2 for stream-in at eight MAC lanes.
   a_delay_limit : assert property (@(posedge clk) disable iff (srst)
-    op_valid |-> ((op_alu_wdelay <= 2'(MAX_WRITE_DELAY)) && (op_sin_wdelay <= 2'(MAX_WRITE_DELAY))));
+    op_valid |-> ((op_alu_wdelay <= 2'(ALU_HOLDS)) && (op_sin_wdelay <= 2'(SIN_HOLDS))));
 
   // A MAC product is written without delay, always at W+1 (W at eight lanes).
   a_mac_no_delay : assert property (@(posedge clk) disable iff (srst)

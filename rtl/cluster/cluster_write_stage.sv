@@ -4,7 +4,7 @@
 module cluster_write_stage
   import vexec_pkg::*;
 #(
-  parameter int ENTRIES = 3 + 2 * MAX_WRITE_DELAY
+  parameter int ENTRIES = 3 + MAX_ALU_DELAY + MAX_WRITE_DELAY
 ) (
   input  logic                        clk,
   input  logic                        srst,
@@ -57,11 +57,13 @@ module cluster_write_stage
 );
 
   // entries: ALU and stream-in W registers, holding registers of both, copy
-  localparam int ALU_W  = 0;
-  localparam int SIN_W  = 1;
-  localparam int ALU_H  = 2;
-  localparam int SIN_H  = ALU_H + MAX_WRITE_DELAY;
-  localparam int COPY_W = SIN_H + MAX_WRITE_DELAY;
+  localparam int ALU_HOLDS = MAX_ALU_DELAY;
+  localparam int SIN_HOLDS = MAX_WRITE_DELAY;
+  localparam int ALU_W     = 0;
+  localparam int SIN_W     = 1;
+  localparam int ALU_H     = 2;
+  localparam int SIN_H     = ALU_H + ALU_HOLDS;
+  localparam int COPY_W    = SIN_H + SIN_HOLDS;
 
   function automatic logic [VEC_BITS-1:0] value_of(input logic [VEC_PBITS-1:0] word);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -142,10 +144,12 @@ module cluster_write_stage
   end
 
   // ---------------------------------------------------------------- holding registers
-  logic [MAX_WRITE_DELAY-1:0][VEC_PBITS-1:0] alu_hold_word;
-  logic [MAX_WRITE_DELAY-1:0][VEC_PBITS-1:0] sin_hold_word;
+  logic [ALU_HOLDS-1:0][VEC_PBITS-1:0] alu_hold_word;
+  logic [SIN_HOLDS-1:0][VEC_PBITS-1:0] sin_hold_word;
 
-  cluster_write_hold u_alu_hold (
+  cluster_write_hold #(
+    .HOLDS (ALU_HOLDS)
+  ) u_alu_hold (
     .clk             (clk),
     .srst            (srst),
     .scan_en         (scan_en),
@@ -154,16 +158,18 @@ module cluster_write_stage
     .stage_mask      (alu_w_mask),
     .stage_wdelay    (alu_w_wdelay),
     .stage_data      (alu_w_word),
-    .hold_valid      (entry_valid[ALU_H +: MAX_WRITE_DELAY]),
-    .hold_reg        (entry_reg[ALU_H +: MAX_WRITE_DELAY]),
-    .hold_mask       (entry_mask[ALU_H +: MAX_WRITE_DELAY]),
-    .hold_wait       (entry_wait[ALU_H +: MAX_WRITE_DELAY]),
+    .hold_valid      (entry_valid[ALU_H +: ALU_HOLDS]),
+    .hold_reg        (entry_reg[ALU_H +: ALU_HOLDS]),
+    .hold_mask       (entry_mask[ALU_H +: ALU_HOLDS]),
+    .hold_wait       (entry_wait[ALU_H +: ALU_HOLDS]),
     .hold_data       (alu_hold_word),
-    .hold_valid_next (entry_valid_next[ALU_H +: MAX_WRITE_DELAY]),
-    .hold_reg_next   (entry_reg_next[ALU_H +: MAX_WRITE_DELAY])
+    .hold_valid_next (entry_valid_next[ALU_H +: ALU_HOLDS]),
+    .hold_reg_next   (entry_reg_next[ALU_H +: ALU_HOLDS])
   );
 
-  cluster_write_hold u_sin_hold (
+  cluster_write_hold #(
+    .HOLDS (SIN_HOLDS)
+  ) u_sin_hold (
     .clk             (clk),
     .srst            (srst),
     .scan_en         (scan_en),
@@ -172,13 +178,13 @@ module cluster_write_stage
     .stage_mask      (sin_w_mask),
     .stage_wdelay    (sin_w_wdelay),
     .stage_data      (sin_w_word),
-    .hold_valid      (entry_valid[SIN_H +: MAX_WRITE_DELAY]),
-    .hold_reg        (entry_reg[SIN_H +: MAX_WRITE_DELAY]),
-    .hold_mask       (entry_mask[SIN_H +: MAX_WRITE_DELAY]),
-    .hold_wait       (entry_wait[SIN_H +: MAX_WRITE_DELAY]),
+    .hold_valid      (entry_valid[SIN_H +: SIN_HOLDS]),
+    .hold_reg        (entry_reg[SIN_H +: SIN_HOLDS]),
+    .hold_mask       (entry_mask[SIN_H +: SIN_HOLDS]),
+    .hold_wait       (entry_wait[SIN_H +: SIN_HOLDS]),
     .hold_data       (sin_hold_word),
-    .hold_valid_next (entry_valid_next[SIN_H +: MAX_WRITE_DELAY]),
-    .hold_reg_next   (entry_reg_next[SIN_H +: MAX_WRITE_DELAY])
+    .hold_valid_next (entry_valid_next[SIN_H +: SIN_HOLDS]),
+    .hold_reg_next   (entry_reg_next[SIN_H +: SIN_HOLDS])
   );
 
   // ---------------------------------------------------------------- stage entries
@@ -200,8 +206,8 @@ module cluster_write_stage
   assign entry_valid_next[SIN_W] = sin_valid;
   assign entry_reg_next[SIN_W]   = sin_reg;
 
-  assign entry_word[ALU_H +: MAX_WRITE_DELAY] = alu_hold_word;
-  assign entry_word[SIN_H +: MAX_WRITE_DELAY] = sin_hold_word;
+  assign entry_word[ALU_H +: ALU_HOLDS] = alu_hold_word;
+  assign entry_word[SIN_H +: SIN_HOLDS] = sin_hold_word;
 
   assign entry_valid[COPY_W]      = copy_valid;
   assign entry_reg[COPY_W]        = copy_reg;

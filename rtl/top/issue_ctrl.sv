@@ -68,9 +68,6 @@ module issue_ctrl
 
   localparam int SLOT_MAC  = 0;
   localparam int SLOT_COPY = 3;
-  localparam int WR_MAC    = 0;
-  localparam int WR_ALU    = 1;
-  localparam int WR_SIN    = 2;
   localparam logic [3:0] DRAIN_CYCLES = 4'd15;
 
   // ---------------------------------------------------------------- head decode
@@ -81,7 +78,8 @@ module issue_ctrl
   logic [1:0]                                            head_reads;
   logic [3:0]                                            head_reads_is;
   logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                head_write_reg;
-  logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]             head_write_delay;
+  logic [CLUSTERS-1:0][ALU_WDELAY_BITS-1:0]              head_alu_wdelay;
+  logic [CLUSTERS-1:0][WDELAY_BITS-1:0]                  head_sin_wdelay;
   logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]             head_write_at;
   logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             head_port_use;
   logic [CLUSTERS-1:0][1:0]                              head_copy_rel;
@@ -93,7 +91,6 @@ module issue_ctrl
   logic                                                  head_need_sin;
   logic                                                  head_need_sout;
   logic                                                  head_mac_used;
-  logic                                                  head_order_conflict;
   logic                                                  head_present;
 
   issue_decode u_decode (
@@ -119,7 +116,8 @@ module issue_ctrl
     .reads            (head_reads),
     .reads_is         (head_reads_is),
     .write_reg        (head_write_reg),
-    .write_delay      (head_write_delay),
+    .alu_wdelay       (head_alu_wdelay),
+    .sin_wdelay       (head_sin_wdelay),
     .write_at         (head_write_at),
     .port_use         (head_port_use),
     .copy_rel         (head_copy_rel),
@@ -130,8 +128,7 @@ module issue_ctrl
     .copy_port        (head_copy_port),
     .need_sin         (head_need_sin),
     .need_sout        (head_need_sout),
-    .mac_used         (head_mac_used),
-    .order_conflict   (head_order_conflict)
+    .mac_used         (head_mac_used)
   );
 
   assign head_present = |bundle_valid;
@@ -158,7 +155,8 @@ module issue_ctrl
   logic [1:0]                                            n_reads;
   logic [3:0]                                            n_reads_is;
   logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                n_write_reg;
-  logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]             n_write_delay;
+  logic [CLUSTERS-1:0][ALU_WDELAY_BITS-1:0]              n_alu_wdelay;
+  logic [CLUSTERS-1:0][WDELAY_BITS-1:0]                  n_sin_wdelay;
   logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]             n_write_at;
   logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             n_port_use;
   logic [CLUSTERS-1:0][1:0]                              n_copy_rel;
@@ -198,7 +196,8 @@ module issue_ctrl
   logic [3:0]                                            q_reads_is;
   logic [CLUSTERS-1:0][3:0]                              q_copy_reads_is;
   logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]                q_write_reg;
-  logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]             q_write_delay;
+  logic [CLUSTERS-1:0][ALU_WDELAY_BITS-1:0]              q_alu_wdelay;
+  logic [CLUSTERS-1:0][WDELAY_BITS-1:0]                  q_sin_wdelay;
   logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]             q_write_at;
   logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             q_port_use;
   logic [CLUSTERS-1:0][1:0]                              q_copy_rel;
@@ -411,7 +410,8 @@ module issue_ctrl
       n_reads         <= head_reads;
       n_reads_is      <= head_reads_is;
       n_write_reg     <= head_write_reg;
-      n_write_delay   <= head_write_delay;
+      n_alu_wdelay    <= head_alu_wdelay;
+      n_sin_wdelay    <= head_sin_wdelay;
       n_write_at      <= head_write_at;
       n_port_use      <= head_port_use;
       n_copy_rel      <= head_copy_rel;
@@ -478,7 +478,8 @@ module issue_ctrl
       q_reads_is     <= n_reads_is;
       q_copy_reads_is <= {CLUSTERS{n_reads_is}};
       q_write_reg    <= n_write_reg;
-      q_write_delay  <= n_write_delay;
+      q_alu_wdelay   <= n_alu_wdelay;
+      q_sin_wdelay   <= n_sin_wdelay;
       q_write_at     <= n_write_at;
       q_port_use     <= n_port_use;
       q_copy_rel     <= n_copy_rel;
@@ -663,12 +664,12 @@ module issue_ctrl
       cl_op_mac_src_b[c*(REG_BITS+1) +: REG_BITS+1]  = {q_src_remote[c][1], q_src_remote[c][1] ? 7'd0 : q_src_reg[c][1]};
       cl_op_mac_shift[c*SHIFT_BITS +: SHIFT_BITS]    = q_mac_shift[c*SHIFT_BITS +: SHIFT_BITS];
       cl_op_mac_mask[c*LANES +: LANES]               = q_mac_mask[c*LANES +: LANES];
-      cl_op_mac_wdelay[c*WDELAY_BITS +: WDELAY_BITS] = q_write_delay[c][WR_MAC];
+      cl_op_mac_wdelay[c*WDELAY_BITS +: WDELAY_BITS] = '0;
       cl_op_alu_src_b[c*(REG_BITS+1) +: REG_BITS+1]  = {q_src_remote[c][3], q_src_remote[c][3] ? 7'd0 : q_src_reg[c][3]};
       cl_op_alu_imm[c*IMM_BITS +: IMM_BITS]          = q_alu_imm[c*IMM_BITS +: IMM_BITS];
       cl_op_sin_dst[c*REG_BITS +: REG_BITS]          = q_sin_dst[c*REG_BITS +: REG_BITS];
       cl_op_sin_mask[c*LANES +: LANES]               = q_sin_mask[c*LANES +: LANES];
-      cl_op_sin_wdelay[c*WDELAY_BITS +: WDELAY_BITS] = q_write_delay[c][WR_SIN];
+      cl_op_sin_wdelay[c*WDELAY_BITS +: WDELAY_BITS] = q_sin_wdelay[c];
 
       if (cb_select[c]) begin
         cl_op_reads[c*2 +: 2]                          = 2'd0;
@@ -688,7 +689,7 @@ module issue_ctrl
         cl_op_alu_src_a[c*(REG_BITS+1) +: REG_BITS+1]  = {q_src_remote[c][2], q_src_remote[c][2] ? 7'd0 : q_src_reg[c][2]};
         cl_op_alu_sout[c]                              = q_alu_sout[c];
         cl_op_alu_mask[c*LANES +: LANES]               = q_alu_mask[c*LANES +: LANES];
-        cl_op_alu_wdelay[c*WDELAY_BITS +: WDELAY_BITS] = q_write_delay[c][WR_ALU];
+        cl_op_alu_wdelay[c*WDELAY_BITS +: WDELAY_BITS] = WDELAY_BITS'(q_alu_wdelay[c]);
         cl_op_sin_en[c]                                = q_sin_en[c];
       end
     end
@@ -704,9 +705,6 @@ module issue_ctrl
 
   select_copies : assert property (@(posedge clk) disable iff (!rst_n)
     cb_select == {CLUSTERS{cb_valid}});
-
-  write_order : assert property (@(posedge clk) disable iff (!rst_n)
-    !(bundle_pop && head_order_conflict));
 
   // A pending operand names exactly one source cluster, the one whose table
   // the copy bundle looks up for it.

@@ -27,7 +27,8 @@ module issue_decode
   output logic [1:0]                                           reads,
   output logic [3:0]                                           reads_is,
   output logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]               write_reg,
-  output logic [CLUSTERS-1:0][2:0][WDELAY_BITS-1:0]            write_delay,
+  output logic [CLUSTERS-1:0][ALU_WDELAY_BITS-1:0]             alu_wdelay,
+  output logic [CLUSTERS-1:0][WDELAY_BITS-1:0]                 sin_wdelay,
   output logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]            write_at,
   output logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]            port_use,
   output logic [CLUSTERS-1:0][1:0]                             copy_rel,
@@ -38,8 +39,7 @@ module issue_decode
   output logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]               copy_port,
   output logic                                                 need_sin,
   output logic                                                 need_sout,
-  output logic                                                 mac_used,
-  output logic                                                 order_conflict
+  output logic                                                 mac_used
 );
 
   // Write slots in bundle order: MAC, ALU, stream-in.
@@ -57,7 +57,6 @@ module issue_decode
 
   logic [CLUSTERS-1:0][OPERAND_SLOTS-1:0] src_used;
   logic [CLUSTERS-1:0]                    alu_active_c;
-  logic [CLUSTERS-1:0]                    conflict_c;
   logic [CLUSTERS-1:0][2:0][3:0]          write_offset;
   logic [CLUSTERS-1:0][2:0]               write_en;
   logic [CLUSTERS-1:0]                    copy_en;
@@ -159,6 +158,7 @@ module issue_decode
   // ---------------------------------------------------------------- write delays
   // A later slot in the same bank takes the first free cycle, and comes after an
   // earlier write of the same register so that the bundle order holds lane by lane.
+  // The last cycle tried is never blocked, so every slot finds one.
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       logic [3:0] alu_cycle;
@@ -177,23 +177,21 @@ module issue_decode
       same_reg_ms  = write_reg[c][WR_MAC] == write_reg[c][WR_SIN];
       same_reg_as  = write_reg[c][WR_ALU] == write_reg[c][WR_SIN];
 
-      write_delay[c][WR_MAC] = 2'd0;
-
-      write_delay[c][WR_ALU] = 2'(MAX_WRITE_DELAY);
+      alu_wdelay[c] = ALU_WDELAY_BITS'(MAX_ALU_DELAY);
       alu_set = 1'b0;
-      for (int d = 0; d <= MAX_WRITE_DELAY; d++) begin
+      for (int d = 0; d <= MAX_ALU_DELAY; d++) begin
         logic [3:0] cycle;
         logic       blocked;
         cycle   = BASE_LOCAL + 4'(d);
         blocked = same_bank_ma && ((cycle == BASE_MAC) || (same_reg_ma && (cycle < BASE_MAC)));
         if (!blocked && !alu_set) begin
-          write_delay[c][WR_ALU] = 2'(d);
+          alu_wdelay[c] = ALU_WDELAY_BITS'(d);
           alu_set = 1'b1;
         end
       end
-      alu_cycle = BASE_LOCAL + {2'b0, write_delay[c][WR_ALU]};
+      alu_cycle = BASE_LOCAL + 4'(alu_wdelay[c]);
 
-      write_delay[c][WR_SIN] = 2'(MAX_WRITE_DELAY);
+      sin_wdelay[c] = 2'(MAX_WRITE_DELAY);
       sin_set = 1'b0;
       for (int d = 0; d <= MAX_WRITE_DELAY; d++) begin
         logic [3:0] cycle;
@@ -202,16 +200,14 @@ module issue_decode
         blocked = (same_bank_ms && ((cycle == BASE_MAC) || (same_reg_ms && (cycle < BASE_MAC)))) ||
                   (same_bank_as && ((cycle == alu_cycle) || (same_reg_as && (cycle < alu_cycle))));
         if (!blocked && !sin_set) begin
-          write_delay[c][WR_SIN] = 2'(d);
+          sin_wdelay[c] = 2'(d);
           sin_set = 1'b1;
         end
       end
 
-      conflict_c[c] = (write_en[c][WR_ALU] && !alu_set) || (write_en[c][WR_SIN] && !sin_set);
-
       write_offset[c][WR_MAC] = BASE_MAC;
-      write_offset[c][WR_ALU] = BASE_LOCAL + {2'b0, write_delay[c][WR_ALU]};
-      write_offset[c][WR_SIN] = BASE_LOCAL + {2'b0, write_delay[c][WR_SIN]};
+      write_offset[c][WR_ALU] = BASE_LOCAL + 4'(alu_wdelay[c]);
+      write_offset[c][WR_SIN] = BASE_LOCAL + {2'b0, sin_wdelay[c]};
     end
   end
 
@@ -314,7 +310,5 @@ module issue_decode
       mac_used  = mac_used || (bundle_valid[c] && (mac_op != MAC_NOP) && (mac_op != 3'd7));
     end
   end
-
-  assign order_conflict = |conflict_c;
 
 endmodule

@@ -49,8 +49,22 @@ module reservation
 );
 
   // Table slots per cluster: MAC, ALU and stream-in writes, copy receive.
+  localparam int SLOT_MAC  = 0;
+  localparam int SLOT_ALU  = 1;
   localparam int SLOT_COPY = 3;
   localparam int MAC_EXTRA = (MAC_LANES == 4) ? 1 : 0;
+
+  // latest landing cycle after issue of each local write slot
+  localparam int LAST_MAC_AT = 6 + MAC_EXTRA + 3;
+  localparam int LAST_ALU_AT = 6 + MAX_ALU_DELAY + 3;
+
+  function automatic int last_at(input int slot);
+    case (slot)
+      SLOT_MAC: last_at = LAST_MAC_AT;
+      SLOT_ALU: last_at = LAST_ALU_AT;
+      default:  last_at = LAST_WRITE_AT;
+    endcase
+  endfunction
 
   logic [CLUSTERS-1:0][3:0][13:7]   port;
   logic [CLUSTERS-1:0][11:0]        switch_valid;
@@ -208,49 +222,73 @@ module reservation
     end
   end
 
-  // ---------------------------------------------------------------- table registers
-  // A local write lands at most LAST_WRITE_AT cycles after issue, so the write
-  // slots keep fewer cycles than copy receive.
-  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT-1:6]               write_tab_valid;
-  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT-1:6][REG_BITS-1:0] write_tab_reg;
-  logic [CLUSTERS-1:0][13:6]                                 copy_tab_valid;
-  logic [CLUSTERS-1:0][13:6][REG_BITS-1:0]                   copy_tab_reg;
+  // ---------------------------------------------------------------- write slot tables
+  // A write slot keeps only the cycles before its own latest landing, and the
+  // cycles above read as empty.
+  for (genvar k = 0; k < SLOT_COPY; k++) begin : g_write_tab
+    localparam int LAST = last_at(k) - 1;
 
-  always_comb begin
-    tab_valid = '0;
-    tab_reg   = '0;
-    for (int c = 0; c < CLUSTERS; c++) begin
-      for (int k = 0; k < SLOT_COPY; k++) begin
-        tab_valid[c][k][LAST_WRITE_AT-1:6] = write_tab_valid[c][k];
-        tab_reg[c][k][LAST_WRITE_AT-1:6]   = write_tab_reg[c][k];
+    logic [CLUSTERS-1:0][LAST:6]               slot_valid;
+    logic [CLUSTERS-1:0][LAST:6][REG_BITS-1:0] slot_reg;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid <= '0;
+      end else if (clear) begin
+        slot_valid <= '0;
+      end else begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          for (int p = 6; p <= LAST; p++) begin
+            slot_valid[c][p] <= issue_bundle ? go_tab_valid[c][k][p] : tab_valid[c][k][p+1];
+          end
+        end
       end
-      tab_valid[c][SLOT_COPY] = copy_tab_valid[c];
-      tab_reg[c][SLOT_COPY]   = copy_tab_reg[c];
     end
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int p = 6; p <= LAST; p++) begin
+          if (issue_bundle) begin
+            slot_reg[c][p] <= go_tab_reg[c][k][p];
+          end else begin
+            slot_reg[c][p] <= tab_reg[c][k][p+1];
+          end
+        end
+      end
+    end
+
+    for (genvar c = 0; c < CLUSTERS; c++) begin : g_view
+      assign tab_valid[c][k][LAST:6]    = slot_valid[c];
+      assign tab_reg[c][k][LAST:6]      = slot_reg[c];
+      assign tab_valid[c][k][13:LAST+1] = '0;
+      assign tab_reg[c][k][13:LAST+1]   = '0;
+    end
+  end
+
+  // ---------------------------------------------------------------- copy table and counters
+  logic [CLUSTERS-1:0][13:6]               copy_tab_valid;
+  logic [CLUSTERS-1:0][13:6][REG_BITS-1:0] copy_tab_reg;
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_copy_view
+    assign tab_valid[c][SLOT_COPY] = copy_tab_valid[c];
+    assign tab_reg[c][SLOT_COPY]   = copy_tab_reg[c];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_tab_valid <= '0;
-      copy_tab_valid  <= '0;
-      port            <= '0;
-      switch_valid    <= '0;
-      send_count      <= '0;
-      mac_count       <= '0;
+      copy_tab_valid <= '0;
+      port           <= '0;
+      switch_valid   <= '0;
+      send_count     <= '0;
+      mac_count      <= '0;
     end else if (clear) begin
-      write_tab_valid <= '0;
-      copy_tab_valid  <= '0;
-      port            <= '0;
-      switch_valid    <= '0;
-      send_count      <= '0;
-      mac_count       <= '0;
+      copy_tab_valid <= '0;
+      port           <= '0;
+      switch_valid   <= '0;
+      send_count     <= '0;
+      mac_count      <= '0;
     end else begin
       for (int c = 0; c < CLUSTERS; c++) begin
-        for (int k = 0; k < SLOT_COPY; k++) begin
-          for (int p = 6; p < LAST_WRITE_AT; p++) begin
-            write_tab_valid[c][k][p] <= issue_bundle ? go_tab_valid[c][k][p] : tab_valid[c][k][p+1];
-          end
-        end
         for (int p = 6; p <= 13; p++) begin
           copy_tab_valid[c][p] <= issue_bundle ? go_tab_valid[c][SLOT_COPY][p] :
                                   ((p < 13) ? tab_valid[c][SLOT_COPY][p+1] : 1'b0);
@@ -278,15 +316,6 @@ module reservation
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      for (int k = 0; k < SLOT_COPY; k++) begin
-        for (int p = 6; p < LAST_WRITE_AT; p++) begin
-          if (issue_bundle) begin
-            write_tab_reg[c][k][p] <= go_tab_reg[c][k][p];
-          end else begin
-            write_tab_reg[c][k][p] <= tab_reg[c][k][p+1];
-          end
-        end
-      end
       for (int p = 6; p <= 13; p++) begin
         if (issue_bundle) begin
           copy_tab_reg[c][p] <= go_tab_reg[c][SLOT_COPY][p];
