@@ -39,14 +39,8 @@ global_route -start_incremental
 # At the levels that set a reach (the top), such a port gets a buffer at its
 # pin here, and more along the way to a far load, and its nets are routed
 # again with the rest.
-#
-# A chain runs towards the port's farthest load, so a port whose loads lie
-# in several directions still ends in a long net: in V33 the last scan_en
-# buffer drove three loads 90 to 225 um apart at 327 ps against 320. Such
-# nets are split by a design repair behind the chains.
 if {$port_buffer_reach ne ""} {
   buffer_far_ports $port_buffer_reach $port_buffer_cell $port_buffer_span
-  repair_design
 }
 
 # Each block's clock pin is balanced again on the routed wires: the tree's

@@ -340,6 +340,35 @@ proc block_register_mean {report clock} {
 # buffers stand on the straight line towards it, at most span apart, since a
 # wire of 214 um reached 0.54 ns of slew from any driver (S-V8 partial run).
 # Returns the number of buffers.
+# The last buffer of a port chain drives every load of the port. A load
+# that lies nearer another buffer of the chain moves to that buffer's net,
+# so that a port whose loads lie in several directions ends in no long net:
+# in V33 the last scan_en buffer drove loads 90 to 225 um apart at 327 ps
+# against the 320 ps limit.
+proc nearest_chain_loads {chain last} {
+  set last_net [[$last findITerm Y] getNet]
+  foreach iterm [$last_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    set best $last
+    set best_distance ""
+    foreach buffer $chain {
+      lassign [[$buffer findITerm Y] getAvgXY] found x y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best ne $last} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+    }
+  }
+}
+
 proc buffer_far_ports {reach cell span} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -382,6 +411,7 @@ proc buffer_far_ports {reach cell span} {
     unset_dont_touch $sta_net
     set buffer [insert_buffer -buffer_cell $cell -net $sta_net -location [list [microns $x] [microns $y]] \
       -buffer_name port_input -net_name port_input]
+    set chain [list [$block findInst [get_full_name $buffer]]]
     set_dont_touch [get_nets [$net getName]]
     incr count
     set steps [expr {int(ceil(double($farthest) / [dbu $span])) - 1}]
@@ -392,8 +422,10 @@ proc buffer_far_ports {reach cell span} {
       set driven [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
       set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$driven getName]] \
         -location [list [microns $step_x] [microns $step_y]] -buffer_name port_input -net_name port_input]
+      lappend chain [$block findInst [get_full_name $buffer]]
       incr count
     }
+    nearest_chain_loads $chain [$block findInst [get_full_name $buffer]]
     puts [format "port buffer: %s, nearest load %.1f um and farthest %.1f um away, %d buffers" \
       [$bterm getName] [microns $nearest] [microns $farthest] [expr {$steps + 1}]]
   }
