@@ -16,8 +16,10 @@ The architecture was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Every finding
 below was shown with its failing case and is fixed in the specification. Rows
 DR-1 to DR-13 are the findings of that review. Rows SR-1 to SR-4 come from the
-second review, of the refinements made while the specification was written, and
-row RT-1 was found while the RTL was written.
+second review, of the refinements made while the specification was written,
+row RT-1 was found while the RTL was written, and rows MR-1 to MR-9 come from
+the review of the change to eight MAC lanes, which worked cases through the
+specification alone.
 
 A testbench run is named by its plusargs (+test=NAME), a check of the project's
 own by its make target, and a layout run by its number in the run table. The
@@ -108,10 +110,12 @@ SR-1    A copy waiting in its send register is          serious    Q keeps the s
         overwritten when the same cluster issues its               table and holds a bundle whose copy would load  back-to-back copies from one cluster into a
         next copy, while the scoreboard still expects              a send register that still holds a waiting      busy destination.
         the first.                                                 copy.
-SR-2    Two slots of one bundle write the same bank     serious    The later slots wait 1 to 3 cycles in holding   +test=banks: two and three writes of one        passes at ``MAC_LANES`` = 8
-        (MAC to r4, stream-in to r8), which needs two              registers. Q sends the delays with the bundle,  bundle to one bank, one register written by     (banks), and on 0f2089b at 4;
-        writes on one port in W.                                   reserves the ports and holds while they are     two and three slots. Model self-test for the    model self-test passes
-                                                                   taken. Same-register lanes follow MAC, ALU,     lane order.
+SR-2    Two slots of one bundle write the same bank     serious    The later slots wait in holding registers: the  +test=banks: two and three writes of one        passes at ``MAC_LANES`` = 8
+        (MAC to r4, stream-in to r8), which needs two              ALU slot 1 cycle and the stream-in slot 1 or 2  bundle to one bank, one register written by     (banks), and on 0f2089b at 4;
+        writes on one port in W.                                   (1 to 2 and 1 to 3 at ``MAC_LANES`` = 4). Q     two and three slots. Model self-test for the    model self-test passes
+                                                                   sends the delays with the bundle, reserves the  lane order.
+                                                                   ports and holds while they are taken.
+                                                                   Same-register lanes follow MAC, ALU,
                                                                    stream-in.
 SR-3    Clusters with different read counts in one      serious    K is the largest read count over the four       +test=banks: bundles of 1 to 4 read cycles      passes on 0f2089b (banks)
         bundle produce their stream-out quarters in                clusters, sent with the bundle, and every       with exact beat spacing, clusters with
@@ -122,9 +126,56 @@ SR-4    A partly valid transfer (``op_valid`` = 0101):  moderate   A cycle with 
         empty clusters take a later slot and the                   is an empty slot, and the four slots are        offered while stalled. +test=random against
         clusters leave lockstep.                                   stored together.                                the model.
 RT-1    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    Write delays 0 to 3, with holding registers     +test=banks: one register written by three      passes at 8 and at 4 (banks);
-        and stream-in slots write one register needs a             for delays 1, 2 and 3 on each slot. The design  slots, at ``MAC_LANES`` = 8 and at 4. Model     model self-test passes
-        fourth write cycle (W+1, W+2, W+3), because                now runs at ``MAC_LANES`` = 8, where the three  self-test: the writes land at W+1, W+2 and W+3
-        the product lands at W+1 and each later slot               writes land at W, W+1 and W+2 and delay 3 is    at 4.
-        lands after it. Delays of at most 2 never                  not used.
+        and stream-in slots write one register needs a             for delays 1, 2 and 3. The design now runs at   slots, at ``MAC_LANES`` = 8 and at 4. Model     model self-test passes
+        fourth write cycle (W+1, W+2, W+3), because                ``MAC_LANES`` = 8, where the three writes land  self-test: the writes land at W+1, W+2 and W+3
+        the product lands at W+1 and each later slot               at W, W+1 and W+2, and the holding registers    at 4.
+        lands after it. Delays of at most 2 never                  follow the lane count (MR-6).
         place it, so Q holds it for ever.
+MR-1    A product at the distance of 2: the hold rule   serious    The hold rule and the bypass text name the      +test=hazards: distance sweep 1 to 8 for        passes at 8 on 8391fe5
+        held a consumer whose source is still in X2 at             late take-over: a value still in X1 or X2 in    product and read-out, with exact beat spacing.  (hazards)
+        its R stage, while the distance table issues               the read cycle is taken from the ALU result or
+        it at 2 with the product taken later, so two               the product register one cycle later.
+        readings of the specification give different
+        hardware.
+MR-2    A product read at the distance of 2 behind a    serious    The late take-over is marked lane by lane by    +test=hazards segment 1: newer stream-in and    passes at 8 on 8391fe5 and at
+        newer stream-in write of its register (MUL r5              the bypass's newest-first choice, so it never   ALU writes, masked writes in the product's      4 (hazards)
+        at t, SIN r5 at t+1, ADD r6 <- r5 + r7 at t+2)             replaces a newer value or a lane outside the    bundle, masked products. A late take-over that
+        takes the product in every lane if the late                producer's mask.                                ignores age or masks fails it.
+        take-over ignores age and masks, and so do
+        masked writes of r5 in the product's own
+        bundle and a product with a mask of its own.
+MR-3    A consumer of 2 to 4 read cycles at the         serious    The late value is taken one cycle after the     +test=hazards segment 1: 26 cases of ALU and    passes at 8 on 8391fe5 and at
+        distance of 2 behind two back-to-back products             read cycle that reads the register, whatever    MAC consumers of 2 to 4 read cycles. Taking     4 (hazards)
+        (MUL r5 at t, MUL r9 at t+1, ADD r6 <- r5 +                the consumer's X1 cycle.                        the value at X1 fails it.
+        r13 at t+2, r5 and r13 in one bank) takes r9's
+        product if the value is taken at its X1.
+MR-4    A bad-parity row overwritten by a product and   minor      Lanes taken by the late take-over are not       +test=parity segments 9 and 10: reads at        passes at 8 on 8391fe5 and at
+        read at the distance of 2 sets the parity                  parity-checked.                                 distance 2, 3 and 14 leave the status clear,    4 (parity)
+        status, although program order never reads the                                                             and a lane outside the product's mask sets it.
+        bad value.
+MR-5    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    None at four lanes, which the design does not   +test=copies segments 1 to 4: the bundle with   passes at 8 on 8391fe5; at 4
+        and stream-in slots write one register of a     at 4       use, and the fault is stated in the             copies to other banks, to the same bank, and    segment 3 is held for ever
+        cluster (W+1 to W+3 on its bank) and that                  specification. At eight lanes the own writes    with the own slots writing one register.        (known fault)
+        sends three copies into that bank needs a wait             end at W+2 and the copies take waits 1 to 3.
+        of 4 and is held for ever.                                 Copies follow the own writes of the same
+                                                                   register only.
+MR-6    At eight lanes no bundle needs a write delay    minor      The holding registers follow the lane count:    Synthesis: the cluster's flops fall from 6,133  passes at 8 on 8391fe5 (all
+        of 3, and the ALU write waits only for the MAC             the ALU slot keeps one (two at 4) and the       to 5,660 and the top's from 11,826 to 11,306.   eleven runs); the assertion
+        write, so the third holding register of both               stream-in slot two (three at 4), and the        +test=banks and all other runs. A top that      fails on a longer delay
+        delayed slots and the second of the ALU slot,              reservation table keeps each slot's positions   sends a longer delay fails the assertion.
+        with their bypass entries, were never loaded.              only up to its latest landing. The cluster
+                                                                   asserts each slot's largest delay at its
+                                                                   ports.
+MR-7    The issue path's budget added up to 950 ps:     minor      The top keeps 750 ps of the 900 ps.             make flat-timing across the hierarchy, every    passes: func +12.67 ps at SS,
+        the text kept 800 ps at the top beside the                                                                 mode and corner, on R26 and V37.                +8.24 ps at FF
+        cluster's 150 ps share, against the 900 ps of
+        the budget table.
+MR-8    The level table's first-synthesis count         minor      The text says that the first synthesis ran at   runs/mac-lanes.rst: first synthesis at both     text corrected
+        (39,672 at eight lanes) and the text, which                both values and that four lanes were chosen     values (commit 7e3f9df).
+        said that the first synthesis set four lanes,              after it.
+        disagreed.
+MR-9    At eight lanes the frozen outline (a 13,355     serious    The outline is derived again from the measured  make layout-check on R26 and V36: utilization,  passes: 53.9%, 1.200, channels
+        um2 cluster core, from R18 at four lanes)                  areas of R26 and V36: a cluster core of 211.8   outline ratio and channels.                     5.96 um
+        would hold the cluster at about 60%                        x 64.3 um and a die of 275.0 x 329.9 um.
+        utilization, against 54%.
 ======  ==============================================  =========  ==============================================  ==============================================  ==============================

@@ -561,8 +561,25 @@ Channels                           3 between clusters                           
 Block die                          width to height 1:1.200 around the column        273.2 x 327.8 um
 =================================  ===============================================  ===============
 
+The change to eight MAC lanes and the holding registers that follow the lane
+count changed the cluster after the freeze, and the outline was derived again
+from the measured areas of runs R26 (cluster) and V36 (top), which place
+commit 8391fe5. They are listed below and are the outline in force.
+
+=================================  ===============================================  ===============
+Quantity                           Arithmetic                                       Value
+=================================  ===============================================  ===============
+Cluster cell area at placement     37,445 cells synthesized, placed with buffers    6,124 um2
+Cluster macro area                 12 x 6.08 x 16.8 um                              1,226 um2
+Cluster core                       (6,124 + 1,226) / 0.54                           13,613 um2
+Cluster core w x h                 height 238 rows of 0.27 um                       211.8 x 64.3 um
+Top north strip                    148 rows, for the issue control and its checks   40 um
+Channels                           3 between clusters                               5.96 um each
+Block die                          width to height 1:1.200 around the column        275.0 x 329.9 um
+=================================  ===============================================  ===============
+
 The cluster core comes from its placed cell area at 54% utilization, which
-the floorplan check reads back (54.0% in R18). The north strip is twice the
+the floorplan check reads back (54.0% in R18, 53.9% in R26). The north strip is twice the
 planned 20 um: at 20 um the issue control's registers spread down the side
 strips beside the clusters they drive and its hazard paths ran 600 to
 1,100 um (runs V1 to V5). The block keeps its 1:1.2 ratio by wider side
@@ -640,12 +657,14 @@ Test
 
 Every flop except the TAP's is a scan flop on a chain ordered by placement.
 Chains hold at most 600 flops, and at each level the longest is within 5% of the
-shortest. The chain counts are derived from the flop counts. A cluster holds
-about 6,150 flops (the synthesis of the RTL with write delays up to 3) and has
-11 chains (``CLUSTER_CHAINS``), which hold up to 6,600 flops at 600 a chain, or
-about 560 flops each. The top holds about 11,800 flops of its own on 21 chains,
-which hold up to 12,600, or about 563 flops each. The top therefore has 65 scan
-ports: port j = 11k + i carries cluster k chain i (j = 0 to 43), and ports 44 to
+shortest. The chain counts were derived from the flop counts before the
+holding registers followed the lane count, when a cluster held about 6,150
+flops and the top about 11,800 of its own. A cluster has 11 chains
+(``CLUSTER_CHAINS``), which hold up to 6,600 flops at 600 a chain, and the top
+21, which hold up to 12,600. At eight lanes the cluster's 5,660 flops stand on
+chains of 514 and 515 (R26) and the top's on chains of 534 and 535 (V36), so
+both levels keep one chain more than the 600-flop limit needs (10 and 19) and
+the scan ports stay as they are. The top therefore has 65 scan ports: port j = 11k + i carries cluster k chain i (j = 0 to 43), and ports 44 to
 64 carry the top's own chains.
 
 A lockup latch stands wherever a chain passes between ``clk`` and ``ring_clk``, and

@@ -154,6 +154,39 @@ V29     vexec    commit 4f89dd9, R22  global     -23.5    -27.3     +6.0        
 V29     vexec    commit 4f89dd9, R22  ECO        +6.1     0.0       +8.4        --        0     271.0 x 325.6 (0.783)
 V30     vexec    commit 4f89dd9, R22  ECO        +27.9    0.0       +6.0        --        0     271.0 x 325.6 (0.781)
 V32     vexec    commit 4f89dd9, R22  ECO        +27.9    0.0       +6.0        --        0     271.0 x 325.6 (0.781)
+R24     cluster  commit feb881f       placement  +53.5    0.0       -0.3        0         --    219.9 x 67.0 (0.539)
+R24     cluster  commit feb881f       tree       +0.6     0.0       +6.3        --        --    219.9 x 67.0 (0.552)
+R24     cluster  commit feb881f       global     +1.0     0.0       +2.0        52        --    219.9 x 67.0 (0.558)
+R24     cluster  commit feb881f       routing    -3.3     -3.3      +5.9        --        0     219.9 x 67.0 (0.558)
+R24     cluster  commit feb881f       ECO        +2.5     0.0       +8.9        --        0     219.9 x 67.0 (0.561)
+V33     vexec    commit feb881f, R24  placement  -556.6   -3329.0   +2.9        0         --    281.8 x 338.6 (0.762)
+V33     vexec    commit feb881f, R24  tree       -57.7    -426.7    +1.9        --        --    281.8 x 338.6 (0.769)
+V33     vexec    commit feb881f, R24  global     +8.4     0.0       +8.3        30        --    281.8 x 338.6 (0.780)
+V33     vexec    commit feb881f, R24  routing    +1.4     0.0       +6.8        --        0     281.8 x 338.6 (0.780)
+V33     vexec    commit feb881f, R24  ECO        +5.7     0.0       +8.5        --        0     281.8 x 338.6 (0.781)
+V34     vexec    commit feb881f, R24  ECO        +4.8     0.0       +8.5        --        0     281.8 x 338.6 (0.781)
+R25     cluster  commit 36d0516       placement  +39.5    0.0       -3.1        0         --    215.0 x 65.6 (0.537)
+R25     cluster  commit 36d0516       tree       +0.4     0.0       +6.4        --        --    215.0 x 65.6 (0.551)
+R25     cluster  commit 36d0516       global     +0.6     0.0       +6.0        70        --    215.0 x 65.6 (0.556)
+R25     cluster  commit 36d0516       routing    +0.1     0.0       +3.9        --        0     215.0 x 65.6 (0.556)
+R25     cluster  commit 36d0516       ECO        +5.5     0.0       +9.0        --        0     215.0 x 65.6 (0.559)
+V35     vexec    commit 36d0516, R25  placement  -443.1   -2753.9   +3.0        0         --    277.3 x 333.2 (0.752)
+V35     vexec    commit 36d0516, R25  tree       +27.4    0.0       +6.7        --        --    277.3 x 333.2 (0.760)
+V35     vexec    commit 36d0516, R25  global     +3.3     0.0       +7.8        76        --    277.3 x 333.2 (0.767)
+V35     vexec    commit 36d0516, R25  routing    -22.0    -1150.8   +8.8        --        0     277.3 x 333.2 (0.767)
+V35     vexec    commit 36d0516, R25  ECO        +3.8     0.0       +10.5       --        0     277.3 x 333.2 (0.769)
+R26     cluster  commit 8391fe5       placement  +50.2    0.0       -0.3        0         --    211.8 x 64.3 (0.539)
+R26     cluster  commit 8391fe5       tree       -0.3     -0.8      +4.3        --        --    211.8 x 64.3 (0.553)
+R26     cluster  commit 8391fe5       global     +0.3     0.0       +4.1        86        --    211.8 x 64.3 (0.558)
+R26     cluster  commit 8391fe5       routing    +0.3     0.0       +6.2        --        0     211.8 x 64.3 (0.558)
+R26     cluster  commit 8391fe5       ECO        +0.3     0.0       +6.8        --        0     211.8 x 64.3 (0.561)
+V36     vexec    commit 8391fe5, R26  placement  -260.9   -4850.9   +2.3        0         --    272.8 x 327.8 (0.754)
+V36     vexec    commit 8391fe5, R26  tree       -63.8    -727.8    +7.0        --        --    272.8 x 327.8 (0.763)
+V36     vexec    commit 8391fe5, R26  global     +42.9    0.0       +7.1        58        --    272.8 x 327.8 (0.772)
+V36     vexec    commit 8391fe5, R26  routing    +44.7    0.0       +6.2        --        0     272.8 x 327.8 (0.772)
+V36     vexec    commit 8391fe5, R26  ECO        -45.2    -123.9    +8.2        --        0     272.8 x 327.8 (0.775)
+V37     vexec    commit 8391fe5, R26  ECO        +44.5    0.0       +8.2        --        0     272.8 x 327.8 (0.774)
+V38     vexec    commit feb881f, R24  ECO        +6.1     0.0       +8.5        --        0     281.8 x 338.6 (0.781)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -301,6 +334,25 @@ V26's, V30 and V32 share V28's routing, and V31 (the committed flow of
 commit bd4959c from the netlist, not listed) gave V28's routing and V30's
 ECO again, byte for byte.
 
+R24 to V38 follow the change to eight MAC lanes (runs/mac-lanes.rst). R24
+and V33 lay out commit feb881f, whose cluster is 40,821 cells at
+synthesis; the floorplan sizes the cluster core from it (219.9 x 67.0 um)
+and the top's outline follows. V33's ECO left three pins over the slew
+limit on the scan_en port chain, whose last buffer drove loads in three
+directions. V34 is V33's ECO again with a design repair behind the port
+buffers, which cleared them. R25 and V35 lay out commit 36d0516, in which
+the third holding register of each delayed slot is gone at eight lanes,
+and R26 to V37 commit 8391fe5, in which the ALU slot keeps one. The design
+repair of V34 also buffered V36's issue nets to u_cluster3 with weak
+buffers in series and took the ECO from +44.7 ps to -45.2 ps, so it was
+replaced by moving each load of a port chain to its nearest chain buffer
+(commit b859048). V37, the final top, is V36's routed database taken
+through the ECO of that flow by the stage's own command line with the
+settings that make passes to it. A whole run of the flow from the netlist
+was not made after that commit.
+V38 is V33's routing through the same ECO, which also leaves no pin over
+the slew limit. R26 is the final cluster.
+
 2. Records
 ==========
 
@@ -315,4 +367,5 @@ The runs that decided something have their own records:
 - vexec-closure.rst: issue control at placement, clock tree and routing of the top (V11 to V13).
 - vexec-routed.rst: routing and ECO of the top on the eleven-port views (V14, V15).
 - vexec-clock-balance.rst: entry latches in the RTL, the clusters' clock pins, the TAP region and port buffers (V26 to V32).
+- mac-lanes.rst: the MAC lane count, eight lanes and the holding registers that follow it (R24 to V38).
 - signoff-first.rst, signoff-second.rst and signoff-third.rst: the sign-off runs of both levels.
