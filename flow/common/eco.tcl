@@ -107,6 +107,43 @@ repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves -skip_placing_
 repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
   -skip_cell_moves -skip_placing_again
 
+# The repair leaves a path whose hold buffers hold its setup below the
+# margin, because any move there costs more area than it gains: in R26 the
+# north inputs kept 0.3 ps in the flow and missed by 0.4 ps at sign-off.
+# Such hold buffers take the next faster threshold voltage, one flavor at a
+# time, while the path's endpoint keeps the hold margin at the fast corner.
+set flavor_order {R L SL}
+set swaps 0
+foreach round {1 2} {
+  set ends [find_timing_paths -path_delay max -scenes ss -slack_max $eco_setup_margin_ps \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    foreach point [get_property $end points] {
+      set inst [get_property [get_property $point pin] instance]
+      if {$inst eq "" || ![string match hold* [get_full_name $inst]]} {
+        continue
+      }
+      set master [get_property [get_property $inst liberty_cell] name]
+      if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L|SL)$} $master all stem flavor]} {
+        continue
+      }
+      set next [expr {[lsearch $flavor_order $flavor] + 1}]
+      if {$next >= [llength $flavor_order]} {
+        continue
+      }
+      replace_cell $inst [get_lib_cells */$stem[lindex $flavor_order $next]]
+      set hold [get_property [find_timing_paths -to $endpoint -path_delay min -scenes ff] slack]
+      if {$hold < $hold_margin_ps} {
+        replace_cell $inst [get_lib_cells */$master]
+      } else {
+        incr swaps
+      }
+    }
+  }
+}
+puts "eco: $swaps hold buffers on setup misses given a faster threshold voltage"
+
 # The routed cells are locked while the new and resized ones are legalized,
 # so that only those move.
 set locked {}
