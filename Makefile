@@ -8,6 +8,15 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 .DEFAULT_GOAL := help
 
+# ---------------------------------------------------------------- content stamps
+# Rules depend on a sha256 stamp of each source, never on its date, because a
+# new checkout dates every file anew while build/ is kept. The stamps are
+# brought up to date while make reads its rules, so that make -n sees them too.
+# A stamp is written again only when the sum differs, and a new one is dated
+# 1970 so that outputs which exist are kept.
+STAMP_DIR := build/stamps
+stamps     = $(shell sh scripts/stamp.sh $(STAMP_DIR) $(1))
+
 include tools/tools.mk
 -include flow/layout.mk
 
@@ -37,7 +46,7 @@ build:
 MACRO_VIEWS := build/kit/fakeregfile_32x46.lib build/kit/fakeregfile_64x64.lib
 .PHONY: macro-views macro-views-bad
 macro-views: $(MACRO_VIEWS)
-build/kit/%.lib: scripts/macro_power_view.py | build
+build/kit/%.lib: $(call stamps,scripts/macro_power_view.py) | build
 	mkdir -p build/kit
 	python3 scripts/macro_power_view.py $(LIB_DIR)/$*.lib -o $@
 # The copy must fail on a view whose power group is left open.
@@ -50,8 +59,8 @@ macro-views-bad: | build
 synth-cluster: build/synth/cluster/cluster.v
 synth-vexec: build/synth/vexec/vexec.v
 
-build/synth/cluster/cluster.v: $(RTL_COMMON) $(RTL_CLUSTER) constraints/cluster.sdc constraints/cluster_func.sdc \
-                               $(SYNTH_SCRIPT) tools/tools.mk | build
+build/synth/cluster/cluster.v: $(call stamps,$(RTL_COMMON) $(RTL_CLUSTER) constraints/cluster.sdc \
+                               constraints/cluster_func.sdc $(SYNTH_SCRIPT) tools/tools.mk) | build
 	rm -rf build/synth/cluster && mkdir -p build/synth/cluster
 	$(SYNTH_CMD) cluster build/synth/cluster 2> build/synth/cluster/synth.log
 	cat build/synth/cluster/cells.txt
@@ -59,8 +68,8 @@ build/synth/cluster/cluster.v: $(RTL_COMMON) $(RTL_CLUSTER) constraints/cluster.
 # The cluster's slow view is read where it exists, else the cluster stays a
 # black box. It is no prerequisite, so the top never starts a cluster layout.
 CLUSTER_VIEW  = $(wildcard build/layout/cluster/cluster_ss.lib)
-build/synth/vexec/vexec.v: $(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP) constraints/vexec.sdc constraints/vexec_func.sdc \
-                           $(SYNTH_SCRIPT) tools/tools.mk | build
+build/synth/vexec/vexec.v: $(call stamps,$(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP) constraints/vexec.sdc \
+                           constraints/vexec_func.sdc $(SYNTH_SCRIPT) tools/tools.mk) | build
 	rm -rf build/synth/vexec && mkdir -p build/synth/vexec
 	CLUSTER_LIB="$(CLUSTER_VIEW)" $(SYNTH_CMD) vexec build/synth/vexec 2> build/synth/vexec/synth.log
 	cat build/synth/vexec/cells.txt
@@ -83,7 +92,7 @@ lint: | build
 # every flavor at run time, so that no file of the kit is kept here.
 KIT_MODELS   := build/cells/asap7_models.v
 
-$(KIT_MODELS): scripts/kit_models.py | build
+$(KIT_MODELS): $(call stamps,scripts/kit_models.py) | build
 	python3 scripts/kit_models.py --kit $(PLATFORM_DIR)/verilog/stdcell -o $@
 
 # ---------------------------------------------------------------- testbench

@@ -81,20 +81,20 @@ layout-cluster-abstract: $(CLUSTER_DIR)/cluster.lef $(CLUSTER_DIR)/cluster_ss.li
 layout-cluster-gds: $(CLUSTER_DIR)/cluster.gds
 layout-cluster-picture: $(CLUSTER_DIR)/cluster.png
 
-$(CLUSTER_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_cluster) $(LAYOUT_SDC_cluster) $(LAYOUT_COMMON) \
-    flow/cluster/settings.tcl flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl
+$(CLUSTER_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_cluster) $(call stamps,$(LAYOUT_SDC_cluster) $(LAYOUT_COMMON) \
+    flow/cluster/settings.tcl flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/pdn.tcl)
 	$(call layout_run,cluster,floorplan.tcl,1_floorplan)
 
-$(CLUSTER_DIR)/2_place.odb: $(CLUSTER_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
+$(CLUSTER_DIR)/2_place.odb: $(CLUSTER_DIR)/1_floorplan.odb $(call stamps,$(LAYOUT_PLACE))
 	$(call layout_run,cluster,../common/place.tcl,2_place,1_floorplan)
 
-$(CLUSTER_DIR)/3_cts.odb: $(CLUSTER_DIR)/2_place.odb flow/common/cts.tcl
+$(CLUSTER_DIR)/3_cts.odb: $(CLUSTER_DIR)/2_place.odb $(call stamps,flow/common/cts.tcl)
 	$(call layout_run,cluster,../common/cts.tcl,3_cts,2_place)
 
-$(CLUSTER_DIR)/4_route.odb: $(CLUSTER_DIR)/3_cts.odb flow/common/route.tcl
+$(CLUSTER_DIR)/4_route.odb: $(CLUSTER_DIR)/3_cts.odb $(call stamps,flow/common/route.tcl)
 	$(call layout_run,cluster,../common/route.tcl,4_route,3_cts,CLOCK_TREE_BUILT=1)
 
-$(CLUSTER_DIR)/5_eco.odb: $(CLUSTER_DIR)/4_route.odb flow/common/eco.tcl
+$(CLUSTER_DIR)/5_eco.odb: $(CLUSTER_DIR)/4_route.odb $(call stamps,flow/common/eco.tcl)
 	$(call layout_run,cluster,../common/eco.tcl,5_eco,4_route,CLOCK_TREE_BUILT=1 \
 	  STAGE_SPEF=$(CLUSTER_DIR)/4_route.spef)
 
@@ -103,15 +103,15 @@ $(CLUSTER_DIR)/5_eco.odb: $(CLUSTER_DIR)/4_route.odb flow/common/eco.tcl
 # which the cluster's cells draw their current along.
 CLUSTER_PIN_SEGMENT := 5.4
 
-$(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl \
-    flow/common/split_pins.py
+$(CLUSTER_DIR)/cluster.lef: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb $(call stamps,flow/cluster/abstract.tcl \
+    flow/common/split_pins.py)
 	$(call layout_run,cluster,abstract.tcl,abstract_lef,$(CLUSTER_ABSTRACT_FROM),$(abstract_settings))
 	$(PYTHON) flow/common/split_pins.py $@ --length $(CLUSTER_PIN_SEGMENT) -o $@.split
 	mv $@.split $@
 
 # One session a corner, or the fast view takes the slow clock-to-output. The
 # views are written without driving cells on the inputs.
-$(CLUSTER_DIR)/cluster_%.lib: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb flow/cluster/abstract.tcl
+$(CLUSTER_DIR)/cluster_%.lib: $(CLUSTER_DIR)/$(CLUSTER_ABSTRACT_FROM).odb $(call stamps,flow/cluster/abstract.tcl)
 	$(call layout_run,cluster,abstract.tcl,abstract_$*,$(CLUSTER_ABSTRACT_FROM),CORNERS=$* SDC_VIEWS=1 $(abstract_settings))
 
 # The GDS and the picture show the last stage of the flow. The register file
@@ -122,12 +122,12 @@ CLUSTER_FINAL ?= 5_eco
 $(CLUSTER_DIR)/clock_tree.rpt: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb
 	@test -f $@ || { echo "$@ was not written by the $(CLUSTER_FINAL) stage"; false; }
 
-$(CLUSTER_DIR)/cluster.gds: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb flow/common/stream_gds.py
+$(CLUSTER_DIR)/cluster.gds: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb $(call stamps,flow/common/stream_gds.py)
 	$(PYTHON) flow/common/stream_gds.py --def $(CLUSTER_DIR)/$(CLUSTER_FINAL).def \
 	  --platform $(PLATFORM_DIR) --lef $(PICTURE_LEFS_cluster) --allow-empty 'fakeregfile_.*' \
 	  -o $@ > $(CLUSTER_DIR)/cluster_gds.log 2>&1 || (tail -20 $(CLUSTER_DIR)/cluster_gds.log; false)
 
-$(CLUSTER_DIR)/cluster.png: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb flow/common/picture.tcl
+$(CLUSTER_DIR)/cluster.png: $(CLUSTER_DIR)/$(CLUSTER_FINAL).odb $(call stamps,flow/common/picture.tcl)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(CLUSTER_DIR)/$(CLUSTER_FINAL).def \
 	  PICTURE_LEFS="$(PICTURE_LEFS_cluster)" PICTURE_WIDTH=1200 PICTURE_CLOCK=1 PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl \
@@ -155,23 +155,24 @@ layout-vexec-gds: $(VEXEC_DIR)/final.gds
 layout-vexec-picture: $(VEXEC_DIR)/vexec.png
 layout-vexec-final: $(VEXEC_DIR)/final.odb $(VEXEC_DIR)/final.gds $(VEXEC_DIR)/vexec.png
 
-$(VEXEC_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_vexec) $(LAYOUT_SDC_vexec) $(LAYOUT_COMMON) \
-    $(VEXEC_VIEWS) flow/vexec/settings.tcl flow/vexec/floorplan.tcl flow/vexec/pins.tcl \
-    flow/vexec/pdn.tcl
+$(VEXEC_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST_vexec) $(VEXEC_VIEWS) $(call stamps,$(LAYOUT_SDC_vexec) \
+    $(LAYOUT_COMMON) flow/vexec/settings.tcl flow/vexec/floorplan.tcl flow/vexec/pins.tcl \
+    flow/vexec/pdn.tcl)
 	$(call layout_run,vexec,floorplan.tcl,1_floorplan)
 
-$(VEXEC_DIR)/2_place.odb: $(VEXEC_DIR)/1_floorplan.odb $(LAYOUT_PLACE)
+$(VEXEC_DIR)/2_place.odb: $(VEXEC_DIR)/1_floorplan.odb $(call stamps,$(LAYOUT_PLACE))
 	$(call layout_run,vexec,../common/place.tcl,2_place,1_floorplan)
 
 # The tree also reads the cluster's clock tree report, whose register arrivals
 # set the delay at each cluster's clock pin.
-$(VEXEC_DIR)/3_cts.odb: $(VEXEC_DIR)/2_place.odb flow/common/cts.tcl $(LAYOUT_VIEWS_cluster)/clock_tree.rpt
+$(VEXEC_DIR)/3_cts.odb: $(VEXEC_DIR)/2_place.odb $(call stamps,flow/common/cts.tcl) \
+    $(LAYOUT_VIEWS_cluster)/clock_tree.rpt
 	$(call layout_run,vexec,../common/cts.tcl,3_cts,2_place)
 
-$(VEXEC_DIR)/4_route.odb: $(VEXEC_DIR)/3_cts.odb flow/common/route.tcl
+$(VEXEC_DIR)/4_route.odb: $(VEXEC_DIR)/3_cts.odb $(call stamps,flow/common/route.tcl)
 	$(call layout_run,vexec,../common/route.tcl,4_route,3_cts,CLOCK_TREE_BUILT=1)
 
-$(VEXEC_DIR)/5_eco.odb: $(VEXEC_DIR)/4_route.odb flow/common/eco.tcl
+$(VEXEC_DIR)/5_eco.odb: $(VEXEC_DIR)/4_route.odb $(call stamps,flow/common/eco.tcl)
 	$(call layout_run,vexec,../common/eco.tcl,5_eco,4_route,CLOCK_TREE_BUILT=1 \
 	  STAGE_SPEF=$(VEXEC_DIR)/4_route.spef)
 
@@ -186,19 +187,20 @@ $(VEXEC_DIR)/final.odb: $(VEXEC_DIR)/$(VEXEC_FINAL).odb
 
 # The cluster's GDS fills its four instances, and the stream buffer macros
 # have no layout in the kit.
-$(VEXEC_DIR)/final.gds: $(VEXEC_DIR)/final.odb $(LAYOUT_VIEWS_cluster)/cluster.gds flow/common/stream_gds.py
+$(VEXEC_DIR)/final.gds: $(VEXEC_DIR)/final.odb $(LAYOUT_VIEWS_cluster)/cluster.gds \
+    $(call stamps,flow/common/stream_gds.py)
 	$(PYTHON) flow/common/stream_gds.py --def $(VEXEC_DIR)/final.def \
 	  --platform $(PLATFORM_DIR) --lef $(PICTURE_LEFS_vexec) --gds $(LAYOUT_VIEWS_cluster)/cluster.gds \
 	  --allow-empty 'fakeregfile_.*' -o $@ > $(VEXEC_DIR)/final_gds.log 2>&1 \
 	  || (tail -20 $(VEXEC_DIR)/final_gds.log; false)
 
-$(VEXEC_DIR)/vexec.png: $(VEXEC_DIR)/final.odb flow/common/picture.tcl
+$(VEXEC_DIR)/vexec.png: $(VEXEC_DIR)/final.odb $(call stamps,flow/common/picture.tcl)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VEXEC_DIR)/final.def \
 	  PICTURE_LEFS="$(PICTURE_LEFS_vexec)" PICTURE_WIDTH=1600 PICTURE_CLOCK=1 PICTURE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/picture.tcl \
 	  > $(VEXEC_DIR)/vexec_picture.log 2>&1
 
-$(VEXEC_SOURCES): flow/vexec/bumps.py flow/vexec/settings.tcl $(VEXEC_DIR)/1_floorplan.odb
+$(VEXEC_SOURCES): $(call stamps,flow/vexec/bumps.py flow/vexec/settings.tcl) $(VEXEC_DIR)/1_floorplan.odb
 	$(PYTHON) flow/vexec/bumps.py --settings flow/vexec/settings.tcl \
 	  --def $(VEXEC_DIR)/1_floorplan.def -o $@
 
@@ -212,7 +214,7 @@ layout-check-bumps-bad: $(VEXEC_DIR)/1_floorplan.odb
 	! $(PYTHON) flow/vexec/bumps.py --settings flow/vexec/settings.tcl \
 	  --def $(VEXEC_DIR)/1_floorplan.def --check tests/cases/check_floorplan/bad_power_sources.toml
 
-layout-vexec-paths: $(VEXEC_DIR)/2_place.odb flow/vexec/paths.tcl
+layout-vexec-paths: $(VEXEC_DIR)/2_place.odb $(call stamps,flow/vexec/paths.tcl)
 	$(call layout_run,vexec,paths.tcl,2_place_paths,2_place)
 
 # ------------------------------------------------------------------------------
@@ -227,7 +229,7 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 	@test -f $@
 
-$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/common/picture.tcl
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def $(call stamps,flow/common/picture.tcl)
 	$(call layout_picture,$(firstword $(subst /, ,$*)),$(notdir $*))
 
 layout-pictures: $(CLUSTER_DIR)/1_floorplan.png $(CLUSTER_DIR)/2_place.png \

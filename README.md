@@ -99,6 +99,10 @@ Other targets: `make bench` (the testbench runs in the simulator), `make lint`,
 flow/layout.mk (`make layout-cluster-place`, `layout-cluster-cts`,
 `layout-cluster-route`, and the same for `vexec`). Every output goes under
 build/, which is created as a plain folder when missing.
+A stage is redone when the content of one of its inputs changes, not its date.
+Make compares a sha256 stamp of each source under build/stamps/, rewritten
+only when the content differs, so a new checkout of unchanged sources beside a
+kept build/ rebuilds nothing.
 `make handoff` copies the hand-off views of both levels (routed database, DEF,
 netlist, SPEF, GDS, the cluster's LEF and Liberty views, mode constraints, scan
 chains and pin order) and the BIST and shift simulation logs into
