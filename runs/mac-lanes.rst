@@ -79,7 +79,54 @@ gives the figures below.
     FIGURE stream_out_beats_per_cycle 1.00
 
 The same RTL with ``MAC_LANES`` set back to 4 and the cases generated again
-for it also passes all eleven runs, at 16.00 lane MACs a cycle. No layout or
-sign-off run at eight lanes is recorded here, so the throughput goal has not
-yet been read by the sign-off command at 8, and the negative synthesis slack
-has not been carried through placement.
+for it also passes all eleven runs, at 16.00 lane MACs a cycle.
+
+Holding registers
+=================
+
+At eight lanes a bundle's own writes end at W+2, so the issue stage never
+sends a write delay of 3, and the ALU write waits only for the MAC write,
+so its delay is at most 1. Counted over all eleven bench runs, the third
+holding register of both delayed slots and the second of the ALU slot were
+never loaded. The number of holding registers now follows the lane count
+(commits a3f3d3b and 8391fe5), and so do the write positions that the
+issue stage and its reservation table keep. The counts are listed below,
+all at eight lanes, the top's with the cluster as a black box.
+
+===========  ================================  ======  ======  ==========
+Level        RTL                               Cells   Flops   Area (um2)
+===========  ================================  ======  ======  ==========
+cluster      feb881f, three registers          40,821  6,133   5,778.8
+cluster      a3f3d3b, two registers            39,404  5,817   5,494.3
+cluster      8391fe5, ALU one, stream-in two   37,445  5,660   5,258.1
+top          a3f3d3b                           41,636  11,426  6,510.5
+top          8391fe5                           41,525  11,306  6,454.1
+===========  ================================  ======  ======  ==========
+
+The bench logs at eight lanes are the same before and after each change.
+At four lanes all runs pass but segment 3 of the copies run, which fails
+in the same way before and after (a known fault at four lanes, review row
+MR-5). The cluster's synthesized netlist is proved equal to its RTL, and a
+top that sends a longer delay than a slot keeps fails the cluster's new
+assertion in the bench.
+
+Layouts
+=======
+
+The layouts at eight lanes are R24 to R27 and V33 to V39 in the run table.
+The cluster core follows the synthesized area, from 209.7 x 63.7 um (R22,
+four lanes) to 219.9 x 67.0 um (R24) and 211.8 x 64.3 um (R26), and the
+die from 273.2 x 327.8 um to 281.8 x 338.6 um and 275.0 x 329.9 um. The
+final cluster is R27 (R26's routing through the ECO of commit 300d15d) and
+the final top V39, laid out on R27's views by the flow of that commit.
+
+===========  =========  =========  ==========  ======  =====================
+Run          Setup ps   Hold ps    Slew pins   DRC     Placed cells
+===========  =========  =========  ==========  ======  =====================
+R22 (4)      +4.4       +3.4       --          0       44,418
+R27          +4.9       +5.7       0           0       45,489 (+128 swaps)
+V32 (4)      +27.9      +6.0       --          0       79,991
+V39          +40.9      +8.3       0           0       see the cell total
+===========  =========  =========  ==========  ======  =====================
+
+Slack is the flow's, at the end of the ECO, from its own extraction.
