@@ -368,4 +368,4 @@ The runs that decided something have their own records:
 - vexec-routed.rst: routing and ECO of the top on the eleven-port views (V14, V15).
 - vexec-clock-balance.rst: entry latches in the RTL, the clusters' clock pins, the TAP region and port buffers (V26 to V32).
 - mac-lanes.rst: the MAC lane count, eight lanes and the holding registers that follow it (R24 to V38).
-- signoff-first.rst, signoff-second.rst and signoff-third.rst: the sign-off runs of both levels.
+- signoff-first.rst, signoff-second.rst, signoff-third.rst and signoff-fourth.rst: the sign-off runs of both levels.

@@ -2,22 +2,22 @@ name,figure,value
 cluster,bench_alu_ops_per_cycle,4
 cluster,bench_bist_cycles,7056
 cluster,bench_copies_per_cycle,4
-cluster,bench_cycles,2497
-cluster,bench_macs_per_cycle,16
+cluster,bench_cycles,2496
+cluster,bench_macs_per_cycle,32
 cluster,bench_stream_in_beats_per_cycle,1
 cluster,bench_stream_out_beats_per_cycle,1
-cluster,cell_area_um2,6230.76
-cluster,core_area_um2,13360.9
-cluster,die_area_um2,13956.2
+cluster,cell_area_um2,6340.67
+cluster,core_area_um2,13613
+cluster,die_area_um2,14214
 cluster,excepted_endpoints,0
 cluster,exceptions,9
-cluster,hold_slack_ns,0.002467
+cluster,hold_slack_ns,0.00639
 cluster,period_ns,1.111
-cluster,power_mw,29.6316
-cluster,setup_slack_ns,0.003517
-cluster,synth_cells,36107
-cluster,timed_endpoints,53251
-cluster,wire_length_um,452384
+cluster,power_mw,32.7307
+cluster,setup_slack_ns,0.004537
+cluster,synth_cells,37445
+cluster,timed_endpoints,51011
+cluster,wire_length_um,447510
 vexec,bench_alu_ops_per_cycle,4
 vexec,bench_bist_cycles,7056
 vexec,bench_copies_per_cycle,4
