@@ -187,6 +187,17 @@ V36     vexec    commit 8391fe5, R26  routing    +44.7    0.0       +6.2        
 V36     vexec    commit 8391fe5, R26  ECO        -45.2    -123.9    +8.2        --        0     272.8 x 327.8 (0.775)
 V37     vexec    commit 8391fe5, R26  ECO        +44.5    0.0       +8.2        --        0     272.8 x 327.8 (0.774)
 V38     vexec    commit feb881f, R24  ECO        +6.1     0.0       +8.5        --        0     281.8 x 338.6 (0.781)
+R27     cluster  commit 300d15d       ECO        +4.9     0.0       +5.7        --        0     211.8 x 64.3 (0.561)
+V39     vexec    commit 300d15d, R27  placement  -327.4   -6942.9   +2.4        0         --    272.8 x 327.8 (0.754)
+V39     vexec    commit 300d15d, R27  tree       +14.3    0.0       +6.0        --        --    272.8 x 327.8 (0.762)
+V39     vexec    commit 300d15d, R27  global     +46.1    0.0       +7.8        44        --    272.8 x 327.8 (0.771)
+V39     vexec    commit 300d15d, R27  routing    +41.3    0.0       +7.9        --        0     272.8 x 327.8 (0.771)
+V39     vexec    commit 300d15d, R27  ECO        +40.9    0.0       +8.3        --        0     272.8 x 327.8 (0.773)
+V40     vexec    commit 6ed3094, R27  placement  -162.2   -272.6    +3.0        0         --    272.8 x 327.8 (0.755)
+V40     vexec    commit 6ed3094, R27  tree       +5.8     0.0       +6.4        --        --    272.8 x 327.8 (0.763)
+V40     vexec    commit 6ed3094, R27  global     +59.8    0.0       +6.6        26        --    272.8 x 327.8 (0.770)
+V40     vexec    commit 6ed3094, R27  routing    +68.6    0.0       +6.5        --        0     272.8 x 327.8 (0.770)
+V40     vexec    commit 6ed3094, R27  ECO        +68.4    0.0       +8.0        --        0     272.8 x 327.8 (0.772)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -348,10 +359,21 @@ buffers in series and took the ECO from +44.7 ps to -45.2 ps, so it was
 replaced by moving each load of a port chain to its nearest chain buffer
 (commit b859048). V37, the final top, is V36's routed database taken
 through the ECO of that flow by the stage's own command line with the
-settings that make passes to it. A whole run of the flow from the netlist
-was not made after that commit.
-V38 is V33's routing through the same ECO, which also leaves no pin over
-the slew limit. R26 is the final cluster.
+settings that make passes to it. V38 is V33's routing through the same ECO,
+which also leaves no pin over the slew limit.
+
+Sign-off run S-C6 on R26 then failed setup by 0.4 ps on four north input
+paths held back by their hold buffers, and the ECO moves such buffers to a
+faster threshold voltage (commit 300d15d). R27 is R26's routing through
+that ECO (make redid only the ECO, the views, the GDS and the picture) and
+is the final cluster. V39 lays out V36's netlist again on R27's views by
+make, from the floorplan on. That netlist had been synthesized against
+R26's slow view, and the top synthesized against R27's (as a clean
+rebuild does) has 41,885 cells against 41,755, so V40 lays out the
+netlist synthesized against R27's view and is the final top. It was made
+by make in the order of a clean rebuild (commit 6ed3094), and it routes
+clean with +68.4 ps and +8.0 ps after the ECO. A whole clean rebuild of
+both levels (make signoff) was not run.
 
 2. Records
 ==========
