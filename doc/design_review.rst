@@ -78,9 +78,9 @@ DR-8    Parity checked on bank reads that the bypass    serious    Even parity, 
         bits in correct programs.                                                                                  injection sets them. Model self-test for the
                                                                                                                    checked lanes.
 DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         passes: make scan-sim on the
-        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      final netlists of R22 and V32
-        asynchronous resets of the top flops and                   reset port.                                     inactive.                                       (11 and 65 chains, up to 560
-        clears chains in mid-shift.                                                                                                                                flops, 592 cycles)
+        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      final netlists of R27 and V40
+        asynchronous resets of the top flops and                   reset port.                                     inactive.                                       (11 and 65 chains, up to 535
+        clears chains in mid-shift.                                                                                                                                flops, 567 cycles)
 DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``op_stall`` and ``sin_ready`` and   +test=bist: BIST started in mid-stream and      passes on 0f2089b (bist); make
         high, drops about 61 accepted beats, leaves                waits for the drain. Its end or abort clears    ``trst_n`` in mid-March, then every ``sout_``   bist-sim on the final netlists:
         the pointers on stale rows and corrupts                    the buffer, skid buffers, scoreboard and        beat, ``sin_ready`` and the first stream-in     5,467 cycles
@@ -100,9 +100,9 @@ DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um arr
                                                                                                                    that list.                                      on V32 (S-V10) against 1.9%,
                                                                                                                                                                    cluster 0.21% (S-C5); summed
                                                                                                                                                                    1.07% at peak (make ir-total)
-DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R22 (11
-        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       of 536 to 537) and V32 (21 of
-        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     559 to 560, lockup latches, 44
+DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R27 (11
+        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       of 514 to 515) and V40 (21 of
+        narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     534 to 535, lockup latches, 44
                                                                                                                    level.                                          cluster chains entering
                                                                                                                                                                    through the RTL's entry
                                                                                                                                                                    latches)

@@ -130,3 +130,21 @@ V39          +40.9      +8.3       0           0       see the cell total
 ===========  =========  =========  ==========  ======  =====================
 
 Slack is the flow's, at the end of the ECO, from its own extraction.
+
+Known weaknesses
+================
+
+The following were found while the change was made and are not mended:
+
+- ``MAC_LANES`` values 5 to 7 are accepted by no part of the design, but no
+  check at elaboration rejects them: the RTL would build a MAC with one pass
+  and mismatched lane slices. The reference model refuses them.
+- 24 flops of the top's write position vectors (``n_write_at`` and
+  ``q_write_at``: the MAC slot at offsets 10 and 11 and the ALU slot at 11, in
+  each cluster) can never be set at eight lanes. They stay because the vector
+  has one width for all slots.
+- The chain counts (11 in a cluster, 21 at the top) were derived from the flop
+  counts at four lanes and three holding registers. The flops of R27 and V40
+  would fit 10 and 19 chains of at most 600, and the scan ports were kept.
+- At four lanes a bundle whose three slots write one register and that sends
+  three copies into its bank is never issued (review row MR-5).
