@@ -21,20 +21,20 @@ cluster,wire_length_um,447510
 vexec,bench_alu_ops_per_cycle,4
 vexec,bench_bist_cycles,7056
 vexec,bench_copies_per_cycle,4
-vexec,bench_cycles,2497
-vexec,bench_macs_per_cycle,16
+vexec,bench_cycles,2496
+vexec,bench_macs_per_cycle,32
 vexec,bench_stream_in_beats_per_cycle,1
 vexec,bench_stream_out_beats_per_cycle,1
-vexec,cell_area_um2,10991.3
-vexec,core_area_um2,88251.5
-vexec,die_area_um2,89544.9
-vexec,excepted_endpoints,4140
+vexec,cell_area_um2,10071.9
+vexec,core_area_um2,89421
+vexec,die_area_um2,90722.9
+vexec,excepted_endpoints,3930
 vexec,exceptions,22
-vexec,hold_slack_ns,0.008745
+vexec,hold_slack_ns,0.007816
 vexec,max_delays_ns,1.111
 vexec,period_ns,1.111
-vexec,power_mw,165.873
+vexec,power_mw,174.078
 vexec,setup_slack_ns,0
-vexec,synth_cells,47200
-vexec,timed_endpoints,105993
-vexec,wire_length_um,742026
+vexec,synth_cells,41885
+vexec,timed_endpoints,101819
+vexec,wire_length_um,669555

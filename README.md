@@ -4,7 +4,7 @@ Headwind-VRF is the vector execution block (`vexec`) of one DSP core in a 5G
 radio-unit baseband SoC: the clustered vector register file and the SIMD
 execution units. Four identical cluster partitions (`cluster`) each hold a
 128 x 136-bit register file in 12 register-file macros, an operand collector
-with a lane-wise bypass, a SIMD MAC (four 16x16 multipliers, 40-bit
+with a lane-wise bypass, a SIMD MAC (eight 16x16 multipliers, 40-bit
 accumulators) and a SIMD ALU. The top issues the four clusters' bundles in
 lockstep, resolves every hazard in one issue stage, moves copies between
 clusters through a 4 x 4 switch with an architectural latency of 4 cycles, and
@@ -22,39 +22,42 @@ each are in doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. The cluster partition signs off: run S-C5 on
-layout R22 gives SIGNOFF PASS in all four modes, with setup +3.5 ps at SS,
-hold +2.5 ps at FF and a static drop of 0.21% against its 0.5% share. The
-top's whole run S-V10 on layout V32 gives SIGNOFF OPEN: 28 checks pass in all
-four modes (timing at every corner with setup +44.8 ps in func and hold +8.7
-ps, electrical rules, power, IR drop, DRC, LVS, equivalence, crossings,
-constraints, gate simulation, mutants and levels), and the one open item is
-the throughput goal. The cluster holds 4 MAC lanes (the count nearer the
-planned 29,000 cells), so the peak is 16 lane MACs a cycle and the
-specification's goal of 31 stays open. Three of the project's own checks miss:
-the block is about twice the planned size (257,663 placed cells against
-133,000; about half of the cells that the top's layout adds are hold buffers),
-the top's clk skew reads 62.0 ps against 55.5 ps with the clusters' registers
-counted through their own arrival, and the insertion delay of clk (650.9 ps,
-through the top's tree and the cluster's) and of tck (332.6 ps) stands over
-300 ps. The records are in runs/signoff-third.rst, and every open item stands
-in signoff/pending with its figure and cause.
+The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
+and in all four modes (func, shift, capture, bist). Run S-C7 on cluster layout
+R27 passes with setup +4.5 ps at SS, hold +6.4 ps at FF and a static drop of
+0.30% against its 0.5% share. Run S-V12 on top layout V40 passes 29 checks,
+among them timing at every corner (setup +70.5 ps in func, hold +7.8 ps), the
+throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.77%
+against 1.9%), equivalence, mutants and the levels check on S-C7.
+
+The block is **not signed off** as a whole, because two of the project's own
+checks miss: it is about twice the planned size (254,658 placed cells against
+133,000, with 16,862 hold buffers at the top), and the insertion delay of clk
+reads 641.3 ps against 300 ps, counted from the port through the top's tree
+and the cluster's. Both stand in signoff/pending with their figures and
+causes, and the records are in runs/signoff-fourth.rst. A whole clean rebuild
+(make signoff) was not run in one piece: R27 and V40 were built by make stage
+by stage in the order that it takes.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0f2089b. The outline is derived at the freeze from
-the measured areas of runs R18 and V16 (specification, section Floorplan): a
-cluster core of 209.7 x 63.7 um at 54% utilization, channels of 5.93 um and a
-die of 273.2 x 327.8 um (1:1.2). Later RTL changes need a reason from a report,
-a review or a failing test. Three have been made since, each for a sign-off
-report: the core reset reaches the ring node through a reset synchronizer
-clocked by `ring_clk` (commit 68c8a5f, the crossings check of the first top
-run), the issue control looks up the copy wait once for each source
-cluster (commit 22d438b, the size check: 51,315 logic cells against 51,000,
-then 46,310), and the 44 scan entry lockup latches of the cluster chains
-stand in the top's RTL (commit 4f89dd9, the equivalence and RTL checks of
-run S-V2, which found the layout driving the clusters' scan_in pins through
-latches that the RTL did not have).
+The RTL was frozen at commit 0f2089b, with the outline derived from the
+measured areas of runs R18 and V16. Later RTL changes need a reason from a
+report, a review or a failing test. Five have been made since. Three were for
+sign-off reports at four MAC lanes: the core reset reaches the ring node
+through a reset synchronizer clocked by `ring_clk` (commit 68c8a5f, the
+crossings check of the first top run), the issue control looks up the copy
+wait once for each source cluster (commit 22d438b, the size check: 51,315
+logic cells against 51,000, then 46,310), and the 44 scan entry lockup latches
+of the cluster chains stand in the top's RTL (commit 4f89dd9, the equivalence
+and RTL checks of run S-V2). Then the goals report of run S-V10 read 16 lane
+MACs a cycle against the specification's 31, so `MAC_LANES` went from 4 to
+the plan's 8 (commit feb881f), and the review of that change found holding
+registers that eight lanes never load, so their number and the reservation
+depth follow the lane count (commits a3f3d3b and 8391fe5). The outline in
+force is derived again from the measured areas of runs R26 and V36
+(specification, section Floorplan): a cluster core of 211.8 x 64.3 um at 54%
+utilization, channels of 5.96 um and a die of 275.0 x 329.9 um (1:1.2).
 
 ## Targets and results
 
@@ -63,22 +66,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +44.8 ps in func (V32), 0.0 ps in shift (latch); flat across the hierarchy +34.98 ps (func), 0.0 ps (shift) | S-C5, S-V10, make flat-timing on R22 and V32 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +2.5 ps, top +8.7 ps (V32); flat +5.34 ps in every mode | S-C5, S-V10, make flat-timing |
-| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 19.4 ps of the mean arrival in the cluster | S-C4 |
-| SLVT share | at most 25% at each level | cluster 7.20%, top 5.60% | R22, V32 (scripts/slvt_share.py) |
-| Cluster utilization | 54% at placement | 53.9% | R22 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.93 um | V32 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 273.2 x 327.8 um, 1.200 | V32 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 536 to 537; top 21 of 559 to 560 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R22, V32, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R22 and V32 |
-| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 39.1 ps, 259.3 ps; top clk 62.0 ps, 650.9 ps counted to every register of the block, tck 332.6 ps | make clock-tree on R22 and V32 |
-| Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 16 (MAC_LANES = 4), 4, 4, 1.00, 1.00 | +test=workload |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +4.5 ps, top +70.5 ps in func (V40), 0.0 ps in shift (latch); flat across the hierarchy +12.68 ps (func), 0.0 ps (shift, latch) | S-C7, S-V12, make flat-timing on R27 and V40 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +6.4 ps, top +7.8 ps (V40); flat +7.95 ps in every mode | S-C7, S-V12, make flat-timing |
+| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 13.0 ps of the mean arrival in the cluster | S-C7 (port_skew) |
+| SLVT share | at most 25% at each level | cluster 7.14%, top 5.73% | R27, V40 (scripts/slvt_share.py) |
+| Cluster utilization | 54% at placement | 53.9% | R27 (scripts/check_floorplan.py) |
+| Channels between clusters | at most 10 um | 5.96 um | V40 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V40 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R27, V40, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R27 and V40 |
+| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 28.8 ps, 261.9 ps; top clk 44.8 ps, 641.3 ps counted to every register of the block; tck 14.1 ps, 284.4 ps | make clock-tree on R27 and V40 |
+| Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C7 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 257,663 (4 x 44,418 + 79,991) | R22, V32 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.21%, top 0.86% on V32, macros at the specification's fixed power; summed 1.07% at peak, 1.34% at 1.25 times peak | S-C5, S-V10, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C5); top: SIGNOFF OPEN, the throughput goal open (S-V10) | runs/signoff-third.rst |
-
+| Placed cells | about 133,000 | 254,658 (4 x 45,489 + 72,702) | R27, V40 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.30%, top 0.77% on V40, macros at the specification's fixed power; summed 1.07% at peak, 1.34% at 1.25 times peak | S-C7, S-V12, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C7); top: SIGNOFF PASS (S-V12) | runs/signoff-fourth.rst |
 
 ## Building and testing
 
@@ -102,7 +104,9 @@ build/, which is created as a plain folder when missing.
 A stage is redone when the content of one of its inputs changes, not its date.
 Make compares a sha256 stamp of each source under build/stamps/, rewritten
 only when the content differs, so a new checkout of unchanged sources beside a
-kept build/ rebuilds nothing.
+kept build/ rebuilds nothing. A stamp holds the last content that make read, so
+an edit that is undone redoes its stages once, and outputs that exist when a
+stamp is first written are taken as current.
 `make handoff` copies the hand-off views of both levels (routed database, DEF,
 netlist, SPEF, GDS, the cluster's LEF and Liberty views, mode constraints, scan
 chains and pin order) and the BIST and shift simulation logs into
