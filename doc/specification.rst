@@ -579,13 +579,13 @@ Block die                          width to height 1:1.200 around the column    
 =================================  ===============================================  ===============
 
 The cluster core comes from its placed cell area at 54% utilization, which
-the floorplan check reads back (54.0% in R18, 53.9% in R26). The north strip is twice the
-planned 20 um: at 20 um the issue control's registers spread down the side
-strips beside the clusters they drive and its hazard paths ran 600 to
-1,100 um (runs V1 to V5). The block keeps its 1:1.2 ratio by wider side
-strips. The west strip holds the two buffer macros of each
-cluster side by side (2 x 8.36 um) level with that cluster, so that its stream-in
-quarter enters the cluster's west edge directly. The east strip holds the copy
+the floorplan check reads back (54.0% in R18, 53.9% in R26). The north strip
+is twice the planned 20 um: at 20 um the issue control's registers spread
+down the side strips beside the clusters they drive and its hazard paths ran
+600 to 1,100 um (runs V1 to V5). The block keeps its 1:1.2 ratio by wider
+side strips. The west strip holds the two buffer macros of each cluster side
+by side (2 x 8.36 um) level with that cluster, so that its stream-in quarter
+enters the cluster's west edge directly. The east strip holds the copy
 switch and the output staging (8 entries of 512 bits and their muxes). The issue
 stage, TAP, ring node and BIST controller are in the north strip, and the bundles
 reach each cluster's north edge on M7 over the clusters above it, dropping into
