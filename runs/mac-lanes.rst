@@ -113,20 +113,21 @@ assertion in the bench.
 Layouts
 =======
 
-The layouts at eight lanes are R24 to R27 and V33 to V39 in the run table.
+The layouts at eight lanes are R24 to R27 and V33 to V40 in the run table.
 The cluster core follows the synthesized area, from 209.7 x 63.7 um (R22,
 four lanes) to 219.9 x 67.0 um (R24) and 211.8 x 64.3 um (R26), and the
 die from 273.2 x 327.8 um to 281.8 x 338.6 um and 275.0 x 329.9 um. The
 final cluster is R27 (R26's routing through the ECO of commit 300d15d) and
-the final top V39, laid out on R27's views by the flow of that commit.
+the final top V40, synthesized against R27's slow view and laid out on
+R27's views by the flow of commit 6ed3094.
 
 ===========  =========  =========  ==========  ======  =====================
 Run          Setup ps   Hold ps    Slew pins   DRC     Placed cells
 ===========  =========  =========  ==========  ======  =====================
 R22 (4)      +4.4       +3.4       --          0       44,418
-R27          +4.9       +5.7       0           0       45,489 (+128 swaps)
+R27          +4.9       +5.7       0           0       45,489
 V32 (4)      +27.9      +6.0       --          0       79,991
-V39          +40.9      +8.3       0           0       see the cell total
+V40          +68.4      +8.0       0           0       72,702
 ===========  =========  =========  ==========  ======  =====================
 
 Slack is the flow's, at the end of the ECO, from its own extraction.
