@@ -150,7 +150,7 @@ layout-vexec-floorplan: $(VEXEC_DIR)/1_floorplan.odb
 layout-vexec-place: $(VEXEC_DIR)/2_place.odb
 layout-vexec-cts: $(VEXEC_DIR)/3_cts.odb
 layout-vexec-route: $(VEXEC_DIR)/4_route.odb
-layout-vexec-eco: $(VEXEC_DIR)/5_eco.odb
+layout-vexec-eco: $(VEXEC_DIR)/6_eco.odb
 layout-vexec-gds: $(VEXEC_DIR)/final.gds
 layout-vexec-picture: $(VEXEC_DIR)/vexec.png
 layout-vexec-final: $(VEXEC_DIR)/final.odb $(VEXEC_DIR)/final.gds $(VEXEC_DIR)/vexec.png
@@ -172,12 +172,19 @@ $(VEXEC_DIR)/3_cts.odb: $(VEXEC_DIR)/2_place.odb $(call stamps,flow/common/cts.t
 $(VEXEC_DIR)/4_route.odb: $(VEXEC_DIR)/3_cts.odb $(call stamps,flow/common/route.tcl)
 	$(call layout_run,vexec,../common/route.tcl,4_route,3_cts,CLOCK_TREE_BUILT=1)
 
+# The ECO runs in two passes: the first balances the cluster clock pins and
+# buffers the far ports, and the second repairs timing on their extracted
+# wires (flow/common/eco.tcl).
 $(VEXEC_DIR)/5_eco.odb: $(VEXEC_DIR)/4_route.odb $(call stamps,flow/common/eco.tcl)
 	$(call layout_run,vexec,../common/eco.tcl,5_eco,4_route,CLOCK_TREE_BUILT=1 \
-	  STAGE_SPEF=$(VEXEC_DIR)/4_route.spef)
+	  STAGE_SPEF=$(VEXEC_DIR)/4_route.spef ECO_STEPS=balance)
+
+$(VEXEC_DIR)/6_eco.odb: $(VEXEC_DIR)/5_eco.odb $(call stamps,flow/common/eco.tcl)
+	$(call layout_run,vexec,../common/eco.tcl,6_eco,5_eco,CLOCK_TREE_BUILT=1 \
+	  STAGE_SPEF=$(VEXEC_DIR)/5_eco.spef STAGE_NAME=6_eco ECO_STEPS=repair)
 
 # Sign-off reads the last stage under the names of its configuration.
-VEXEC_FINAL ?= 5_eco
+VEXEC_FINAL ?= 6_eco
 
 $(VEXEC_DIR)/final.odb: $(VEXEC_DIR)/$(VEXEC_FINAL).odb
 	cp $(VEXEC_DIR)/$(VEXEC_FINAL).def $(VEXEC_DIR)/final.def

@@ -168,7 +168,7 @@ report_clock_skew -digits 1
 # ------------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold -hold_margin $hold_margin_ps
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,6 +6,21 @@ source $::env(FLOW_DIR)/common/setup.tcl
 
 set block [ord::get_db_block]
 
+# The ECO's steps are balance (port buffers and block clock pins) and
+# repair. A level can run them in two passes, so that the repair sees the
+# balanced clock pins on extracted wires: a pin net that loses or gains a
+# delay buffer is otherwise estimated, and in V41 it read the cluster's
+# clock 13 ps late, so that hold from that cluster missed by 2.9 ps once
+# extracted.
+set stage 5_eco
+if {[info exists ::env(STAGE_NAME)]} {
+  set stage $::env(STAGE_NAME)
+}
+set eco_steps {balance repair}
+if {[info exists ::env(ECO_STEPS)]} {
+  set eco_steps $::env(ECO_STEPS)
+}
+
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -39,7 +54,7 @@ global_route -start_incremental
 # At the levels that set a reach (the top), such a port gets a buffer at its
 # pin here, and more along the way to a far load, and its nets are routed
 # again with the rest.
-if {$port_buffer_reach ne ""} {
+if {"balance" in $eco_steps && $port_buffer_reach ne ""} {
   buffer_far_ports $port_buffer_reach $port_buffer_cell $port_buffer_span
 }
 
@@ -51,7 +66,7 @@ if {$port_buffer_reach ne ""} {
 # again. Removal takes the delay buffer that drives the pin, so that the one
 # before it drives the pin in its place.
 set balanced_nets {}
-foreach view $block_views {
+foreach view [expr {"balance" in $eco_steps ? $block_views : {}}] {
   set report [dict get $view_dirs $view]/clock_tree.rpt
   foreach inst [block_insts] {
     if {[[$inst getMaster] getName] ne $view} {
@@ -98,51 +113,53 @@ foreach view $block_views {
   }
 }
 
-repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
-  -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves -skip_placing_again
+if {"repair" in $eco_steps} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
+    -skip_cell_moves -skip_placing_again
+  repair_hold -hold_margin $hold_margin_ps -skip_cell_moves -skip_placing_again
 
-# A hold buffer on a short input path can take the last picoseconds of its
-# setup, so setup is repaired once more behind it.
-repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
-  -skip_cell_moves -skip_placing_again
+  # A hold buffer on a short input path can take the last picoseconds of its
+  # setup, so setup is repaired once more behind it.
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
+    -skip_cell_moves -skip_placing_again
 
-# The repair leaves a path whose hold buffers hold its setup below the
-# margin, because any move there costs more area than it gains: in R26 the
-# north inputs kept 0.3 ps in the flow and missed by 0.4 ps at sign-off.
-# Such hold buffers take the next faster threshold voltage, one flavor at a
-# time, while the path's endpoint keeps the hold margin at the fast corner.
-set flavor_order {R L SL}
-set swaps 0
-foreach round {1 2} {
-  set ends [find_timing_paths -path_delay max -scenes ss -slack_max $eco_setup_margin_ps \
-    -group_path_count 1000 -endpoint_path_count 1]
-  foreach end $ends {
-    set endpoint [get_property $end endpoint]
-    foreach point [get_property $end points] {
-      set inst [get_property [get_property $point pin] instance]
-      if {$inst eq "" || ![string match hold* [get_full_name $inst]]} {
-        continue
-      }
-      set master [get_property [get_property $inst liberty_cell] name]
-      if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L|SL)$} $master all stem flavor]} {
-        continue
-      }
-      set next [expr {[lsearch $flavor_order $flavor] + 1}]
-      if {$next >= [llength $flavor_order]} {
-        continue
-      }
-      replace_cell $inst [get_lib_cells */$stem[lindex $flavor_order $next]]
-      set hold [get_property [find_timing_paths -to $endpoint -path_delay min -scenes ff] slack]
-      if {$hold < $hold_margin_ps} {
-        replace_cell $inst [get_lib_cells */$master]
-      } else {
-        incr swaps
+  # The repair leaves a path whose hold buffers hold its setup below the
+  # margin, because any move there costs more area than it gains: in R26 the
+  # north inputs kept 0.3 ps in the flow and missed by 0.4 ps at sign-off.
+  # Such hold buffers take the next faster threshold voltage, one flavor at a
+  # time, while the path's endpoint keeps the hold margin at the fast corner.
+  set flavor_order {R L SL}
+  set swaps 0
+  foreach round {1 2} {
+    set ends [find_timing_paths -path_delay max -scenes ss -slack_max $eco_setup_margin_ps \
+      -group_path_count 1000 -endpoint_path_count 1]
+    foreach end $ends {
+      set endpoint [get_property $end endpoint]
+      foreach point [get_property $end points] {
+        set inst [get_property [get_property $point pin] instance]
+        if {$inst eq "" || ![string match hold* [get_full_name $inst]]} {
+          continue
+        }
+        set master [get_property [get_property $inst liberty_cell] name]
+        if {![regexp {^((?:BUF|HB)\w+_ASAP7_75t_)(R|L|SL)$} $master all stem flavor]} {
+          continue
+        }
+        set next [expr {[lsearch $flavor_order $flavor] + 1}]
+        if {$next >= [llength $flavor_order]} {
+          continue
+        }
+        replace_cell $inst [get_lib_cells */$stem[lindex $flavor_order $next]]
+        set hold [get_property [find_timing_paths -to $endpoint -path_delay min -scenes ff] slack]
+        if {$hold < $hold_margin_ps} {
+          replace_cell $inst [get_lib_cells */$master]
+        } else {
+          incr swaps
+        }
       }
     }
   }
+  puts "eco: $swaps hold buffers on setup misses given a faster threshold voltage"
 }
-puts "eco: $swaps hold buffers on setup misses given a faster threshold voltage"
 
 # The routed cells are locked while the new and resized ones are legalized,
 # so that only those move.
@@ -190,12 +207,12 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 # Detailed route and fill
 # ------------------------------------------------------------------------------
-detailed_route -output_drc $out_dir/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $out_dir/${stage}_drc.rpt -verbose 1
 
 # The router can leave a few violations where a changed net meets a crowded
 # spot. Those nets lose their wires and are routed again, at most twice.
 for {set round 0} {$round < 2} {incr round} {
-  set nets [drc_nets $out_dir/5_eco_drc.rpt]
+  set nets [drc_nets $out_dir/${stage}_drc.rpt]
   if {![llength $nets]} {
     break
   }
@@ -207,27 +224,27 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $out_dir/5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/${stage}_drc.rpt -verbose 1
 }
 
 filler_placement $fill_masters
 global_connect
 
-save_stage 5_eco
+save_stage $stage
 
 # ------------------------------------------------------------------------------
 # Extraction and reports
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_eco.spef
+write_spef $out_dir/${stage}.spef
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_eco.spef
+  read_spef -corner $corner $out_dir/${stage}.spef
 }
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-write_reports 5_eco
-write_figures 5_eco extracted
-write_drc_count 5_eco $out_dir/5_eco_drc.rpt
-write_port_clocks 5_eco
+write_reports $stage
+write_figures $stage extracted
+write_drc_count $stage $out_dir/${stage}_drc.rpt
+write_port_clocks $stage
 write_clock_tree_report

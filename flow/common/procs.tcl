@@ -46,6 +46,18 @@ proc cell_area {} {
   return $area
 }
 
+# Hold repair with the delay cells of hold_cells freed for it alone
+proc repair_hold {args} {
+  global hold_cells
+  if {[llength $hold_cells]} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
+  repair_timing -hold {*}$args
+  if {[llength $hold_cells]} {
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+}
+
 proc save_stage {name} {
   global out_dir
   write_db      $out_dir/$name.odb

@@ -29,7 +29,9 @@ if {$route_repair_design} {
   repair_design
 }
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin_ps
+if {$route_hold_repair} {
+  repair_hold -hold_margin $hold_margin_ps
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

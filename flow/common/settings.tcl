@@ -46,6 +46,12 @@ set macro_clock_master BUFx8_ASAP7_75t_L
 set hold_margin_ps     6
 set route_repair_design 1
 
+# Delay cells that hold repair may use besides the buffers, which the
+# dont-use list bars from every other repair. The route stage can leave hold
+# to the ECO on the extracted wires.
+set hold_cells         {}
+set route_hold_repair  1
+
 # An input port whose nearest load stands farther than this (um) from its pin
 # gets a buffer at the pin in the ECO stage (flow/common/eco.tcl); empty for
 # none. The top sets it.

@@ -33,6 +33,16 @@ set block_clock_tolerance_ps 7.5
 set block_clock_step_ps     25
 set block_clock_max_buffers 8
 
+# Hold is left out of the route stage. On global routes the timer put the
+# clock at the top's deep registers about 60 ps later than extraction did
+# (FF), so that the stage padded paths from the clusters' outputs that had
+# met: 7,387 of V40's 16,862 hold buffers. The ECO repairs hold on the
+# extracted wires instead, and the kit's delay cells give each path its
+# delay in fewer cells than a chain of BUFx2.
+set route_hold_repair 0
+set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                      HB4xp67_ASAP7_75t_R}
+
 # The TAP's cells stand in a region of width and height (um) at the north
 # edge, centered on the tck pin (flow/vexec/floorplan.tcl); empty for none.
 set tap_region_size  {}
