@@ -198,6 +198,24 @@ V40     vexec    commit 6ed3094, R27  tree       +5.8     0.0       +6.4        
 V40     vexec    commit 6ed3094, R27  global     +59.8    0.0       +6.6        26        --    272.8 x 327.8 (0.770)
 V40     vexec    commit 6ed3094, R27  routing    +68.6    0.0       +6.5        --        0     272.8 x 327.8 (0.770)
 V40     vexec    commit 6ed3094, R27  ECO        +68.4    0.0       +8.0        --        0     272.8 x 327.8 (0.772)
+V41     vexec    commit 6ed3094, R27  global     +60.0    0.0       -33.6       8         --    272.8 x 327.8 (0.764)
+V41     vexec    commit 6ed3094, R27  routing    +124.0   0.0       -0.4        --        0     272.8 x 327.8 (0.764)
+V41     vexec    commit 6ed3094, R27  ECO        +121.9   0.0       -2.9        --        0     272.8 x 327.8 (0.767)
+V42     vexec    commit 6ed3094, R27  global     +59.1    0.0       -33.8       8         --    272.8 x 327.8 (0.764)
+V42     vexec    commit 6ed3094, R27  routing    +125.9   0.0       +1.8        --        0     272.8 x 327.8 (0.764)
+V42     vexec    commit 6ed3094, R27  ECO        +107.5   0.0       -2.4        --        0     272.8 x 327.8 (0.767)
+V43     vexec    commit 6ed3094, R27  ECO 2      +121.9   0.0       +7.9        --        0     272.8 x 327.8 (0.769)
+V44     vexec    commit 6ed3094, R27  tree       +5.8     0.0       +6.4        --        --    272.8 x 327.8 (0.760)
+V44     vexec    commit 6ed3094, R27  global     +62.5    0.0       -34.2       14        --    272.8 x 327.8 (0.761)
+V44     vexec    commit 6ed3094, R27  routing    +136.5   0.0       +1.9        --        0     272.8 x 327.8 (0.761)
+V44     vexec    commit 6ed3094, R27  ECO        +135.7   0.0       +4.2        --        0     272.8 x 327.8 (0.762)
+V44     vexec    commit 6ed3094, R27  ECO 2      +135.7   0.0       +8.2        --        0     272.8 x 327.8 (0.764)
+V45     vexec    commit 6ed3094, R27  placement  -162.2   -272.6    +3.0        0         --    272.8 x 327.8 (0.755)
+V45     vexec    commit 6ed3094, R27  tree       +5.8     0.0       +6.4        --        --    272.8 x 327.8 (0.760)
+V45     vexec    commit 6ed3094, R27  global     +62.5    0.0       -34.2       14        --    272.8 x 327.8 (0.761)
+V45     vexec    commit 6ed3094, R27  routing    +136.5   0.0       +1.9        --        0     272.8 x 327.8 (0.761)
+V45     vexec    commit 6ed3094, R27  balance    +135.7   0.0       -6.5        --        0     272.8 x 327.8 (0.761)
+V45     vexec    commit 6ed3094, R27  ECO        +135.7   0.0       +7.4        --        0     272.8 x 327.8 (0.763)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -375,6 +393,15 @@ by make in the order of a clean rebuild (commit 6ed3094), and it routes
 clean with +68.4 ps and +8.0 ps after the ECO. A whole clean rebuild of
 both levels (make signoff) was not run.
 
+V41 to V45 take hold out of the top's route stage, whose global-route
+parasitics read the top's clock about 60 ps late at its deep registers
+(vexec-hold-repair.rst). V44 frees the kit's hold cells for hold repair
+and V45 splits the ECO into a pass that balances the cluster clock pins and
+one that repairs timing on its extraction. V45 is built by make from the
+floorplan (commit 1930640), with V40's placement byte for byte, and has
+8,951 hold cells against V40's 16,862. Balance and ECO are its two ECO
+passes, and ECO 2 is a second pass of the same ECO.
+
 2. Records
 ==========
 
@@ -390,4 +417,5 @@ The runs that decided something have their own records:
 - vexec-routed.rst: routing and ECO of the top on the eleven-port views (V14, V15).
 - vexec-clock-balance.rst: entry latches in the RTL, the clusters' clock pins, the TAP region and port buffers (V26 to V32).
 - mac-lanes.rst: the MAC lane count, eight lanes and the holding registers that follow it (R24 to V38).
+- vexec-hold-repair.rst: hold repair at the top on extracted wires, with the kit's hold cells (V41 to V45).
 - signoff-first.rst, signoff-second.rst, signoff-third.rst and signoff-fourth.rst: the sign-off runs of both levels.
