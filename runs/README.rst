@@ -388,10 +388,11 @@ is the final cluster. V39 lays out V36's netlist again on R27's views by
 make, from the floorplan on. That netlist had been synthesized against
 R26's slow view, and the top synthesized against R27's (as a clean
 rebuild does) has 41,885 cells against 41,755, so V40 lays out the
-netlist synthesized against R27's view and is the final top. It was made
+netlist synthesized against R27's view and was the final top until V45. It was made
 by make in the order of a clean rebuild (commit 6ed3094), and it routes
 clean with +68.4 ps and +8.0 ps after the ECO. A whole clean rebuild of
-both levels (make signoff) was not run.
+both levels (make signoff) from a fresh clone of commit f358ac5 later
+rebuilt R27 byte for byte and V40 with the same figures (signoff-fifth.rst).
 
 V41 to V45 take hold out of the top's route stage, whose global-route
 parasitics read the top's clock about 60 ps late at its deep registers
@@ -399,8 +400,8 @@ parasitics read the top's clock about 60 ps late at its deep registers
 and V45 splits the ECO into a pass that balances the cluster clock pins and
 one that repairs timing on its extraction. V45 is built by make from the
 floorplan (commit 1930640), with V40's placement byte for byte, and has
-8,951 hold cells against V40's 16,862. Balance and ECO are its two ECO
-passes, and ECO 2 is a second pass of the same ECO.
+8,951 hold cells against V40's 16,862. It is the final top. Balance and ECO
+are its two ECO passes, and ECO 2 is a second pass of the same ECO.
 
 2. Records
 ==========
@@ -418,4 +419,4 @@ The runs that decided something have their own records:
 - vexec-clock-balance.rst: entry latches in the RTL, the clusters' clock pins, the TAP region and port buffers (V26 to V32).
 - mac-lanes.rst: the MAC lane count, eight lanes and the holding registers that follow it (R24 to V38).
 - vexec-hold-repair.rst: hold repair at the top on extracted wires, with the kit's hold cells (V41 to V45).
-- signoff-first.rst, signoff-second.rst, signoff-third.rst and signoff-fourth.rst: the sign-off runs of both levels.
+- signoff-first.rst, signoff-second.rst, signoff-third.rst, signoff-fourth.rst and signoff-fifth.rst: the sign-off runs of both levels.

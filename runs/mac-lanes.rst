@@ -119,7 +119,8 @@ four lanes) to 219.9 x 67.0 um (R24) and 211.8 x 64.3 um (R26), and the
 die from 273.2 x 327.8 um to 281.8 x 338.6 um and 275.0 x 329.9 um. The
 final cluster is R27 (R26's routing through the ECO of commit 300d15d) and
 the final top V40, synthesized against R27's slow view and laid out on
-R27's views by the flow of commit 6ed3094.
+R27's views by the flow of commit 6ed3094. V45 has since replaced V40 with
+the same netlist and placement and fewer hold cells (vexec-hold-repair.rst).
 
 ===========  =========  =========  ==========  ======  =====================
 Run          Setup ps   Hold ps    Slew pins   DRC     Placed cells

@@ -25,19 +25,25 @@ each are in doc/design_review.rst.
 The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
 and in all four modes (func, shift, capture, bist). Run S-C7 on cluster layout
 R27 passes with setup +4.5 ps at SS, hold +6.4 ps at FF and a static drop of
-0.30% against its 0.5% share. Run S-V12 on top layout V40 passes 29 checks,
-among them timing at every corner (setup +70.5 ps in func, hold +7.8 ps), the
-throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.77%
-against 1.9%), equivalence, mutants and the levels check on S-C7.
+0.30% against its 0.5% share. Run S-V15 on top layout V45 passes 29 checks,
+among them timing at every corner (setup +135.7 ps in func, hold +6.9 ps), the
+throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.73%
+against 1.9%), equivalence, mutants and the levels check on S-C7, and it wrote
+its figures to runs/signoff.csv.
+
+A whole `make signoff` from a fresh clone of commit f358ac5, with build/
+empty, rebuilt R27 byte for byte and the previous top V40 with its figures,
+and gave SIGNOFF PASS at both levels (S-C8, S-V13) in 2 hours 48 minutes.
+The top has since moved to V45, whose hold repair runs on extracted wires
+with the kit's hold cells (8,951 hold cells against V40's 16,862). V45 was
+built by make from the floorplan and signed off alone, on R27's views.
 
 The block is **not signed off** as a whole, because two of the project's own
-checks miss: it is about twice the planned size (254,658 placed cells against
-133,000, with 16,862 hold buffers at the top), and the insertion delay of clk
-reads 641.3 ps against 300 ps, counted from the port through the top's tree
-and the cluster's. Both stand in signoff/pending with their figures and
-causes, and the records are in runs/signoff-fourth.rst. A whole clean rebuild
-(make signoff) was not run in one piece: R27 and V40 were built by make stage
-by stage in the order that it takes.
+checks miss: it is about twice the planned size (246,748 placed cells against
+133,000), and the insertion delay of clk reads 637.7 ps against 300 ps,
+counted from the port through the top's tree and the cluster's. Both stand in
+signoff/pending with their figures and causes, and the records are in
+runs/signoff-fifth.rst.
 
 ## RTL freeze
 
@@ -66,21 +72,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +4.5 ps, top +70.5 ps in func (V40), 0.0 ps in shift (latch); flat across the hierarchy +12.68 ps (func), 0.0 ps (shift, latch) | S-C7, S-V12, make flat-timing on R27 and V40 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +6.4 ps, top +7.8 ps (V40); flat +7.95 ps in every mode | S-C7, S-V12, make flat-timing |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +4.5 ps, top +135.7 ps in func (V45), 0.0 ps in shift (latch); flat across the hierarchy +12.68 ps (func), 0.0 ps (shift, latch) | S-C7, S-V15, make flat-timing on R27 and V45 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +6.4 ps, top +6.9 ps (V45); flat +7.43 ps in every mode | S-C7, S-V15, make flat-timing |
 | Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 13.0 ps of the mean arrival in the cluster | S-C7 (port_skew) |
-| SLVT share | at most 25% at each level | cluster 7.14%, top 5.73% | R27, V40 (scripts/slvt_share.py) |
+| SLVT share | at most 25% at each level | cluster 7.14%, top 6.36% | R27, V45 (scripts/slvt_share.py) |
 | Cluster utilization | 54% at placement | 53.9% | R27 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.96 um | V40 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V40 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R27, V40, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R27 and V40 |
-| Clock skew and insertion | 5% of the period, 300 ps (specification) | cluster 28.8 ps, 261.9 ps; top clk 44.8 ps, 641.3 ps counted to every register of the block; tck 14.1 ps, 284.4 ps | make clock-tree on R27 and V40 |
+| Channels between clusters | at most 10 um | 5.96 um | V45 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V45 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R27, V45, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R27 and V45 |
+| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 28.8 ps, 261.9 ps; top clk 44.6 ps, 637.7 ps counted to every register of the block; tck 17.2 ps, 285.1 ps | make clock-tree on R27 and V45 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C7 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 254,658 (4 x 45,489 + 72,702) | R27, V40 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.30%, top 0.77% on V40, macros at the specification's fixed power; summed 1.07% at peak, 1.34% at 1.25 times peak | S-C7, S-V12, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C7); top: SIGNOFF PASS (S-V12) | runs/signoff-fourth.rst |
+| Placed cells | about 133,000 | 246,748 (4 x 45,489 + 64,792) | R27, V45 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.30%, top 0.73% on V45, macros at the specification's fixed power; summed 1.03% at peak, 1.29% at 1.25 times peak | S-C7, S-V15, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C7, and S-C8 in the clean rebuild); top: SIGNOFF PASS (S-V15 on V45; S-V13 on V40 in the clean rebuild) | runs/signoff-fifth.rst |
 
 ## Building and testing
 
