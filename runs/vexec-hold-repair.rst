@@ -46,10 +46,10 @@ The last row leaves out the path's eight hold buffers (92 ps). On global
 routes every stage of that register's clock path read slower than
 extracted (clkbuf_3_0_0_clk 49.0 ps against 36.7 ps), and the top's
 registers sit about 400 ps deep in the tree at FF, behind the delay that
-balances them with the clusters' registers. The launch from a cluster passes about 200 ps of it.
-So the route stage saw capture clocks some 60 ps late on every path from a
-cluster's outputs and from the stream input ports, and padded paths that
-met.
+balances them with the clusters' registers. The launch from a cluster
+passes about 200 ps of it. So the route stage saw capture clocks some 60 ps
+late on every path from a cluster's outputs and from the stream input
+ports, and padded paths that met.
 
 V41 left hold to the ECO and ended at -2.9 ps at FF on
 u_out_staging.g_entry[0].data[201], launched by u_cluster1. The ECO had
@@ -61,8 +61,8 @@ padding (1,754 cells).
 
 The repair builds a long delay from BUFx2 cells (12.8 ps at FF at their
 smallest load), which the kit's hold cells give in one: HB4xp67 takes
-33.8 ps at the same load for 1.4 times BUFx2's area. The kit's dont-use list
-bars every xp cell, HB cells among them.
+33.8 ps at the same load for 1.4 times BUFx2's area. The flow's dont-use
+list, like the kit platform's, bars every xp cell, HB cells among them.
 
 3. Change
 =========
@@ -105,9 +105,10 @@ V45    ECO       +135.7   0.0     +7.4     --        0    0.763        8,951
 V45's routed database, before any repair on extracted wires, holds +1.9 ps
 at FF: the tree stage's repair on placement estimates had nearly done the
 work that V40's route stage did again. The route stage's setup repair still
-guards hold on its own and added 132 cells. Its ECO found 569 endpoints under the
-margin and put in 4,187 cells, most of them the padding that the repair adds
-to endpoints that meet by little (5_eco.log of V40 and 6_eco.log of V45).
+guards hold on its own and added 132 cells. The ECO found 569 endpoints
+under the margin and put in 4,187 cells, most of them the padding that the
+repair adds to endpoints that meet by little (5_eco.log of V40 and
+6_eco.log of V45).
 V45's hold cells are 5,452 HB1xp67, 1,321 HB2xp67, 1,374 HB3xp67, 605
 HB4xp67 and 199 buffers. The top has 64,792 placed cells (make cell-total,
 taps and fillers left out) against 72,702 in V40, and the placed-cell total
@@ -115,4 +116,13 @@ falls from 254,658 to 246,748, still 85.5% over the specification's 133,000.
 
 The cluster keeps its flow: R27 is signed off (S-C7), its route stage added
 690 of its 2,987 hold buffers, and a new cluster layout would need the
-cluster's and the top's sign-off again.
+cluster's and the top's sign-off again. The same change at the cluster was
+not tried.
+
+5. Sign-off
+===========
+
+V45 was judged first by a partial run (S-V14: timing, layout, DRC and LVS)
+and then whole by S-V15, which gave SIGNOFF PASS with setup +135.7 ps at SS
+and hold +6.9 ps at FF, against +70.5 ps and +7.8 ps for V40 in S-V12
+(runs/signoff-fifth.rst). V41 to V44 were trials and were not signed off.
