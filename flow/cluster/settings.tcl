@@ -98,3 +98,11 @@ set scan_exclude_clocks {}
 # ------------------------------------------------------------------------------
 set min_route_layer  M2
 set max_route_layer  M6
+
+# Hold is left out of the route stage, as at the top, and repaired by the ECO
+# on the extracted wires. In R27 the route stage put 652 hold buffers on
+# global-route estimates, and without them (R30) the ECO added no more than
+# before (575 against 576). The kit's delay cells stay barred here, because
+# with them the repair left hold and setup both short of their margins (R28,
+# R29).
+set route_hold_repair 0
