@@ -109,6 +109,43 @@ foreach view [expr {"balance" in $eco_steps ? $block_views : {}}] {
       }
       puts [format "block clock: %s/%s %+d buffers for %.1f ps, pin %.1f ps, registers %.1f ps against %.1f ps" \
         [$inst getName] $pin_name $steps $shortfall $pin_arrival [expr {$pin_arrival + $block_mean}] $level_mean]
+
+      # A whole buffer leaves the block's registers up to half its delay off
+      # this level's mean, which in V46 added 12 ps to the clock's skew. The
+      # delay buffers next to the pin then take the size and threshold
+      # voltage that bring them nearest.
+      set chain {}
+      set net [$iterm getNet]
+      while {[llength $chain] < $block_clock_trim_depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || ![string match ${name}* [$driver getName]]} {
+          break
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+      }
+      foreach buffer $chain {
+        set cell [get_cells [$buffer getName]]
+        set best [[$buffer getMaster] getName]
+        set best_error [expr {abs($level_mean - [sink_arrival $pin] - $block_mean)}]
+        foreach master $block_clock_trim_cells {
+          replace_cell $cell [get_lib_cells */$master]
+          set error [expr {abs($level_mean - [sink_arrival $pin] - $block_mean)}]
+          if {$error < $best_error} {
+            set best $master
+            set best_error $error
+          }
+        }
+        replace_cell $cell [get_lib_cells */$best]
+      }
+      set pin_arrival [sink_arrival $pin]
+      puts [format "block clock: %s/%s trimmed, pin %.1f ps, registers %.1f ps against %.1f ps" \
+        [$inst getName] $pin_name $pin_arrival [expr {$pin_arrival + $block_mean}] $level_mean]
     }
   }
 }

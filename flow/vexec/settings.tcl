@@ -32,6 +32,13 @@ set block_clock_buffer      BUFx4_ASAP7_75t_L
 set block_clock_tolerance_ps 7.5
 set block_clock_step_ps     25
 set block_clock_max_buffers 8
+set block_clock_trim_depth  3
+set block_clock_trim_cells  {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
+  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+  BUFx5_ASAP7_75t_SL BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_R
+}
 
 # Hold is left out of the route stage. On global routes the timer put the
 # clock at the top's deep registers about 60 ps later than extraction did
