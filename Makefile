@@ -29,7 +29,9 @@ RTL_CLUSTER  := $(sort $(wildcard rtl/cluster/*.sv))
 RTL_TOP      := $(sort $(wildcard rtl/top/*.sv))
 RTL_MODELS   := $(sort $(wildcard rtl/models/*.v))
 BENCH        := $(filter-out tb/vexec_tb.sv,$(sort $(wildcard tb/*.sv))) tb/vexec_tb.sv
-BENCH_TESTS  := workload hazards banks copies stream parity bist resets random partial ring
+BENCH_TESTS  := workload hazards banks copies stream parity bist resets random partial ring faults
+# The fault run turns on the coupling fault of the macro models.
+BENCH_ARGS_faults := +macro_fault
 
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 SS_LIBS      := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
@@ -97,17 +99,20 @@ $(KIT_MODELS): $(call stamps,scripts/kit_models.py) | build
 
 # ---------------------------------------------------------------- testbench
 # Each run must end on the line BENCH PASS.
+# $(1) test name
+define bench_run
+	$(call sim_run,build/bench/files.f,vexec_tb,+test=$(1) $(BENCH_ARGS_$(1))) > build/bench/$(1).log 2>&1 \
+	  || { echo "bench $(1): simulator failed"; exit 1; }
+	tail -n 1 build/bench/$(1).log | grep -qx 'BENCH PASS' || { echo "bench $(1): no BENCH PASS"; exit 1; }
+	@echo "bench $(1): pass"
+
+endef
+
 .PHONY: bench
 bench: $(KIT_MODELS) | build
 	mkdir -p build/bench
 	printf '%s\n' $(RTL_COMMON) $(RTL_MODELS) $(KIT_MODELS) $(RTL_CLUSTER) $(RTL_TOP) $(BENCH) > build/bench/files.f
-	for test in $(BENCH_TESTS); do \
-	  $(call sim_run,build/bench/files.f,vexec_tb,+test=$$test) > build/bench/$$test.log 2>&1 \
-	    || { echo "bench $$test: simulator failed"; exit 1; }; \
-	  tail -n 1 build/bench/$$test.log | grep -qx 'BENCH PASS' \
-	    || { echo "bench $$test: no BENCH PASS"; exit 1; }; \
-	  echo "bench $$test: pass"; \
-	done
+	$(foreach test,$(BENCH_TESTS),$(call bench_run,$(test)))
 
 # ---------------------------------------------------------------- equivalence
 # The placed, scan-stitched netlist against the RTL, with scan_en held low and

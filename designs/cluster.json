@@ -13,7 +13,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=hazards", "+test=banks", "+test=copies", "+test=stream",
-                 "+test=parity", "+test=bist", "+test=resets", "+test=random", "+test=partial", "+test=ring"]
+                 "+test=parity", "+test=bist", "+test=resets", "+test=random", "+test=partial", "+test=ring",
+                 "+test=faults +macro_fault"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vexec_model.py",

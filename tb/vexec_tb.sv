@@ -1090,6 +1090,26 @@ module vexec_tb;
     bist_stop();
   endtask
 
+  // Every macro model carries a coupling fault (+macro_fault) that March C-
+  // finds only in its last element. Each engine must report each of its
+  // macros, and a completed run keeps the bits after the request falls.
+  task automatic test_faults();
+    logic [63:0] status;
+    run_segment(0);
+    u_tap.load_ir(TAP_BIST_CTRL);
+    bist_start();
+    bist_wait(status);
+    if (status[55:0] !== {56{1'b1}})
+      fail($sformatf("BIST on faulty macros: fail bits %h, expected every bit set", status[55:0]));
+    u_tap.load_ir(TAP_BIST_CTRL);
+    u_tap.shift_dr(1, 64'h0, status);
+    u_tap.load_ir(TAP_BIST_STATUS);
+    u_tap.shift_dr(58, 64'h0, status);
+    if (status[57:0] !== {2'b01, {56{1'b1}}})
+      fail($sformatf("BIST_STATUS %h after the request returned to 0, expected done and every fail bit",
+                     status[57:0]));
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1146,6 +1166,7 @@ module vexec_tb;
       "workload": test_workload();
       "resets":   test_resets();
       "bist":     test_bist();
+      "faults":   test_faults();
       "hazards", "banks", "copies", "stream", "random", "partial", "parity", "ring":
         test_generic();
       default: fail($sformatf("unknown test %s", test_name));

@@ -15,10 +15,24 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
+  // Coupling fault for the testbench, off unless the plusarg macro_fault is
+  // given: a write that takes bit 0 of row 1 from 1 to 0 also sets bit 0 of
+  // row 2. March C- finds it only in its last element (up r0), because the
+  // descending r1 w0 before it writes row 2 ahead of row 1. A run that skips
+  // that element, or reaches row 1 before row 2 going down, passes.
+  reg fault_on;
+
+  initial begin
+    fault_on = $test$plusargs("macro_fault");
+  end
+
   // masked write; a read at the same edge returns the old word
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      if (fault_on && waddr_in == 6'd1 && mem[1][0] && wmask_in[0] && !wdata_in[0]) begin
+        mem[2][0] <= 1'b1;
+      end
     end
   end
 

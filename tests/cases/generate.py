@@ -1125,6 +1125,15 @@ def build_bist():
     return test
 
 
+def build_faults():
+    test = Test("faults", 22)
+    segment = test.segment(SOUT_ALWAYS)
+    init_common(segment, idle=16)
+    dump(segment, [(k, r) for k in range(4) for r in CONSTS[:2]])
+    test.run(segment)
+    return test
+
+
 # ============================================================================
 # parity
 # ============================================================================
@@ -1364,6 +1373,7 @@ BUILDERS = {
     "stream": build_stream,
     "parity": build_parity,
     "bist": build_bist,
+    "faults": build_faults,
     "resets": build_resets,
     "random": build_random,
     "partial": build_partial,
