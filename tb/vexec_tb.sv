@@ -952,6 +952,13 @@ module vexec_tb;
     trst_pulse();
     check_idcode("in the first access after trst_n");
     finish_segment(3);
+
+    // Core reset with nothing in flight. The register file and the
+    // accumulators keep their values, and no MAC left in the pipeline's
+    // fields runs again after the release.
+    run_segment(4);
+    core_reset_pulse(100);
+    run_segment(5);
   endtask
 
   task automatic test_bist();

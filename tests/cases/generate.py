@@ -1094,6 +1094,23 @@ def build_resets():
     test.run(segment)
     segment = traffic_segment(test, 500, SOUT_MOSTLY | SIN_GAPS << 4)
     test.run(segment)
+
+    # 4: accumulators of 100 + 1 and a MAC left in X1's fields, then a core
+    # reset with nothing in flight; 5: the accumulators and registers read
+    # back after it, unchanged
+    test.fresh_model()
+    segment = test.segment(SOUT_ALWAYS)
+    init_common(segment, idle=16)
+    segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[3]), imm=100)] for k in range(4)})
+    segment.add({k: [mac(vm.MAC_MACZ, a=reg(k, ONE), b=reg(k, SCRATCH[3]))] for k in range(4)})
+    segment.add({k: [mac(vm.MAC_MAC, a=reg(k, ONE), b=reg(k, ONE))] for k in range(4)})
+    dump(segment, [(k, SCRATCH[3]) for k in range(4)])
+    test.run(segment)
+    test.model.core_reset()
+    segment = test.segment(SOUT_ALWAYS)
+    dump_accumulators(segment, shift=0)
+    dump(segment, [(k, r) for k in range(4) for r in CONSTS + [ONE, SCRATCH[3]]])
+    test.run(segment)
     return test
 
 
