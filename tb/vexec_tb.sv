@@ -21,7 +21,7 @@ module vexec_tb;
   localparam int SIN_GAPS = 1;
   localparam int MODE_FIGURES = 1 << 9;
   localparam int MODE_PREFIX  = 1 << 10;
-  localparam int GAP_EXACT = 1, GAP_MAX = 2, GAP_MIN = 3;
+  localparam int GAP_EXACT = 1, GAP_MAX = 2, GAP_MIN = 3, SAME_AS_LAST = 4;
   localparam int ACT_RING = 1, ACT_BIST = 2, ACT_RING_DURING = 3;
   localparam int SHORT_HOLD = 12;
 
@@ -339,6 +339,7 @@ module vexec_tb;
   logic   after_core_reset;
   logic   hold_pending;
   logic [511:0] hold_data;
+  logic [511:0] last_taken;
 
   // workload window
   longint window_first;
@@ -388,6 +389,7 @@ module vexec_tb;
     after_core_reset = 1'b0;
     hold_pending     = 1'b0;
     hold_data        = '0;
+    last_taken       = '0;
     window_first     = -1;
     window_last      = -1;
     window_cycles_start = 0;
@@ -525,7 +527,9 @@ module vexec_tb;
       if (sout_valid === 1'b1 && ready) begin
         if (sout_ptr >= sout_end)
           fail($sformatf("unexpected stream-out beat %h", sout_data));
-        expected = sout_memory[2 * sout_ptr + 1];
+        kind  = int'(sout_memory[2 * sout_ptr][31:28]);
+        limit = int'(sout_memory[2 * sout_ptr][27:16]);
+        expected = (kind == SAME_AS_LAST) ? last_taken : sout_memory[2 * sout_ptr + 1];
         if (sout_data !== expected) begin
           for (int q = 0; q < 4; q++)
             if (sout_data[128*q +: 128] !== expected[128*q +: 128])
@@ -533,8 +537,6 @@ module vexec_tb;
           fail($sformatf("segment %0d beat %0d (bundle %0d of the segment) differs",
                          current, sout_ptr - sout_start, sout_memory[2 * sout_ptr][15:0]));
         end
-        kind  = int'(sout_memory[2 * sout_ptr][31:28]);
-        limit = int'(sout_memory[2 * sout_ptr][27:16]);
         gap   = cycle - last_beat_cycle;
         if (kind == GAP_EXACT && last_beat_cycle >= 0 && gap != limit)
           fail($sformatf("segment %0d beat %0d (bundle %0d) came %0d cycles after the previous, expected %0d",
@@ -548,6 +550,7 @@ module vexec_tb;
         if (trace)
           $display("%0d: beat %0d of segment %0d", cycle, sout_ptr - sout_start, current);
         last_beat_cycle = cycle;
+        last_taken      = sout_data;
         sout_ptr++;
         beats_out++;
         if (in_window)

@@ -26,6 +26,8 @@ MODE_PREFIX = 1 << 10
 
 # ---------------------------------------------------------------- gap checks
 GAP_EXACT, GAP_MAX, GAP_MIN = 1, 2, 3
+# The beat's data is the beat taken before it, whatever the model says.
+SAME_AS_LAST = 4
 
 # ---------------------------------------------------------------- actions
 ACT_RING, ACT_BIST, ACT_RING_DURING = 1, 2, 3
@@ -1060,9 +1062,27 @@ def build_partial():
 # ============================================================================
 # resets and BIST: traffic segments that an event may cut short
 # ============================================================================
-def traffic_segment(test, count, mode, lead=16):
+# Registers that a traffic segment writes only before its traffic, so that a
+# cut anywhere in the traffic leaves them as the model has them. A counting
+# traffic segment adds one to COUNTER in every bundle and emits the sum, so
+# that after a cut COUNTER holds the last beat taken.
+TRAFFIC_KEPT = [0, 3, 4, 7, 8, 11, 12, 15] + CONSTS + [ONE]
+COUNTER = SCRATCH[5]
+
+
+def keep_registers(model, source, regs):
+    for k in range(vm.CLUSTERS):
+        for r in regs:
+            model.write_register(k, r, source.register(k, r))
+
+
+def traffic_segment(test, count, mode, lead=16, counter=False, read_back=False):
     rng = test.rng
     segment = test.segment(mode)
+    if read_back:
+        segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, COUNTER), mask=0, sout=1)] for k in range(4)},
+                    gap=(SAME_AS_LAST, 0))
+        dump(segment, [(k, r) for k in range(4) for r in TRAFFIC_KEPT])
     init_common(segment, idle=lead)
     pool = list(range(0, 16))
     init_registers(segment, {k: pool for k in range(4)})
@@ -1074,6 +1094,8 @@ def traffic_segment(test, count, mode, lead=16):
                         alu(rng.choice([vm.ALU_ADD, vm.ALU_SUB, vm.ALU_MAX]),
                             reg((k + 1 + t % 3) % 4, pool[t % 4 * 4 + 2]),
                             a=reg(k, pool[(t - 2) % 4 * 4 + 1]), b=reg(k, pool[3]), sout=1)]
+            if counter:
+                parts[k][2] = alu(vm.ALU_ADD, reg(k, COUNTER), a=reg(k, COUNTER), b=reg(k, ONE), sout=1)
         segment.add(parts)
     dump(segment, [(k, r) for k in range(4) for r in pool])
     dump_accumulators(segment)
@@ -1131,13 +1153,19 @@ def build_bist():
     test.run(segment)
 
     # 4: cut by trst_n while the pipeline drains, 5: after it,
-    # 6: cut by trst_n while the engines are entered, 7: after it
-    for _ in range(2):
+    # 6: cut by trst_n while the engines are entered, 7: after it.
+    # The engines never ran after the first abort, and every bundle that issued
+    # has written its registers. Segment 5 first reads back the counter of
+    # segment 4 and the registers that it wrote before its traffic.
+    for n in range(2):
         test.fresh_model()
-        segment = traffic_segment(test, 600, SOUT_ALWAYS | MODE_PREFIX)
+        segment = traffic_segment(test, 600, SOUT_ALWAYS | MODE_PREFIX, counter=(n == 0))
         test.run(segment)
+        cut = test.model
         test.fresh_model()
-        segment = traffic_segment(test, 150, SOUT_MOSTLY, lead=0)
+        if n == 0:
+            keep_registers(test.model, cut, TRAFFIC_KEPT + [COUNTER])
+        segment = traffic_segment(test, 150, SOUT_MOSTLY, lead=0, read_back=(n == 0))
         test.run(segment)
     return test
 
