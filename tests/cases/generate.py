@@ -818,6 +818,59 @@ def build_copies():
         for i in range(3):
             segment.add({k: [alu(vm.ALU_SUB, reg(k, DUMP), a=reg(k, 16 + i), b=reg(k, 19 + i), mask=0, sout=1)]})
 
+    # Two copies to one cluster, landing in banks 0 and 1, from a bundle of 1 to
+    # 3 read cycles, and right behind them a copy from the fourth cluster to
+    # bank 2. Its first switch cycle is the second copy's, so it must wait
+    # although its bank is free. Behind a bundle of several read cycles it is
+    # checked again while it waits in Q.
+    for k in range(4):
+        x, y, z = [j for j in range(4) if j != k]
+        for reads in (1, 2, 3):
+            ahead = {x: [alu(vm.ALU_ADD, reg(k, 28), a=reg(x, c[0]), b=reg(x, c[4 if reads > 1 else 1]))],
+                     y: [alu(vm.ALU_ADDI, reg(k, 29), a=reg(y, c[1]), imm=rng.getrandbits(16))]}
+            if reads == 3:
+                ahead[x].append(mac(vm.MAC_MACZ, a=reg(x, 0), b=reg(x, 1)))
+            segment.add(ahead, idle=12)
+            segment.add({z: [alu(vm.ALU_ADDI, reg(k, 30), a=reg(z, c[2]), imm=rng.getrandbits(16))]})
+            while len(segment.bundles) - 1 < segment_last_copy(segment) + 3:
+                segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[1]), imm=0)]})
+            for r in (28, 29, 30):
+                segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, r), mask=0, sout=1)]})
+
+    # A remote operand right behind a bundle of 1 to 4 read cycles whose two or
+    # three copies to the consumer's cluster take the switch cycles at and after
+    # the inserted copy's first one. The copy bundle issues once the bubbles are
+    # over, 2 cycles after the bundle ahead at the earliest, and takes the first
+    # free switch cycle. Its wait is 1, or 2 where three copies are ahead with
+    # several read cycles. The consumer issues 4 + wait cycles after the copy
+    # bundle, and the results of the bundle ahead move K - 1 cycles later, so
+    # the consumer's beat comes max(2, K) + 4 + wait - (K - 1) cycles after its.
+    for k in range(4):
+        x, y, z = [j for j in range(4) if j != k]
+        for reads, senders in ((1, 3), (2, 2), (3, 2), (4, 2), (2, 3), (3, 3)):
+            if senders == 3:
+                ahead = {j: [alu(vm.ALU_ADDI, reg(k, 28 + i), a=reg(j, c[i]), imm=rng.getrandbits(16),
+                                 sout=int(i == 0))] for i, j in enumerate((x, y, z))}
+                if reads > 1:
+                    ahead[y] = [alu(vm.ALU_ADD, reg(k, 29), a=reg(y, c[1]), b=reg(y, c[5]))]
+                if reads == 3:
+                    ahead[y].append(mac(vm.MAC_MACZ, a=reg(y, 1), b=reg(y, 2)))
+                source = x
+            else:
+                ahead = {x: [alu(vm.ALU_ADD, reg(k, 28), a=reg(x, c[0]), b=reg(x, c[4]), sout=1)],
+                         y: [alu(vm.ALU_ADDI, reg(k, 29), a=reg(y, c[1]), imm=rng.getrandbits(16))]}
+                if reads == 3:
+                    ahead[x].append(mac(vm.MAC_MACZ, a=reg(x, 0), b=reg(x, 1)))
+                if reads == 4:
+                    ahead[x].append(mac(vm.MAC_MACZ, a=reg(x, 0), b=reg(x, 4)))
+                source = z
+            wait = 2 if senders == 3 and reads > 1 else 1
+            segment.add(ahead, idle=12)
+            segment.add({k: [alu(vm.ALU_ADD, reg(k, DUMP), a=reg(source, c[5]), b=reg(k, c[1]), mask=0, sout=1)]},
+                        gap=(GAP_EXACT, max(2, reads) + 4 + wait - (reads - 1)))
+            for r in (28, 29, 30)[:senders]:
+                segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, r), mask=0, sout=1)]})
+
     test.run(segment)
     build_copies_into_writes(test)
     return test
