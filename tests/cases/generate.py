@@ -820,11 +820,11 @@ def build_copies():
 
     # Two copies to one cluster, landing in banks 0 and 1, from a bundle of 1 to
     # 3 read cycles, and right behind them a copy from the fourth cluster to
-    # bank 2. Its first switch cycle is the second copy's, so it must wait
+    # bank 2, for every pair of that cluster and the fourth. Its first switch cycle is the second copy's, so it must wait
     # although its bank is free. Behind a bundle of several read cycles it is
     # checked again while it waits in Q.
-    for k in range(4):
-        x, y, z = [j for j in range(4) if j != k]
+    for k, z in pairs:
+        x, y = [j for j in range(4) if j not in (k, z)]
         for reads in (1, 2, 3):
             ahead = {x: [alu(vm.ALU_ADD, reg(k, 28), a=reg(x, c[0]), b=reg(x, c[4 if reads > 1 else 1]))],
                      y: [alu(vm.ALU_ADDI, reg(k, 29), a=reg(y, c[1]), imm=rng.getrandbits(16))]}
@@ -1349,18 +1349,19 @@ def build_parity():
     test.ring(segment, vm.RING_READ, status)
 
     # Read-outs that round up near the limit, read back from the banks, must
-    # carry correct parity: 255 x 256 + m at shift 1 gives 7fc0, 7fff, 7fa0, 7f81.
+    # carry correct parity: 255 x 256 + m at shift 1 gives 7fc0, 7fff, 7fa0, 7f81
+    # and 7f83, the last one of even weight.
     segment = test.segment(SOUT_ALWAYS)
     segment.add({k: [alu(vm.ALU_MOVI, reg(k, 44), imm=255)] for k in range(4)}, idle=16)
     segment.add({k: [alu(vm.ALU_MOVI, reg(k, 45), imm=256)] for k in range(4)})
-    for n, offset in enumerate([127, 255, 63, 1]):
+    for n, offset in enumerate([127, 255, 63, 1, 5]):
         segment.add({k: [alu(vm.ALU_MOVI, reg(k, 46), imm=offset)] for k in range(4)})
         segment.add({k: [mac(vm.MAC_MACZ, a=reg(k, 44), b=reg(k, 45))] for k in range(4)})
         segment.add({k: [mac(vm.MAC_MAC, a=reg(k, 46), b=reg(k, ONE))] for k in range(4)})
         segment.add({k: [mac(vm.MAC_RDACC, dst=48 + n, shift=1)] for k in range(4)})
     for f in range(16):
         segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[1]), imm=f)] for k in range(4)})
-    dump(segment, [(k, 48 + n) for k in range(4) for n in range(4)])
+    dump(segment, [(k, 48 + n) for k in range(4) for n in range(5)])
     test.run(segment)
     test.ring(segment, vm.RING_READ, status)
 
