@@ -508,8 +508,9 @@ stage, the scoreboard, the reservations and the landing tags are cleared as by a
 core reset. Bundles accepted but not issued and buffered stream-in beats are
 discarded, and ``op_stall`` and ``sin_ready`` are released. An abort that comes
 while the controller waits for the drain still waits for the issue control to be
-idle before the clear, so that the clear never meets a bundle in flight. The
-output staging keeps its beats and drains normally. A completed run leaves every
+idle before the clear, so that the clear never meets a bundle in flight. Such
+an abort starts no engine, so the register file keeps what the drained
+bundles wrote. The output staging keeps its beats and drains normally. A completed run leaves every
 register zero with correct parity. The sticky parity bits and ``PARITY_INJECT``
 are unchanged, because parity is never checked in BIST.
 
