@@ -216,6 +216,25 @@ V45     vexec    commit 6ed3094, R27  global     +62.5    0.0       -34.2       
 V45     vexec    commit 6ed3094, R27  routing    +136.5   0.0       +1.9        --        0     272.8 x 327.8 (0.761)
 V45     vexec    commit 6ed3094, R27  balance    +135.7   0.0       -6.5        --        0     272.8 x 327.8 (0.761)
 V45     vexec    commit 6ed3094, R27  ECO        +135.7   0.0       +7.4        --        0     272.8 x 327.8 (0.763)
+R28     cluster  commit 05ce28a       tree       -0.6     -1.8      -0.2        --        --    211.8 x 64.3 (0.549)
+R28     cluster  commit 05ce28a       routing    +2.6     0.0       -1.3        --        0     211.8 x 64.3 (0.554)
+R28     cluster  commit 05ce28a       ECO        +0.1     0.0       -0.1        --        0     211.8 x 64.3 (0.557)
+R29     cluster  commit 05ce28a       global     +1.6     0.0       -0.9        102       --    211.8 x 64.3 (0.551)
+R29     cluster  commit 05ce28a       routing    +0.7     0.0       -1.7        --        0     211.8 x 64.3 (0.551)
+R29     cluster  commit 05ce28a       ECO        +0.2     0.0       +0.1        --        0     211.8 x 64.3 (0.554)
+R30     cluster  commit 1cbed49       placement  +50.2    0.0       -0.3        0         --    211.8 x 64.3 (0.539)
+R30     cluster  commit 1cbed49       tree       -0.3     -0.8      +4.3        --        --    211.8 x 64.3 (0.553)
+R30     cluster  commit 1cbed49       global     +0.4     0.0       -2.0        86        --    211.8 x 64.3 (0.554)
+R30     cluster  commit 1cbed49       routing    +0.7     0.0       +4.2        --        0     211.8 x 64.3 (0.554)
+R30     cluster  commit 1cbed49       ECO        +4.9     0.0       +6.0        --        0     211.8 x 64.3 (0.557)
+V46     vexec    commit 1cbed49, R30  placement  -182.5   -2363.7   +2.9        0         --    272.8 x 327.8 (0.756)
+V46     vexec    commit 1cbed49, R30  tree       +27.5    0.0       +6.1        --        --    272.8 x 327.8 (0.759)
+V46     vexec    commit 1cbed49, R30  global     +66.9    0.0       -20.2       14        --    272.8 x 327.8 (0.761)
+V46     vexec    commit 1cbed49, R30  routing    +75.7    0.0       -3.4        --        0     272.8 x 327.8 (0.761)
+V46     vexec    commit 1cbed49, R30  balance    +75.7    0.0       -3.4        --        0     272.8 x 327.8 (0.761)
+V46     vexec    commit 1cbed49, R30  ECO        +75.7    0.0       +8.6        --        0     272.8 x 327.8 (0.764)
+V47     vexec    commit 1b18cdc, R30  balance    +75.7    0.0       -4.9        --        0     272.8 x 327.8 (0.761)
+V47     vexec    commit 1b18cdc, R30  ECO        +75.7    0.0       +8.6        --        0     272.8 x 327.8 (0.764)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -400,8 +419,18 @@ parasitics read the top's clock about 60 ps late at its deep registers
 and V45 splits the ECO into a pass that balances the cluster clock pins and
 one that repairs timing on its extraction. V45 is built by make from the
 floorplan (commit 1930640), with V40's placement byte for byte, and has
-8,951 hold cells against V40's 16,862. It is the final top. Balance and ECO
-are its two ECO passes, and ECO 2 is a second pass of the same ECO.
+8,951 hold cells against V40's 16,862. Balance and ECO are its two ECO
+passes, and ECO 2 is a second pass of the same ECO.
+
+R28 to R30 try the same change at the cluster from R27's placement
+(cluster-hold-repair.rst). R28's hold is at FF alone, because its
+databases were not kept. R30, without hold repair in the route stage and
+with the delay cells barred, is the final cluster (commit 1cbed49), and the
+whole make signoff of that commit rebuilt it byte for byte from a fresh
+clone. V46 is the top of the same make call, synthesized against R30's slow
+view (41,798 cells). V47 is V46 with the ECO of commit 1b18cdc, which trims
+the delay at the cluster clock pins (its earlier stages are V46's), and is
+the final top (signoff-sixth.rst).
 
 2. Records
 ==========
@@ -419,4 +448,6 @@ The runs that decided something have their own records:
 - vexec-clock-balance.rst: entry latches in the RTL, the clusters' clock pins, the TAP region and port buffers (V26 to V32).
 - mac-lanes.rst: the MAC lane count, eight lanes and the holding registers that follow it (R24 to V38).
 - vexec-hold-repair.rst: hold repair at the top on extracted wires, with the kit's hold cells (V41 to V45).
-- signoff-first.rst, signoff-second.rst, signoff-third.rst, signoff-fourth.rst and signoff-fifth.rst: the sign-off runs of both levels.
+- cluster-hold-repair.rst: the same at the cluster, hold left to the ECO (R28 to R30).
+- vexec-clock-depth.rst: why the top's clk tree is deep, and a direct feed to the cluster clock pins (probes on V45).
+- signoff-first.rst to signoff-sixth.rst: the sign-off runs of both levels.

@@ -39,8 +39,8 @@ R27.
 3. Results
 ==========
 
-Slack is taken from the flow's stage reports as in the run table of
-runs/README.rst. Hold cells are the instances that hold repair added
+Slack is taken from the flow's stage reports, setup at SS and hold at FF
+(R28's databases were not kept, so its hold at SS is not known). Hold cells are the instances that hold repair added
 (hold*), counted in the stage's DEF. Placed cells leave out taps and fillers
 (scripts/cell_total.py).
 
@@ -59,20 +59,22 @@ R30    routing  +0.7     +4.2     1,759       0.554         --
 R30    ECO      +4.9     +6.0     2,334       0.557         44,836
 =====  =======  =======  =======  ==========  ============  ============
 
-R28 and R29 share R28's tree stage, and R30 shares R27's. R28's placed
+R28 and R29 have the same tree stage, and R30 has R27's. R28's placed
 cells were not counted. R30 keeps R27's setup slack, holds 0.3 ps more and
 has 653 fewer cells, 2,612 over the block's four instances.
 
-A partial run of the sign-off command on R30 (--only timing,electrical, on
-the synthesis that R30 lays out) passed parasitics, electrical, slack and
-corners with setup +5.8 ps at SS and hold +5.9 ps at FF in every mode,
-against +4.5 ps and +6.4 ps for R27 in S-C7. It was stopped while the clock
-and constraint audits ran, so those two were not judged on R30.
+A partial run of the sign-off command on R30 (S-C9, --only
+timing,electrical, on the synthesis that R30 lays out) passed parasitics,
+electrical, slack and corners with setup +5.8 ps at SS and hold +5.9 ps at FF
+in every mode, against +4.5 ps and +6.4 ps for R27 in S-C7. It was stopped
+while the clock and constraint audits ran. The whole run S-C10 later judged
+R30 in full (runs/signoff-sixth.rst).
 
 4. Change
 =========
 
 The cluster's settings leave hold out of the route stage
 (route_hold_repair 0 in flow/cluster/settings.tcl) and keep the delay cells
-barred, so that R30 is the cluster's flow from here on. The top's synthesis
-and layout follow the new cluster views in the next whole make signoff.
+barred, so that R30 is the cluster's flow from here on (commit 1cbed49).
+The whole make signoff of that commit rebuilt R30 byte for byte from a fresh
+clone, and synthesized and laid out the top on its views (V46).
