@@ -23,27 +23,31 @@ each are in doc/design_review.rst.
 ## Status
 
 The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
-and in all four modes (func, shift, capture, bist). Run S-C7 on cluster layout
-R27 passes with setup +4.5 ps at SS, hold +6.4 ps at FF and a static drop of
-0.30% against its 0.5% share. Run S-V15 on top layout V45 passes 29 checks,
-among them timing at every corner (setup +135.7 ps in func, hold +6.9 ps), the
-throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.73%
-against 1.9%), equivalence, mutants and the levels check on S-C7, and it wrote
-its figures to runs/signoff.csv.
+and in all four modes (func, shift, capture, bist), on layouts that make
+rebuilt from a fresh clone on a new machine. Run S-C10 on cluster layout R30
+passes with setup +5.8 ps at SS, hold +5.9 ps at FF and a static drop of
+0.29% against its 0.5% share. Run S-V17 on top layout V47 passes 29 checks,
+among them timing at every corner (setup +90.0 ps in func, hold +5.5 ps),
+the throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop
+(0.72% against 1.9%), equivalence, mutants and the levels check on S-C10,
+and it wrote its figures to runs/signoff.csv.
 
-A whole `make signoff` from a fresh clone of commit f358ac5, with build/
-empty, rebuilt R27 byte for byte and the previous top V40 with its figures,
-and gave SIGNOFF PASS at both levels (S-C8, S-V13) in 2 hours 48 minutes.
-The top has since moved to V45, whose hold repair runs on extracted wires
-with the kit's hold cells (8,951 hold cells against V40's 16,862). V45 was
-built by make from the floorplan and signed off alone, on R27's views.
+A whole `make signoff` from a fresh clone of commit 1cbed49, with build/
+empty, built R30 and the top V46 and gave SIGNOFF PASS for the cluster
+(S-C10). The top's run (S-V16) failed its record check alone, because a
+new layout moved the count of excepted endpoints, and the own checks found
+the clock's skew 2.4 ps over its limit. The ECO of commit 1b18cdc trims the
+delay at the clusters' clock pins, and make rebuilt the top as V47, whose
+skew reads 52.0 ps against 55.5 ps. The bench runs added since (commits
+76251f5 to 932da7f) were judged by partial runs of the bench, coverage,
+mutant and gate-level checks at both levels (S-C11, S-V18), which passed.
 
 The block is **not signed off** as a whole, because two of the project's own
-checks miss: it is about twice the planned size (246,748 placed cells against
-133,000), and the insertion delay of clk reads 637.7 ps against 300 ps,
+checks miss: it is about twice the planned size (244,096 placed cells against
+133,000), and the insertion delay of clk reads 644.6 ps against 300 ps,
 counted from the port through the top's tree and the cluster's. Both stand in
 signoff/pending with their figures and causes, and the records are in
-runs/signoff-fifth.rst.
+runs/signoff-sixth.rst.
 
 ## RTL freeze
 
@@ -72,21 +76,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +4.5 ps, top +135.7 ps in func (V45), 0.0 ps in shift (latch); flat across the hierarchy +12.68 ps (func), 0.0 ps (shift, latch) | S-C7, S-V15, make flat-timing on R27 and V45 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +6.4 ps, top +6.9 ps (V45); flat +7.43 ps in every mode | S-C7, S-V15, make flat-timing |
-| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 13.0 ps of the mean arrival in the cluster | S-C7 (port_skew) |
-| SLVT share | at most 25% at each level | cluster 7.14%, top 6.36% | R27, V45 (scripts/slvt_share.py) |
-| Cluster utilization | 54% at placement | 53.9% | R27 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.96 um | V45 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V45 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R27, V45, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R27 and V45 |
-| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 28.8 ps, 261.9 ps; top clk 44.6 ps, 637.7 ps counted to every register of the block; tck 17.2 ps, 285.1 ps | make clock-tree on R27 and V45 |
-| Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C7 |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +5.8 ps, top +90.0 ps in func (V47), 0.0 ps in shift (latch); flat across the hierarchy +14.55 ps (func), 0.0 ps (shift, latch) | S-C10, S-V17, make flat-timing on R30 and V47 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +5.9 ps, top +5.5 ps (V47); flat +7.65 ps in every mode | S-C10, S-V17, make flat-timing |
+| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 13.3 ps of the mean arrival in the cluster | S-C10 (port_skew) |
+| SLVT share | at most 25% at each level | cluster 7.13%, top 3.81% | R30, V47 (scripts/slvt_share.py) |
+| Cluster utilization | 54% at placement | 53.9% | R30 (scripts/check_floorplan.py) |
+| Channels between clusters | at most 10 um | 5.96 um | V47 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V47 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R30, V47, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R30 and V47 |
+| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 29.4 ps, 262.2 ps; top clk 52.0 ps, 644.6 ps counted to every register of the block; tck 30.1 ps, 259.6 ps | make clock-tree on R30 and V47 |
+| Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C10 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 246,748 (4 x 45,489 + 64,792) | R27, V45 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.30%, top 0.73% on V45, macros at the specification's fixed power; summed 1.03% at peak, 1.29% at 1.25 times peak | S-C7, S-V15, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C7, and S-C8 in the clean rebuild); top: SIGNOFF PASS (S-V15 on V45; S-V13 on V40 in the clean rebuild) | runs/signoff-fifth.rst |
+| Placed cells | about 133,000 | 244,096 (4 x 44,836 + 64,752) | R30, V47 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.72% on V47, macros at the specification's fixed power; summed 1.00% at peak, 1.25% at 1.25 times peak | S-C10, S-V17, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C10 in the clean rebuild); top: SIGNOFF PASS (S-V17 on V47; S-V16 on V46 failed its record check alone) | runs/signoff-sixth.rst |
 
 ## Building and testing
 
