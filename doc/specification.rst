@@ -405,7 +405,9 @@ view's longest clock path, the path to its register-file macros (about
 293 ps at SS), while the cluster's flops arrive about 50 ps earlier on
 average. The top's flow therefore delays each cluster's clock pin after the
 tree, and again after routing, by buffers in series, until the cluster's
-mean flop arrival meets the mean of the top's flops at SS.
+mean flop arrival meets the mean of the top's flops at SS. After routing,
+the buffers next to each pin also take the size and threshold voltage that
+bring the two means nearest, because one whole buffer is about 25 ps.
 
 Resets
 ------
