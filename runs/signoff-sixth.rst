@@ -15,7 +15,8 @@ result below was rebuilt from the repository. The sign-off command (signoff
 1.6d) first judged R30 alone, then both levels within a whole make signoff
 from a fresh clone of commit 1cbed49, and then the top again after the ECO
 change of commit 1b18cdc. The bench changes that followed were judged by
-partial runs. Each run is listed below with the database that it judged. A
+partial runs, and a last whole make signoff of commit b1d416f judged both
+levels with them. Each run is listed below with the database that it judged. A
 partial run (--only) is no sign-off.
 
 =========  =======  ===============================  =============================  ==========================
@@ -28,6 +29,8 @@ S-V16      vexec    V46 (commit 1cbed49) on R30      make signoff THREADS=8     
 S-V17      vexec    V47 (commit 1b18cdc) on R30      signoff run, -j 8, --record    SIGNOFF PASS, see 4
 S-C11      cluster  R30, bench of commit 932da7f     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 5
 S-V18      vexec    V47, bench of commit 932da7f     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 5
+S-C12      cluster  R30 (commit b1d416f)             make signoff THREADS=8         SIGNOFF PASS, see 7
+S-V19      vexec    V47 (commit b1d416f) on R30      make signoff THREADS=8         SIGNOFF PASS, see 7
 =========  =======  ===============================  =============================  ==========================
 
 2. Clean rebuild (S-C10, S-V16)
@@ -210,11 +213,25 @@ runs/vexec-clock-depth.rst gives the cause of the insertion delay: the top's
 tree built alone reaches its registers at 391.5 ps on average, so the 300 ps
 cannot be met by balancing the clusters' feed.
 
-7. Notes
+7. One-piece rebuild of commit b1d416f (S-C12, S-V19)
+=====================================================
+
+make signoff ran again in a new clone of commit b1d416f, which holds the ECO
+change of section 3 and the bench of section 5, with build/ linked to an
+empty folder, at eight threads. The cluster's routed DEF, GDS and slow view,
+and the top's synthesized netlist, final DEF and final netlist came out byte
+for byte those of R30 and V47 above. S-C12 gave SIGNOFF PASS with 30 of 30
+mutants caught (19 of 20 in control logic). S-V19 gave SIGNOFF PASS with
+setup +90.0 ps in func and hold +5.5 ps at FF, 27 of 30 mutants caught (16
+of 20 in control logic), and its record check passed against the figures
+that S-V17 wrote. The own checks gave the results of section 6, with the
+same two misses, so make signoff ended with an error, as it must while
+signoff/pending is not empty. The whole run took 98 minutes, from 14:58 to
+16:36.
+
+8. Notes
 ========
 
-Not run: a whole make signoff of commit 1b18cdc or later in one piece, so
-V47 was built by make in the clean checkout from the floorplan and signed
-off there, after the make call that built R30 and V46. The cluster's mutant
-run on the new bench and the sign-off checks other than those of section 5
-were not repeated after the bench changes.
+V47 is the top of commit b1d416f as one make signoff builds it from a
+clean checkout (section 7). The cluster's figures in runs/signoff.csv are
+still S-C7's, within 2% of R30's.

@@ -41,6 +41,9 @@ delay at the clusters' clock pins, and make rebuilt the top as V47, whose
 skew reads 52.0 ps against 55.5 ps. The bench runs added since (commits
 76251f5 to 932da7f) were judged by partial runs of the bench, coverage,
 mutant and gate-level checks at both levels (S-C11, S-V18), which passed.
+A last whole `make signoff` from a fresh clone of commit b1d416f rebuilt R30
+and V47 byte for byte and gave SIGNOFF PASS at both levels with the new
+bench (S-C12, S-V19) in 98 minutes.
 
 The block is **not signed off** as a whole, because two of the project's own
 checks miss: it is about twice the planned size (244,096 placed cells against
@@ -90,7 +93,7 @@ with the run that measured each.
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
 | Placed cells | about 133,000 | 244,096 (4 x 44,836 + 64,752) | R30, V47 (scripts/cell_total.py) |
 | Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.72% on V47, macros at the specification's fixed power; summed 1.00% at peak, 1.25% at 1.25 times peak | S-C10, S-V17, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C10 in the clean rebuild); top: SIGNOFF PASS (S-V17 on V47; S-V16 on V46 failed its record check alone) | runs/signoff-sixth.rst |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C10, and S-C12 in the last clean rebuild); top: SIGNOFF PASS (S-V17 on V47, and S-V19 in the last clean rebuild; S-V16 on V46 failed its record check alone) | runs/signoff-sixth.rst |
 
 ## Building and testing
 
