@@ -53,6 +53,27 @@ foreach entry $macro_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Hardened blocks' clock pins off the tree
+# ------------------------------------------------------------------------------
+# With a feed of their own, the blocks' clock pins leave the net while the
+# tree is built, because the tree builder would balance each of them against
+# the block view's longest clock path and delay this level's registers by as
+# much.
+set fed_pins {}
+if {$block_clock_feed} {
+  foreach inst [block_insts] {
+    if {[[$inst getMaster] getName] ni $block_views} {
+      continue
+    }
+    foreach {pin_name clock} $block_clock_pins {
+      set iterm [$inst findITerm $pin_name]
+      lappend fed_pins [list $inst $pin_name [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
@@ -97,6 +118,50 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
   $buffer setPlacementStatus PLACED
   puts "macro clock: [$inst getName] from [$leaf_net getName] through [$buffer getName]"
 }
+
+# ------------------------------------------------------------------------------
+# Block clock feed
+# ------------------------------------------------------------------------------
+# A root buffer under the port drives one driver for each block clock pin,
+# placed in the rows above the blocks straight over the pin. The driver's
+# wire runs down over the blocks above its pin, on the one layer that they
+# leave free, because the channels between them hold no rows for buffers.
+set feed_drivers {}
+if {[llength $fed_pins]} {
+  set port_net [$block findNet [lindex $fed_pins 0 2]]
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set core [$block getCoreArea]
+  set feed_root [odb::dbInst_create $block [$db findMaster $block_clock_feed_root] clock_feed_root]
+  set feed_root_net [odb::dbNet_create $block clock_feed_root_net]
+  $feed_root_net setSigType CLOCK
+  [$feed_root findITerm A] connect $port_net
+  [$feed_root findITerm Y] connect $feed_root_net
+  $feed_root setLocation $port_x [expr {[$core yMax] - [dbu 3.0]}]
+  $feed_root setPlacementStatus PLACED
+
+  set blocks_top -1
+  foreach entry $fed_pins {
+    set blocks_top [expr {max($blocks_top, [[[lindex $entry 0] getBBox] yMax])}]
+  }
+  set index 0
+  foreach entry $fed_pins {
+    lassign $entry inst pin_name
+    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+    set driver [odb::dbInst_create $block [$db findMaster $block_clock_feed_driver] clock_feed_$index]
+    set net [odb::dbNet_create $block clock_feed_${index}_net]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $feed_root_net
+    [$driver findITerm Y] connect $net
+    [$inst findITerm $pin_name] connect $net
+    $driver setLocation [expr {$x + [dbu [expr {4.0 * $index - 6.0}]]}] \
+      [expr {$blocks_top + [dbu [expr {$cluster_halo_y + 1.0}]]}]
+    $driver setPlacementStatus PLACED
+    dict set feed_drivers [$inst getName] $driver
+    incr index
+  }
+  puts "block clock feed: $index pins through [$feed_root getName]"
+}
 global_connect
 detailed_placement
 
@@ -113,14 +178,49 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Hardened blocks' clock pins
 # ------------------------------------------------------------------------------
-# The tree builder balances a block's clock pin against the longest clock
-# path of the block's timing view, which in the cluster is the macros' path
-# (293 ps at SS in R22), while the cluster's registers arrive about 50 ps
-# earlier on average. The block's registers then clock ahead of this level's.
-# Buffers in series at each block's clock pin delay it until the mean arrival
-# of the block's registers, the pin's arrival plus the block's own mean from
-# its clock tree report, meets the mean of this level's registers. Both are
-# late arrivals at the slow corner.
+# The mean arrival of each block's registers, the pin's arrival plus the
+# block's own mean from its clock tree report, must meet the mean of this
+# level's registers. Both are late arrivals at the slow corner. A block whose
+# registers stand later delays this level's tree at its root, by buffers
+# between the port and the tree's root buffer. The estimate takes the feed's
+# wires on the tree's estimate layer, which is slower than the layer that
+# they are routed on, so the ECO takes back what the routed wires do not
+# need.
+if {[llength $fed_pins]} {
+  set port_net [[$feed_root findITerm A] getNet]
+  for {set root_buffers 0} {1} {incr root_buffers} {
+    set level_mean [level_register_mean clk]
+    set late -1e9
+    foreach entry $fed_pins {
+      lassign $entry inst pin_name
+      set report [dict get $view_dirs [[$inst getMaster] getName]]/clock_tree.rpt
+      set pin_arrival [sink_arrival [get_pins [$inst getName]/$pin_name]]
+      set arrival [expr {$pin_arrival + [block_register_mean $report clk]}]
+      puts [format "block clock feed: %s pin %.1f ps, registers %.1f ps" [$inst getName] $pin_arrival $arrival]
+      set late [expr {max($late, $arrival - $level_mean)}]
+    }
+    puts [format "block clock feed: blocks' registers %+.1f ps against this level's %.1f ps" $late $level_mean]
+    if {$late < $block_clock_tolerance_ps || $root_buffers >= $block_clock_max_buffers} {
+      break
+    }
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $feed_root} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    lassign [$feed_root getLocation] x y
+    insert_buffer -buffer_cell $block_clock_buffer -load_pins $loads \
+      -location [list [microns $x] [microns $y]] -buffer_name clock_root_delay -net_name clock_root_delay
+    estimate_parasitics -placement
+  }
+}
+
+# A block whose registers stand earlier gains buffers in series ahead of its
+# pin, or ahead of its feed driver. Without a feed the tree builder balances
+# the pin against the longest clock path of the block's view, the macros'
+# path in the cluster (293 ps at SS in R22), while the cluster's registers
+# arrive about 50 ps earlier on average, so the pin is always early.
 foreach view $block_views {
   set report [dict get $view_dirs $view]/clock_tree.rpt
   foreach inst [block_insts] {
@@ -144,7 +244,14 @@ foreach view $block_views {
         set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${pin_name}_delay
         set iterm [$inst findITerm $pin_name]
         lassign [$iterm getAvgXY] found x y
-        set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin \
+        set load_pin $pin
+        if {[dict exists $feed_drivers [$inst getName]]} {
+          set driver [dict get $feed_drivers [$inst getName]]
+          set iterm [$driver findITerm A]
+          lassign [$driver getLocation] x y
+          set load_pin [get_pins [$driver getName]/A]
+        }
+        set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins $load_pin \
           -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
         [$iterm getNet] setSigType CLOCK
         estimate_parasitics -placement

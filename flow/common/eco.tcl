@@ -66,6 +66,72 @@ if {"balance" in $eco_steps && $port_buffer_reach ne ""} {
 # again. Removal takes the delay buffer that drives the pin, so that the one
 # before it drives the pin in its place.
 set balanced_nets {}
+
+# A level whose blocks have a clock feed of their own (flow/common/cts.tcl)
+# may have delayed its tree at the root on the tree stage's estimates, which
+# read the feed's wires slower than they are routed. One root delay buffer
+# at a time is taken out, while every block could follow it by losing delay
+# buffers of its own.
+if {"balance" in $eco_steps && $block_clock_feed} {
+  while 1 {
+    set root_delays {}
+    foreach inst [$block getInsts] {
+      if {[string match clock_root_delay* [$inst getName]]} {
+        lappend root_delays $inst
+      }
+    }
+    if {![llength $root_delays]} {
+      break
+    }
+    set level_mean [level_register_mean clk]
+    set room 1e9
+    foreach view $block_views {
+      set report [dict get $view_dirs $view]/clock_tree.rpt
+      foreach inst [block_insts] {
+        if {[[$inst getMaster] getName] ne $view} {
+          continue
+        }
+        foreach {pin_name clock} $block_clock_pins {
+          set pin [get_pins [$inst getName]/$pin_name]
+          set early [expr {$level_mean - [sink_arrival $pin] - [block_register_mean $report $clock] \
+            + [block_delay_buffers $inst $pin_name] * $block_clock_step_ps}]
+          set room [expr {min($room, $early)}]
+        }
+      }
+    }
+    puts [format "root delay: %d buffers, registers %.1f ps, blocks could come %.1f ps earlier" \
+      [llength $root_delays] $level_mean $room]
+    if {$room < 1.5 * $block_clock_step_ps} {
+      break
+    }
+
+    # The last buffer of the chain, the one that drives the tree's root
+    foreach inst $root_delays {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_root_delay* [[$iterm getInst] getName]]} {
+          set last $inst
+        }
+      }
+    }
+    set input_net [[$last findITerm A] getNet]
+    set output_net [[$last findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    puts "root delay: [$last getName] taken out"
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output_net
+    dict set balanced_nets [$input_net getName] $input_net
+  }
+}
+
 foreach view [expr {"balance" in $eco_steps ? $block_views : {}}] {
   set report [dict get $view_dirs $view]/clock_tree.rpt
   foreach inst [block_insts] {
@@ -75,6 +141,15 @@ foreach view [expr {"balance" in $eco_steps ? $block_views : {}}] {
     foreach {pin_name clock} $block_clock_pins {
       set pin [get_pins [$inst getName]/$pin_name]
       set iterm [$inst findITerm $pin_name]
+      set load_pin $pin
+
+      # A fed pin's delay buffers stand ahead of its feed driver
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal] && [string match clock_feed_* [[$candidate getInst] getName]]} {
+          set iterm [[$candidate getInst] findITerm A]
+          set load_pin [get_pins [[$candidate getInst] getName]/A]
+        }
+      }
       set block_mean [block_register_mean $report $clock]
       set level_mean [level_register_mean $clock]
       set pin_arrival [sink_arrival $pin]
@@ -83,7 +158,7 @@ foreach view [expr {"balance" in $eco_steps ? $block_views : {}}] {
       set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${pin_name}_delay
       for {set step 0} {$step < $steps} {incr step} {
         lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell $block_clock_buffer -load_pins $pin \
+        insert_buffer -buffer_cell $block_clock_buffer -load_pins $load_pin \
           -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
         [$iterm getNet] setSigType CLOCK
       }
@@ -232,8 +307,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A net that a later removal took out again is looked up by its name.
 set changed_nets [dict merge $changed_nets $balanced_nets]
-foreach net [dict values $changed_nets] {
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset changed_nets $name
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

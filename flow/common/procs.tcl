@@ -307,6 +307,31 @@ proc sink_arrival {pin} {
   return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
+# Delay buffers ahead of a block's clock pin, or ahead of its feed driver
+proc block_delay_buffers {inst pin_name} {
+  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_${pin_name}_delay
+  set net [[$inst findITerm $pin_name] getNet]
+  set count 0
+  while 1 {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ${name}* [$driver getName]]} {
+      incr count
+    } elseif {![string match clock_feed_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $count
+}
+
 proc level_register_mean {clock} {
   set block [ord::get_db_block]
   set values {}

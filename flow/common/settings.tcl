@@ -41,6 +41,9 @@ set cts_max_skew       30
 set macro_clock_pins   {rclk wclk}
 set macro_clock_master BUFx8_ASAP7_75t_L
 
+# Hardened blocks' clock pins on the tree (0) or on a feed of their own (1)
+set block_clock_feed   0
+
 # Hold inside a block reads a few ps worse in flat timing than alone, which
 # the margin covers.
 set hold_margin_ps     6

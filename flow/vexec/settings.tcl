@@ -23,7 +23,16 @@ set cluster_grid     0.192
 set cluster_halo_x   1.080
 set cluster_halo_y   3.000
 
-# Each cluster's clock pin is delayed after the tree until the cluster's
+# The cluster clock pins are fed apart from the top's tree, by a root buffer
+# under the clk port and a driver for each pin in the north strip, whose
+# wire runs down over the clusters above on M7 (flow/common/cts.tcl). With
+# the pins on the tree, the tree builder balanced them against the cluster
+# view's macro path and delayed the top's registers to 644.6 ps (V47).
+set block_clock_feed        1
+set block_clock_feed_root   BUFx12_ASAP7_75t_L
+set block_clock_feed_driver BUFx16f_ASAP7_75t_L
+
+# Each cluster's clock is delayed after the tree until the cluster's
 # registers meet the top's in mean arrival (flow/common/cts.tcl), and
 # balanced again on the routed wires (flow/common/eco.tcl). In V26 each
 # BUFx4 of a chain added 25 ps at SS on the routed wires.
