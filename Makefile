@@ -89,6 +89,22 @@ lint: | build
 	$(call lint_run,vexec,build/lint/kit_cells.v $(RTL_MODELS),\
 	  $(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP),build/lint/vexec.log)
 
+# ---------------------------------------------------------------- MAC lane count
+# The RTL builds four or eight multipliers a cluster and must refuse any other
+# count at elaboration. The cluster is elaborated from a copy of the package
+# with MAC_LANES = 6, which must stop on the lane check.
+.PHONY: lanes-refused
+lanes-refused: | build
+	rm -rf build/lanes && mkdir -p build/lanes
+	sed 's/\(localparam int MAC_LANES *= *\)8;/\16;/' rtl/vexec_pkg.sv > build/lanes/vexec_pkg.sv
+	grep -q 'MAC_LANES *= *6;' build/lanes/vexec_pkg.sv
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_L (input CLK, ENA, SE, output GCLK); endmodule' \
+	  'module DLLx1_ASAP7_75t_L (input CLK, D, output Q); endmodule' > build/lanes/kit_cells.v
+	$(call expect_failure,$(call lint_run,cluster,build/lanes/kit_cells.v,\
+	  build/lanes/vexec_pkg.sv $(filter-out rtl/vexec_pkg.sv,$(RTL_COMMON)) $(RTL_CLUSTER),\
+	  build/lanes/lint.log),build/lanes/run.log,MAC_LANES is 6)
+
 # ---------------------------------------------------------------- kit cell models
 # The kit's cell models carry the RVT names alone. They are written under
 # every flavor at run time, so that no file of the kit is kept here.
@@ -391,7 +407,8 @@ ci-function: macro-views | build
 	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-vexec
 	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci-cluster
 
-ci: ci-function synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster synth-vexec early
+ci: ci-function lanes-refused synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster \
+  synth-vexec early
 
 # ---------------------------------------------------------------- flat timing
 # The whole block in one timer, each cluster instance read from the cluster's

@@ -136,11 +136,15 @@ Slack is the flow's, at the end of the ECO, from its own extraction.
 Known weaknesses
 ================
 
-The following were found while the change was made and are not mended:
+The following were found while the change was made. The first has since
+been mended, and the others are not:
 
 - ``MAC_LANES`` values 5 to 7 are accepted by no part of the design, but no
-  check at elaboration rejects them: the RTL would build a MAC with one pass
-  and mismatched lane slices. The reference model refuses them.
+  check at elaboration rejected them: the RTL would build a MAC with one pass
+  and mismatched lane slices. The reference model refuses them. Mended later:
+  the MAC refuses any count but 4 and 8 at elaboration, which ``make
+  lanes-refused`` shows with a package copy at 6 (in CI), and the cluster's
+  synthesized netlist is unchanged by it.
 - 24 flops of the top's write position vectors (``n_write_at`` and
   ``q_write_at``: the MAC slot at offsets 10 and 11 and the ALU slot at 11, in
   each cluster) can never be set at eight lanes. They stay because the vector

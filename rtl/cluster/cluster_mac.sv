@@ -31,6 +31,11 @@ module cluster_mac
   // With fewer multipliers than lanes, an operation takes one pass per half.
   localparam int HALVES = LANES / MAC_LANES;
 
+  // Lane count
+  if (MAC_LANES != LANES && MAC_LANES != LANES / 2) begin : g_lanes_refused
+    $error("MAC_LANES is %0d, and must be %0d or %0d", MAC_LANES, LANES / 2, LANES);
+  end
+
   // ---------------------------------------------------------------- X1 control
   logic        x1_valid;
   logic        x1_half;
