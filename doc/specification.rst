@@ -400,14 +400,21 @@ top, through the two-flop synchronizer wrapper or a four-phase handshake built
 from it. A crossing is bounded by a maximum delay of one core period, without
 clock latency, and has no hold check.
 
-The top's tree balances each cluster's ``clk`` pin against the cluster
-view's longest clock path, the path to its register-file macros (about
-293 ps at SS), while the cluster's flops arrive about 50 ps earlier on
-average. The top's flow therefore delays each cluster's clock pin after the
-tree, and again after routing, by buffers in series, until the cluster's
-mean flop arrival meets the mean of the top's flops at SS. After routing,
-the buffers next to each pin also take the size and threshold voltage that
-bring the two means nearest, because one whole buffer is about 25 ps.
+The cluster ``clk`` pins are not on the top's clock tree. A root buffer
+under the ``clk`` port drives one BUFx16f for each cluster, placed in the
+north strip straight above the cluster's pin, and its wire runs down on M7
+over the clusters above, because the channels hold no rows for buffers. The
+top's flow then delays each cluster's feed by buffers in series ahead of its
+driver, or the top's own tree at its root, until the cluster's mean flop
+arrival (the pin's arrival plus the cluster's own mean from its clock tree
+report) meets the mean of the top's flops at SS. This is done after the
+tree and again after routing, when root delay that the routed wires do not
+need is taken out. After routing, the buffers ahead of each driver also
+take the size and threshold voltage that bring the two means nearest,
+because one whole buffer is about 25 ps. With the cluster pins on the tree,
+the tree builder balanced each pin against the cluster view's longest clock
+path, the path to its register-file macros (about 293 ps at SS), and the
+top's flops waited behind about 250 ps of delay (runs/vexec-clock-depth.rst).
 
 Resets
 ------

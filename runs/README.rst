@@ -235,6 +235,11 @@ V46     vexec    commit 1cbed49, R30  balance    +75.7    0.0       -3.4        
 V46     vexec    commit 1cbed49, R30  ECO        +75.7    0.0       +8.6        --        0     272.8 x 327.8 (0.764)
 V47     vexec    commit 1b18cdc, R30  balance    +75.7    0.0       -4.9        --        0     272.8 x 327.8 (0.761)
 V47     vexec    commit 1b18cdc, R30  ECO        +75.7    0.0       +8.6        --        0     272.8 x 327.8 (0.764)
+V48     vexec    commit cb43ed5, R30  tree       -61.3    -441.5    +6.3        --        --    272.8 x 327.8 (0.758)
+V48     vexec    commit cb43ed5, R30  global     +13.0    0.0       -41.3       20        --    272.8 x 327.8 (0.761)
+V48     vexec    commit cb43ed5, R30  routing    +85.6    0.0       -17.7       --        0     272.8 x 327.8 (0.761)
+V48     vexec    commit cb43ed5, R30  balance    +108.3   0.0       +4.5        --        0     272.8 x 327.8 (0.761)
+V48     vexec    commit cb43ed5, R30  ECO        +109.2   0.0       +8.7        --        0     272.8 x 327.8 (0.763)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -429,8 +434,17 @@ with the delay cells barred, is the final cluster (commit 1cbed49), and the
 whole make signoff of that commit rebuilt it byte for byte from a fresh
 clone. V46 is the top of the same make call, synthesized against R30's slow
 view (41,798 cells). V47 is V46 with the ECO of commit 1b18cdc, which trims
-the delay at the cluster clock pins (its earlier stages are V46's), and is
-the final top (signoff-sixth.rst).
+the delay at the cluster clock pins (its earlier stages are V46's), and was
+the final top until V48 (signoff-sixth.rst).
+
+V48 feeds the cluster clock pins apart from the top's tree, from the north
+strip over the clusters on M7 (commit cb43ed5, vexec-clock-depth.rst). Make
+rebuilt R30, and the top's floorplan and placement as V46's, byte for byte
+with the new scripts, and laid out the top again from the tree on. The tree stage misses setup by 61.3 ps on placement
+estimates, because they read the feed's wires at M5's resistance and the
+stage delayed the top's tree by three buffers to meet them. The ECO takes
+them out again on the routed wires. V48 is the final top
+(signoff-seventh.rst).
 
 2. Records
 ==========
@@ -449,5 +463,5 @@ The runs that decided something have their own records:
 - mac-lanes.rst: the MAC lane count, eight lanes and the holding registers that follow it (R24 to V38).
 - vexec-hold-repair.rst: hold repair at the top on extracted wires, with the kit's hold cells (V41 to V45).
 - cluster-hold-repair.rst: the same at the cluster, hold left to the ECO (R28 to R30).
-- vexec-clock-depth.rst: why the top's clk tree is deep, and a direct feed to the cluster clock pins (probes on V45).
-- signoff-first.rst to signoff-sixth.rst: the sign-off runs of both levels.
+- vexec-clock-depth.rst: why the top's clk tree is deep, and the feed of the cluster clock pins over the clusters (probes on V45 and V47, V48).
+- signoff-first.rst to signoff-seventh.rst: the sign-off runs of both levels.

@@ -9,7 +9,8 @@ The clock insertion delay of clk misses the 300 ps that the project's check
 holds it to (637.7 ps at the top's registers in V45). Three probes looked
 for the cause, P1 and P2 on V45's placement, which make rebuilt byte for byte
 on this machine from commit 05ce28a, with R27's views, and P3 on V47's
-placement with R30's views. Each probe ran the flow's tree
+placement with R30's views. A fourth, P4 (section 3), was routed and became
+the top's flow. Each probe ran the flow's tree
 stage (flow/common/cts.tcl) with a change that was not kept, and stopped
 before the repair. Arrivals are late arrivals at SS on placement estimates,
 as the tree stage reads them.
@@ -63,16 +64,66 @@ stage of the chain together. The clusters' registers then arrive at up to
 597.2 ps, and the top's tree, delayed at its root to meet them, would put
 the insertion delay near 600 ps, against 644.6 ps in V47.
 
-3. Conclusion
+3. Feed over the clusters (P4, V48)
+===================================
+
+The tree of V45 already reached cluster 0's pin through a buffer in the
+north strip straight above it, and cluster 1's through a wire of 76 um run
+down over cluster 0. Probe P4 feeds every pin that way. The four cluster
+clock pins leave the net while the tree is built (P1). A BUFx12 under the
+port then drives one BUFx16f for each cluster, placed in the north strip
+above the pins, whose wire runs straight down over the clusters above on
+M7, the one layer that they leave free. A cluster whose registers stand
+later than the top's delays the top's tree at its root, and one that stands
+earlier gains delay buffers ahead of its driver, both in the north strip.
+P4 ran on V47's placement with R30's views and went on through routing and
+both ECO passes. Its scripts became commit cb43ed5 of the flow, and make
+rebuilt R30 byte for byte with them and laid out the top again as V48,
+whose stages equal P4's.
+
+At the tree stage the tree builder's own tree reached the top's registers
+at 357.2 to 377.7 ps (460 buffers, 24,874 um of wire). The placement
+estimate takes every clock wire at M5's resistance, and read the feed to
+cluster 3 at 224.4 ps, so the tree stage put three delay buffers at the
+top's root. On the routed wires cluster 3's feed arrived at 137.8 ps, and
+the ECO's balance pass took the three root buffers out again and the
+clusters' delay buffers with them (5_eco.log):
+
+.. code-block:: text
+
+   root delay: 3 buffers, registers 457.7 ps, blocks could come 97.6 ps earlier
+   root delay: 1 buffers, registers 411.4 ps, blocks could come 51.3 ps earlier
+   block clock: u_cluster0/clk trimmed, pin 139.2 ps, registers 386.4 ps against 386.3 ps
+   block clock: u_cluster3/clk trimmed, pin 128.3 ps, registers 375.5 ps against 386.3 ps
+
+The table below sets V48 against V47 on the same netlist, placement and
+views. Pin arrivals and the mean of the top's flops are late arrivals at
+SS in each run's clock tree report (extracted wires), skew and insertion are
+those of the own clock tree check (make clock-tree), and slack is the
+flow's at the end of the ECO.
+
+=======================  ==================  ==================
+Figure                   V47                 V48
+=======================  ==================  ==================
+Cluster pins             375.3 to 382.4 ps   126.7 to 140.5 ps
+Top flops, mean          623.8 ps            380.3 ps
+clk insertion delay      644.6 ps            402.7 ps
+clk skew                 52.0 ps             46.7 ps
+Setup, hold (flow)       +75.7, +8.6 ps      +109.2, +8.7 ps
+Top placed cells         64,752              63,229
+Hold cells               9,699               8,020
+SLVT share, top          3.81%               6.38%
+=======================  ==================  ==================
+
+4. Conclusion
 =============
 
-The 300 ps check cannot be met by the clusters' clock feed alone, because
-the top's own tree, built alone by the tree builder, already reaches its
-registers at 391.5 ps on average (385.3 ps on V47's placement in P3). The
-insertion delay stays a listed miss (signoff/pending). A chain from the port
-along the west strip (P3) would gain about 45 ps, which does not pay for a
-new top layout and sign-off. A feed that reaches the clusters' registers
-near the top's 391.5 ps would need each cluster's clock pin on the edge that
-faces a strip, a change to the cluster's layout, or faster wires through the
-channels, and neither was tried. The probes' scripts are not in the
-repository, and no probe was routed or timed after the repair.
+The feed over the clusters takes about 240 ps off the insertion delay, some
+70 ps more than P4's tree stage showed, because the ECO takes back the root
+delay that the placement estimate of the feed's wires asked for. The 300 ps check still fails. The top's own tree reaches
+its registers at about 370 ps, and the cluster's registers stand up to
+262.2 ps behind its pin, so neither part alone fits in 300 ps. The insertion
+delay stays a listed miss (signoff/pending). A shallower top tree would need
+its registers, which line three strips around the cluster column, to be fed
+by a tree of the project's own, and that was not tried. The scripts of P1
+to P3 are not in the repository; P4's are the flow of commit cb43ed5.

@@ -1,0 +1,111 @@
+..
+   ============================================================================
+   signoff-seventh.rst : the top's clock feed, R30 and V48
+   ============================================================================
+
+======================================
+The top's clock feed, R30 and V48
+======================================
+
+1. Runs
+=======
+
+Commit cb43ed5 feeds the cluster clock pins apart from the top's tree
+(vexec-clock-depth.rst, section 3). make rebuilt R30 byte for byte with the
+new scripts, and the top as V48, in a clone of that commit whose build
+folder was a copy of the clean rebuild of commit b1d416f
+(signoff-sixth.rst, section 7). The sign-off command (signoff 1.6d) judged
+V48 whole with --record. Each run is listed below with the database that
+it judged. A partial run (--only) is no sign-off.
+
+=========  =======  ===============================  =============================  ==========================
+Run        Level    Database                         Command                        Verdict
+=========  =======  ===============================  =============================  ==========================
+S-V20      vexec    V48 (commit cb43ed5) on R30      signoff run, -j 8, --record    SIGNOFF PASS, see 2
+=========  =======  ===============================  =============================  ==========================
+
+R30's 5_eco.def, SPEF, GDS, LEF, clock tree report and three timing views
+came out with the sha256 sums of the clean rebuild, so S-C12's pass on R30
+stands for it, and S-V20's levels check read that pass.
+
+2. The top on V48 (S-V20)
+=========================
+
+S-V20 ran whole on V48 in 52 minutes at eight cores, while the bench work
+and a synthesis of the lane check shared the machine. It gave SIGNOFF PASS
+in all four modes and wrote its 20 figures to runs/signoff.csv:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2688 s
+    PASS  mutants      2 of 2 items passed, 2844 s
+    PASS  exceptions   3 of 3 items passed, 3126 s
+    PASS  clocks       44 of 44 items passed, 3127 s
+    PASS  sdc          44 of 44 items passed, 3132 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vexec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    setup/func/SS      0.10604 ns (at least 0), sout_ready to u_out_staging.credits[3]$_DFFE_PP1P_/D
+    hold/func/FF       0.008587 ns (at least 0), ring_in_addr[1] to u_ring_node.ring_out_addr[1]$_DFFE_PP_/D
+    setup/shift/SS     0 ns (at least 0), scan_in[0] to scan_lockup_cluster[0].u_entry.u_latch/D
+    drop/VDD           0.74171 % (at most 1.9), 5.19 mV at _45884_ (4.131, 162.27)
+    total              170.6 mW on the run test=workload, mode func, corner TT
+    all                90 % (at least 85), 27 of 30 caught (4 others proved equivalent, 1 set aside)
+    control            80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The table below sets S-V20 against S-V17 on V47. The clock latency and
+port register skew are the clocks check's figures, which S-V17 did not
+print; S-V19 judged the same V47.
+
+=======================  ===================  ===================
+Figure                   S-V17 (V47)          S-V20 (V48)
+=======================  ===================  ===================
+Setup, func, SS          +90.0 ps             +106.0 ps
+Hold, func, FF           +5.5 ps              +8.6 ps
+Worst hold path          u_cluster1 to the    ring_in_addr[1] to
+                         output staging       the ring node
+Static drop, VDD         0.72%                0.74%
+Power, test=workload     170.7 mW             170.6 mW
+Clock latency, SS        607.1 ps (S-V19)     361.9 ps
+Port register skew, SS   42.2 ps (S-V19)      18.1 ps
+Mutants, all, control    26, 15 of 30, 20     27, 16 of 30, 20
+=======================  ===================  ===================
+
+Hold from the clusters' outputs into the output staging, the worst path of
+V46 and V47, no longer binds, because the clusters' registers and the top's
+now stand about 380 ps deep at SS instead of about 630. The mutant figures
+of S-V20 are those of the bench of commit cb43ed5, the same bench that
+S-V18 judged (27 and 16), and its survivors are those of tb/README.rst,
+section 5. The shift figure of 0 ps is the lockup latch's time borrowing,
+as in every earlier run.
+
+3. The project's own checks on R30 and V48
+==========================================
+
+Run in the clone of commit cb43ed5 (make clock-tree cell-total slvt-share
+layout-check, make xcheck-final bist-sim-final scan-sim flat-timing at two
+threads, and make ir-total after S-V20):
+
+=======================  ========================================================  ======
+Check                    Result                                                    Verdict
+=======================  ========================================================  ======
+Unknown outputs          XCHECK PASS: 2000 idle cycles on the final netlists       pass
+Memory BIST              BIST PASS: 56 macros in 5467 cycles                       pass
+Scan shift               11 cluster chains (547 cycles), 65 top chains (567)       pass
+Floorplan and chains     cluster 11 chains of 514 to 515, utilization 0.539;       pass
+                         top 21 of 534 to 535, 2 domain and 44 cluster lockup
+                         latches, channels 5.96 um, outline 1.200
+SLVT share               cluster 7.13%, top 6.38%                                  pass
+Flat timing              +14.50 ps setup (func, capture, bist), +7.65 ps hold      pass
+IR drop, both levels     1.028% at peak, within 2.4%                               pass
+Clock tree               clk skew 46.7 ps (55.5), insertion 402.7 ps (300);        miss
+                         ring_clk 90.7 ps, tck 253.9 ps
+Placed cells             242,573 (4 x 44,836 + 63,229) against 133,000             miss
+=======================  ========================================================  ======
+
+The top's SLVT share rose from 3.81% to 6.38%, and the cause was not looked
+into. The two misses stand in signoff/pending. The insertion
+delay fell from 644.6 ps, and the top lost 1,523 placed cells, most of them
+hold cells (8,020 against 9,699).

@@ -23,34 +23,25 @@ each are in doc/design_review.rst.
 ## Status
 
 The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
-and in all four modes (func, shift, capture, bist), on layouts that make
-rebuilt from a fresh clone on a new machine. Run S-C10 on cluster layout R30
-passes with setup +5.8 ps at SS, hold +5.9 ps at FF and a static drop of
-0.29% against its 0.5% share. Run S-V17 on top layout V47 passes 29 checks,
-among them timing at every corner (setup +90.0 ps in func, hold +5.5 ps),
-the throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop
-(0.72% against 1.9%), equivalence, mutants and the levels check on S-C10,
-and it wrote its figures to runs/signoff.csv.
+and in all four modes (func, shift, capture, bist). Cluster layout R30
+passes in run S-C12 with setup +5.8 ps at SS, hold +5.9 ps at FF and a
+static drop of 0.29% against its 0.5% share. Top layout V48 passes 29
+checks in run S-V20, among them timing at every corner (setup +106.0 ps in
+func, hold +8.6 ps), the throughput goal (32 lane MACs a cycle against 31),
+DRC, LVS, IR drop (0.74% against 1.9%), equivalence, mutants and the levels
+check on R30, and it wrote its figures to runs/signoff.csv.
 
-A whole `make signoff` from a fresh clone of commit 1cbed49, with build/
-empty, built R30 and the top V46 and gave SIGNOFF PASS for the cluster
-(S-C10). The top's run (S-V16) failed its record check alone, because a
-new layout moved the count of excepted endpoints, and the own checks found
-the clock's skew 2.4 ps over its limit. The ECO of commit 1b18cdc trims the
-delay at the clusters' clock pins, and make rebuilt the top as V47, whose
-skew reads 52.0 ps against 55.5 ps. The bench runs added since (commits
-76251f5 to 932da7f) were judged by partial runs of the bench, coverage,
-mutant and gate-level checks at both levels (S-C11, S-V18), which passed.
-A last whole `make signoff` from a fresh clone of commit b1d416f rebuilt R30
-and V47 byte for byte and gave SIGNOFF PASS at both levels with the new
-bench (S-C12, S-V19) in 98 minutes.
+V48 feeds the cluster clock pins apart from the top's tree (commit
+cb43ed5), from the north strip down over the clusters on M7. The insertion
+delay of clk fell from 644.6 ps (V47) to 402.7 ps, the skew from 52.0 to
+46.7 ps, and the top lost 1,679 hold cells (runs/vexec-clock-depth.rst,
+runs/signoff-seventh.rst).
 
 The block is **not signed off** as a whole, because two of the project's own
-checks miss: it is about twice the planned size (244,096 placed cells against
-133,000), and the insertion delay of clk reads 644.6 ps against 300 ps,
-counted from the port through the top's tree and the cluster's. Both stand in
-signoff/pending with their figures and causes, and the records are in
-runs/signoff-sixth.rst.
+checks miss: it is about twice the planned size (242,573 placed cells against
+133,000), and the insertion delay of clk reads 402.7 ps against 300 ps,
+counted from the port through the feed and the cluster's own tree. Both
+stand in signoff/pending with their figures and causes.
 
 ## RTL freeze
 
@@ -79,21 +70,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +5.8 ps, top +90.0 ps in func (V47), 0.0 ps in shift (latch); flat across the hierarchy +14.55 ps (func), 0.0 ps (shift, latch) | S-C10, S-V17, make flat-timing on R30 and V47 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +5.9 ps, top +5.5 ps (V47); flat +7.65 ps in every mode | S-C10, S-V17, make flat-timing |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +5.8 ps, top +106.0 ps in func (V48), 0.0 ps in shift (latch); flat across the hierarchy +14.50 ps (func), 0.0 ps (shift, latch) | S-C12, S-V20, make flat-timing on R30 and V48 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +5.9 ps, top +8.6 ps (V48); flat +7.65 ps in every mode | S-C12, S-V20, make flat-timing |
 | Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 13.3 ps of the mean arrival in the cluster | S-C10 (port_skew) |
-| SLVT share | at most 25% at each level | cluster 7.13%, top 3.81% | R30, V47 (scripts/slvt_share.py) |
+| SLVT share | at most 25% at each level | cluster 7.13%, top 6.38% | R30, V48 (scripts/slvt_share.py) |
 | Cluster utilization | 54% at placement | 53.9% | R30 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.96 um | V47 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V47 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R30, V47, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R30 and V47 |
-| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 29.4 ps, 262.2 ps; top clk 52.0 ps, 644.6 ps counted to every register of the block; tck 30.1 ps, 259.6 ps | make clock-tree on R30 and V47 |
+| Channels between clusters | at most 10 um | 5.96 um | V48 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V48 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R30, V48, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R30 and V48 |
+| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 29.4 ps, 262.2 ps; top clk 46.7 ps, 402.7 ps counted to every register of the block; tck 23.8 ps, 253.9 ps | make clock-tree on R30 and V48 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C10 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 244,096 (4 x 44,836 + 64,752) | R30, V47 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.72% on V47, macros at the specification's fixed power; summed 1.00% at peak, 1.25% at 1.25 times peak | S-C10, S-V17, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C10, and S-C12 in the last clean rebuild); top: SIGNOFF PASS (S-V17 on V47, and S-V19 in the last clean rebuild; S-V16 on V46 failed its record check alone) | runs/signoff-sixth.rst |
+| Placed cells | about 133,000 | 242,573 (4 x 44,836 + 63,229) | R30, V48 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.74% on V48, macros at the specification's fixed power; summed 1.03% at peak, 1.29% at 1.25 times peak | S-C12, S-V20, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C12 on R30); top: SIGNOFF PASS (S-V20 on V48) | runs/signoff-sixth.rst, runs/signoff-seventh.rst |
 
 ## Building and testing
 
