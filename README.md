@@ -13,8 +13,10 @@ an IEEE 1149.1 TAP with memory BIST, and a configuration ring node. The block
 is built in ASAP7 for 900 MHz at SS, 0.63 V, 100 C.
 
 The specification is doc/specification.rst, the ports and registers are in
-doc/interface.rst, and the review findings with the test or run that covers
-each are in doc/design_review.rst.
+doc/interface.rst, the notes for placing the block in the core (hand-off
+views, clock latency, pins, power and test) are in doc/integration.rst, and
+the review findings with the test or run that covers each are in
+doc/design_review.rst.
 
 ![Block floorplan: four clusters in a column, buffer macros on the west](doc/images/vexec.png)
 
