@@ -837,6 +837,23 @@ def build_copies():
             for r in (28, 29, 30):
                 segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, r), mask=0, sout=1)]})
 
+    # Three copies to one cluster from a bundle of 3 read cycles, landing in
+    # banks 0 to 2, and right behind them a copy from the first of their
+    # senders to bank 3. It waits in Q through the bubbles and is checked again
+    # there. Its first two switch cycles belong to the second and third copies,
+    # so it takes wait 2.
+    for k in range(4):
+        x, y, z = [j for j in range(4) if j != k]
+        segment.add({x: [alu(vm.ALU_ADD, reg(k, 28), a=reg(x, c[0]), b=reg(x, c[4])),
+                         mac(vm.MAC_MACZ, a=reg(x, 0), b=reg(x, 1))],
+                     y: [alu(vm.ALU_ADDI, reg(k, 29), a=reg(y, c[1]), imm=rng.getrandbits(16))],
+                     z: [alu(vm.ALU_SUB, reg(k, 30), a=reg(z, c[2]), b=reg(z, c[3]))]}, idle=12)
+        segment.add({x: [alu(vm.ALU_ADDI, reg(k, 31), a=reg(x, c[5]), imm=rng.getrandbits(16))]})
+        while len(segment.bundles) - 1 < segment_last_copy(segment) + 3:
+            segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[1]), imm=0)]})
+        for r in (28, 29, 30, 31):
+            segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, r), mask=0, sout=1)]})
+
     # A remote operand right behind a bundle of 1 to 4 read cycles whose two or
     # three copies to the consumer's cluster take the switch cycles at and after
     # the inserted copy's first one. The copy bundle issues once the bubbles are
