@@ -30,8 +30,9 @@ RTL_TOP      := $(sort $(wildcard rtl/top/*.sv))
 RTL_MODELS   := $(sort $(wildcard rtl/models/*.v))
 BENCH        := $(filter-out tb/vexec_tb.sv,$(sort $(wildcard tb/*.sv))) tb/vexec_tb.sv
 BENCH_TESTS  := workload hazards banks copies stream parity bist resets random partial ring faults
-# The fault run turns on the coupling fault of the macro models.
-BENCH_ARGS_faults := +macro_fault
+# The fault run puts the macro models' coupling fault into the macros whose
+# BIST fail bits the mask sets.
+BENCH_ARGS_faults := +macro_fault=32c64183a26459
 
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 SS_LIBS      := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\

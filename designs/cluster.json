@@ -14,7 +14,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=hazards", "+test=banks", "+test=copies", "+test=stream",
                  "+test=parity", "+test=bist", "+test=resets", "+test=random", "+test=partial", "+test=ring",
-                 "+test=faults +macro_fault"]
+                 "+test=faults +macro_fault=32c64183a26459"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vexec_model.py",

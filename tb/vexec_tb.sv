@@ -1100,24 +1100,31 @@ module vexec_tb;
     bist_stop();
   endtask
 
-  // Every macro model carries a coupling fault (+macro_fault) that March C-
-  // finds only in its last element. Each engine must report each of its
-  // macros, and a completed run keeps the bits after the request falls.
+  // The macro models carry a coupling fault that March C- finds only in its
+  // last element, in every macro (+macro_fault) or in the macros whose fail
+  // bits are set in +macro_fault=MASK. Exactly the faulty macros must be
+  // reported, and a completed run keeps the bits after the request falls.
   task automatic test_faults();
     logic [63:0] status;
+    logic [55:0] faulty;
+    if (!$value$plusargs("macro_fault=%h", faulty)) begin
+      if (!$test$plusargs("macro_fault"))
+        fail("the fault run needs +macro_fault or +macro_fault=MASK");
+      faulty = {56{1'b1}};
+    end
     run_segment(0);
     u_tap.load_ir(TAP_BIST_CTRL);
     bist_start();
     bist_wait(status);
-    if (status[55:0] !== {56{1'b1}})
-      fail($sformatf("BIST on faulty macros: fail bits %h, expected every bit set", status[55:0]));
+    if (status[55:0] !== faulty)
+      fail($sformatf("BIST on faulty macros: fail bits %h, expected %h", status[55:0], faulty));
     u_tap.load_ir(TAP_BIST_CTRL);
     u_tap.shift_dr(1, 64'h0, status);
     u_tap.load_ir(TAP_BIST_STATUS);
     u_tap.shift_dr(58, 64'h0, status);
-    if (status[57:0] !== {2'b01, {56{1'b1}}})
-      fail($sformatf("BIST_STATUS %h after the request returned to 0, expected done and every fail bit",
-                     status[57:0]));
+    if (status[57:0] !== {2'b01, faulty})
+      fail($sformatf("BIST_STATUS %h after the request returned to 0, expected done and fail bits %h",
+                     status[57:0], faulty));
   endtask
 
   // ==========================================================================
