@@ -59,8 +59,14 @@ module ring_master (
     return $sformatf("cmd %0d addr %04h data %08h", packet[49:48], packet[47:32], packet[31:0]);
   endfunction
 
+  longint ring_cycle;
+
+  initial ring_cycle = 0;
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
   task automatic fail(string message);
-    $display("BENCH FAIL: ring: %s", message);
+    $display("BENCH FAIL: ring: %s (ring_clk cycle %0d, %0t)", message, ring_cycle, $time);
     $finish;
   endtask
 
