@@ -854,6 +854,24 @@ def build_copies():
         for r in (28, 29, 30, 31):
             segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, r), mask=0, sout=1)]})
 
+    # The same for every sender and destination, with two copies ahead. They
+    # land in bank 0 of the destination, whose own three slots write bank 0 in
+    # the same bundle, so they wait one cycle and take the copy's first two
+    # switch cycles.
+    for j, k in pairs:
+        x, y = [m for m in range(4) if m not in (j, k)]
+        segment.add({k: [mac(vm.MAC_MUL, dst=4, a=reg(k, c[0]), b=reg(k, c[1])),
+                         alu(vm.ALU_ADD, reg(k, 8), a=reg(k, c[2]), b=reg(k, c[3])),
+                         sin(12)],
+                     x: [alu(vm.ALU_ADDI, reg(k, 16), a=reg(x, c[0]), imm=rng.getrandbits(16)),
+                         mac(vm.MAC_MACZ, a=reg(x, 0), b=reg(x, 4))],
+                     y: [alu(vm.ALU_ADDI, reg(k, 20), a=reg(y, c[1]), imm=rng.getrandbits(16))]}, idle=12)
+        segment.add({j: [alu(vm.ALU_ADDI, reg(k, 31), a=reg(j, c[5]), imm=rng.getrandbits(16))]})
+        while len(segment.bundles) - 1 < segment_last_copy(segment) + 3:
+            segment.add({k: [alu(vm.ALU_MOVI, reg(k, SCRATCH[1]), imm=0)]})
+        for r in (4, 8, 12, 16, 20, 31):
+            segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, r), mask=0, sout=1)]})
+
     # A remote operand right behind a bundle of 1 to 4 read cycles whose two or
     # three copies to the consumer's cluster take the switch cycles at and after
     # the inserted copy's first one. The copy bundle issues once the bubbles are
