@@ -15,13 +15,18 @@ Commit cb43ed5 feeds the cluster clock pins apart from the top's tree
 new scripts, and the top as V48, in a clone of that commit whose build
 folder was a copy of the clean rebuild of commit b1d416f
 (signoff-sixth.rst, section 7). The sign-off command (signoff 1.6d) judged
-V48 whole with --record. Each run is listed below with the database that
+V48 whole with --record. The bench changes of the same day were judged by
+partial runs on the layouts of that clean rebuild. Each run is listed below with the database that
 it judged. A partial run (--only) is no sign-off.
 
 =========  =======  ===============================  =============================  ==========================
 Run        Level    Database                         Command                        Verdict
 =========  =======  ===============================  =============================  ==========================
 S-V20      vexec    V48 (commit cb43ed5) on R30      signoff run, -j 8, --record    SIGNOFF PASS, see 2
+S-C13      cluster  R30, bench of commit b49e821     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
+S-V21      vexec    V47, bench of commit b49e821     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
+S-C14      cluster  R30, bench of commit e701ecd     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
+S-V22      vexec    V47, bench of commit e701ecd     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
 =========  =======  ===============================  =============================  ==========================
 
 R30's 5_eco.def, SPEF, GDS, LEF, clock tree report and three timing views
@@ -109,3 +114,41 @@ The top's SLVT share rose from 3.81% to 6.38%, and the cause was not looked
 into. The two misses stand in signoff/pending. The insertion
 delay fell from 644.6 ps, and the top lost 1,523 placed cells, most of them
 hold cells (8,020 against 9,699).
+
+4. Bench changes (S-C13, S-V21, S-C14, S-V22)
+=============================================
+
+Commits fbac54c to e701ecd change the bench alone (vexec Top-Level
+Testbench, section 5). The copies run adds a copy held in Q behind copies to
+its cluster, which must take wait 2, first behind three copies and then, in
+e701ecd, behind two that their bank made wait, for every sender. The fault
+run puts the macro models' coupling fault into the macros of a mask, and a
+BIST must set exactly their fail bits. The ring master's failure lines give
+their cycle. No RTL of the design and no layout changed. The partial runs
+took lock, design, bench, coverage, mutants and gatesim from a checkout of
+commit b49e821 (S-C13, S-V21) and of commit e701ecd (S-C14, S-V22), whose
+build folder linked to the netlists and layouts of the clean rebuild of
+commit b1d416f (R30 and V47), one after the other on a shared machine. The
+figures of the runs are listed below beside those of that clean rebuild.
+
+=========  ==================  ==================  ===========  ============
+Run        Lines, branches     Mutants, all        Control      Gate-level
+=========  ==================  ==================  ===========  ============
+S-C12      100%, 100%          30 of 30            19 of 20     24 items
+S-C13      100%, 100%          30 of 30            19 of 20     24 items
+S-C14      100%, 100%          30 of 30            19 of 20     24 items
+S-V19      100%, 99.8%         27 of 30            16 of 20     24 items
+S-V21      100%, 99.8%         28 of 30            16 of 20     24 items
+S-V22      100%, 99.8%         28 of 30            16 of 20     24 items
+=========  ==================  ==================  ===========  ============
+
+S-V21 and S-V22 took 18 minutes each. Both caught the survivor at
+issue_check.sv line 78 in ``test=copies`` and left six: vexec.sv line 114,
+cluster_mac_final.sv line 101 (bit 6 of the constant), issue_ctrl.sv line
+558, ring_node.sv line 121, cluster.sv line 470 and op_input.sv line 140.
+The bench notes give for each why no test from the specification catches
+it. S-C13 and S-C14 took 12 and 11 minutes and left the one survivor at
+march_engine.sv line 93, which inverts a row bit only while the engine is
+idle. The fault run, with its mask, passed on the synthesized and the final
+netlists at both levels. Their gate-level check ran on V47's final netlist,
+because the bench was judged before V48 was adopted.

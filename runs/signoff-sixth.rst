@@ -31,10 +31,6 @@ S-C11      cluster  R30, bench of commit 932da7f     --only bench checks, -j 4  
 S-V18      vexec    V47, bench of commit 932da7f     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 5
 S-C12      cluster  R30 (commit b1d416f)             make signoff THREADS=8         SIGNOFF PASS, see 7
 S-V19      vexec    V47 (commit b1d416f) on R30      make signoff THREADS=8         SIGNOFF PASS, see 7
-S-C13      cluster  R30, bench of commit a6c3b28     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 8
-S-V20      vexec    V47, bench of commit a6c3b28     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 8
-S-C14      cluster  R30, bench of commit dde3a3c     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 8
-S-V21      vexec    V47, bench of commit dde3a3c     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 8
 =========  =======  ===============================  =============================  ==========================
 
 2. Clean rebuild (S-C10, S-V16)
@@ -233,44 +229,7 @@ same two misses, so make signoff ended with an error, as it must while
 signoff/pending is not empty. The whole run took 98 minutes, from 14:58 to
 16:36.
 
-8. Bench changes (S-C13, S-C14, S-V20, S-V21)
-=============================================
-
-Commits 2dbcc12 to dde3a3c change the bench alone (vexec Top-Level
-Testbench, section 5). The copies run adds a copy held in Q behind copies to
-its cluster, which must take wait 2, first behind three copies and then, in
-dde3a3c, behind two that their bank made wait, for every sender. The fault
-run puts the macro models' coupling fault into the macros of a mask, and a
-BIST must set exactly their fail bits. The ring master's failure lines give
-their cycle. No RTL of the design and no layout changed. The partial runs
-took lock, design, bench, coverage, mutants and gatesim from a checkout of
-commit a6c3b28 (S-C13, S-V20) and of commit dde3a3c (S-C14, S-V21), whose
-build folder linked to the clean rebuild's netlists and layouts, one after
-the other on a shared machine. The figures of the runs are listed below
-beside those of the clean rebuild.
-
-=========  ==================  ==================  ===========  ============
-Run        Lines, branches     Mutants, all        Control      Gate-level
-=========  ==================  ==================  ===========  ============
-S-C12      100%, 100%          30 of 30            19 of 20     24 items
-S-C13      100%, 100%          30 of 30            19 of 20     24 items
-S-C14      100%, 100%          30 of 30            19 of 20     24 items
-S-V19      100%, 99.8%         27 of 30            16 of 20     24 items
-S-V20      100%, 99.8%         28 of 30            16 of 20     24 items
-S-V21      100%, 99.8%         28 of 30            16 of 20     24 items
-=========  ==================  ==================  ===========  ============
-
-S-V20 and S-V21 took 18 minutes each. Both caught the survivor at
-issue_check.sv line 78 in ``test=copies`` and left six: vexec.sv line 114,
-cluster_mac_final.sv line 101 (bit 6 of the constant), issue_ctrl.sv line
-558, ring_node.sv line 121, cluster.sv line 470 and op_input.sv line 140,
-none of which an input shows or a test written from the specification can
-catch. S-C13 and S-C14 took 12 and 11 minutes and left the one survivor at
-march_engine.sv line 93, which inverts a row bit only while the engine is
-idle. The fault run, with its mask, passed on the synthesized and the final
-netlists at both levels.
-
-9. Notes
+8. Notes
 ========
 
 V47 is the top of commit b1d416f as one make signoff builds it from a
