@@ -78,16 +78,19 @@ build/synth/vexec/vexec.v: $(call stamps,$(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP)
 	cat build/synth/vexec/cells.txt
 
 # ---------------------------------------------------------------- lint
-# Kit cells behind the wrappers are declared by their ports alone.
+# Kit cells behind the wrappers are declared by their ports alone, and so are
+# the macros, whose models carry the testbench's fault hooks.
 .PHONY: lint
 lint: | build
 	mkdir -p build/lint
 	printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_L (input CLK, ENA, SE, output GCLK); endmodule' \
 	  'module DLLx1_ASAP7_75t_L (input CLK, D, output Q); endmodule' > build/lint/kit_cells.v
-	$(call lint_run,cluster,build/lint/kit_cells.v rtl/models/fakeregfile_32x46.v,\
+	for model in $(RTL_MODELS); do awk '/^module/,/^\);/' $$model; echo endmodule; done > build/lint/macros.v
+	test $$(grep -c '^module' build/lint/macros.v) -eq $(words $(RTL_MODELS))
+	$(call lint_run,cluster,build/lint/kit_cells.v build/lint/macros.v,\
 	  $(RTL_COMMON) $(RTL_CLUSTER),build/lint/cluster.log)
-	$(call lint_run,vexec,build/lint/kit_cells.v $(RTL_MODELS),\
+	$(call lint_run,vexec,build/lint/kit_cells.v build/lint/macros.v,\
 	  $(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP),build/lint/vexec.log)
 
 # ---------------------------------------------------------------- MAC lane count
@@ -408,7 +411,7 @@ ci-function: macro-views | build
 	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-vexec
 	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci-cluster
 
-ci: ci-function lanes-refused synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster \
+ci: ci-function lint lanes-refused synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster \
   synth-vexec early
 
 # ---------------------------------------------------------------- flat timing
