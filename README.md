@@ -94,7 +94,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels,
+It runs the sign-off command's lock, design, bench and coverage checks at
+both levels (and mutants at the top), lints the RTL, shows that the RTL
+refuses a MAC lane count other than 4 or 8 (`make lanes-refused`),
 synthesizes the cluster, places it through global placement, holds the placed
 cluster to the floorplan and scan targets, proves the placed netlist equal to
 the RTL, synthesizes the top, and runs the sign-off command's early check on
