@@ -16,7 +16,9 @@ new scripts, and the top as V48, in a clone of that commit whose build
 folder was a copy of the clean rebuild of commit b1d416f
 (signoff-sixth.rst, section 7). The sign-off command (signoff 1.6d) judged
 V48 whole with --record. The bench changes of the same day were judged by
-partial runs on the layouts of that clean rebuild. Each run is listed below with the database that
+partial runs on the layouts of that clean rebuild, and a last whole make
+signoff from a fresh clone of commit 4e48f29 judged both levels with every
+change of the day. Each run is listed below with the database that
 it judged. A partial run (--only) is no sign-off.
 
 =========  =======  ===============================  =============================  ==========================
@@ -27,6 +29,8 @@ S-C13      cluster  R30, bench of commit b49e821     --only bench checks, -j 4  
 S-V21      vexec    V47, bench of commit b49e821     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
 S-C14      cluster  R30, bench of commit e701ecd     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
 S-V22      vexec    V47, bench of commit e701ecd     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
+S-C15      cluster  R30 (commit 4e48f29)             make signoff THREADS=8         SIGNOFF PASS, see 5
+S-V23      vexec    V48 (commit 4e48f29) on R30      make signoff THREADS=8         SIGNOFF PASS, see 5
 =========  =======  ===============================  =============================  ==========================
 
 R30's 5_eco.def, SPEF, GDS, LEF, clock tree report and three timing views
@@ -152,3 +156,49 @@ march_engine.sv line 93, which inverts a row bit only while the engine is
 idle. The fault run, with its mask, passed on the synthesized and the final
 netlists at both levels. Their gate-level check ran on V47's final netlist,
 because the bench was judged before V48 was adopted.
+
+5. Clean rebuild of commit 4e48f29 (S-C15, S-V23)
+=================================================
+
+make signoff ran in a fresh clone of commit 4e48f29, which holds the clock
+feed, the lane check in the MAC, the bench changes of section 4 and the
+lint change, with build/ linked to an empty folder, at eight threads, while
+a CI dry run of the same commit shared the machine for its first 28
+minutes. It rebuilt R30 and V48 byte for byte (5_eco.def, cluster.gds and
+the cluster's timing views, 6_eco.def and final.gds of the top), and gave
+SIGNOFF PASS at both levels in 88 minutes, from 18:55 to 20:23. The top's
+record check compared its figures with those that S-V20 wrote:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1300 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS  mutants      2 of 2 items passed, 2762 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS vexec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of both runs are listed below.
+
+=======================  ===================  ===================
+Figure                   S-C15 (R30)          S-V23 (V48)
+=======================  ===================  ===================
+Setup, func, SS          +5.8 ps              +106.0 ps
+Hold, func, FF           +5.9 ps              +8.6 ps
+Static drop              0.29% (VSS)          0.74% (VDD)
+Power, test=workload     32.6 mW              170.6 mW
+Mutants, all             29 of 30             28 of 30
+Mutants, control         19 of 20             16 of 20
+Lines, branches          100%, 100%           100%, 99.8%
+=======================  ===================  ===================
+
+The lane check moved the lines of cluster_mac.sv, so the cluster's draw
+differs from S-C14's. S-C15 left two survivors, cluster_operand.sv line 210
+and march_engine.sv line 93, and S-V23 the six of section 4. The bench
+notes give the reason for each. make then ran the own checks, with the
+results of section 3 (XCHECK, BIST in 5,467 cycles, 65 chains shifted,
+SLVT 7.13% and 6.38%, flat timing +14.50 and +7.65 ps, IR 1.028%) and the
+same two misses, so make signoff ended with an error, as it must while
+signoff/pending is not empty. The CI dry run (.ci/run with an empty HOME)
+passed in 28 minutes.

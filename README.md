@@ -25,13 +25,15 @@ doc/design_review.rst.
 ## Status
 
 The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
-and in all four modes (func, shift, capture, bist). Cluster layout R30
-passes in run S-C12 with setup +5.8 ps at SS, hold +5.9 ps at FF and a
-static drop of 0.29% against its 0.5% share. Top layout V48 passes 29
-checks in run S-V20, among them timing at every corner (setup +106.0 ps in
-func, hold +8.6 ps), the throughput goal (32 lane MACs a cycle against 31),
-DRC, LVS, IR drop (0.74% against 1.9%), equivalence, mutants and the levels
-check on R30, and it wrote its figures to runs/signoff.csv.
+and in all four modes (func, shift, capture, bist). The last whole `make
+signoff`, from a fresh clone of commit 4e48f29 with build/ empty, rebuilt
+cluster layout R30 and top layout V48 byte for byte and passed both in 88
+minutes (runs S-C15 and S-V23). R30 has setup +5.8 ps at SS, hold +5.9 ps
+at FF and a static drop of 0.29% against its 0.5% share. V48 passes 30
+checks, among them timing at every corner (setup +106.0 ps in func, hold
++8.6 ps), the throughput goal (32 lane MACs a cycle against 31), DRC, LVS,
+IR drop (0.74% against 1.9%), equivalence, mutants (28 of 30), the levels
+check on R30 and the record of its figures in runs/signoff.csv.
 
 V48 feeds the cluster clock pins apart from the top's tree (commit
 cb43ed5), from the north strip down over the clusters on M7. The insertion
@@ -72,8 +74,8 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +5.8 ps, top +106.0 ps in func (V48), 0.0 ps in shift (latch); flat across the hierarchy +14.50 ps (func), 0.0 ps (shift, latch) | S-C12, S-V20, make flat-timing on R30 and V48 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +5.9 ps, top +8.6 ps (V48); flat +7.65 ps in every mode | S-C12, S-V20, make flat-timing |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +5.8 ps, top +106.0 ps in func (V48), 0.0 ps in shift (latch); flat across the hierarchy +14.50 ps (func), 0.0 ps (shift, latch) | S-C15, S-V23, make flat-timing on R30 and V48 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +5.9 ps, top +8.6 ps (V48); flat +7.65 ps in every mode | S-C15, S-V23, make flat-timing |
 | Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 13.3 ps of the mean arrival in the cluster | S-C10 (port_skew) |
 | SLVT share | at most 25% at each level | cluster 7.13%, top 6.38% | R30, V48 (scripts/slvt_share.py) |
 | Cluster utilization | 54% at placement | 53.9% | R30 (scripts/check_floorplan.py) |
@@ -85,8 +87,8 @@ with the run that measured each.
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C10 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
 | Placed cells | about 133,000 | 242,573 (4 x 44,836 + 63,229) | R30, V48 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.74% on V48, macros at the specification's fixed power; summed 1.03% at peak, 1.29% at 1.25 times peak | S-C12, S-V20, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C12 on R30); top: SIGNOFF PASS (S-V20 on V48) | runs/signoff-sixth.rst, runs/signoff-seventh.rst |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.74% on V48, macros at the specification's fixed power; summed 1.03% at peak, 1.29% at 1.25 times peak | S-C15, S-V23, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C15 on R30); top: SIGNOFF PASS (S-V20 on V48 with --record, S-V23 in the last clean rebuild) | runs/signoff-seventh.rst |
 
 ## Building and testing
 
