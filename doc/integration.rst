@@ -13,7 +13,7 @@ The block is handed over as the routed top ``vexec``, 275.0 x 329.9 um, with
 its four cluster partitions and 56 register-file macros inside it. The core
 places it as one hard block and feeds it from the core's bumps. The figures
 below are those of top layout V48 on cluster layout R30, signed off in runs
-S-V20 and S-C12 (runs/signoff-seventh.rst).
+S-V20, S-V23 and S-C15 (runs/signoff-seventh.rst).
 
 Hand-off Views
 ==============
@@ -104,7 +104,7 @@ Figure                             Value
 =================================  ===================================
 Power, peak workload, TT           170.6 mW (S-V20)
 Static drop at the top, peak       0.74% of VDD (S-V20), share 1.9%
-Static drop in a cluster, peak     0.29% of VDD (S-C12), share 0.5%
+Static drop in a cluster, peak     0.29% of VDD (S-C15), share 0.5%
 Both levels at 1.25 times peak     1.29%, against the 3% limit
 =================================  ===================================
 
