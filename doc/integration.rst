@@ -104,7 +104,7 @@ Figure                             Value
 =================================  ===================================
 Power, peak workload, TT           170.6 mW (S-V20)
 Static drop at the top, peak       0.74% of VDD (S-V20), share 1.9%
-Static drop in a cluster, peak     0.29% of VDD (S-C15), share 0.5%
+Static drop in a cluster, peak     0.29% of VDD, on VSS (S-C15), share 0.5%
 Both levels at 1.25 times peak     1.29%, against the 3% limit
 =================================  ===================================
 
