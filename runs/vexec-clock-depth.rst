@@ -67,7 +67,7 @@ the insertion delay near 600 ps, against 644.6 ps in V47.
 3. Feed over the clusters (P4, V48)
 ===================================
 
-The tree of V45 already reached cluster 0's pin through a buffer in the
+The tree of V47 already reached cluster 0's pin through a buffer in the
 north strip straight above it, and cluster 1's through a wire of 76 um run
 down over cluster 0. Probe P4 feeds every pin that way. The four cluster
 clock pins leave the net while the tree is built (P1). A BUFx12 under the
@@ -118,12 +118,15 @@ SLVT share, top          3.81%               6.38%
 4. Conclusion
 =============
 
-The feed over the clusters takes about 240 ps off the insertion delay, some
-70 ps more than P4's tree stage showed, because the ECO takes back the root
-delay that the placement estimate of the feed's wires asked for. The 300 ps check still fails. The top's own tree reaches
-its registers at about 370 ps, and the cluster's registers stand up to
-262.2 ps behind its pin, so neither part alone fits in 300 ps. The insertion
-delay stays a listed miss (signoff/pending). A shallower top tree would need
-its registers, which line three strips around the cluster column, to be fed
-by a tree of the project's own, and that was not tried. The scripts of P1
-to P3 are not in the repository; P4's are the flow of commit cb43ed5.
+The feed over the clusters takes about 240 ps off the insertion delay. At
+the tree stage its arrivals promised about 490 ps (cluster 3's pin at
+230.1 ps and 262.2 ps inside the cluster), and the rest came from the ECO,
+which takes back the root delay that the placement estimate of the feed's
+wires asked for. The 300 ps check still fails. The top's own tree reaches
+its registers at about 370 ps, already over 300 ps, and the clusters'
+registers stand up to 262.2 ps behind pins that the feed reaches at
+126.7 ps at the earliest. The insertion delay stays a listed miss
+(signoff/pending). A shallower top tree would need its registers, which
+line three strips around the cluster column, to be fed by a tree of the
+project's own, and that was not tried. The scripts of P1 to P3 are not in
+the repository; P4's are the flow of commit cb43ed5.
