@@ -240,6 +240,12 @@ V48     vexec    commit cb43ed5, R30  global     +13.0    0.0       -41.3       
 V48     vexec    commit cb43ed5, R30  routing    +85.6    0.0       -17.7       --        0     272.8 x 327.8 (0.761)
 V48     vexec    commit cb43ed5, R30  balance    +108.3   0.0       +4.5        --        0     272.8 x 327.8 (0.761)
 V48     vexec    commit cb43ed5, R30  ECO        +109.2   0.0       +8.7        --        0     272.8 x 327.8 (0.763)
+V49     vexec    trial, 41,060 cells  placement  -177.1   -270.7    +2.9        0         --    272.8 x 327.8 (0.754)
+V49     vexec    trial, 41,060 cells  tree       +45.1    0.0       +6.0        --        --    272.8 x 327.8 (0.757)
+V49     vexec    trial, 41,060 cells  global     -23.7    -46.7     -67.1       4         --    272.8 x 327.8 (0.767)
+V49     vexec    trial, 41,060 cells  routing    +33.4    0.0       -26.3       --        0     272.8 x 327.8 (0.767)
+V49     vexec    trial, 41,060 cells  balance    -0.3     -0.3      -0.8        --        0     272.8 x 327.8 (0.767)
+V49     vexec    trial, 41,060 cells  ECO        +6.3     0.0       +7.6        --        0     272.8 x 327.8 (0.770)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -445,6 +451,20 @@ estimates, because they read the feed's wires at M5's resistance and the
 stage delayed the top's tree by three buffers to meet them. The ECO takes
 them out again on the routed wires. V48 is the final top
 (signoff-seventh.rst).
+
+V49 is a trial that was not kept. Its RTL, on commit 4e48f29, gave the
+issue control's write position registers one register for each position
+that a slot can reach, which takes out the 24 flops that can never be set
+at eight lanes (mac-lanes.rst, known weaknesses). The top then synthesized
+to 41,060 cells and 11,282 flops, against 41,798 and 11,306, and make laid
+it out on R30 with the flow of V48. The layout closed with +6.3 ps of setup
+and +7.6 ps of hold in the flow, against +109.2 and +8.7 ps in V48, and
+with 73,762 placed cells at the top against 63,229, of which 23,331 are
+buffers against 12,655 and 8,388 hold cells against 8,020. Its clk
+insertion delay read 414.8 ps and its skew 42.6 ps (make clock-tree). The
+24 flops cost less than the cells and margin that the new layout lost, so
+the RTL change was dropped and V49 was not signed off. Why the new
+synthesis took 10,676 more buffers was not looked into.
 
 2. Records
 ==========

@@ -148,7 +148,10 @@ been mended, and the others are not:
 - 24 flops of the top's write position vectors (``n_write_at`` and
   ``q_write_at``: the MAC slot at offsets 10 and 11 and the ALU slot at 11, in
   each cluster) can never be set at eight lanes. They stay because the vector
-  has one width for all slots.
+  has one width for all slots. A trial with one register for each reachable
+  position (layout V49, runs/README.rst) removed them, but its new
+  synthesis laid out with 10,533 more cells at the top and 103 ps less
+  setup margin than V48, so it was not kept.
 - The chain counts (11 in a cluster, 21 at the top) were derived from the flop
   counts at four lanes and three holding registers. The flops of R27 and V40
   would fit 10 and 19 chains of at most 600, and the scan ports were kept.
