@@ -119,6 +119,16 @@ into. The two misses stand in signoff/pending. The insertion
 delay fell from 644.6 ps, and the top lost 1,523 placed cells, most of them
 hold cells (8,020 against 9,699).
 
+The hold cells of V48 were traced from each cell to the pin that its chain
+ends on, in the final database. Of the 6,435 pins, 4,015 are scan inputs
+(SI), 3,402 of them in the output staging and 414 in the stream buffer,
+1,212 are flop data inputs (206 in the output staging), 1,058 are inputs of
+logic gates, 144 are cluster input pins and 6 are macro pins. The output staging has 4,624
+flops behind one clock gate for each entry, and nearly every one of its
+scan inputs has a delay cell. Why those shift paths miss hold by so much
+more than the cluster's was not worked out, and a chain order that keeps
+each gate's flops together was not tried.
+
 4. Bench changes (S-C13, S-V21, S-C14, S-V22)
 =============================================
 
