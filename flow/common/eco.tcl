@@ -225,6 +225,40 @@ foreach view [expr {"balance" in $eco_steps ? $block_views : {}}] {
   }
 }
 
+if {"repair" in $eco_steps && $hold_trim_guard_ps ne ""} {
+  # Hold cells put in on the earlier stages' estimates can pad paths that
+  # meet hold without them on the extracted wires. One is taken out wherever
+  # the hold slack through it, less its own delay, keeps the margin and a
+  # guard, one cell at a time, so that a chain loses only what its endpoint
+  # can spare. The hold repair below mends any endpoint that the estimate of
+  # a rejoined net misses.
+  set trimmed 0
+  set hold_names [lmap inst [$block getInsts] {
+    expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}
+  }]
+  foreach name $hold_names {
+    set input_pin [get_pins $name/A]
+    set output_pin [get_pins $name/Y]
+    set slack [get_property $output_pin slack_min]
+    set delay [expr {max([get_property $output_pin arrival_min_rise] - [get_property $input_pin arrival_min_rise],
+                         [get_property $output_pin arrival_min_fall] - [get_property $input_pin arrival_min_fall])}]
+    if {$slack - $delay < $hold_margin_ps + $hold_trim_guard_ps} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+    remove_buffers $name
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set balanced_nets $net_name $net
+      }
+    }
+    incr trimmed
+  }
+  puts "eco: $trimmed of [llength $hold_names] hold cells taken out"
+}
+
 if {"repair" in $eco_steps} {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -few_cells -skip_size_down \
     -skip_cell_moves -skip_placing_again

@@ -55,6 +55,10 @@ set route_repair_design 1
 set hold_cells         {}
 set route_hold_repair  1
 
+# The ECO's repair pass takes out hold cells that the extracted wires do not
+# need, keeping this guard (ps) over the hold margin; empty for none.
+set hold_trim_guard_ps ""
+
 # An input port whose nearest load stands farther than this (um) from its pin
 # gets a buffer at the pin in the ECO stage (flow/common/eco.tcl); empty for
 # none. The top sets it.

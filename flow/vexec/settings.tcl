@@ -56,6 +56,7 @@ set block_clock_trim_cells  {
 # extracted wires instead, and the kit's delay cells give each path its
 # delay in fewer cells than a chain of BUFx2.
 set route_hold_repair 0
+set hold_trim_guard_ps 4
 set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
                       HB4xp67_ASAP7_75t_R}
 
