@@ -246,6 +246,7 @@ V49     vexec    trial, 41,060 cells  global     -23.7    -46.7     -67.1       
 V49     vexec    trial, 41,060 cells  routing    +33.4    0.0       -26.3       --        0     272.8 x 327.8 (0.767)
 V49     vexec    trial, 41,060 cells  balance    -0.3     -0.3      -0.8        --        0     272.8 x 327.8 (0.767)
 V49     vexec    trial, 41,060 cells  ECO        +6.3     0.0       +7.6        --        0     272.8 x 327.8 (0.770)
+V50     vexec    commit 3fe50d2, R30  ECO        +109.2   0.0       +7.2        --        0     272.8 x 327.8 (0.762)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -446,11 +447,11 @@ the final top until V48 (signoff-sixth.rst).
 V48 feeds the cluster clock pins apart from the top's tree, from the north
 strip over the clusters on M7 (commit cb43ed5, vexec-clock-depth.rst). Make
 rebuilt R30, and the top's floorplan and placement as V46's, byte for byte
-with the new scripts, and laid out the top again from the tree on. The tree stage misses setup by 61.3 ps on placement
-estimates, because they read the feed's wires at M5's resistance and the
-stage delayed the top's tree by three buffers to meet them. The ECO takes
-them out again on the routed wires. V48 is the final top
-(signoff-seventh.rst).
+with the new scripts, and laid out the top again from the tree on. The
+tree stage misses setup by 61.3 ps on placement estimates, because they
+read the feed's wires at M5's resistance and the stage delayed the top's
+tree by three buffers to meet them. The ECO takes
+them out again on the routed wires.
 
 V49 is a trial that was not kept. Its RTL, on commit 4e48f29, gave the
 issue control's write position registers one register for each position
@@ -465,6 +466,11 @@ insertion delay read 414.8 ps and its skew 42.6 ps (make clock-tree). The
 24 flops cost less than the cells and margin that the new layout lost, so
 the RTL change was dropped and V49 was not signed off. Why the new
 synthesis took 10,676 more buffers was not looked into.
+
+V50 is V48 with the hold cells that the extracted wires do not need taken
+out in the ECO's repair pass (commit 3fe50d2, vexec-hold-repair.rst,
+section 6). Its stages up to the balance pass are V48's byte for byte, and
+it is the final top (signoff-seventh.rst).
 
 2. Records
 ==========
@@ -481,7 +487,7 @@ The runs that decided something have their own records:
 - vexec-routed.rst: routing and ECO of the top on the eleven-port views (V14, V15).
 - vexec-clock-balance.rst: entry latches in the RTL, the clusters' clock pins, the TAP region and port buffers (V26 to V32).
 - mac-lanes.rst: the MAC lane count, eight lanes and the holding registers that follow it (R24 to V38).
-- vexec-hold-repair.rst: hold repair at the top on extracted wires, with the kit's hold cells (V41 to V45).
+- vexec-hold-repair.rst: hold repair at the top on extracted wires, with the kit's hold cells (V41 to V45), and the hold cells that those wires do not need (V50).
 - cluster-hold-repair.rst: the same at the cluster, hold left to the ECO (R28 to R30).
 - vexec-clock-depth.rst: why the top's clk tree is deep, and the feed of the cluster clock pins over the clusters (probes on V45 and V47, V48).
 - signoff-first.rst to signoff-seventh.rst: the sign-off runs of both levels.

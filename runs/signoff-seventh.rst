@@ -18,7 +18,9 @@ folder was a copy of the clean rebuild of commit b1d416f
 V48 whole with --record. The bench changes of the same day were judged by
 partial runs on the layouts of that clean rebuild, and a last whole make
 signoff from a fresh clone of commit 4e48f29 judged both levels with every
-change of the day. Each run is listed below with the database that
+change of the day up to then. The top's ECO then took out the hold cells
+that the extracted wires do not need (V50), and S-V24 judged V50 whole with
+--record. Each run is listed below with the database that
 it judged. A partial run (--only) is no sign-off.
 
 =========  =======  ===============================  =============================  ==========================
@@ -31,6 +33,7 @@ S-C14      cluster  R30, bench of commit e701ecd     --only bench checks, -j 4  
 S-V22      vexec    V47, bench of commit e701ecd     --only bench checks, -j 4      SIGNOFF PARTIAL, 6 passed, see 4
 S-C15      cluster  R30 (commit 4e48f29)             make signoff THREADS=8         SIGNOFF PASS, see 5
 S-V23      vexec    V48 (commit 4e48f29) on R30      make signoff THREADS=8         SIGNOFF PASS, see 5
+S-V24      vexec    V50 (commit 3fe50d2) on R30      signoff run, -j 8, --record    SIGNOFF PASS, see 6
 =========  =======  ===============================  =============================  ==========================
 
 R30's 5_eco.def, SPEF, GDS, LEF, clock tree report and three timing views
@@ -212,3 +215,55 @@ SLVT 7.13% and 6.38%, flat timing +14.50 and +7.65 ps, IR 1.028%) and the
 same two misses, so make signoff ended with an error, as it must while
 signoff/pending is not empty. The CI dry run (.ci/run with an empty HOME)
 passed in 28 minutes.
+
+6. The top on V50 (S-V24)
+=========================
+
+Commit 3fe50d2 lets the top's ECO take out hold cells that the extracted
+wires do not need (vexec-hold-repair.rst, section 6). make rebuilt R30 and
+V48's stages up to the balance pass byte for byte in a clone of that commit
+whose build folder was a copy of the clean rebuild of section 5, and laid
+out the ECO again as V50, with 6,043 hold cells against 8,020 and 61,252
+placed cells at the top against 63,229. S-V24 ran whole on V50 in 35
+minutes at eight cores, read S-C15's pass on R30, gave SIGNOFF PASS in all
+four modes and wrote its figures to runs/signoff.csv:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1669 s
+    PASS  mutants      2 of 2 items passed, 1920 s
+    PASS  clocks       44 of 44 items passed, 2059 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vexec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    setup/func/SS      0.10663 ns (at least 0), sout_ready to u_out_staging.credits[3]$_DFFE_PP1P_/D
+    hold/func/FF       0.007119 ns (at least 0), u_issue_ctrl.q_copy_reads_is[15]$_DFFE_PP_/QN to u_issue_ctrl.n_sin_dst[2]$_DFFE_PP_/SI
+    drop/VDD           0.74071 % (at most 1.9), 5.18 mV at _45884_ (4.131, 162.27)
+    total              170.5 mW on the run test=workload, mode func, corner TT
+    all                93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent, 1 set aside)
+    control            80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+Against S-V23 on V48, setup in func is +106.6 ps against +106.0 ps, and
+hold at FF +7.1 ps against +8.6 ps, now on a scan input in the issue
+control. The own checks on R30 and V50, run in the same clone, gave:
+
+=======================  ========================================================  ======
+Check                    Result                                                    Verdict
+=======================  ========================================================  ======
+Unknown outputs          XCHECK PASS: 2000 idle cycles on the final netlists       pass
+Memory BIST              BIST PASS: 56 macros in 5467 cycles                       pass
+Scan shift               11 cluster chains (547 cycles), 65 top chains (567)       pass
+Floorplan and chains     make layout-check: 0 checks failed at either level        pass
+SLVT share               cluster 7.13%, top 6.59%                                  pass
+Flat timing              +14.50 ps setup (func, capture, bist), +7.17 ps hold      pass
+IR drop, both levels     1.027% at peak, within 2.4%                               pass
+Clock tree               clk skew 46.7 ps (55.5), insertion 402.7 ps (300);        miss
+                         ring_clk 90.7 ps, tck 253.9 ps
+Placed cells             240,596 (4 x 44,836 + 61,252) against 133,000             miss
+=======================  ========================================================  ======
+
+V50 has not been rebuilt by a whole make signoff from a fresh clone. Its
+stages up to the balance pass equal those of S-V23's clean rebuild, and its
+ECO was made by make from them.

@@ -25,16 +25,16 @@ vexec,bench_cycles,2496
 vexec,bench_macs_per_cycle,32
 vexec,bench_stream_in_beats_per_cycle,1
 vexec,bench_stream_out_beats_per_cycle,1
-vexec,cell_area_um2,9285.64
+vexec,cell_area_um2,9162.06
 vexec,core_area_um2,89421
 vexec,die_area_um2,90722.9
 vexec,excepted_endpoints,3936
 vexec,exceptions,22
-vexec,hold_slack_ns,0.008587
+vexec,hold_slack_ns,0.007119
 vexec,max_delays_ns,1.111
 vexec,period_ns,1.111
-vexec,power_mw,170.612
+vexec,power_mw,170.463
 vexec,setup_slack_ns,0
 vexec,synth_cells,41798
 vexec,timed_endpoints,101813
-vexec,wire_length_um,654496
+vexec,wire_length_um,653460

@@ -126,3 +126,41 @@ V45 was judged first by a partial run (S-V14: timing, layout, DRC and LVS)
 and then whole by S-V15, which gave SIGNOFF PASS with setup +135.7 ps at SS
 and hold +6.9 ps at FF, against +70.5 ps and +7.8 ps for V40 in S-V12
 (runs/signoff-fifth.rst). V41 to V44 were trials and were not signed off.
+
+6. Hold cells that the extracted wires do not need (V50)
+========================================================
+
+The hold cells of V48 were traced to the 6,435 pins on which their chains
+end (signoff-seventh.rst, section 3), and the hold slack of each such pin
+was read on V48's extraction in the flow constraints. None held less than
+15 ps, and 5,860 held 20 ps or more, against the 6 ps margin:
+
+=============  =====  =====  =====  =====  =====  =====  ========
+Slack, ps      15     20     25     30     35     40     45 up
+=============  =====  =====  =====  =====  =====  =====  ========
+Pins           575    2,577  1,938  505    229    61     550
+=============  =====  =====  =====  =====  =====  =====  ========
+
+Most of those cells were put in by the tree stage's repair on placement
+estimates (4,178 of V48's 8,020 stand in its 5_eco database), and the
+ECO's repair only adds. Commit 3fe50d2 lets the top's ECO repair pass take
+out one hold cell at a time, before its hold repair, wherever the hold
+slack through the cell less the cell's own delay keeps the 6 ps margin and
+a guard of 4 ps (hold_trim_guard_ps in flow/vexec/settings.tcl; the
+cluster keeps its flow). The nets that a removal rejoins are routed again
+with the ECO's other changes.
+
+make rebuilt R30 and V48's stages up to 5_eco byte for byte with the new
+scripts, and laid out the ECO again as V50. The pass took out 563 of the
+4,178 hold cells of 5_eco, and the hold repair after it added 2,428 against
+V48's 3,842, because it now worked on the rejoined nets' estimates:
+
+=====  ==========  =========  =========  ============  ===================
+Run    Hold cells  Setup ps   Hold ps    Top cells     Placed cells, total
+=====  ==========  =========  =========  ============  ===================
+V48    8,020       +109.2     +8.7       63,229        242,573
+V50    6,043       +109.2     +7.2       61,252        240,596
+=====  ==========  =========  =========  ============  ===================
+
+Slack is the flow's at the end of the ECO. The clock is V48's (insertion
+402.7 ps, skew 46.7 ps), and the SLVT share of the top is 6.59%.
