@@ -35,8 +35,14 @@ set min_clock_layer    M4
 # Skew is bounded by the port rule for registers on port paths (30 ps), so
 # that the tree builder does not spend more of it on timing. Memory clock
 # pins load 25 fF each, so every memory gets a buffer of its own.
-set cts_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer    BUFx12_ASAP7_75t_L
+# The tree is built of SLVT buffers up to BUFx24, because with LVT buffers up
+# to BUFx12 the insertion delay missed its limit by about 100 ps (402.7 ps in
+# V50). On R30's and V50's placements the tree builder's own latency fell
+# from 227.8-246.2 to 175.2-191.5 ps in the cluster and from 357.2-377.7 to
+# 292.9-309.9 ps at the top (runs/clock-tree-cells.rst).
+set cts_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+                        BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_root_buffer    BUFx24_ASAP7_75t_SL
 set cts_max_skew       30
 set macro_clock_pins   {rclk wclk}
 set macro_clock_master BUFx8_ASAP7_75t_L

@@ -29,8 +29,9 @@ set cluster_halo_y   3.000
 # the pins on the tree, the tree builder balanced them against the cluster
 # view's macro path and delayed the top's registers to 644.6 ps (V47).
 set block_clock_feed        1
-set block_clock_feed_root   BUFx12_ASAP7_75t_L
-set block_clock_feed_driver BUFx16f_ASAP7_75t_L
+# The feed is built of SLVT cells, like the tree (flow/common/settings.tcl).
+set block_clock_feed_root   BUFx12_ASAP7_75t_SL
+set block_clock_feed_driver BUFx16f_ASAP7_75t_SL
 
 # Each cluster's clock is delayed after the tree until the cluster's
 # registers meet the top's in mean arrival (flow/common/cts.tcl), and
