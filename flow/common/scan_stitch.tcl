@@ -2,9 +2,9 @@
 # scan_stitch.tcl : scan chains ordered by placement
 # ==============================================================================
 
-# Elements are ordered domain by domain along a serpentine over vertical
-# strips, two strips a chain, and the order is cut into chains of equal
-# length. Each chain then runs south down one strip and north up the next,
+# Elements are ordered domain by domain, and within a domain clock gate by
+# clock gate, along a serpentine over vertical strips, two strips a chain,
+# and the order is cut into chains of equal length. Each chain then runs south down one strip and north up the next,
 # so it starts and ends near the north edge. A lockup latch, on the clock of
 # the flop before it, goes wherever a chain changes clock domain.
 
@@ -113,22 +113,44 @@ foreach domain [dict keys $domains] {
   lappend sizes [list [llength [dict get $domains $domain]] $domain]
 }
 
+# Within a domain the registers of one clock gate, and those on the clock
+# itself, are taken together, each group in strips of its own, so that a
+# shift passes between branches of the tree only where the group changes.
+# The groups follow each other from west to east.
+proc clock_groups {members} {
+  set groups {}
+  foreach element $members {
+    dict lappend groups [[[lindex $element 0] findITerm CLK] getNet] $element
+  }
+  set means {}
+  dict for {net group} $groups {
+    set sum 0.0
+    foreach element $group {
+      set sum [expr {$sum + [lindex $element 4]}]
+    }
+    lappend means [list [expr {$sum / [llength $group]}] $group]
+  }
+  return [lmap mean [lsort -real -index 0 $means] {lindex $mean 1}]
+}
+
 set sequences {}
 set southward 1
 foreach domain [lmap size [lsort -integer -decreasing -index 0 $sizes] {lindex $size 1}] {
-  set members [lsort -real -index 4 [dict get $domains $domain]]
-  set count [llength $members]
-  set strips [expr {max(1, round(2.0 * $scan_chains * $count / $total))}]
   set sequence {}
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set first [expr {$strip * $count / $strips}]
-    set last  [expr {($strip + 1) * $count / $strips - 1}]
-    set piece [lsort -real -index 5 [lrange $members $first $last]]
-    if {$southward} {
-      set piece [lreverse $piece]
+  foreach group [clock_groups [dict get $domains $domain]] {
+    set members [lsort -real -index 4 $group]
+    set count [llength $members]
+    set strips [expr {max(1, round(2.0 * $scan_chains * $count / $total))}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set first [expr {$strip * $count / $strips}]
+      set last  [expr {($strip + 1) * $count / $strips - 1}]
+      set piece [lsort -real -index 5 [lrange $members $first $last]]
+      if {$southward} {
+        set piece [lreverse $piece]
+      }
+      lappend sequence {*}$piece
+      set southward [expr {!$southward}]
     }
-    lappend sequence {*}$piece
-    set southward [expr {!$southward}]
   }
   lappend sequences [clear_first_stage $sequence [expr {[llength $sequence] - 1}]]
 }
