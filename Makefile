@@ -438,17 +438,19 @@ flat-timing: | build
 
 # ---------------------------------------------------------------- sign-off
 # The whole rebuild, outside CI: every level from the RTL to GDS, then the
-# cluster, whose pass the top's run needs.
+# cluster, whose pass the top's run needs. SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-cluster signoff-vexec signoff
 signoff-cluster: synth-cluster macro-views
 	$(MAKE) layout-cluster
-	signoff run signoff/cluster.toml -j $(THREADS) --out build/signoff/cluster
+	signoff run signoff/cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cluster
 # The top's synthesis reads the cluster's slow view, so it starts in a make
 # call of its own once the cluster's views exist.
 signoff-vexec: macro-views
 	$(MAKE) synth-vexec
 	$(MAKE) layout-vexec
-	signoff run signoff/vexec.toml -j $(THREADS) --out build/signoff/vexec
+	signoff run signoff/vexec.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/vexec
 # The own checks run after the top's sign-off, whatever its verdict.
 signoff:
 	rm -rf build/synth build/layout build/signoff build/equiv build/own
