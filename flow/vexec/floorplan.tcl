@@ -129,6 +129,54 @@ if {[llength $tap_region_size]} {
 }
 
 # ------------------------------------------------------------------------------
+# BIST controller region
+# ------------------------------------------------------------------------------
+# The BIST controller ANDs the clusters' done pins into the load enable of its
+# 56 status registers, which capture the clusters' fail pins. Left to the
+# placer, the controller went to the north edge in V55 and its status
+# registers to the side strips, so that cluster 3's done crossed the die to
+# the north and back down (-49.3 ps of setup at sign-off). The controller's
+# registers are held in a region against one side of the core, centered on
+# the middle of the cluster column, so that every cluster's BIST pins lie at
+# most half the column away from it.
+if {[llength $bist_region_size]} {
+  lassign $bist_region_size region_width region_height
+  set core [$block getCoreArea]
+  set column_y [lsort -integer [lmap inst $clusters {lindex [$inst getLocation] 1}]]
+  set middle_y [expr {([lindex $column_y 0] + [lindex $column_y end] + [dbu $cluster_height]) / 2}]
+  if {$bist_region_side eq "west"} {
+    set x0 [$core xMin]
+    set x1 [expr {$x0 + [dbu $region_width]}]
+  } elseif {$bist_region_side eq "east"} {
+    set x1 [$core xMax]
+    set x0 [expr {$x1 - [dbu $region_width]}]
+  } else {
+    error "bist_region_side must be west or east, not $bist_region_side"
+  }
+  set y0 [expr {$middle_y - [dbu [expr {$region_height / 2.0}]]}]
+  set y1 [expr {$y0 + [dbu $region_height]}]
+  set region [odb::dbRegion_create $block bist_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region bist_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $bist_region_insts {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "no cell matches $bist_region_insts for the BIST region"
+  }
+  puts [format "bist region: %d cells in %.2f %.2f %.2f %.2f" $members \
+    [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+}
+
+# ------------------------------------------------------------------------------
 # Power grid and scan flops
 # ------------------------------------------------------------------------------
 source $flow_dir/vexec/pdn.tcl

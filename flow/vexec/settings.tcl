@@ -67,6 +67,13 @@ set tap_region_size  {}
 set tap_region_insts {u_tap_ctrl.* u_tap_reset.*}
 set tap_clock_port   tck
 
+# The BIST controller's cells stand in a region of width and height (um)
+# against the given side of the core, centered on the cluster column
+# (flow/vexec/floorplan.tcl); empty for none.
+set bist_region_size  {20 40}
+set bist_region_side  west
+set bist_region_insts {u_bist_ctrl.*}
+
 # Input ports drive a buffer at their pin (flow/common/eco.tcl).
 set port_buffer_reach 20.0
 
