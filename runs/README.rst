@@ -247,6 +247,35 @@ V49     vexec    trial, 41,060 cells  routing    +33.4    0.0       -26.3       
 V49     vexec    trial, 41,060 cells  balance    -0.3     -0.3      -0.8        --        0     272.8 x 327.8 (0.767)
 V49     vexec    trial, 41,060 cells  ECO        +6.3     0.0       +7.6        --        0     272.8 x 327.8 (0.770)
 V50     vexec    commit 3fe50d2, R30  ECO        +109.2   0.0       +7.2        --        0     272.8 x 327.8 (0.762)
+R31     cluster  trial, SLVT tree     ECO        +5.2     0.0       +8.3        --        0     211.8 x 64.3 (0.555)
+V51     vexec    trial, SLVT tree     ECO        +118.7   0.0       +7.6        --        0     272.8 x 327.8 (0.764)
+V52     vexec    trial, gate copies   ECO        +34.3    0.0       +8.6        --        0     272.8 x 327.8 (0.772)
+R32     cluster  trial, scan order    ECO        +5.2     0.0       +7.0        --        0     211.8 x 64.3 (0.552)
+V53     vexec    trial, scan order    ECO        +81.7    0.0       +7.9        --        0     272.8 x 327.8 (0.761)
+V54     vexec    trial, clock on M6   ECO        +88.1    0.0       +8.3        --        0     272.8 x 327.8 (0.760)
+R33     cluster  commit 9f7c57f       placement  +54.4    0.0       +0.9        0         --    211.8 x 64.3 (0.541)
+R33     cluster  commit 9f7c57f       tree       +3.5     0.0       +6.2        --        --    211.8 x 64.3 (0.548)
+R33     cluster  commit 9f7c57f       global     +3.7     0.0       +2.8        1264      --    211.8 x 64.3 (0.550)
+R33     cluster  commit 9f7c57f       routing    +5.5     0.0       +1.3        --        0     211.8 x 64.3 (0.550)
+R33     cluster  commit 9f7c57f       ECO        +5.2     0.0       +7.0        --        0     211.8 x 64.3 (0.552)
+V55     vexec    commit 9f7c57f, R33  placement  -157.6   -486.7    +2.9        0         --    272.8 x 327.8 (0.755)
+V55     vexec    commit 9f7c57f, R33  tree       -152.3   -152.3    +7.2        --        --    272.8 x 327.8 (0.757)
+V55     vexec    commit 9f7c57f, R33  global     -108.3   -1160.9   -75.9       8         --    272.8 x 327.8 (0.757)
+V55     vexec    commit 9f7c57f, R33  routing    -92.5    -609.7    -40.0       --        0     272.8 x 327.8 (0.757)
+V55     vexec    commit 9f7c57f, R33  balance    -81.9    -474.8    +4.4        --        0     272.8 x 327.8 (0.757)
+V55     vexec    commit 9f7c57f, R33  ECO        -42.4    -348.4    +7.8        --        0     272.8 x 327.8 (0.758)
+V56     vexec    commit 8a732c4, R33  placement  -201.4   -212.2    +2.2        0         --    272.8 x 327.8 (0.755)
+V56     vexec    commit 8a732c4, R33  tree       +20.5    0.0       +7.0        --        --    272.8 x 327.8 (0.759)
+V56     vexec    commit 8a732c4, R33  global     -77.2    -181.3    -74.9       8         --    272.8 x 327.8 (0.760)
+V56     vexec    commit 8a732c4, R33  routing    -9.3     -9.3      -28.2       --        0     272.8 x 327.8 (0.760)
+V56     vexec    commit 8a732c4, R33  balance    +50.1    0.0       +5.1        --        0     272.8 x 327.8 (0.760)
+V56     vexec    commit 8a732c4, R33  ECO        +71.2    0.0       +8.2        --        0     272.8 x 327.8 (0.761)
+V57     vexec    trial, east region   placement  -291.8   -1027.5   +3.0        0         --    272.8 x 327.8 (0.755)
+V57     vexec    trial, east region   tree       +30.2    0.0       +6.6        --        --    272.8 x 327.8 (0.758)
+V57     vexec    trial, east region   global     -66.5    -99.1     -65.4       82        --    272.8 x 327.8 (0.759)
+V57     vexec    trial, east region   routing    -19.0    -19.0     -25.5       --        0     272.8 x 327.8 (0.759)
+V57     vexec    trial, east region   balance    +79.6    0.0       +6.7        --        0     272.8 x 327.8 (0.759)
+V57     vexec    trial, east region   ECO        +79.6    0.0       +8.5        --        0     272.8 x 327.8 (0.760)
 ======  =======  ===================  =========  =======  ========  ==========  ========  ====  ===========================
 
 The first synthesis of the cluster has 39,684 cells and 5,813 flops
@@ -470,7 +499,24 @@ synthesis took 10,676 more buffers was not looked into.
 V50 is V48 with the hold cells that the extracted wires do not need taken
 out in the ECO's repair pass (commit 3fe50d2, vexec-hold-repair.rst,
 section 6). Its stages up to the balance pass are V48's byte for byte, and
-it is the final top (signoff-seventh.rst).
+it was the final top until the clock trees of SLVT buffers
+(signoff-seventh.rst).
+
+R31 to V54 are trials at six threads (clock-tree-cells.rst): R31 and V51
+build both clock trees and the top's cluster clock feed of SLVT buffers up
+to BUFx24 (commit f5c2a0e), V52 adds the tree builder's clock gate copies
+at the top, R32 and V53 order the scan chains clock gate by clock gate
+(commit 4273ecc), and V54 routes the top's clock nets on M6 and M7. R31,
+V51, R32 and V53 were kept in the flow, V52 and V54 were not. Each ran from
+the floorplan, because the settings file is an input of every stage. The
+whole make signoff of commit 9f7c57f at eight threads then rebuilt both
+levels as R33 and V55. R33 passed sign-off; V55 missed setup on the path
+from cluster 3's BIST done pin to the BIST controller's status registers,
+which the placer had put at the north edge and in both side strips. V56
+and V57 hold the controller in a region of the west and of the east strip
+(commit 8a732c4 keeps the west), laid out by make on R33
+(signoff-eighth.rst). The ordered chains raised R33's global-route
+overflow to 1,264 gcell edges (110 in R31), which detailed routing cleared.
 
 2. Records
 ==========
@@ -490,4 +536,5 @@ The runs that decided something have their own records:
 - vexec-hold-repair.rst: hold repair at the top on extracted wires, with the kit's hold cells (V41 to V45), and the hold cells that those wires do not need (V50).
 - cluster-hold-repair.rst: the same at the cluster, hold left to the ECO (R28 to R30).
 - vexec-clock-depth.rst: why the top's clk tree is deep, and the feed of the cluster clock pins over the clusters (probes on V45 and V47, V48).
-- signoff-first.rst to signoff-seventh.rst: the sign-off runs of both levels.
+- clock-tree-cells.rst: clock trees of SLVT buffers, clock gate copies, scan chains ordered by clock gate, and clock nets on M6 (R31 to V54).
+- signoff-first.rst to signoff-eighth.rst: the sign-off runs of both levels.
