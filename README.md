@@ -22,32 +22,36 @@ doc/design_review.rst.
 
 ![Routed cluster partition](doc/images/cluster.png)
 
+The pictures are drawn by flow/common/picture.tcl from top layout V56 and
+cluster layout R33 (`make layout-vexec-picture layout-cluster-picture`).
+
 ## Status
 
 The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
 and in all four modes (func, shift, capture, bist). The last whole `make
-signoff`, from a fresh clone of commit 4e48f29 with build/ empty, rebuilt
-cluster layout R30 and top layout V48 byte for byte and passed both in 88
-minutes (runs S-C15 and S-V23). R30 has setup +5.8 ps at SS, hold +5.9 ps
-at FF and a static drop of 0.29% against its 0.5% share. The final top
-V50 is V48 with the hold cells that the extracted wires do not need taken
-out (commit 3fe50d2), made by make from V48's stages. It passes 29 checks
-in run S-V24, among them timing at every corner (setup +106.6 ps in func,
-hold +7.1 ps), the throughput goal (32 lane MACs a cycle against 31), DRC,
-LVS, IR drop (0.74% against 1.9%), equivalence, mutants (28 of 30) and the
-levels check on R30, and it recorded its figures in runs/signoff.csv.
+signoff`, from a fresh clone of commit 8a732c4 with build/ empty, built
+cluster layout R33 and top layout V56 and passed both in 63 minutes (runs
+S-C18 and S-V29, runs/signoff-eighth.rst), and recorded their figures in
+runs/signoff.csv. R33 has setup +3.5 ps at SS, hold +7.3 ps at FF and a
+static drop of 0.30% against its 0.5% share. V56 passes 29 checks, among
+them timing at every corner (setup +92.5 ps in func, hold +8.1 ps), the
+throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.70%
+against 1.9%), equivalence, mutants (28 of 30) and the levels check on R33.
 
-V48 feeds the cluster clock pins apart from the top's tree (commit
-cb43ed5), from the north strip down over the clusters on M7. The insertion
-delay of clk fell from 644.6 ps (V47) to 402.7 ps, the skew from 52.0 to
-46.7 ps, and the top lost 1,679 hold cells (runs/vexec-clock-depth.rst).
-V50 then took out 1,977 more (runs/vexec-hold-repair.rst, section 6).
+Since V50 both clock trees and the top's cluster clock feed are built of
+SLVT buffers up to BUFx24, the scan chains are ordered clock gate by clock
+gate, and the BIST controller's registers stand in a region of the west
+strip (commits f5c2a0e, 4273ecc and 8a732c4, runs/clock-tree-cells.rst).
+The insertion delay of clk fell from 402.7 to 343.9 ps, the mean clock
+arrival that the sign-off command reads from 361.9 to 309.6 ps, and the
+placed cells from 240,596 to 234,841, with 940 hold cells in a cluster
+(2,334 in R30) and 4,198 at the top (6,043 in V50).
 
 The block is **not signed off** as a whole, because two of the project's own
-checks miss: it is about twice the planned size (240,596 placed cells against
-133,000), and the insertion delay of clk reads 402.7 ps against 300 ps,
-counted from the port through the feed and the cluster's own tree. Both
-stand in signoff/pending with their figures and causes.
+checks miss: it is about 1.8 times the planned size (234,841 placed cells
+against 133,000), and the insertion delay of clk reads 343.9 ps against
+300 ps, counted from the port through the feed and the cluster's own tree.
+Both stand in signoff/pending with their figures and causes.
 
 ## RTL freeze
 
@@ -76,21 +80,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +5.8 ps, top +106.6 ps in func (V50), 0.0 ps in shift (latch); flat across the hierarchy +14.50 ps (func), 0.0 ps (shift, latch) | S-C15, S-V24, make flat-timing on R30 and V50 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +5.9 ps, top +7.1 ps (V50); flat +7.17 ps in every mode | S-C15, S-V24, make flat-timing |
-| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 13.3 ps of the mean arrival in the cluster | S-C10 (port_skew) |
-| SLVT share | at most 25% at each level | cluster 7.13%, top 6.59% | R30, V50 (scripts/slvt_share.py) |
-| Cluster utilization | 54% at placement | 53.9% | R30 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.96 um | V50 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V50 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R30, V50, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R30 and V50 |
-| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 29.4 ps, 262.2 ps; top clk 46.7 ps, 402.7 ps counted to every register of the block; tck 23.8 ps, 253.9 ps | make clock-tree on R30 and V50 |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +92.5 ps in func (V56), 0.0 ps in shift (latch); flat across the hierarchy +25.01 ps (func), 0.0 ps (shift, latch) | S-C18, S-V29, make flat-timing on R33 and V56 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +7.3 ps, top +8.1 ps (V56); flat +8.22 ps in every mode | S-C18, S-V29, make flat-timing |
+| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 12.2 ps of the mean arrival in the cluster | S-C18 (port_skew) |
+| SLVT share | at most 25% at each level | cluster 5.15%, top 5.76% | R33, V56 (scripts/slvt_share.py) |
+| Cluster utilization | 54% at placement | 54.1% | R33 (scripts/check_floorplan.py) |
+| Channels between clusters | at most 10 um | 5.96 um | V56 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V56 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R33, V56, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R33 and V56 |
+| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 25.7 ps, 194.1 ps; top clk 44.0 ps, 343.9 ps counted to every register of the block; tck 18.8 ps, 222.6 ps | make clock-tree on R33 and V56 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C10 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 240,596 (4 x 44,836 + 61,252) | R30, V50 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.74% on V50, macros at the specification's fixed power; summed 1.03% at peak, 1.28% at 1.25 times peak | S-C15, S-V24, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C15 on R30); top: SIGNOFF PASS (S-V24 on V50; S-V23 on V48 in the last clean rebuild) | runs/signoff-seventh.rst |
+| Placed cells | about 133,000 | 234,841 (4 x 43,463 + 60,989) | R33, V56 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.30%, top 0.70% on V56, macros at the specification's fixed power; summed 1.01% at peak, 1.26% at 1.25 times peak | S-C18, S-V29, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C18 on R33); top: SIGNOFF PASS (S-V29 on V56), both in the last clean rebuild | runs/signoff-eighth.rst |
 
 ## Building and testing
 
