@@ -416,6 +416,12 @@ the tree builder balanced each pin against the cluster view's longest clock
 path, the path to its register-file macros (about 293 ps at SS), and the
 top's flops waited behind about 250 ps of delay (runs/vexec-clock-depth.rst).
 
+Both levels build their clock trees of SLVT buffers from BUFx4 to BUFx24,
+with a BUFx24 root, and the root and drivers of the cluster feed are SLVT
+too. With LVT buffers up to BUFx12 the insertion delay of ``clk`` read
+402.7 ps (V50); with SLVT buffers it reads 343.9 ps (V56), still over the
+300 ps that the project holds it to (runs/clock-tree-cells.rst).
+
 Resets
 ------
 
@@ -597,9 +603,14 @@ side strips. The west strip holds the two buffer macros of each cluster side
 by side (2 x 8.36 um) level with that cluster, so that its stream-in quarter
 enters the cluster's west edge directly. The east strip holds the copy
 switch and the output staging (8 entries of 512 bits and their muxes). The issue
-stage, TAP, ring node and BIST controller are in the north strip, and the bundles
+stage, TAP and ring node are in the north strip, and the bundles
 reach each cluster's north edge on M7 over the clusters above it, dropping into
-the channel.
+the channel. The BIST controller's registers are held in a 20 x 40 um region
+against the west edge, centered on the middle of the cluster column, because
+the controller ANDs the four clusters' done pins into the load enable of its
+status registers; left to the placer at the north edge, the path from cluster
+3's done pin crossed the die twice and missed setup (V55,
+runs/signoff-eighth.rst).
 
 Inside a cluster two register banks stand at the west edge (bank 0 at the edge,
 bank 1 inside it) and two at the east edge (bank 3 at the edge, bank 2 inside
@@ -666,6 +677,12 @@ Test
 ====
 
 Every flop except the TAP's is a scan flop on a chain ordered by placement.
+Within each clock domain the registers of one clock gate, and those on the
+clock itself, are ordered together, each group along vertical strips of its
+own, so that a shift passes between branches of the clock tree only where
+the group changes; ordered by place alone, the output staging's chains
+passed from one entry's gate to the next at every register and needed
+hold cells there (runs/clock-tree-cells.rst).
 Chains hold at most 600 flops, and at each level the longest is within 5% of the
 shortest. The chain counts were derived from the flop counts before the
 holding registers followed the lane count, when a cluster held about 6,150
@@ -763,4 +780,5 @@ and the copy T2 to R path 200 ps beside the cluster's 650 ps. A flat timing run
 across the hierarchy checks the sums.
 
 Multipliers are mapped in LVT first, and SLVT is used only where LVT misses,
-within 25% of the cells at each level.
+within 25% of the cells at each level. The clock tree buffers are SLVT because
+with LVT buffers the insertion delay missed its limit.

@@ -110,7 +110,8 @@ cluster to the floorplan and scan targets, proves the placed netlist equal to
 the RTL, synthesizes the top, and runs the sign-off command's early check on
 both levels. `make signoff` rebuilds every level from a clean checkout to GDS
 and runs the sign-off command and the project's own checks (`make own-checks`);
-it runs outside CI.
+it runs outside CI, and with `SIGNOFF_FLAGS=--record` the sign-off runs also
+write their figures to runs/signoff.csv.
 
 Other targets: `make bench` (the testbench runs in the simulator), `make lint`,
 `make xcheck`, `make bist-sim`, `make scan-sim`, and the layout stages in
