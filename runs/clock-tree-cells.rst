@@ -157,3 +157,28 @@ ended without violations. V55 missed setup on the path from cluster 3's
 BIST done pin to the BIST controller, which the placer had put elsewhere
 than in V53, and the controller was then held in a region of the west
 strip (commit 8a732c4, V56).
+
+6. Known weaknesses
+===================
+
+The following were found in these runs and are not mended:
+
+- The insertion delay of clk still misses its 300 ps by 43.9 ps (V56). The
+  top's own tree sets it, and no change tried here shortened that tree
+  without costing cells or slack (signoff/pending).
+- The same flow closed the top at +81.7 ps at six threads (V53) and at
+  -42.4 ps at eight (V55), on a placement that put the BIST controller
+  elsewhere. The region mends that path, but the top's cross-die paths
+  still depend on where the placer puts their registers, and only the
+  eight-thread result, which make signoff builds, has been judged.
+- Ordering the chains by clock gate lengthened the cluster's wires by
+  13.5% and left 1,264 gcell edges overflowed after global routing, which
+  detailed routing cleared. The strips of a gate's group follow its register
+  count, not its spread, and a count by spread was not tried.
+- With the region in the east strip (V57) two pins broke the slew limit,
+  among them ``u_cluster3/sin_data[111]``; why the region there moved that
+  net was not looked into.
+- tck's insertion delay rose from 185.3 ps (V51) to 222.6 ps (V56), within
+  its limit. The TAP's data register bits that capture the status
+  registers may have followed them into the west strip; the cause was not
+  traced.
