@@ -135,12 +135,23 @@ proc clock_groups {members} {
 
 set sequences {}
 set southward 1
+# A group's strips are as wide as the domain's would be, two a chain over
+# the domain's spread, so that a group that spreads wide runs in several
+# strips and its chain does not cross the whole spread at every step.
+proc x_span {members} {
+  set xs [lsort -real [lmap element $members {lindex $element 4}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0]}]
+}
+
 foreach domain [lmap size [lsort -integer -decreasing -index 0 $sizes] {lindex $size 1}] {
   set sequence {}
-  foreach group [clock_groups [dict get $domains $domain]] {
+  set domain_members [dict get $domains $domain]
+  set domain_strips [expr {max(1, round(2.0 * $scan_chains * [llength $domain_members] / $total))}]
+  set strip_width [expr {max([x_span $domain_members] / $domain_strips, 1.0)}]
+  foreach group [clock_groups $domain_members] {
     set members [lsort -real -index 4 $group]
     set count [llength $members]
-    set strips [expr {max(1, round(2.0 * $scan_chains * $count / $total))}]
+    set strips [expr {max(1, min($count, round([x_span $members] / $strip_width)))}]
     for {set strip 0} {$strip < $strips} {incr strip} {
       set first [expr {$strip * $count / $strips}]
       set last  [expr {($strip + 1) * $count / $strips - 1}]
