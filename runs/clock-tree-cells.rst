@@ -158,12 +158,40 @@ BIST done pin to the BIST controller, which the placer had put elsewhere
 than in V53, and the controller was then held in a region of the west
 strip (commit 8a732c4, V56).
 
-6. Known weaknesses
+6. Chain strips as wide as the domain's
+=======================================
+
+In R33 a clock gate's group of fewer registers than a domain strip holds
+had one strip, so that a gate whose registers spread over much of the
+cluster had its chain cross that spread at every step. Commit ba64c3e
+gives each group as many strips as its spread holds strips of the domain's
+width. Make laid the cluster out at eight threads as R34, and the top on
+R34's views with V56's netlist as trial V58; the whole make signoff of the
+commit then built R34 again byte for byte and the top, synthesized against
+R34's slow view, as V59 (signoff-eighth.rst, section 6).
+
+===========================  ==================  ==================  ==================
+Figure                       R33, V56            R34, V58            R34, V59
+===========================  ==================  ==================  ==================
+Cluster routed wire          507,911 um          445,918 um          445,918 um
+Cluster global overflow      1,264 edges         160 edges           160 edges
+Cluster setup, hold (flow)   +5.2, +7.0 ps       +9.5, +8.3 ps       +9.5, +8.3 ps
+Cluster hold cells           940                 1,189               1,189
+Top setup, hold (flow)       +71.2, +8.2 ps      +105.8, +8.9 ps     +116.9, +8.6 ps
+Top routed wire              647,021 um          638,893 um          641,516 um
+Top placed cells             60,989              59,743              59,591
+clk insertion, skew          343.9, 44.0 ps      342.6, 36.1 ps      351.1, 46.0 ps
+Placed cells in all          234,841             234,783             234,631
+===========================  ==================  ==================  ==================
+
+Routed wire is the router's total at the end of the route stage.
+
+7. Known weaknesses
 ===================
 
 The following were found in these runs and are not mended:
 
-- The insertion delay of clk still misses its 300 ps by 43.9 ps (V56). The
+- The insertion delay of clk still misses its 300 ps by 51.1 ps (V59). The
   top's own tree sets it, and no change tried here shortened that tree
   without costing cells or slack (signoff/pending).
 - The same flow closed the top at +81.7 ps at six threads (V53) and at
@@ -172,13 +200,16 @@ The following were found in these runs and are not mended:
   still depend on where the placer puts their registers, and only the
   eight-thread result, which make signoff builds, has been judged.
 - Ordering the chains by clock gate lengthened the cluster's wires by
-  13.5% and left 1,264 gcell edges overflowed after global routing, which
-  detailed routing cleared. The strips of a gate's group follow its register
-  count, not its spread, and a count by spread was not tried.
+  13.5% in R33; strips as wide as the domain's took them back to R30's
+  length in R34 (section 6), with 1,189 hold cells in the cluster against
+  940 in R33.
 - With the region in the east strip (V57) two pins broke the slew limit,
   among them ``u_cluster3/sin_data[111]``; why the region there moved that
   net was not looked into.
 - tck's insertion delay rose from 185.3 ps (V51) to 222.6 ps (V56), within
-  its limit. The TAP's data register bits that capture the status
-  registers may have followed them into the west strip; the cause was not
-  traced.
+  its limit, and read 197.7 ps in V59. The TAP's data register bits that
+  capture the status registers may have followed them into the west strip;
+  the cause was not traced.
+- V59's insertion delay is 7.2 ps above V56's on the same tree settings:
+  it follows the top's placement, which every change before the tree
+  moves.

@@ -10,11 +10,12 @@ Clean rebuilds, SLVT clock trees and the BIST region
 1. Runs
 =======
 
-Three whole ``make signoff`` runs went from a fresh clone with an empty
+Four whole ``make signoff`` runs went from a fresh clone with an empty
 build folder, each at eight threads: of commit e0b0f0d (the flow of V50), of
 commit 9f7c57f (clock trees of SLVT buffers and scan chains ordered by
-clock gate, clock-tree-cells.rst), and of commit 8a732c4 (the same with the
-BIST controller held in a region). Between the second and the third, two
+clock gate, clock-tree-cells.rst), of commit 8a732c4 (the same with the
+BIST controller held in a region), and of commit ba64c3e (each clock gate's
+chain group in strips as wide as its domain's). Between the second and the third, two
 partial runs (slack and electrical only) judged the top laid out again with
 the region in either side strip. The sign-off command is signoff 1.6d. A
 partial run (--only) is no sign-off.
@@ -33,6 +34,8 @@ S-V28      vexec    V57 (BIST region east) on R33      --only slack,electrical, 
                                                                                          see 4
 S-C18      cluster  R33 (commit 8a732c4)               make signoff THREADS=8, --record  SIGNOFF PASS, see 5
 S-V29      vexec    V56 (commit 8a732c4) on R33        make signoff THREADS=8, --record  SIGNOFF PASS, see 5
+S-C19      cluster  R34 (commit ba64c3e)               make signoff THREADS=8, --record  SIGNOFF PASS, see 6
+S-V30      vexec    V59 (commit ba64c3e) on R34        make signoff THREADS=8, --record  SIGNOFF PASS, see 6
 =========  =======  =================================  ================================  =============================
 
 2. Clean rebuild of commit e0b0f0d (S-C16, S-V25)
@@ -126,7 +129,7 @@ one other pin, so the region stands in the west strip.
 5. Clean rebuild of commit 8a732c4 (S-C18, S-V29)
 =================================================
 
-The last whole make signoff, with SIGNOFF_FLAGS=--record, took 63 minutes.
+This make signoff, with SIGNOFF_FLAGS=--record, took 63 minutes.
 It rebuilt R33 with the sha256 sums of the rebuild of commit 9f7c57f and V56
 with those of the layout that S-V27 judged, and both levels passed and wrote
 their figures to runs/signoff.csv:
@@ -171,4 +174,58 @@ TAP (5,467 cycles), the shift simulation through all 65 chains, the SLVT
 share, the summed drop (1.007% at peak against 2.4%) and flat timing in
 every mode and corner, and failed, as listed in signoff/pending, the
 placed-cell total and the insertion delay.
+
+6. Clean rebuild of commit ba64c3e (S-C19, S-V30)
+=================================================
+
+Commit ba64c3e gives each clock gate's chain group as many strips as its
+spread holds strips of the domain's width (clock-tree-cells.rst, section
+6). The whole make signoff of that commit, with --record, took 63 minutes.
+It built the cluster as R34, byte for byte the trial layout of the same
+scripts, synthesized the top again against R34's slow view (41,846 cells)
+and laid it out as V59. Both levels passed and wrote their figures to
+runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS vexec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    setup/func/SS      0.12034 ns (at least 0), sout_ready to u_out_staging.credits[3]$_DFFE_PP1P_/D
+    hold/func/FF       0.008461 ns (at least 0), u_issue_ctrl.q_copy_reads_is[11]$_DFFE_PP_/QN to u_issue_ctrl.q_mac_dst[6]$_DFFE_PP_/SI
+    setup/shift/SS     0 ns (at least 0), scan_in[0] to scan_lockup_cluster[0].u_entry.u_latch/D
+    drop/VSS           0.70729 % (at most 1.9), 4.95 mV at _46130_ (4.131, 124.2)
+    total              169.1 mW on the run test=workload, mode func, corner TT
+    all                93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent, 1 set aside)
+
+    cluster:
+    setup/func/SS      0.007695 ns (at least 0), op_alu_mask[4] to d_bundle[24]$_DFF_P_/D
+    hold/func/FF       0.008925 ns (at least 0), op_alu_dst[2] to d_bundle[47]$_DFF_P_/D
+    drop/VSS           0.28643 % (at most 0.5), 2 mV at u_regfile_g_bank_2__g_macro_1__u_sram_u_macro_clock_buffer (186.246, 40.5)
+
+===========================  ======================  ======================
+Figure                       S-C18, S-V29 (R33/V56)  S-C19, S-V30 (R34/V59)
+===========================  ======================  ======================
+Setup, func, SS (top)        +92.5 ps                +120.3 ps
+Hold, func, FF (top)         +8.1 ps                 +8.5 ps
+Setup, hold (cluster)        +3.5, +7.3 ps           +7.7, +8.9 ps
+Clock latency, clk, SS       309.6 ps                314.2 ps
+Clock skew, clk (top)        40.9 ps                 39.0 ps
+Insertion delay, clk         343.9 ps                351.1 ps
+Flat timing, setup, hold     +25.01, +8.22 ps        +16.75, +8.55 ps
+Placed cells                 234,841                 234,631
+Hold cells, cluster, top     940, 4,198              1,189, 4,449
+Wire length, cluster, top    508,105, 648,345 um     446,774, 643,072 um
+Power, top, TT               172.0 mW                169.1 mW
+Static drop, top, cluster    0.70%, 0.30%            0.71%, 0.29%
+SLVT share, cluster, top     5.15%, 5.76%            5.82%, 5.61%
+===========================  ======================  ======================
+
+The own checks passed the four-state simulation, the BIST run (5,467
+cycles), the shift simulation through all 65 chains, the SLVT share, the
+summed drop (0.994% at peak against 2.4%) and flat timing in every mode and
+corner, and failed, as listed in signoff/pending, the placed-cell total and
+the insertion delay. R34 and V59 are the final layouts. The insertion delay
+came out 7.2 ps above V56's, because the top's tree, built again on a new
+placement, reaches its registers at a mean of 330.8 ps against 325.7 ps.
 
