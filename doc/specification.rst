@@ -419,7 +419,7 @@ top's flops waited behind about 250 ps of delay (runs/vexec-clock-depth.rst).
 Both levels build their clock trees of SLVT buffers from BUFx4 to BUFx24,
 with a BUFx24 root, and the root and drivers of the cluster feed are SLVT
 too. With LVT buffers up to BUFx12 the insertion delay of ``clk`` read
-402.7 ps (V50); with SLVT buffers it reads 343.9 ps (V56), still over the
+402.7 ps (V50); with SLVT buffers it reads 351.1 ps (V59), still over the
 300 ps that the project holds it to (runs/clock-tree-cells.rst).
 
 Resets
@@ -679,10 +679,10 @@ Test
 Every flop except the TAP's is a scan flop on a chain ordered by placement.
 Within each clock domain the registers of one clock gate, and those on the
 clock itself, are ordered together, each group along vertical strips of its
-own, so that a shift passes between branches of the clock tree only where
-the group changes; ordered by place alone, the output staging's chains
-passed from one entry's gate to the next at every register and needed
-hold cells there (runs/clock-tree-cells.rst).
+own, as wide as the domain's strips, so that a shift passes between branches
+of the clock tree only where the group changes. Ordered by place alone, the
+output staging's chains passed from one entry's gate to the next at every
+register and needed hold cells there (runs/clock-tree-cells.rst).
 Chains hold at most 600 flops, and at each level the longest is within 5% of the
 shortest. The chain counts were derived from the flop counts before the
 holding registers followed the lane count, when a cluster held about 6,150

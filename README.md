@@ -22,34 +22,34 @@ doc/design_review.rst.
 
 ![Routed cluster partition](doc/images/cluster.png)
 
-The pictures are drawn by flow/common/picture.tcl from top layout V56 and
-cluster layout R33 (`make layout-vexec-picture layout-cluster-picture`).
+The pictures are drawn by flow/common/picture.tcl from top layout V59 and
+cluster layout R34 (`make layout-vexec-picture layout-cluster-picture`).
 
 ## Status
 
 The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
 and in all four modes (func, shift, capture, bist). The last whole `make
-signoff`, from a fresh clone of commit 8a732c4 with build/ empty, built
-cluster layout R33 and top layout V56 and passed both in 63 minutes (runs
-S-C18 and S-V29, runs/signoff-eighth.rst), and recorded their figures in
-runs/signoff.csv. R33 has setup +3.5 ps at SS, hold +7.3 ps at FF and a
-static drop of 0.30% against its 0.5% share. V56 passes 29 checks, among
-them timing at every corner (setup +92.5 ps in func, hold +8.1 ps), the
-throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.70%
-against 1.9%), equivalence, mutants (28 of 30) and the levels check on R33.
+signoff`, from a fresh clone of commit ba64c3e with build/ empty, built
+cluster layout R34 and top layout V59 and passed both in 63 minutes (runs
+S-C19 and S-V30, runs/signoff-eighth.rst), and recorded their figures in
+runs/signoff.csv. R34 has setup +7.7 ps at SS, hold +8.9 ps at FF and a
+static drop of 0.29% against its 0.5% share. V59 passes 29 checks, among
+them timing at every corner (setup +120.3 ps in func, hold +8.5 ps), the
+throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.71%
+against 1.9%), equivalence, mutants (28 of 30) and the levels check on R34.
 
 Since V50 both clock trees and the top's cluster clock feed are built of
 SLVT buffers up to BUFx24, the scan chains are ordered clock gate by clock
 gate, and the BIST controller's registers stand in a region of the west
-strip (commits f5c2a0e, 4273ecc and 8a732c4, runs/clock-tree-cells.rst).
-The insertion delay of clk fell from 402.7 to 343.9 ps, the mean clock
-arrival that the sign-off command reads from 361.9 to 309.6 ps, and the
-placed cells from 240,596 to 234,841, with 940 hold cells in a cluster
-(2,334 in R30) and 4,198 at the top (6,043 in V50).
+strip (commits f5c2a0e, 4273ecc, 8a732c4 and ba64c3e,
+runs/clock-tree-cells.rst). The insertion delay of clk fell from 402.7 to
+351.1 ps, the mean clock arrival that the sign-off command reads from 361.9
+to 314.2 ps, and the placed cells from 240,596 to 234,631, with 1,189 hold
+cells in a cluster (2,334 in R30) and 4,449 at the top (6,043 in V50).
 
 The block is **not signed off** as a whole, because two of the project's own
-checks miss: it is about 1.8 times the planned size (234,841 placed cells
-against 133,000), and the insertion delay of clk reads 343.9 ps against
+checks miss: it is about 1.8 times the planned size (234,631 placed cells
+against 133,000), and the insertion delay of clk reads 351.1 ps against
 300 ps, counted from the port through the feed and the cluster's own tree.
 Both stand in signoff/pending with their figures and causes.
 
@@ -80,21 +80,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +3.5 ps, top +92.5 ps in func (V56), 0.0 ps in shift (latch); flat across the hierarchy +25.01 ps (func), 0.0 ps (shift, latch) | S-C18, S-V29, make flat-timing on R33 and V56 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +7.3 ps, top +8.1 ps (V56); flat +8.22 ps in every mode | S-C18, S-V29, make flat-timing |
-| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 12.2 ps of the mean arrival in the cluster | S-C18 (port_skew) |
-| SLVT share | at most 25% at each level | cluster 5.15%, top 5.76% | R33, V56 (scripts/slvt_share.py) |
-| Cluster utilization | 54% at placement | 54.1% | R33 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.96 um | V56 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V56 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R33, V56, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R33 and V56 |
-| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 25.7 ps, 194.1 ps; top clk 44.0 ps, 343.9 ps counted to every register of the block; tck 18.8 ps, 222.6 ps | make clock-tree on R33 and V56 |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +7.7 ps, top +120.3 ps in func (V59), 0.0 ps in shift (latch); flat across the hierarchy +16.75 ps (func), 0.0 ps (shift, latch) | S-C19, S-V30, make flat-timing on R34 and V59 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +8.9 ps, top +8.5 ps (V59); flat +8.55 ps in every mode | S-C19, S-V30, make flat-timing |
+| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 14.2 ps of the mean arrival in the cluster | S-C19 (port_skew) |
+| SLVT share | at most 25% at each level | cluster 5.82%, top 5.61% | R34, V59 (scripts/slvt_share.py) |
+| Cluster utilization | 54% at placement | 53.9% | R34 (scripts/check_floorplan.py) |
+| Channels between clusters | at most 10 um | 5.96 um | V59 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V59 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R34, V59, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R34 and V59 |
+| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 30.7 ps, 197.0 ps; top clk 46.0 ps, 351.1 ps counted to every register of the block; tck 11.9 ps, 197.7 ps | make clock-tree on R34 and V59 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C10 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 234,841 (4 x 43,463 + 60,989) | R33, V56 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.30%, top 0.70% on V56, macros at the specification's fixed power; summed 1.01% at peak, 1.26% at 1.25 times peak | S-C18, S-V29, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C18 on R33); top: SIGNOFF PASS (S-V29 on V56), both in the last clean rebuild | runs/signoff-eighth.rst |
+| Placed cells | about 133,000 | 234,631 (4 x 43,760 + 59,591) | R34, V59 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.71% on V59, macros at the specification's fixed power; summed 0.99% at peak, 1.24% at 1.25 times peak | S-C19, S-V30, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C19 on R34); top: SIGNOFF PASS (S-V30 on V59), both in the last clean rebuild | runs/signoff-eighth.rst |
 
 ## Building and testing
 
