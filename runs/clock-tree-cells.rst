@@ -32,17 +32,17 @@ about 22 x 257 um, and three levels of the tree stand behind each of them.
 
 The flow's tree stage (flow/common/cts.tcl) was run with changes that stop
 after the tree, on R30's placement and on V50's, with R30's views, and not
-kept. Latency is the tree builder's own summary (CTS-0901), late arrivals at
+kept. Latency is the tree builder's own summary line, late arrivals at
 SS on placement estimates, to every sink of clk.
 
 =====  =======  =========================================================  ===================
 Probe  Level    Change                                                     Latency ps
 =====  =======  =========================================================  ===================
 A      cluster  none (the flow of V50)                                     227.8 to 246.2
-B      cluster  gates copied by the tree builder (-clone_clock_gates)      224.7 to 241.2
+B      cluster  gates copied by the tree builder                           224.7 to 241.2
 C      cluster  SLVT buffers, BUFx4 to BUFx12                              187.3 to 204.8
 D      cluster  C and B                                                    185.5 to 201.5
-E      cluster  C with a leaf slew aim of 60 ps (-max_slew)                176.5 to 194.8
+E      cluster  C with a leaf slew aim of 60 ps                            176.5 to 194.8
 F      cluster  SLVT buffers, BUFx4 to BUFx24, root BUFx24                 175.2 to 191.5
 H      cluster  F and E                                                    169.4 to 190.3
 TA     top      none (the flow of V50)                                     357.2 to 377.7
