@@ -278,8 +278,10 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-0001. Data registers shift least significant bit first. The instructions are
-listed below, and every code not listed selects BYPASS.
+0001. Data registers shift least significant bit first. After ``trst_n`` rises,
+the controller stays in Test-Logic-Reset for two rising edges of ``tck``,
+whatever ``tms`` is, and leaves it on the first ``tms`` = 0 after them. The
+instructions are listed below, and every code not listed selects BYPASS.
 
 ========  ===============  ======  ========================================================
 Code      Instruction      Bits    Data register
@@ -336,7 +338,10 @@ Stream-out beat with missing quarters       One beat is emitted, with zero in th
                                             without the flag.
 Stream-out flag in a bundle with K > 1      All quarters leave in one beat, K - 1 cycles later than at K = 1.
 Ring access during a core reset             Error response (cmd 3), data unchanged, no register changed.
-                                            The specification (section 6.2) gives the window after it.
+                                            An access that the core performed just before the reset
+                                            asserted may be answered ok, and a read then returns the
+                                            value from before the reset. The specification (section 6.2)
+                                            gives the window after it.
 Ring access during BIST                     Performed normally. BIST changes no ring register.
 Ring W1C of a bit set in the same cycle     The bit stays set.
 Ring request while another is in the node   Not taken (``ring_in_ready`` = 0) until the first response is

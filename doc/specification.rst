@@ -40,17 +40,14 @@ top        ``vexec``    1          17,000 own     43,872 own        8 x fakeregf
 
 The plan is 4 x 29,000 + 17,000 = 133,000 placed cells and 56 macros. The
 parameter ``MAC_LANES`` is the number of physical 16x16 multipliers in a cluster.
-It is 8, the value of the architecture plan, so that a vector MAC operation takes
-all eight lanes through the multipliers in one pass. The first synthesis ran at
-both values, and ``MAC_LANES`` was then set to 4, whose cluster is nearer the
-planned 29,000 cells (34,319 cells at 4 against 39,672 at 8), but at 4 the peak
-is 16 lane MACs a cycle and the throughput target of 31 lane MACs a cycle cannot
-be met. The RTL and the reference model still accept 4, at which a vector MAC
-operation passes the multipliers twice, lanes 0 to 3 and then lanes 4 to 7. No
-other value is implemented.
+It is 8, so that a vector MAC operation takes all eight lanes through the
+multipliers in one pass. The RTL and the reference model also accept 4, at
+which a vector MAC operation passes the multipliers twice, lanes 0 to 3 and then
+lanes 4 to 7, and the peak is 16 lane MACs a cycle. No other value is
+implemented.
 
-The peak rate per cycle is 32 lane MACs (a vector MAC operation in every cluster
-in every cycle), 4 vector ALU operations, 4 copies, one stream beat in and one
+At ``MAC_LANES`` = 8 the peak rate per cycle is 32 lane MACs (a vector MAC
+operation in every cluster in every cycle), 4 vector ALU operations, 4 copies, one stream beat in and one
 stream beat out. The sustained workload issues a MAC operation, an ALU copy, a
 stream-in write and a stream-out quarter in every cluster in every bundle.
 
@@ -179,7 +176,8 @@ Issue distances
 ---------------
 
 The minimum issue distances of a dependent bundle (K = 1, no copy waits) are
-listed below. A producer with K read cycles adds K - 1.
+listed below. A producer with K read cycles adds K - 1. The distances hold for a
+consumer with any number of read cycles.
 
 =========================================  ==================  ====================
 Producer                                   Same cluster        Other cluster
@@ -319,13 +317,15 @@ a remote operand, and Q serves it with an inserted copy bundle: the source
 cluster moves the register (ALU MOV, under the consumer slot's lane mask, or all
 lanes where the consumer's ALU slot has its stream-out flag) to the landing
 register of that read slot in the consumer cluster, and every other slot and
-cluster is empty. An inserted copy bundle carries at most one remote operand from
-each source cluster to each destination port, so a bundle needs one copy bundle
-for each source cluster and each destination port conflict. The first copy
-bundle issues in the cycle after the held bundle reaches Q, because Q forms it
-from the held bundle's decoded sources, and further copy bundles follow at least
-2 cycles apart. The held bundle issues exactly 4 cycles after the last of them
-when nothing else holds it, and takes the last operands from ``copy_rx_``
+cluster is empty. Q forms each copy bundle from source cluster 0 to 3 in turn.
+Each source cluster takes the first of its pending remote operands, in order of
+consumer cluster and then read slot (MAC a, MAC b, ALU a, ALU b), whose consumer
+cluster receives nothing else in that copy bundle. This can take one copy bundle
+more than the least number (operands from 0 to 1, 2 to 1, 1 to 3 and 2 to 3 take
+three). The first copy bundle issues in the cycle after the held bundle reaches
+Q, because Q forms it from the held bundle's decoded sources, and further copy
+bundles follow 2 cycles apart when nothing holds them. The held bundle issues
+exactly 4 cycles after the last of them when nothing else holds it, and takes the last operands from ``copy_rx_``
 through its bypass. With one remote operand and no other hold, the consumer
 therefore issues 6 cycles after the bundle ahead of it, which issued in the
 cycle before the held bundle reached Q. The landing register keeps each operand for the bundle's later read
@@ -342,16 +342,19 @@ dropped. The top presents the quarter on the cluster's ``sin_data`` in the Q cyc
 of the bundle. A beat enters on the west port in a cycle in which ``sin_valid``
 and ``sin_ready`` are both 1. ``sin_ready`` is a register output, and the buffer
 reads ahead into a two-beat prefetch from registered state, so that one beat per
-cycle is sustained.
+cycle is sustained. With no pops the input takes 67 beats: 64 in the buffer
+macros, one in the macro output stage and two in the prefetch. A beat taken in
+cycle n into an empty buffer is prefetched in cycle n + 4, and a bundle that
+pops it issues in n + 4 at the earliest.
 
 A bundle in which any cluster slot sets the stream-out flag emits one beat. The
 quarter of each cluster with the flag is its full 128-bit ALU result (the lane
 mask gates only the register write). The quarter of every other cluster is zero,
 as is the result of an ALU NOP or of the reserved opcode. A beat leaves on the
 east port in a cycle in which ``sout_valid`` and ``sout_ready`` are both 1.
-``sout_ready`` acts in its own cycle, as the load enable of the ``sout_``
-registers and the staging pop, because a registered ready would halve the output
-rate.
+The ``sout_`` registers take the oldest staged beat in a cycle in which
+``sout_ready`` is 1 or ``sout_valid`` is 0. ``sout_ready`` acts in its own cycle,
+because a registered ready would halve the output rate.
 
 Q issues a bundle with a stream-out flag only against a free staging credit. The
 credit loop of a bundle issued in cycle t (K = 1) is 8 cycles long: Q takes the
@@ -465,8 +468,8 @@ same cycle, and not before every cluster has left ``srst``. The first transfer i
 taken in the first cycle with ``op_stall`` = 0. A ring request that reaches the
 node within 4 ``ring_clk`` cycles of the release may still get an error response.
 Any later one is performed. After a ring reset the first packet is taken in the
-first cycle with ``ring_in_ready`` = 1. After a TAP reset the controller leaves
-Test-Logic-Reset on the first ``tms`` = 0.
+first cycle with ``ring_in_ready`` = 1. The TAP controller leaves
+Test-Logic-Reset after a TAP reset as the interface specification (TAP) gives.
 
 Modes
 =====
@@ -529,8 +532,9 @@ bundles wrote. The output staging keeps its beats and drains normally. A complet
 register zero with correct parity. The sticky parity bits and ``PARITY_INJECT``
 are unchanged, because parity is never checked in BIST.
 
-March C- takes 10 accesses per row, so the 64-row buffer engine sets the run
-length at about 640 cycles plus the drain. The TAP sequence around it (about 100
+March C- takes one cycle a row in each of its six elements, so the 64-row
+buffer engine sets the run length at about 390 cycles plus the drain. The TAP
+sequence around it (about 100
 ``tck`` cycles of 36 ``clk`` cycles each) dominates. The BIST simulation of the
 RTL measured 5,467 ``clk`` cycles for the whole sequence, inside the
 specification's 50,000.

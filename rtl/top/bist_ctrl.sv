@@ -183,7 +183,7 @@ module bist_ctrl
   // Loaded at the end of a complete run, several cycles before status_done
   // rises, and held until the next complete run. The TAP reads it only while
   // its synchronized done is high. A run lasts at least the buffer's March
-  // (about 640 cycles), far longer than done takes to cross to TCK, so the
+  // (about 390 cycles), far longer than done takes to cross to TCK, so the
   // bits never change while the TAP still sees done.
   always_ff @(posedge clk) begin
     if ((state == RUN) && waited && all_done && !abort) begin
