@@ -746,12 +746,20 @@ module cluster
   end
 
   // ---------------------------------------------------------------- register file
+  logic [3:0][7:0] used_lanes;
   logic [3:0][7:0] checked_lanes;
+
+  // lanes that each slot's operation uses
+  assign used_lanes[0] = r_bundle.mac_mask;
+  assign used_lanes[1] = r_bundle.mac_mask;
+  assign used_lanes[2] = r_bundle.alu_sout ? 8'hff : r_bundle.alu_mask;
+  assign used_lanes[3] = r_bundle.alu_sout ? 8'hff : r_bundle.alu_mask;
 
   always_comb begin
     checked_lanes = '0;
     for (int slot = 0; slot < OPERAND_SLOTS; slot++) begin
-      checked_lanes[r_source[slot][1:0]] = checked_lanes[r_source[slot][1:0]] | bank_lanes[slot];
+      checked_lanes[r_source[slot][1:0]] = checked_lanes[r_source[slot][1:0]] |
+                                           (bank_lanes[slot] & used_lanes[slot]);
     end
   end
 
