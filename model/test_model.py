@@ -125,6 +125,32 @@ def test_unwritten_register_option():
     assert masked.parity_status() == 1 << 2
 
 
+def test_parity_lane_masks():
+    def run(bundle):
+        model = VexecModel()
+        for r in (5, 7):
+            model.write_register(3, r, splat(3))
+        model.write_register(0, 7, splat(3))
+        model.ring_write(ADDR_PARITY_INJECT, 0x8)
+        model.transfer(one(3, alu_op=ALU_MOVI, alu_dst=reg(3, 5), alu_imm=0x1234, alu_mask=0x01))
+        model.ring_write(ADDR_PARITY_INJECT, 0)
+        model.transfer(bundle)
+        return model.parity_status()
+
+    # MAC and ALU sources, local and remote, checked only under their own masks
+    mul = dict(mac_op=MAC_MUL, mac_dst=8)
+    add = dict(alu_op=ALU_ADD, alu_dst=reg(3, 6))
+    for mask in (0xF0, 0x00):
+        assert run(one(3, mac_src_a=reg(3, 5), mac_src_b=reg(3, 7), mac_mask=mask, **mul)) == 0
+        assert run(one(0, mac_src_a=reg(0, 7), mac_src_b=reg(3, 5), mac_mask=mask, **mul)) == 0
+    assert run(one(3, mac_op=MAC_MACZ, mac_src_a=reg(3, 7), mac_src_b=reg(3, 5), mac_mask=0xFE)) == 0
+    assert run(one(3, alu_src_a=reg(3, 5), alu_src_b=reg(3, 7), alu_mask=0xFE, **add)) == 0
+    assert run(one(0, alu_op=ALU_MOV, alu_dst=reg(0, 6), alu_src_a=reg(3, 5), alu_mask=0xFE)) == 0
+    assert run(one(3, mac_src_a=reg(3, 5), mac_src_b=reg(3, 7), mac_mask=0x01, **mul)) == 1 << 13
+    assert run(one(3, alu_src_a=reg(3, 7), alu_src_b=reg(3, 5), alu_mask=0x01, **add)) == 1 << 13
+    assert run(one(0, alu_op=ALU_MOV, alu_dst=reg(0, 6), alu_src_a=reg(3, 5), alu_mask=0, alu_sout=1)) == 1 << 13
+
+
 # ---------------------------------------------------------------- ports and timing
 def test_encode_round_trip():
     rng = random.Random(5)

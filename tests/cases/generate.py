@@ -1468,6 +1468,107 @@ def build_parity_product(test, last):
     test.ring(segment, vm.RING_READ, status)
     test.ring(segment, vm.RING_WRITE, status, 0xFFFF)
     test.ring(segment, vm.RING_READ, status)
+    build_parity_masks(test, segment)
+
+
+def build_parity_masks(test, last):
+    """Bad lanes outside the lane masks of every reader leave no error."""
+    c = CONSTS
+    status = vm.ADDR_PARITY_STATUS
+    inject = vm.ADDR_PARITY_INJECT
+
+    # lane 0 bad in one row of every bank of clusters 2 and 3
+    bad = {3: [12, 5, 14, 15], 2: [16, 17, 18, 19]}
+    good = {3: [7, 9, 6, 8], 2: [6, 8]}
+
+    # every row used written whole with good parity first
+    segment = test.segment(SOUT_ALWAYS)
+    init_registers(segment, {k: bad[k] + good[k] for k in (2, 3)}, idle=16)
+    for f in range(16):
+        segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[1]), imm=f)]})
+    test.run(segment)
+    test.ring(segment, vm.RING_WRITE, status, 0xFFFF)
+    test.ring(segment, vm.RING_WRITE, inject, 0xC)
+
+    segment = test.segment(SOUT_ALWAYS)
+    for n in range(4):
+        segment.add({k: [alu(vm.ALU_MOVI, reg(k, bad[k][n]), imm=0x1234 + n, mask=0x01)] for k in (2, 3)},
+                    idle=16 if n == 0 else 0)
+    for f in range(16):
+        segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[1]), imm=f)]})
+    test.run(segment)
+    test.ring(segment, vm.RING_WRITE, inject, 0)
+    test.ring(segment, vm.RING_READ, status)
+
+    # an ALU add that leaves lane 0 of its source out, alone
+    segment = test.segment(SOUT_ALWAYS)
+    segment.add({3: [alu(vm.ALU_ADD, reg(3, 6), a=reg(3, 5), b=reg(3, 7), mask=0xFE)]}, idle=16)
+    for f in range(16):
+        segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[1]), imm=f)]})
+    test.run(segment)
+    test.ring(segment, vm.RING_READ, status)
+
+    # Readers whose masks leave lane 0 out: both ALU and MAC sources, MAC masks
+    # F0 and 00, a shared read, a second read cycle, an explicit copy and
+    # inserted copies under the consumer's mask. RDACC reads no source.
+    segment = test.segment(SOUT_ALWAYS)
+    readers = [
+        {3: [alu(vm.ALU_ADD, reg(3, 6), a=reg(3, 7), b=reg(3, 5), mask=0xFE)]},
+        {3: [mac(vm.MAC_MUL, dst=8, a=reg(3, 5), b=reg(3, 7), mask=0xF0)]},
+        {3: [mac(vm.MAC_MUL, dst=8, a=reg(3, 7), b=reg(3, 5), mask=0x00)]},
+        {3: [mac(vm.MAC_MACZ, a=reg(3, 5), b=reg(3, 7), mask=0xFE)]},
+        {3: [mac(vm.MAC_MAC, a=reg(3, 7), b=reg(3, 12), mask=0x0E)]},
+        {2: [mac(vm.MAC_MSU, a=reg(2, 16), b=reg(2, 17), mask=0x80)]},
+        {3: [mac(vm.MAC_RDACC, dst=8, a=reg(3, 5), b=reg(3, 12), shift=4)]},
+        {3: [alu(vm.ALU_MOV, reg(3, 6), a=reg(3, 14), mask=0)]},
+        {2: [alu(vm.ALU_SUB, reg(2, 6), a=reg(2, 18), b=reg(2, 19), mask=0x02)]},
+        {3: [mac(vm.MAC_MUL, dst=8, a=reg(3, 5), b=reg(3, 5), mask=0xF0),
+             alu(vm.ALU_ADD, reg(3, 6), a=reg(3, 5), b=reg(3, 15), mask=0xFE)]},
+        {3: [mac(vm.MAC_MUL, dst=8, a=reg(3, 5), b=reg(3, 7), mask=0xF0),
+             alu(vm.ALU_ADD, reg(3, 6), a=reg(3, 7), b=reg(3, c[0]), mask=0, sout=1)]},
+        {3: [alu(vm.ALU_ADD, reg(3, 6), a=reg(3, 9), b=reg(3, 5), mask=0xFE)]},
+        {2: [mac(vm.MAC_MUL, dst=8, a=reg(2, c[0]), b=reg(2, 16), mask=0xFE)]},
+        {3: [alu(vm.ALU_MOV, reg(0, SCRATCH[2]), a=reg(3, 5), mask=0xFE)]},
+        {0: [alu(vm.ALU_ADD, reg(0, SCRATCH[3]), a=reg(3, 15), b=reg(0, c[0]), mask=0xFE)]},
+        {1: [mac(vm.MAC_MUL, dst=SCRATCH[3], a=reg(1, c[0]), b=reg(2, 16), mask=0xF0)]},
+        {0: [mac(vm.MAC_MUL, dst=SCRATCH[4], a=reg(3, 12), b=reg(0, c[1]), mask=0x00)]},
+        {1: [alu(vm.ALU_ADD, reg(1, SCRATCH[4]), a=reg(1, c[0]), b=reg(2, 19), mask=0x7E)]},
+    ]
+    for n, parts in enumerate(readers):
+        segment.add(parts, idle=16 if n == 0 else 0)
+    for f in range(16):
+        segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[1]), imm=f)]})
+    dump(segment, [(3, 6), (3, 8), (2, 6), (2, 8), (0, SCRATCH[2]), (0, SCRATCH[3]),
+                   (1, SCRATCH[3]), (1, SCRATCH[4])])
+    test.run(segment)
+    if test.model.parity_status() != 0:
+        raise RuntimeError(f"parity: the model's status after the masked reads is {test.model.parity_status():04x}")
+    test.ring(segment, vm.RING_READ, status)
+
+    # One reader with lane 0 in its lanes for each bad row, so that each sets
+    # its own bit: MAC a and b, ALU a and b, stream-out, an explicit copy, and
+    # inserted copies for a MAC and a stream-out consumer.
+    segment = test.segment(SOUT_ALWAYS)
+    readers = [
+        {3: [mac(vm.MAC_MUL, dst=8, a=reg(3, 12), b=reg(3, 7), mask=0x01)]},
+        {3: [alu(vm.ALU_ADD, reg(3, 6), a=reg(3, 5), b=reg(3, 7), mask=0x01)]},
+        {3: [alu(vm.ALU_MOV, reg(3, DUMP), a=reg(3, 14), mask=0, sout=1)]},
+        {0: [alu(vm.ALU_MOV, reg(0, DUMP), a=reg(3, 15), mask=0, sout=1)]},
+        {2: [mac(vm.MAC_MACZ, a=reg(2, c[0]), b=reg(2, 16), mask=0x81)]},
+        {2: [alu(vm.ALU_ADD, reg(2, 6), a=reg(2, c[0]), b=reg(2, 17), mask=0x01)]},
+        {1: [mac(vm.MAC_MUL, dst=SCRATCH[3], a=reg(2, 18), b=reg(1, c[1]), mask=0x03)]},
+        {2: [alu(vm.ALU_MOV, reg(1, SCRATCH[5]), a=reg(2, 19), mask=0x01)]},
+    ]
+    for n, parts in enumerate(readers):
+        segment.add(parts, idle=16 if n == 0 else 0)
+    for f in range(16):
+        segment.add({1: [alu(vm.ALU_MOVI, reg(1, SCRATCH[1]), imm=f)]})
+    test.run(segment)
+    if test.model.parity_status() != 0xFF00:
+        raise RuntimeError(f"parity: the model's status after the unmasked reads is {test.model.parity_status():04x}")
+    test.ring(segment, vm.RING_READ, status)
+    test.ring(segment, vm.RING_WRITE, status, 0xFFFF)
+    test.ring(segment, vm.RING_READ, status)
 
 
 # ============================================================================
