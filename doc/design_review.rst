@@ -73,10 +73,14 @@ DR-7    An inserted copy that reaches the consumer      serious    The held bund
         consumer issue 5 to 7 cycles after the copy                through its bypass.                             the consumer's beat exactly 6 cycles after the  bundle)
         bundle, beyond the 4-cycle bound.                                                                          previous one.
 DR-8    Parity checked on bank reads that the bypass    serious    Even parity, checked only on lanes that an      +test=parity: after reset and after BIST, a     passes on 0f2089b (parity), from
-        replaces, on lanes outside a masked write, on              operation takes from a bank (its lane mask,     distance-1 pair on a never-written register     random and all-ones starts too
-        never-written rows and in BIST sets the sticky             all lanes for stream-out), never in BIST.       and masked writes leave the sticky bits 0, and
-        bits in correct programs.                                                                                  injection sets them. Model self-test for the
-                                                                                                                   checked lanes.
+        replaces, on lanes outside a masked write, on              operation takes from a bank (its lane mask,     distance-1 pair on a never-written register     random and all-ones starts too.
+        never-written rows and in BIST sets the sticky             all lanes for stream-out), never in BIST.       and masked writes leave the sticky bits 0, and  Lane-mask cases pass at 8 and
+        bits in correct programs.                                                                                  injection sets them. Bad lanes outside the      at 4 on e1512de (parity)
+                                                                                                                   MAC and ALU masks of every reader, copies and
+                                                                                                                   remote operands included, leave them 0, and
+                                                                                                                   one reader of each row that takes the bad lane
+                                                                                                                   sets its bit. Model self-test for the checked
+                                                                                                                   lanes.
 DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         passes: make scan-sim on the
         reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      final netlists of R34 and V59
         asynchronous resets of the top flops and                   reset port.                                     inactive.                                       (11 and 65 chains, up to 535
