@@ -291,8 +291,9 @@ Code      Instruction      Bits    Data register
 ========  ===============  ======  ========================================================
 
 The BIST request is a level in the TAP domain. Update-DR of ``BIST_CTRL`` writes
-it, Test-Logic-Reset clears it, and a capture of ``BIST_CTRL`` returns its current
-level. The controller starts a run when the request rises, and also when it finds
+it at the falling edge of ``tck``, so a run starts also while ``tck`` stays low
+after that edge. Test-Logic-Reset clears it, and a capture of ``BIST_CTRL``
+returns its current level. The controller starts a run when the request rises, and also when it finds
 the request at 1 after a core reset. It aborts a running run when the request
 returns to 0, and another run needs the request written 0 and then 1.
 ``running`` is 1 from the start of a run until the buffers have been cleared
@@ -348,6 +349,8 @@ TAP access during a core reset              Performed normally. ``BIST_STATUS`` 
 Core reset during BIST                      The run is aborted. It starts again after the reset if the
                                             request is still 1.
 TAP reset during BIST                       The request is cleared and the run is aborted.
+TAP reset after the falling edge of         The request is 1 from that edge until the reset. A run starts
+Update-DR that writes ``BIST_CTRL`` = 1     if that lasts two ``clk`` cycles, and is then aborted.
 ``PARITY_INJECT`` write, bundles in flight  Order free. A test keeps 12 idle cycles between the write and
                                             the bundles that it is meant to affect.
 Transfer in the first cycle after reset     Taken when ``op_stall`` is 0 in that cycle.

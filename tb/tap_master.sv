@@ -132,6 +132,20 @@ module tap_master (
     move(1'b0);
   endtask
 
+  // From Run-Test/Idle or Test-Logic-Reset, shift a data register and stay in
+  // Update-DR, returning at the rising edge that enters it.
+  task automatic shift_dr_to_update(input int length, input logic [63:0] data_in);
+    logic bit_out;
+    if (state == TLR)
+      move(1'b0);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < length; i++)
+      clock_bit(i == length - 1, data_in[i], bit_out);
+    move(1'b1);
+  endtask
+
   // Shift-IR in two halves with two cycles in Pause-IR between them.
   task automatic load_ir_paused(input logic [3:0] code);
     logic [3:0] captured;

@@ -33,6 +33,7 @@ module vexec_tb;
   logic clk;
   logic ring_clk;
   logic tck;
+  logic tck_stop;
 
   initial begin
     period_ns = 1.111;
@@ -57,11 +58,13 @@ module vexec_tb;
     end
   end
 
+  // tck_stop holds tck low from its next falling edge on.
   initial begin
-    tck = 1'b0;
+    tck      = 1'b0;
+    tck_stop = 1'b0;
     #(7.9);
     forever begin
-      tck = ~tck;
+      tck = !tck && !tck_stop;
       #(20.0);
     end
   end
@@ -1063,16 +1066,23 @@ module vexec_tb;
     u_ring.access(RING_WRITE, 16'hA008, 32'h0, RING_RESP_OK, 32'h0);
     bist_stop();
 
-    // trst_n while the pipeline drains, then while the engines are entered
+    // trst_n while the pipeline drains, then while the engines are entered.
+    // The hold is counted from the falling edge in Update-DR, which writes the
+    // request, while the TAP goes on to Run-Test/Idle.
     for (int n = 0; n < 2; n++) begin
       u_tap.load_ir(TAP_BIST_CTRL);
       start_segment(4 + 2 * n);
       wait_cycles(100);
       arm_segment(5 + 2 * n, SHORT_HOLD);
-      bist_start();
-      while (stall_run < (n == 0 ? 4 : 17))
-        @(negedge clk);
-      trst_now();
+      u_tap.shift_dr_to_update(1, 64'h1);
+      fork
+        u_tap.move(1'b0);
+        begin
+          while (stall_run < (n == 0 ? 4 : 17))
+            @(negedge clk);
+          trst_now();
+        end
+      join
       wait_switch(400);
       check_aborted(n == 0 ? "trst_n in the drain" : "trst_n as the engines are entered");
       finish_segment(5 + 2 * n);
@@ -1098,6 +1108,68 @@ module vexec_tb;
     if (status[55:0] !== 56'h0)
       fail($sformatf("BIST after a core reset failed: fail bits %h", status[55:0]));
     bist_stop();
+
+    // BIST_CTRL written 1 with tck stopped low after the falling edge in
+    // Update-DR. The request is written at that edge, so the run starts
+    // without a further rising edge. tms is set to 0 at that edge for the
+    // rising edge after the stop.
+    u_tap.reset_by_tms();
+    u_tap.load_ir(TAP_BIST_CTRL);
+    u_tap.shift_dr_to_update(1, 64'h1);
+    tck_stop = 1'b1;
+    fork
+      u_tap.move(1'b0);
+      begin
+        @(negedge tck);
+        wait_hold("with tck stopped low after the falling edge in Update-DR");
+        tck_stop = 1'b0;
+      end
+    join
+    bist_wait(status);
+    if (status[55:0] !== 56'h0)
+      fail($sformatf("BIST started in Update-DR failed: fail bits %h", status[55:0]));
+    bist_stop();
+
+    // trst_n half a tck cycle after that edge, with tck still stopped. The
+    // request was 1 from the edge until trst_n cleared it, so a run starts
+    // and is aborted.
+    u_tap.reset_by_tms();
+    u_tap.load_ir(TAP_BIST_CTRL);
+    u_tap.shift_dr_to_update(1, 64'h1);
+    tck_stop = 1'b1;
+    @(negedge tck);
+    fork
+      wait_hold("with trst_n half a tck cycle after the falling edge in Update-DR");
+      begin
+        #(10);
+        trst_n = 1'b0;
+        #(50);
+        trst_n = 1'b1;
+      end
+    join
+    tck_stop = 1'b0;
+    u_tap.idle(3);
+    wait_release(400);
+    check_aborted("trst_n half a tck cycle after the falling edge in Update-DR");
+  endtask
+
+  // op_stall and sin_ready must show the BIST hold within 300 clk cycles.
+  task automatic wait_hold(string where);
+    for (int n = 0; n < 300; n++) begin
+      @(negedge clk);
+      if (op_stall === 1'b1 && sin_ready === 1'b0)
+        return;
+    end
+    fail($sformatf("BIST_CTRL written 1 %s: no hold within 300 clk cycles", where));
+  endtask
+
+  task automatic wait_release(int limit);
+    for (int n = 0; n < limit; n++) begin
+      @(negedge clk);
+      if (op_stall === 1'b0 && sin_ready === 1'b1)
+        return;
+    end
+    fail($sformatf("op_stall %b sin_ready %b %0d clk cycles after the abort", op_stall, sin_ready, limit));
   endtask
 
   // The macro models carry a coupling fault that March C- finds only in its

@@ -172,9 +172,9 @@ module tap_ctrl
   // --------------------------------------------------------------------------
   // BIST request
   // --------------------------------------------------------------------------
-  // A level: 1 requests a run, 0 aborts it. It is updated at the rising edge
-  // that leaves Update-DR and cleared in Test-Logic-Reset.
-  always_ff @(posedge tck or negedge rst_n) begin
+  // A level: 1 requests a run, 0 aborts it. It is updated at the falling edge
+  // of tck in Update-DR and cleared in Test-Logic-Reset.
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
