@@ -342,7 +342,8 @@ Ring access during BIST                     Performed normally. BIST changes no 
 Ring W1C of a bit set in the same cycle     The bit stays set.
 Ring request while another is in the node   Not taken (``ring_in_ready`` = 0) until the first response is
                                             sent.
-Ring reset with an access in flight         No response. A write may still take effect in the core.
+Ring reset with an access in flight         No response. A write takes effect in the core whole or not at
+                                            all.
 TAP access during a core reset              Performed normally. ``BIST_STATUS`` captures zeros, and a
                                             request written 1 starts BIST when the core reset ends.
 ``BIST_CTRL`` written 1 while running       No effect.

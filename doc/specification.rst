@@ -454,7 +454,9 @@ Ring, ``ring_rst_n``    ``ring_in_ready`` = 0, ``ring_out_valid`` = 0 and ``ring
                         while in reset, and the node's link registers are emptied. The core domain
                         runs on. A register access in flight is abandoned on both sides without a
                         hang, and no response is sent. A write in flight may still take effect in
-                        the core although its response is lost.
+                        the core although its response is lost, and then takes effect whole,
+                        because the ring reset leaves the request's write flag, address and data
+                        unchanged while the core may still serve it.
 TAP, ``trst_n``         The TAP controller is in Test-Logic-Reset, the instruction is IDCODE, and
                         ``tdo`` = 0. The BIST request is cleared, so a running BIST is aborted
                         (section 9). The core and ring domains run on.

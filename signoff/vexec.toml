@@ -108,9 +108,9 @@ reason = "the fail bits are captured only while the synchronized done is high, a
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.ring_out_addr", "u_ring_node.ring_out_cmd", "u_ring_node.ring_out_data"]
+from   = ["u_ring_node.access_write", "u_ring_node.ring_out_addr", "u_ring_node.ring_out_data"]
 to     = ["u_ring_regs.access_rdata", "u_ring_regs.cfg_parity_clear", "u_ring_regs.cfg_parity_inject"]
-reason = "the request's address, command and write data stand still in the ring node's stage while the synchronized request is high"
+reason = "the write flag, address and write data have no reset and are loaded only when the node takes a packet, a ring_clk edge before its request rises; a ring reset leaves them unchanged, and the next packet is taken no sooner than two ring_clk periods after the request falls, later than the three clk edges in which the synchronized request follows it, so they stand still while the synchronized request is high; a read's data is replaced at its answer, where the write flag is 0 and no register decodes the write data"
 
 [[crossing]]
 scheme = "qualified"

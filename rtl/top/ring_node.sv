@@ -142,8 +142,13 @@ module ring_node
     end
   end
 
+  // The core decodes the write flag, address and write data while its
+  // synchronized request is high, which stays high for two clk edges after a
+  // ring reset has dropped the request. The flag is therefore kept apart from
+  // ring_out_cmd, which the ring reset clears, and none of the three is reset.
   always_ff @(posedge ring_clk) begin
     if (accept) begin
+      access_write  <= (ring_in_cmd == RING_WRITE);
       ring_out_addr <= ring_in_addr;
       ring_out_data <= ring_in_data;
     end else if (answer && !access_write) begin
@@ -151,8 +156,6 @@ module ring_node
     end
   end
 
-  // Held in the stage while the request is high.
-  assign access_write = (ring_out_cmd == RING_WRITE);
   assign access_index = ring_out_addr[3:2];
   assign access_wdata = ring_out_data[15:0];
 

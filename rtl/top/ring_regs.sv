@@ -94,4 +94,18 @@ module ring_regs
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // The fields of a request stand still from the edge at which the first
+  // synchronizer stage can take the request until the synchronized request
+  // falls, ring reset included. The write data counts only for a write.
+  logic [18:0] request_fields;
+
+  assign request_fields = {access_write, access_index, access_write ? access_wdata : 16'h0};
+
+  request_held : assert property (@(posedge clk) disable iff (!rst_n)
+    (armed && request_sync) |-> (request_fields == $past(request_fields)) &&
+                                (request_fields == $past(request_fields, 2)));
+
 endmodule
