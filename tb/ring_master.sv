@@ -24,6 +24,7 @@ module ring_master (
   logic [49:0] expect_queue [0:DEPTH-1];
   logic        either_queue [0:DEPTH-1];
   logic [49:0] error_queue  [0:DEPTH-1];
+  logic        free_queue   [0:DEPTH-1];
   int          send_head;
   int          send_tail;
   int          expect_head;
@@ -80,6 +81,7 @@ module ring_master (
     send_tail++;
     expect_queue[expect_tail % DEPTH] = {want_cmd, want_addr, want_data};
     either_queue[expect_tail % DEPTH] = 1'b0;
+    free_queue[expect_tail % DEPTH]   = 1'b0;
     expect_tail++;
   endtask
 
@@ -89,6 +91,15 @@ module ring_master (
     send(cmd, addr, data, want_cmd, addr, want_data);
     either_queue[(expect_tail - 1) % DEPTH] = 1'b1;
     error_queue[(expect_tail - 1) % DEPTH]  = {2'd3, addr, data};
+  endtask
+
+  // A read whose data the caller judges. The response must be ok, with the
+  // request's address, and its data is returned.
+  task automatic read_free(input logic [15:0] addr, output logic [31:0] data);
+    send(2'd0, addr, 32'h0, 2'd2, addr, 32'h0);
+    free_queue[(expect_tail - 1) % DEPTH] = 1'b1;
+    wait_idle(400);
+    data = last_response[31:0];
   endtask
 
   task automatic flush();
@@ -150,7 +161,9 @@ module ring_master (
           fail($sformatf("unexpected packet %s", show({ring_out_cmd, ring_out_addr, ring_out_data})));
         if ({ring_out_cmd, ring_out_addr, ring_out_data} !== expect_queue[expect_head % DEPTH] &&
             !(either_queue[expect_head % DEPTH] &&
-              {ring_out_cmd, ring_out_addr, ring_out_data} === error_queue[expect_head % DEPTH]))
+              {ring_out_cmd, ring_out_addr, ring_out_data} === error_queue[expect_head % DEPTH]) &&
+            !(free_queue[expect_head % DEPTH] && !$isunknown(ring_out_data) &&
+              {ring_out_cmd, ring_out_addr} === expect_queue[expect_head % DEPTH][49:32]))
           fail($sformatf("packet %0d is %s, expected %s", received,
                          show({ring_out_cmd, ring_out_addr, ring_out_data}),
                          show(expect_queue[expect_head % DEPTH])));

@@ -847,6 +847,75 @@ module vexec_tb;
     u_tap.idle(3);
   endtask
 
+  // A ring write whose request ring_rst_n abandons. The reset falls offset_ns
+  // after the ring_clk edge that raises the node's request, the edge after the
+  // one that takes the packet, and no response is expected.
+  task automatic ring_write_under_reset(logic [15:0] addr, logic [31:0] data, real offset_ns);
+    int taken;
+    taken = u_ring.send_head;
+    u_ring.send(RING_WRITE, addr, data, RING_RESP_OK, addr, data);
+    wait (u_ring.send_head != taken);
+    #(15.0 + offset_ns);
+    ring_rst_n = 1'b0;
+    u_ring.flush();
+    #(60);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // A PARITY_INJECT write of f, and a W1C of 5a5a with all 16 sticky bits
+  // set, each with ring_rst_n falling in steps of a fifth of a clk period from
+  // one period before the request rises to four after it, across the serve.
+  // Each write must take effect whole or not at all.
+  task automatic ring_reset_sweep();
+    logic [31:0] value;
+    real         offset;
+    int          whole;
+    int          none;
+
+    u_ring.random_gaps = 1'b0;
+    whole = 0;
+    none  = 0;
+    for (int n = -5; n <= 20; n++) begin
+      offset = n * period_ns / 5.0;
+      ring_write_under_reset(16'hA008, 32'hF, offset);
+      u_ring.read_free(16'hA008, value);
+      if (value === 32'hF)
+        whole++;
+      else if (value === 32'h0)
+        none++;
+      else
+        fail($sformatf("PARITY_INJECT %h after a write of f cut by a ring reset %0.3f ns after its request",
+                       value, offset));
+      u_ring.access(RING_WRITE, 16'hA008, 32'h0, RING_RESP_OK, 32'h0);
+    end
+    $display("ring reset sweep: PARITY_INJECT written in %0d steps, unchanged in %0d", whole, none);
+
+    u_ring.access(RING_WRITE, 16'hA008, 32'hF, RING_RESP_OK, 32'hF);
+    run_segment(6);
+    u_ring.access(RING_WRITE, 16'hA008, 32'h0, RING_RESP_OK, 32'h0);
+    whole = 0;
+    none  = 0;
+    for (int n = -5; n <= 20; n++) begin
+      offset = n * period_ns / 5.0;
+      run_segment(7);
+      u_ring.access(RING_READ, 16'hA004, 32'h0, RING_RESP_OK, 32'hFFFF);
+      ring_write_under_reset(16'hA004, 32'h5A5A, offset);
+      u_ring.read_free(16'hA004, value);
+      if (value === 32'hA5A5)
+        whole++;
+      else if (value === 32'hFFFF)
+        none++;
+      else
+        fail($sformatf("PARITY_STATUS %h after a W1C of 5a5a cut by a ring reset %0.3f ns after its request",
+                       value, offset));
+    end
+    $display("ring reset sweep: PARITY_STATUS cleared in %0d steps, unchanged in %0d", whole, none);
+    u_ring.access(RING_WRITE, 16'hA004, 32'hFFFF, RING_RESP_OK, 32'hFFFF);
+    u_ring.access(RING_READ, 16'hA004, 32'h0, RING_RESP_OK, 32'h0);
+    u_ring.random_gaps = 1'b1;
+  endtask
+
   // BIST_STATUS must show neither running nor done.
   task automatic check_aborted(string where);
     logic [63:0] status;
@@ -965,6 +1034,8 @@ module vexec_tb;
     run_segment(4);
     core_reset_pulse(100);
     run_segment(5);
+
+    ring_reset_sweep();
   endtask
 
   task automatic test_bist();

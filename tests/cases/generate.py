@@ -1156,6 +1156,8 @@ def build_partial():
 # that after a cut COUNTER holds the last beat taken.
 TRAFFIC_KEPT = [0, 3, 4, 7, 8, 11, 12, 15] + CONSTS + [ONE]
 COUNTER = SCRATCH[5]
+# One register in each bank, for the sticky bits of the ring reset sweep
+RESET_BAD_ROWS = [52, 53, 54, 55]
 
 
 def keep_registers(model, source, regs):
@@ -1221,6 +1223,25 @@ def build_resets():
     dump_accumulators(segment, shift=0)
     dump(segment, [(k, r) for k in range(4) for r in CONSTS + [ONE, SCRATCH[3]]])
     test.run(segment)
+
+    # 6: one row in every bank of every cluster written with bad parity while
+    # the bench holds PARITY_INJECT at 0xF; 7: reads of those rows, which set
+    # all 16 sticky bits. The bench runs segment 7 again before every W1C that
+    # it sends under a ring reset.
+    segment = test.segment(SOUT_ALWAYS)
+    test.model.ring_write(vm.ADDR_PARITY_INJECT, 0xF)
+    for n, r in enumerate(RESET_BAD_ROWS):
+        segment.add({k: [alu(vm.ALU_MOVI, reg(k, r), imm=0x100 * k + r)] for k in range(4)},
+                    idle=16 if n == 0 else 0)
+    test.run(segment)
+    test.model.ring_write(vm.ADDR_PARITY_INJECT, 0)
+    segment = test.segment(SOUT_ALWAYS)
+    for n, r in enumerate(RESET_BAD_ROWS):
+        segment.add({k: [alu(vm.ALU_MOV, reg(k, SCRATCH[4]), a=reg(k, r))] for k in range(4)},
+                    idle=16 if n == 0 else 0)
+    test.run(segment)
+    if test.model.parity_status() != 0xFFFF:
+        raise RuntimeError(f"resets: the model's status after the bad rows is {test.model.parity_status():04x}")
     return test
 
 
