@@ -119,11 +119,11 @@ $(KIT_MODELS): $(call stamps,scripts/kit_models.py) | build
 
 # ---------------------------------------------------------------- testbench
 # Each run must end on the line BENCH PASS.
-# $(1) test name
+# $(1) test name, $(2) run folder, $(3) more plusargs
 define bench_run
-	$(call sim_run,build/bench/files.f,vexec_tb,+test=$(1) $(BENCH_ARGS_$(1))) > build/bench/$(1).log 2>&1 \
+	$(call sim_run,$(2)/files.f,vexec_tb,+test=$(1) $(BENCH_ARGS_$(1)) $(3)) > $(2)/$(1).log 2>&1 \
 	  || { echo "bench $(1): simulator failed"; exit 1; }
-	tail -n 1 build/bench/$(1).log | grep -qx 'BENCH PASS' || { echo "bench $(1): no BENCH PASS"; exit 1; }
+	tail -n 1 $(2)/$(1).log | grep -qx 'BENCH PASS' || { echo "bench $(1): no BENCH PASS"; exit 1; }
 	@echo "bench $(1): pass"
 
 endef
@@ -132,7 +132,24 @@ endef
 bench: $(KIT_MODELS) | build
 	mkdir -p build/bench
 	printf '%s\n' $(RTL_COMMON) $(RTL_MODELS) $(KIT_MODELS) $(RTL_CLUSTER) $(RTL_TOP) $(BENCH) > build/bench/files.f
-	$(foreach test,$(BENCH_TESTS),$(call bench_run,$(test)))
+	$(foreach test,$(BENCH_TESTS),$(call bench_run,$(test),build/bench))
+
+# ---------------------------------------------------------------- testbench at four MAC lanes
+# The RTL also builds four multipliers a cluster. The bench runs from a copy
+# of the package with MAC_LANES = 4 and cases written for it under build/,
+# so that the committed cases stay those of eight lanes.
+FOUR_LANES       := build/bench-four-lanes
+FOUR_LANES_TESTS := $(BENCH_TESTS)
+.PHONY: bench-four-lanes
+bench-four-lanes: $(KIT_MODELS) | build
+	rm -rf $(FOUR_LANES) && mkdir -p $(FOUR_LANES)
+	sed 's/\(localparam int MAC_LANES *= *\)8;/\14;/' rtl/vexec_pkg.sv > $(FOUR_LANES)/vexec_pkg.sv
+	grep -q 'MAC_LANES *= *4;' $(FOUR_LANES)/vexec_pkg.sv
+	python3 tests/cases/generate.py --package $(FOUR_LANES)/vexec_pkg.sv --out $(FOUR_LANES)/cases \
+	  $(FOUR_LANES_TESTS) > $(FOUR_LANES)/generate.log
+	printf '%s\n' $(FOUR_LANES)/vexec_pkg.sv $(filter-out rtl/vexec_pkg.sv,$(RTL_COMMON)) $(RTL_MODELS) \
+	  $(KIT_MODELS) $(RTL_CLUSTER) $(RTL_TOP) $(BENCH) > $(FOUR_LANES)/files.f
+	$(foreach test,$(FOUR_LANES_TESTS),$(call bench_run,$(test),$(FOUR_LANES),+cases=$(FOUR_LANES)/cases))
 
 # ---------------------------------------------------------------- equivalence
 # The placed, scan-stitched netlist against the RTL, with scan_en held low and

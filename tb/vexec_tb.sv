@@ -210,8 +210,11 @@ module vexec_tb;
   endfunction
 
   task automatic load_files();
+    string folder;
     string base;
-    base = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
+    base = {folder, "/", test_name};
     for (int i = 0; i < $size(table_memory); i++)
       table_memory[i] = '0;
     $readmemh({base, ".seg.hex"}, table_memory);
