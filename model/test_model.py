@@ -3,12 +3,13 @@
 # ============================================================================
 import random
 import sys
+from itertools import product
 
 from vexec_model import (
     ADDR_ID, ADDR_PARITY_INJECT, ADDR_PARITY_STATUS, ALU_ADD, ALU_ADDI, ALU_ADDS, ALU_MOV,
     ALU_MOVI, ALU_SAT, ALU_SEL, ALU_SHRA, ALU_SUB, ID_VALUE, MAC_MAC, MAC_MACZ, MAC_MUL,
     MAC_MULLO, MAC_RDACC, RING_RESP_ERR, RING_RESP_OK, ModelError, Schedule, VexecModel,
-    decode, encode, estimate_cycles, lanes_of, min_distance, read_cycles, vector_of)
+    decode, encode, estimate_cycles, lanes_of, min_distance, normalize, read_cycles, vector_of)
 
 
 def reg(cluster, number):
@@ -308,16 +309,122 @@ def test_copies_into_own_writes_of_one_bank():
         assert sorted(cycle for cluster, cycle in schedule.switch_port) == [7, 8, 9]
 
     # one register written by all three slots: at four lanes the own writes take
-    # W+1 to W+3, so three copies into that bank would need a wait of 4
-    schedule = Schedule(8)
-    schedule.issue(bundle(True, (16, 20, 0)))
-    assert sorted(cycle for cluster, cycle in schedule.switch_port) == [7, 8, 9]
+    # W+1 to W+3, and three copies into that bank take waits 2 to 4
     for targets in ((16, 20, 0), (4, 4, 4)):
-        try:
-            Schedule(4).issue(bundle(True, targets))
-        except ModelError:
-            continue
-        raise AssertionError("the bundle issues at four lanes")
+        schedule = Schedule(8)
+        assert schedule.issue(bundle(True, targets)) == 0
+        assert sorted(cycle for cluster, cycle in schedule.switch_port) == [7, 8, 9]
+        schedule = Schedule(4)
+        assert schedule.issue(bundle(True, targets)) == 0
+        assert sorted(cycle for cluster, cycle in schedule.switch_port) == [8, 9, 10]
+        assert sorted(cycle for cluster, bank, cycle in schedule.bank_port if cluster == 1) == [7, 8, 9, 10, 11, 12]
+
+
+def test_three_copies_behind_one_register_written_three_times():
+    # cluster 0 writes r20 from its MAC, ALU and stream-in slots, and clusters 1
+    # to 3 copy into r28, r32 and r36 of cluster 0, all in bank 0
+    bundle = {0: dict(valid=1, mac_op=MAC_MULLO, mac_dst=20, mac_src_a=1, mac_src_b=2, mac_mask=0xFF,
+                      alu_op=ALU_MOVI, alu_dst=20, alu_imm=0x1111, alu_mask=0xFF,
+                      sin_en=1, sin_dst=20, sin_mask=0xFF)}
+    for k, target in ((1, 28), (2, 32), (3, 36)):
+        bundle[k] = dict(valid=1, alu_op=ALU_MOVI, alu_dst=reg(0, target), alu_imm=0x1000 * k, alu_mask=0xFF)
+    for lanes, waits in ((8, [1, 2, 3]), (4, [2, 3, 4])):
+        schedule = Schedule(lanes)
+        assert schedule.issue(bundle) == 0
+        assert sorted(cycle - 6 for cluster, cycle in schedule.switch_port) == waits
+        model = VexecModel(mac_lanes=lanes)
+        model.write_register(0, 1, splat(3))
+        model.write_register(0, 2, splat(5))
+        model.push_beat(splat(0xBEEF))
+        model.transfer(bundle)
+        assert model.register(0, 20) == splat(0xBEEF)
+        assert [model.register(0, r) for r in (28, 32, 36)] == [splat(0x1000 * k) for k in (1, 2, 3)]
+
+    # with waits of at most 3 it would never issue at four lanes
+    schedule = Schedule(4)
+    schedule.max_copy_wait = 3
+    try:
+        schedule.issue(bundle)
+    except ModelError:
+        return
+    raise AssertionError("the bundle issues at four lanes with waits of at most 3")
+
+
+# ---------------------------------------------------------------- every bundle issues
+# Register choices: two of bank 0 and one of bank 1 for the own slots, three
+# of bank 0 and one of bank 1 for copies. A copy may also carry lane mask 0.
+OWN_CHOICES = (None, 4, 8, 5)
+COPY_CHOICES = (None, 4, 8, 12, 5, "empty")
+
+
+def sweep_bundles():
+    """Own writes of cluster 0 and copies from clusters 1 to 3 into it, every combination."""
+    for mac_dst in OWN_CHOICES:
+        for alu_dst in OWN_CHOICES:
+            for sin_dst in OWN_CHOICES:
+                own = dict(valid=1)
+                if mac_dst is not None:
+                    own.update(mac_op=MAC_MULLO, mac_dst=mac_dst, mac_src_a=1, mac_src_b=2, mac_mask=0xFF)
+                if alu_dst is not None:
+                    own.update(alu_op=ALU_MOVI, alu_dst=alu_dst, alu_mask=0xFF)
+                if sin_dst is not None:
+                    own.update(sin_en=1, sin_dst=sin_dst, sin_mask=0xFF)
+                for targets in product(COPY_CHOICES, repeat=3):
+                    bundle = {0: own}
+                    for k, target in enumerate(targets, 1):
+                        if target is not None:
+                            number = 16 if target == "empty" else target
+                            mask = 0 if target == "empty" else 0xFF
+                            bundle[k] = dict(valid=1, alu_op=ALU_MOVI, alu_dst=reg(0, number), alu_mask=mask)
+                    yield normalize(bundle)
+
+
+def unplaced(lanes, max_copy_wait=None):
+    """Bundles of the sweep that find no place at some read count from empty tables."""
+    schedule = Schedule(lanes)
+    if max_copy_wait is not None:
+        schedule.max_copy_wait = max_copy_wait
+    return [(reads, slots) for slots in sweep_bundles() for reads in range(1, 5)
+            if schedule._place(slots, 0, reads) is None]
+
+
+def random_bundle(rng):
+    """Random fields in every cluster, registers mostly from four rows of few banks."""
+    bundle = []
+    for k in range(4):
+        def number():
+            return rng.choice([0, 4, 8, 12, 1, 2]) if rng.random() < 0.8 else rng.randrange(128)
+
+        def source():
+            return reg(k if rng.random() < 0.8 else rng.randrange(4), number())
+        bundle.append(dict(valid=int(rng.random() < 0.9), mac_op=rng.randrange(8), mac_dst=number(),
+                           mac_src_a=source(), mac_src_b=source(), mac_mask=rng.choice([0, 0xFF, 0x0F]),
+                           alu_op=rng.randrange(16), alu_dst=reg(rng.choice([k, k, rng.randrange(4)]), number()),
+                           alu_src_a=source(), alu_src_b=source(), alu_mask=rng.choice([0, 0xFF, 0xF0]),
+                           sin_en=rng.randrange(2), sin_dst=number(), sin_mask=rng.choice([0, 0xFF, 0x03])))
+    return bundle
+
+
+def test_every_bundle_issues():
+    for lanes in (8, 4):
+        misses = unplaced(lanes)
+        assert not misses, f"{len(misses)} never issue at {lanes} lanes, such as {misses[0]}"
+
+    # A wait of at most 3 at four lanes must show up in the sweep, and only for
+    # three copies into a cluster whose three own slots write one register.
+    misses = unplaced(4, max_copy_wait=3)
+    assert len({reads for reads, _ in misses}) == 4
+    for reads, slots in misses:
+        own = slots[0]
+        assert own["mac_op"] and own["alu_op"] and own["sin_en"]
+        assert own["mac_dst"] == own["alu_dst"] == own["sin_dst"]
+        assert all(slots[k]["valid"] for k in (1, 2, 3))
+
+    # whole random bundles, each issued from empty tables
+    rng = random.Random(7)
+    for lanes in (8, 4):
+        for _ in range(4000):
+            Schedule(lanes).issue(random_bundle(rng))
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

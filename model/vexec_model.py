@@ -67,7 +67,10 @@ COPY_SEND_STAGE = 5
 COPY_SWITCH_STAGE = 6
 COPY_WRITE_STAGE = 8
 MAX_WRITE_DELAY = 3
-MAX_COPY_WAIT = 3
+# Cycles a copy may wait in its send register. At four lanes a register that
+# the MAC, ALU and stream-in slots all write takes two receive cycles of its
+# bank (W+2 and W+3), and three copies into that bank then need waits 2 to 4.
+MAX_COPY_WAIT = {8: 3, 4: 4}
 # Every reservation ends within this many cycles of issue, so a bundle that
 # finds no place in that span never issues.
 ISSUE_HORIZON = 32
@@ -507,6 +510,7 @@ class Schedule:
     def __init__(self, mac_lanes=8):
         self.mac_lanes = mac_lanes
         self.distance = DISTANCE[mac_lanes]
+        self.max_copy_wait = MAX_COPY_WAIT[mac_lanes]
         self.next_free = 0
         self.mac_free = 0
         self.inserted = 0
@@ -589,8 +593,8 @@ class Schedule:
             by_destination.setdefault(target[0], []).append((k, target, writes))
 
         for cluster, copies in by_destination.items():
-            for first in range(MAX_COPY_WAIT + 1):
-                if first + len(copies) - 1 > MAX_COPY_WAIT:
+            for first in range(self.max_copy_wait + 1):
+                if first + len(copies) - 1 > self.max_copy_wait:
                     return None
                 fits = True
                 for rank, (k, target, writes) in enumerate(copies):

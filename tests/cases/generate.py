@@ -911,6 +911,7 @@ def build_copies():
 
     test.run(segment)
     build_copies_into_writes(test)
+    build_copies_behind_one_register(test)
     return test
 
 
@@ -919,18 +920,19 @@ def build_copies_into_writes(test):
 
     The copies wait for receive cycles after the bundle's own bank 0 writes.
     Each case is a segment of its own, so that a bundle that never issues
-    stops the run at the segment limit with the case named.
+    stops the run at the segment limit with the case named. Where the own
+    slots write one register, at four lanes the last copy waits 4 cycles.
     """
     rng = test.rng
     c = CONSTS
     k = 1
     cases = [
-        ("other banks", "three", (1, 2, 3), (FULL, FULL, FULL), 6),
-        ("bank 0", "three", (16, 20, 0), (FULL, FULL, FULL), 7),
-        ("bank 0, one register written by three slots", "one", (16, 20, 0), (FULL, FULL, FULL), 7),
-        ("the register written by three slots", "one", (4, 4, 4), (0xF0, 0x3C, 0x06), 7),
+        ("other banks", "three", (1, 2, 3), (FULL, FULL, FULL), {8: 6, 4: 6}),
+        ("bank 0", "three", (16, 20, 0), (FULL, FULL, FULL), {8: 7, 4: 7}),
+        ("bank 0, one register written by three slots", "one", (16, 20, 0), (FULL, FULL, FULL), {8: 7, 4: 8}),
+        ("the register written by three slots", "one", (4, 4, 4), (0xF0, 0x3C, 0x06), {8: 7, 4: 8}),
     ]
-    for name, own, targets, masks, bound in cases:
+    for name, own, targets, masks, bounds in cases:
         segment = test.segment(SOUT_ALWAYS)
         if own == "three":
             fields = [mac(vm.MAC_MUL, dst=4, a=reg(k, c[0]), b=reg(k, c[1])),
@@ -948,18 +950,34 @@ def build_copies_into_writes(test):
         for f in range(3):
             segment.add({0: [alu(vm.ALU_MOVI, reg(0, SCRATCH[0]), imm=f)]})
         segment.add({k: [alu(vm.ALU_MOV, reg(k, DUMP), a=reg(k, targets[2]), mask=0, sout=1)]},
-                    gap=(GAP_EXACT, bound))
+                    gap=(GAP_EXACT, bounds[test.lanes]))
         dump(segment, [(k, r) for r in sorted(set(targets) | {4, 8, 12})])
-
-        # The bench's segment limit ends a run whose bundle never issues. The
-        # bound is left out where the model finds no issue cycle, because its
-        # schedule cannot give one.
-        try:
-            schedule(test, segment)
-        except vm.ModelError:
-            segment.gaps = {}
-            print(f"copies: with copies into {name}, the bundle never issues at MAC_LANES = {test.lanes}")
         test.run(segment)
+
+
+def build_copies_behind_one_register(test):
+    """Cluster 0 writes r20 from its MAC, ALU and stream-in slots while clusters
+    1 to 3 copy into r28, r32 and r36 of cluster 0, all in bank 0.
+
+    A beat of cluster 0 comes in the cycle before the bundle. The copies take
+    waits 1 to 3 at eight lanes and 2 to 4 at four, where the own writes of r20
+    land at W+1 to W+3, and each reader of the four registers has an exact bound.
+    """
+    segment = test.segment(SOUT_ALWAYS)
+    segment.add({0: [alu(vm.ALU_MOVI, reg(0, SCRATCH[0]), imm=0x5A5A, sout=1)]}, idle=16)
+    segment.add({0: [mac(vm.MAC_MULLO, dst=20, a=reg(0, 1), b=reg(0, 2)),
+                     alu(vm.ALU_MOVI, reg(0, 20), imm=0x1111),
+                     sin(20)],
+                 1: [alu(vm.ALU_MOVI, reg(0, 28), imm=0x2828)],
+                 2: [alu(vm.ALU_MOVI, reg(0, 32), imm=0x3232)],
+                 3: [alu(vm.ALU_MOVI, reg(0, 36), imm=0x3636)]})
+    product = vm.DISTANCE[test.lanes]["product"]
+    first_wait = 1 if test.lanes == 8 else 2
+    gaps = {20: 1 + product, 28: 4 + first_wait - product, 32: 1, 36: 1}
+    for r in (20, 28, 32, 36):
+        segment.add({0: [alu(vm.ALU_MOV, reg(0, DUMP), a=reg(0, r), mask=0, sout=1)]},
+                    gap=(GAP_EXACT, gaps[r]))
+    test.run(segment)
 
 
 def segment_last_copy(segment):
