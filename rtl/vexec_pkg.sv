@@ -48,6 +48,21 @@ package vexec_pkg;
   localparam int MAX_ALU_DELAY   = MAX_WRITE_DELAY - 1;
   localparam int ALU_WDELAY_BITS = $clog2(MAX_ALU_DELAY + 1);
 
+  // ---------------------------------------------------------------- copy waits
+  // A copy waits in its send register for up to 3 cycles, or 4 at four MAC
+  // lanes. There one register written by the MAC, ALU and stream-in slots
+  // lands at W+1 to W+3 and takes two receive cycles of its bank, so three
+  // copies into that bank need waits 2 to 4.
+  localparam int MAX_COPY_WAIT   = (MAC_LANES == LANES) ? 3 : 4;
+  localparam int COPY_WAIT_BITS  = $clog2(MAX_COPY_WAIT + 1);
+
+  // Latest switch and receive cycles of a copy after issue, at four read
+  // cycles. The tables keep them from the next cycle on, one lower.
+  localparam int LAST_SWITCH_AT  = 6 + 3 + MAX_COPY_WAIT;
+  localparam int LAST_LAND_AT    = 8 + 3 + MAX_COPY_WAIT;
+  localparam int SWITCH_TOP      = LAST_SWITCH_AT - 1;
+  localparam int TABLE_TOP       = LAST_LAND_AT - 1;
+
   // ---------------------------------------------------------------- MAC opcodes
   localparam logic [2:0] MAC_NOP   = 3'd0;
   localparam logic [2:0] MAC_MUL   = 3'd1;

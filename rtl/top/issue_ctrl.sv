@@ -84,7 +84,7 @@ module issue_ctrl
   logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             head_port_use;
   logic [CLUSTERS-1:0][1:0]                              head_copy_rel;
   logic [CLUSTERS-1:0][REG_BITS-1:0]                     head_copy_reg;
-  logic [CLUSTERS-1:0][3:0]                              head_copy_block;
+  logic [CLUSTERS-1:0][MAX_COPY_WAIT:0]                  head_copy_block;
   logic [CLUSTERS-1:0][1:0]                              head_copy_rank;
   logic [CLUSTERS-1:0][CLUSTERS-1:0]                     head_copy_to;
   logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]                head_copy_port;
@@ -161,7 +161,7 @@ module issue_ctrl
   logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             n_port_use;
   logic [CLUSTERS-1:0][1:0]                              n_copy_rel;
   logic [CLUSTERS-1:0][REG_BITS-1:0]                     n_copy_reg;
-  logic [CLUSTERS-1:0][3:0]                              n_copy_block;
+  logic [CLUSTERS-1:0][MAX_COPY_WAIT:0]                  n_copy_block;
   logic [CLUSTERS-1:0][1:0]                              n_copy_rank;
   logic [CLUSTERS-1:0][CLUSTERS-1:0]                     n_copy_to;
   logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]                n_copy_port;
@@ -175,8 +175,8 @@ module issue_ctrl
   logic [CLUSTERS-1:0][OPERAND_SLOTS-1:0]                q_pending;
   logic                                                  q_pending_any;
   logic                                                  q_ok;
-  logic [8:0]                                            q_wait_therm;
-  logic [CLUSTERS-1:0][1:0]                              q_copy_wait;
+  logic [TABLE_TOP-5:0]                                  q_wait_therm;
+  logic [CLUSTERS-1:0][COPY_WAIT_BITS-1:0]               q_copy_wait;
 
   logic [CLUSTERS*MAC_OP_BITS-1:0]                       q_mac_op;
   logic [CLUSTERS*REG_BITS-1:0]                          q_mac_dst;
@@ -202,7 +202,7 @@ module issue_ctrl
   logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]             q_port_use;
   logic [CLUSTERS-1:0][1:0]                              q_copy_rel;
   logic [CLUSTERS-1:0][REG_BITS-1:0]                     q_copy_reg;
-  logic [CLUSTERS-1:0][3:0]                              q_copy_block;
+  logic [CLUSTERS-1:0][MAX_COPY_WAIT:0]                  q_copy_block;
   logic [CLUSTERS-1:0][1:0]                              q_copy_rank;
   logic [CLUSTERS-1:0][CLUSTERS-1:0]                     q_copy_to;
   logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]                q_copy_port;
@@ -211,14 +211,14 @@ module issue_ctrl
   logic                                                  q_mac_used;
 
   // ---------------------------------------------------------------- reservation tables
-  logic [CLUSTERS-1:0][3:0][13:6]                        tab_valid;
-  logic [CLUSTERS-1:0][3:0][13:6][REG_BITS-1:0]          tab_reg;
-  logic [CLUSTERS-1:0][3:0][13:5]                        go_tab_valid;
-  logic [CLUSTERS-1:0][3:0][13:5][REG_BITS-1:0]          go_tab_reg;
-  logic [CLUSTERS-1:0][3:0][13:6]                        stay_port;
-  logic [CLUSTERS-1:0][3:0][13:6]                        go_port;
-  logic [CLUSTERS-1:0][11:6]                             stay_switch;
-  logic [CLUSTERS-1:0][11:6]                             go_switch;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]                 tab_valid;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:6][REG_BITS-1:0]   tab_reg;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:5]                 go_tab_valid;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:5][REG_BITS-1:0]   go_tab_reg;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]                 stay_port;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]                 go_port;
+  logic [CLUSTERS-1:0][SWITCH_TOP:6]                     stay_switch;
+  logic [CLUSTERS-1:0][SWITCH_TOP:6]                     go_switch;
   logic [CLUSTERS-1:0][3:0]                              stay_send;
   logic [CLUSTERS-1:0][3:0]                              go_send;
   logic [2:0]                                            stay_mac;
@@ -290,10 +290,10 @@ module issue_ctrl
   // The bundle in Q is checked again as if nothing issues now; the next bundle is
   // checked as if the bundle in Q issues now. Q picks one at the clock edge.
   logic                                                  stay_ok;
-  logic [CLUSTERS-1:0][1:0]                              stay_wait;
+  logic [CLUSTERS-1:0][COPY_WAIT_BITS-1:0]               stay_wait;
   logic                                                  go_ok;
-  logic [CLUSTERS-1:0][1:0]                              go_wait;
-  logic [8:0]                                            next_wait_therm;
+  logic [CLUSTERS-1:0][COPY_WAIT_BITS-1:0]               go_wait;
+  logic [TABLE_TOP-5:0]                                  next_wait_therm;
 
   issue_check u_check_stay (
     .reads        (q_reads),
@@ -540,7 +540,7 @@ module issue_ctrl
   always_comb begin
     for (int j = 0; j < CLUSTERS; j++) begin
       source_busy[j] = 1'b0;
-      for (int p = 6; p <= 13; p++) begin
+      for (int p = 6; p <= TABLE_TOP; p++) begin
         source_busy[j] = source_busy[j] ||
                          (tab_valid[j][SLOT_MAC][p] && (tab_reg[j][SLOT_MAC][p] == form_reg[j])) ||
                          (tab_valid[j][SLOT_COPY][p] && (tab_reg[j][SLOT_COPY][p] == form_reg[j]));

@@ -33,7 +33,7 @@ module issue_decode
   output logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]            port_use,
   output logic [CLUSTERS-1:0][1:0]                             copy_rel,
   output logic [CLUSTERS-1:0][REG_BITS-1:0]                    copy_reg,
-  output logic [CLUSTERS-1:0][3:0]                             copy_block,
+  output logic [CLUSTERS-1:0][MAX_COPY_WAIT:0]                 copy_block,
   output logic [CLUSTERS-1:0][1:0]                             copy_rank,
   output logic [CLUSTERS-1:0][CLUSTERS-1:0]                    copy_to,
   output logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]               copy_port,
@@ -255,7 +255,7 @@ module issue_decode
   // for any K, because the copy and the own writes move by K-1 alike.
   always_comb begin
     for (int j = 0; j < CLUSTERS; j++) begin
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w <= MAX_COPY_WAIT; w++) begin
         copy_block[j][w] = 1'b0;
         for (int k = 0; k < 3; k++) begin
           if (copy_write[j] && write_en[copy_dst[j]][k] && (write_reg[copy_dst[j]][k][1:0] == copy_reg[j][1:0]) &&

@@ -4,48 +4,48 @@
 module reservation
   import vexec_pkg::*;
 (
-  input  logic                                              clk,
-  input  logic                                              rst_n,
-  input  logic                                              clear,
-  input  logic                                              issue_bundle,
-  input  logic                                              issue_copy,
+  input  logic                                                clk,
+  input  logic                                                rst_n,
+  input  logic                                                clear,
+  input  logic                                                issue_bundle,
+  input  logic                                                issue_copy,
 
   // ---------------------------------------------------------------- bundle in Q
-  input  logic [1:0]                                        bundle_reads,
-  input  logic [CLUSTERS-1:0][3:0]                          bundle_reads_is,
-  input  logic                                              bundle_mac_used,
-  input  logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]            bundle_write_reg,
-  input  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]         bundle_write_at,
-  input  logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]         bundle_port_use,
-  input  logic [CLUSTERS-1:0][CLUSTERS-1:0]                 bundle_copy_to,
-  input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]            bundle_copy_port,
-  input  logic [CLUSTERS-1:0][REG_BITS-1:0]                 bundle_copy_reg,
-  input  logic [CLUSTERS-1:0][1:0]                          bundle_copy_wait,
+  input  logic [1:0]                                          bundle_reads,
+  input  logic [CLUSTERS-1:0][3:0]                            bundle_reads_is,
+  input  logic                                                bundle_mac_used,
+  input  logic [CLUSTERS-1:0][2:0][REG_BITS-1:0]              bundle_write_reg,
+  input  logic [CLUSTERS-1:0][2:0][LAST_WRITE_AT:6]           bundle_write_at,
+  input  logic [CLUSTERS-1:0][3:0][LAST_WRITE_AT:6]           bundle_port_use,
+  input  logic [CLUSTERS-1:0][CLUSTERS-1:0]                   bundle_copy_to,
+  input  logic [CLUSTERS-1:0][CLUSTERS-1:0][3:0]              bundle_copy_port,
+  input  logic [CLUSTERS-1:0][REG_BITS-1:0]                   bundle_copy_reg,
+  input  logic [CLUSTERS-1:0][COPY_WAIT_BITS-1:0]             bundle_copy_wait,
 
   // ---------------------------------------------------------------- inserted copy bundle
-  input  logic [CLUSTERS-1:0]                               insert_en,
-  input  logic [CLUSTERS-1:0][1:0]                          insert_dst,
-  input  logic [CLUSTERS-1:0][1:0]                          insert_wait,
+  input  logic [CLUSTERS-1:0]                                 insert_en,
+  input  logic [CLUSTERS-1:0][1:0]                            insert_dst,
+  input  logic [CLUSTERS-1:0][1:0]                            insert_wait,
 
   // ---------------------------------------------------------------- current tables
-  output logic [CLUSTERS-1:0][3:0][13:6]                    tab_valid,
-  output logic [CLUSTERS-1:0][3:0][13:6][REG_BITS-1:0]      tab_reg,
+  output logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]               tab_valid,
+  output logic [CLUSTERS-1:0][3:0][TABLE_TOP:6][REG_BITS-1:0] tab_reg,
 
   // ---------------------------------------------------------------- next-cycle views
-  output logic [CLUSTERS-1:0][3:0][13:5]                    go_tab_valid,
-  output logic [CLUSTERS-1:0][3:0][13:5][REG_BITS-1:0]      go_tab_reg,
-  output logic [CLUSTERS-1:0][3:0][13:6]                    stay_port,
-  output logic [CLUSTERS-1:0][3:0][13:6]                    go_port,
-  output logic [CLUSTERS-1:0][11:6]                         stay_switch,
-  output logic [CLUSTERS-1:0][11:6]                         go_switch,
-  output logic [CLUSTERS-1:0][3:0]                          stay_send,
-  output logic [CLUSTERS-1:0][3:0]                          go_send,
-  output logic [2:0]                                        stay_mac,
-  output logic [2:0]                                        go_mac,
+  output logic [CLUSTERS-1:0][3:0][TABLE_TOP:5]               go_tab_valid,
+  output logic [CLUSTERS-1:0][3:0][TABLE_TOP:5][REG_BITS-1:0] go_tab_reg,
+  output logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]               stay_port,
+  output logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]               go_port,
+  output logic [CLUSTERS-1:0][SWITCH_TOP:6]                   stay_switch,
+  output logic [CLUSTERS-1:0][SWITCH_TOP:6]                   go_switch,
+  output logic [CLUSTERS-1:0][3:0]                            stay_send,
+  output logic [CLUSTERS-1:0][3:0]                            go_send,
+  output logic [2:0]                                          stay_mac,
+  output logic [2:0]                                          go_mac,
 
   // ---------------------------------------------------------------- copy switch
-  output logic [CLUSTERS-1:0]                               switch_load,
-  output logic [CLUSTERS-1:0][1:0]                          switch_select
+  output logic [CLUSTERS-1:0]                                 switch_load,
+  output logic [CLUSTERS-1:0][1:0]                            switch_select
 );
 
   // Table slots per cluster: MAC, ALU and stream-in writes, copy receive.
@@ -66,43 +66,43 @@ module reservation
     endcase
   endfunction
 
-  logic [CLUSTERS-1:0][3:0][13:7]   port;
-  logic [CLUSTERS-1:0][11:0]        switch_valid;
-  logic [CLUSTERS-1:0][11:0][1:0]   switch_source;
-  logic [CLUSTERS-1:0][3:0]         send_count;
-  logic [2:0]                       mac_count;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:7]   port;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0]       switch_valid;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0][1:0]  switch_source;
+  logic [CLUSTERS-1:0][3:0]                send_count;
+  logic [2:0]                              mac_count;
 
-  logic [CLUSTERS-1:0][11:0]        stay_switch_all;
-  logic [CLUSTERS-1:0][11:0]        go_switch_all;
-  logic [CLUSTERS-1:0][11:0][1:0]   go_switch_source;
-  logic [CLUSTERS-1:0][11:0]        insert_switch;
-  logic [CLUSTERS-1:0][11:0][1:0]   insert_source;
-  logic [CLUSTERS-1:0][3:0]         copy_capture;
-  logic [CLUSTERS-1:0][3:0]         insert_capture;
-  logic [CLUSTERS-1:0][11:0]        bundle_switch_hit;
-  logic [CLUSTERS-1:0][3:0][13:6]   bundle_port_hit;
-  logic [CLUSTERS-1:0][3:0][13:6]   bundle_port_double;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0]       stay_switch_all;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0]       go_switch_all;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0][1:0]  go_switch_source;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0]       insert_switch;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0][1:0]  insert_source;
+  logic [CLUSTERS-1:0][3:0]                copy_capture;
+  logic [CLUSTERS-1:0][3:0]                insert_capture;
+  logic [CLUSTERS-1:0][SWITCH_TOP:0]       bundle_switch_hit;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]   bundle_port_hit;
+  logic [CLUSTERS-1:0][3:0][TABLE_TOP:6]   bundle_port_double;
 
   // ---------------------------------------------------------------- copy timing
   // Capture and landing cycles of the bundle's copies, one-hot by offset from issue.
-  logic [CLUSTERS-1:0][3:0]        wait_is;
-  logic [CLUSTERS-1:0][12:6]       capture_at;
-  logic [CLUSTERS-1:0][14:6]       land_at;
+  logic [CLUSTERS-1:0][MAX_COPY_WAIT:0]   wait_is;
+  logic [CLUSTERS-1:0][LAST_SWITCH_AT:6]  capture_at;
+  logic [CLUSTERS-1:0][LAST_LAND_AT:6]    land_at;
 
   always_comb begin
     for (int j = 0; j < CLUSTERS; j++) begin
-      for (int w = 0; w < 4; w++) begin
-        wait_is[j][w] = bundle_copy_wait[j] == 2'(w);
+      for (int w = 0; w <= MAX_COPY_WAIT; w++) begin
+        wait_is[j][w] = bundle_copy_wait[j] == COPY_WAIT_BITS'(w);
       end
       capture_at[j] = '0;
       land_at[j]    = '0;
       for (int s = 0; s < 4; s++) begin
-        for (int w = 0; w < 4; w++) begin
+        for (int w = 0; w <= MAX_COPY_WAIT; w++) begin
           capture_at[j][6 + s + w] = capture_at[j][6 + s + w] || (bundle_reads_is[j][s] && wait_is[j][w]);
           land_at[j][8 + s + w] = land_at[j][8 + s + w] || (bundle_reads_is[j][s] && wait_is[j][w]);
         end
       end
-      copy_capture[j]   = 4'd6 + {2'b0, bundle_reads} + {2'b0, bundle_copy_wait[j]};
+      copy_capture[j]   = 4'd6 + {2'b0, bundle_reads} + 4'(bundle_copy_wait[j]);
       insert_capture[j] = 4'd6 + {2'b0, insert_wait[j]};
     end
   end
@@ -114,7 +114,7 @@ module reservation
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int k = 0; k < 4; k++) begin
-        for (int p = 5; p <= 13; p++) begin
+        for (int p = 5; p <= TABLE_TOP; p++) begin
           logic                hit;
           logic [REG_BITS-1:0] reg_in;
           hit    = 1'b0;
@@ -131,7 +131,7 @@ module reservation
               end
             end
           end
-          if (p < 13) begin
+          if (p < TABLE_TOP) begin
             go_tab_valid[c][k][p] = tab_valid[c][k][p+1] || hit;
             go_tab_reg[c][k][p]   = hit ? reg_in : tab_reg[c][k][p+1];
           end else begin
@@ -147,7 +147,7 @@ module reservation
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int b = 0; b < 4; b++) begin
-        for (int p = 6; p <= 13; p++) begin
+        for (int p = 6; p <= TABLE_TOP; p++) begin
           logic hit;
           logic one;
           hit = (p < LAST_WRITE_AT) && bundle_port_use[c][b][(p < LAST_WRITE_AT) ? p + 1 : LAST_WRITE_AT];
@@ -158,7 +158,7 @@ module reservation
             hit = hit || one;
           end
           bundle_port_hit[c][b][p] = hit;
-          stay_port[c][b][p] = (p < 13) ? port[c][b][p+1] : 1'b0;
+          stay_port[c][b][p] = (p < TABLE_TOP) ? port[c][b][p+1] : 1'b0;
           go_port[c][b][p]   = stay_port[c][b][p] || hit;
         end
       end
@@ -168,7 +168,7 @@ module reservation
   // ---------------------------------------------------------------- switch schedule view
   always_comb begin
     for (int d = 0; d < CLUSTERS; d++) begin
-      for (int p = 0; p <= 11; p++) begin
+      for (int p = 0; p <= SWITCH_TOP; p++) begin
         logic       hit;
         logic [1:0] source;
         logic       insert_hit;
@@ -188,21 +188,21 @@ module reservation
             insert_from = insert_from | 2'(j);
           end
         end
-        stay_switch_all[d][p]  = (p < 11) ? switch_valid[d][p+1] : 1'b0;
+        stay_switch_all[d][p]  = (p < SWITCH_TOP) ? switch_valid[d][p+1] : 1'b0;
         go_switch_all[d][p]    = stay_switch_all[d][p] || hit;
         insert_switch[d][p]    = insert_hit;
         bundle_switch_hit[d][p] = hit;
         insert_source[d][p]    = insert_from;
         if (hit) begin
           go_switch_source[d][p] = source;
-        end else if (p < 11) begin
+        end else if (p < SWITCH_TOP) begin
           go_switch_source[d][p] = switch_source[d][p+1];
         end else begin
           go_switch_source[d][p] = 2'd0;
         end
       end
-      stay_switch[d] = stay_switch_all[d][11:6];
-      go_switch[d]   = go_switch_all[d][11:6];
+      stay_switch[d] = stay_switch_all[d][SWITCH_TOP:6];
+      go_switch[d]   = go_switch_all[d][SWITCH_TOP:6];
     end
   end
 
@@ -260,14 +260,14 @@ module reservation
     for (genvar c = 0; c < CLUSTERS; c++) begin : g_view
       assign tab_valid[c][k][LAST:6]    = slot_valid[c];
       assign tab_reg[c][k][LAST:6]      = slot_reg[c];
-      assign tab_valid[c][k][13:LAST+1] = '0;
-      assign tab_reg[c][k][13:LAST+1]   = '0;
+      assign tab_valid[c][k][TABLE_TOP:LAST+1] = '0;
+      assign tab_reg[c][k][TABLE_TOP:LAST+1]   = '0;
     end
   end
 
   // ---------------------------------------------------------------- copy table and counters
-  logic [CLUSTERS-1:0][13:6]               copy_tab_valid;
-  logic [CLUSTERS-1:0][13:6][REG_BITS-1:0] copy_tab_reg;
+  logic [CLUSTERS-1:0][TABLE_TOP:6]               copy_tab_valid;
+  logic [CLUSTERS-1:0][TABLE_TOP:6][REG_BITS-1:0] copy_tab_reg;
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_copy_view
     assign tab_valid[c][SLOT_COPY] = copy_tab_valid[c];
@@ -289,16 +289,16 @@ module reservation
       mac_count      <= '0;
     end else begin
       for (int c = 0; c < CLUSTERS; c++) begin
-        for (int p = 6; p <= 13; p++) begin
+        for (int p = 6; p <= TABLE_TOP; p++) begin
           copy_tab_valid[c][p] <= issue_bundle ? go_tab_valid[c][SLOT_COPY][p] :
-                                  ((p < 13) ? tab_valid[c][SLOT_COPY][p+1] : 1'b0);
+                                  ((p < TABLE_TOP) ? tab_valid[c][SLOT_COPY][p+1] : 1'b0);
         end
         for (int b = 0; b < 4; b++) begin
-          for (int p = 7; p <= 13; p++) begin
+          for (int p = 7; p <= TABLE_TOP; p++) begin
             port[c][b][p] <= issue_bundle ? go_port[c][b][p] : stay_port[c][b][p];
           end
         end
-        for (int p = 0; p <= 11; p++) begin
+        for (int p = 0; p <= SWITCH_TOP; p++) begin
           switch_valid[c][p] <= issue_bundle ? go_switch_all[c][p] :
                                 (stay_switch_all[c][p] || (issue_copy && insert_switch[c][p]));
         end
@@ -316,19 +316,19 @@ module reservation
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      for (int p = 6; p <= 13; p++) begin
+      for (int p = 6; p <= TABLE_TOP; p++) begin
         if (issue_bundle) begin
           copy_tab_reg[c][p] <= go_tab_reg[c][SLOT_COPY][p];
-        end else if (p < 13) begin
+        end else if (p < TABLE_TOP) begin
           copy_tab_reg[c][p] <= tab_reg[c][SLOT_COPY][p+1];
         end
       end
-      for (int p = 0; p <= 11; p++) begin
+      for (int p = 0; p <= SWITCH_TOP; p++) begin
         if (issue_bundle) begin
           switch_source[c][p] <= go_switch_source[c][p];
         end else if (issue_copy && insert_switch[c][p]) begin
           switch_source[c][p] <= insert_source[c][p];
-        end else if (p < 11) begin
+        end else if (p < SWITCH_TOP) begin
           switch_source[c][p] <= switch_source[c][p+1];
         end
       end
