@@ -53,9 +53,10 @@ DR-3    A one-beat prefetch refills each cycle only if  serious    Two-beat pref
         the input gives two beats in three cycles.                                                                                                                 run
 DR-4    Two copies of one bundle to one cluster: the    serious    The bundle issues, and the copies to one        +test=copies: two and three copies to one       passes on 0f2089b (copies)
         switch drops one while the scoreboard marks                cluster take consecutive switch cycles,         cluster in one bundle, against the model,
-        both written, or Q holds the bundle for ever.              waiting up to 3 cycles in their send registers  with a bound on hold cycles.
-                                                                   for receive cycles that Q reserves. The
-                                                                   scoreboard adds one cycle per cycle of wait.
+        both written, or Q holds the bundle for ever.              waiting up to 3 cycles (4 at four lanes, MR-5)  with a bound on hold cycles.
+                                                                   in their send registers for receive cycles
+                                                                   that Q reserves. The scoreboard adds one
+                                                                   cycle per cycle of wait.
 DR-5    A lane-masked copy writes all eight lanes at    serious    Each copy carries its lane mask, applied at     +test=copies: masked copies read at distances   passes on 0f2089b (copies); model
         the destination, because the copy carries no               the receive write and in the bypass.            4, 5, 6 and after landing. Model self-test for  self-test passes
         mask.                                                                                                      the result.
@@ -153,12 +154,13 @@ MR-4    A bad-parity row overwritten by a product and   minor      Lanes taken b
         read at the distance of 2 sets the parity                  parity-checked.                                 distance 2, 3 and 14 leave the status clear,    4 (parity)
         status, although program order never reads the                                                             and a lane outside the product's mask sets it.
         bad value.
-MR-5    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    None at four lanes, which the design does not   +test=copies segments 1 to 4: the bundle with   passes at 8 on 8391fe5; at 4
-        and stream-in slots write one register of a     at 4       use, and the fault is stated in the             copies to other banks, to the same bank, and    segment 3 is held for ever
-        cluster (W+1 to W+3 on its bank) and that                  specification. At eight lanes the own writes    with the own slots writing one register.        (known fault)
-        sends three copies into that bank needs a wait             end at W+2 and the copies take waits 1 to 3.
-        of 4 and is held for ever.                                 Copies follow the own writes of the same
-                                                                   register only.
+MR-5    At ``MAC_LANES`` = 4 a bundle whose MAC, ALU    serious    A copy waits up to 4 cycles at four lanes       +test=copies segments 1 to 5 at both lane       passes at 8 and at 4 on
+        and stream-in slots write one register of a     at 4       (``MAX_COPY_WAIT``), and those copies take      counts (make bench-four-lanes): copies to       dade906 (copies); model
+        cluster (W+1 to W+3 on its bank) and that                  waits 2 to 4. At eight lanes the own writes     other banks, to the same bank, and with the     self-test passes
+        sends three copies into that bank needs a wait             end at W+2 and the copies take waits 1 to 3.    own slots writing one register, and r20 of
+        of 4 and is held for ever.                                 Copies follow the own writes of the same        cluster 0 with copies into r28, r32 and r36.
+                                                                   register only.                                  Model self-test: every combination of own
+                                                                                                                   writes and copies into one cluster issues.
 MR-6    At eight lanes no bundle needs a write delay    minor      The holding registers follow the lane count:    Synthesis: the cluster's flops fall from 6,133  passes at 8 on 8391fe5 (all
         of 3, and the ALU write waits only for the MAC             the ALU slot keeps one (two at 4) and the       to 5,660 and the top's from 11,826 to 11,306.   eleven runs); the assertion
         write, so the third holding register of both               stream-in slot two (three at 4), and the        +test=banks and all other runs. A top that      fails on a longer delay

@@ -322,9 +322,9 @@ Two writes to one bank in one cycle         Never occur. The later slots of one 
                                             program order.
 Two copies of one bundle to one cluster     Both are written, in consecutive switch cycles in ascending
                                             source cluster. A copy waits in its send register at most 3
-                                            cycles. For one register the highest source cluster's lanes
-                                            win, and every copy is written after the destination
-                                            cluster's own writes of that bundle.
+                                            cycles (4 at ``MAC_LANES`` = 4). For one register the highest
+                                            source cluster's lanes win, and every copy is written after
+                                            the destination cluster's own writes of that bundle.
 Copy, then a later write of that register   Program order. Q holds the later bundle until its write lands
                                             after the copy.
 Read during write on a macro row            The macro returns the old word. The bypass supplies the new

@@ -217,7 +217,7 @@ following is true:
   cycle that reads it, or in the cycle after for a value still in X1 or X2
 * a write would land at or before an older pending write of its register (WAW)
 * a write cycle of the bundle is already reserved on its bank write port (3.6)
-* a copy finds no switch destination port within 3 cycles of wait, would load
+* a copy finds no switch destination port within its largest wait, would load
   a send register that still holds a waiting copy, or has an older pending write
   of its register landing after its earliest receive cycle (3.7)
 * a stream-in slot is set and no beat is prefetched
@@ -225,6 +225,9 @@ following is true:
 * the MAC slot is busy, at ``MAC_LANES`` = 4 only (3.4)
 * a source is remote and its inserted copy has not issued 4 cycles before (3.8)
 * BIST is starting or running, or the core domain is in reset
+
+Every hold ends once the reservations and pending writes of older bundles have
+passed, so every bundle of legal fields issues.
 
 The bypass forwards, lane by lane with the newest first, the ALU and MAC results,
 the stream-in quarter, the copy receive data, the landing registers, the inputs
@@ -290,21 +293,21 @@ destination takes it from ``copy_rx_`` through its bypass.
 Each cluster has one send register, which every copy loads at the end of T1. It
 has no valid bit. Q knows the cycle in which the switch takes each copy, and in
 that cycle it loads the destination's switch register from the right send
-register. The wait (0 to 3 cycles) is the number of cycles that the copy stays in
-its send register. Q reserves the switch destination port and the receive bank
-write port of each copy. Copies of one bundle to one destination cluster take
-consecutive switch cycles in ascending order of source cluster, from the first
-wait at which all of them find both free, so that for a register written by
-several of them the highest source cluster's lanes win. Every copy of a bundle is
-written after the destination cluster's own writes of the same register in that
-bundle. The scoreboard makes each destination readable one cycle later for each
-cycle of wait.
+register. The wait (0 to 3 cycles, 0 to 4 at ``MAC_LANES`` = 4) is the number of
+cycles that the copy stays in its send register. Q reserves the switch
+destination port and the receive bank write port of each copy. Copies of one
+bundle to one destination cluster take consecutive switch cycles in ascending
+order of source cluster, from the first wait at which all of them find both
+free, so that for a register written by several of them the highest source
+cluster's lanes win. Every copy of a bundle is written after the destination
+cluster's own writes of the same register in that bundle. The scoreboard makes
+each destination readable one cycle later for each cycle of wait.
 
-At ``MAC_LANES`` = 4 the hold rules can keep a bundle forever. Where its MAC, ALU
-and stream-in slots write one register of a cluster, at W+1 to W+3 on that bank,
-three copies into the same bank of that cluster would need a wait of 4, so the
-bundle is never issued. This is a known fault at four lanes only. At eight lanes
-the own writes end at W+2 and the copies take waits 1 to 3.
+The largest wait follows from the own writes that can take receive cycles. At
+eight lanes they end at W+2, the receive cycle of wait 0, so three copies into
+one bank take waits 1 to 3. At ``MAC_LANES`` = 4 a register written by the MAC,
+ALU and stream-in slots lands at W+1 to W+3 and takes the receive cycles of waits
+0 and 1, so three copies into its bank, or into that register, take waits 2 to 4.
 
 Q also keeps the send registers in its reservation table and holds a bundle whose
 copy would load a send register before the switch has taken the copy waiting

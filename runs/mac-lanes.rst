@@ -136,8 +136,8 @@ Slack is the flow's, at the end of the ECO, from its own extraction.
 Known weaknesses
 ================
 
-The following were found while the change was made. The first has since
-been mended, and the others are not:
+The following were found while the change was made. The first and the last
+have since been mended, and the others are not:
 
 - ``MAC_LANES`` values 5 to 7 are accepted by no part of the design, but no
   check at elaboration rejected them: the RTL would build a MAC with one pass
@@ -156,4 +156,7 @@ been mended, and the others are not:
   counts at four lanes and three holding registers. The flops of R27 and V40
   would fit 10 and 19 chains of at most 600, and the scan ports were kept.
 - At four lanes a bundle whose three slots write one register and that sends
-  three copies into its bank is never issued (review row MR-5).
+  three copies into its bank is never issued (review row MR-5). Mended later:
+  a copy waits up to 4 cycles at four lanes, every run of ``make
+  bench-four-lanes`` passes (in CI), and the top's RTL at eight lanes keeps
+  every width.
