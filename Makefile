@@ -428,7 +428,7 @@ ci-function: macro-views | build
 	signoff run signoff/vexec.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-vexec
 	signoff run signoff/cluster.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/ci-cluster
 
-ci: ci-function lint lanes-refused synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster \
+ci: ci-function lint lanes-refused bench-four-lanes synth-cluster layout-cluster-place layout-check-cluster layout-check-bad equiv-cluster \
   synth-vexec early
 
 # ---------------------------------------------------------------- flat timing

@@ -104,11 +104,12 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command's lock, design, bench and coverage checks at
 both levels (and mutants at the top), lints the RTL, shows that the RTL
-refuses a MAC lane count other than 4 or 8 (`make lanes-refused`),
-synthesizes the cluster, places it through global placement, holds the placed
-cluster to the floorplan and scan targets, proves the placed netlist equal to
-the RTL, synthesizes the top, and runs the sign-off command's early check on
-both levels. `make signoff` rebuilds every level from a clean checkout to GDS
+refuses a MAC lane count other than 4 or 8 (`make lanes-refused`), runs the
+testbench at four MAC lanes (`make bench-four-lanes`), synthesizes the
+cluster, places it through global placement, holds the placed cluster to the
+floorplan and scan targets, proves the placed netlist equal to the RTL,
+synthesizes the top, and runs the sign-off command's early check on both
+levels. `make signoff` rebuilds every level from a clean checkout to GDS
 and runs the sign-off command and the project's own checks (`make own-checks`);
 it runs outside CI, and with `SIGNOFF_FLAGS=--record` the sign-off runs also
 write their figures to runs/signoff.csv.
