@@ -47,8 +47,8 @@ lanes 4 to 7, and the peak is 16 lane MACs a cycle. No other value is
 implemented.
 
 At ``MAC_LANES`` = 8 the peak rate per cycle is 32 lane MACs (a vector MAC
-operation in every cluster in every cycle), 4 vector ALU operations, 4 copies, one stream beat in and one
-stream beat out. The sustained workload issues a MAC operation, an ALU copy, a
+operation in every cluster in every cycle), 4 vector ALU operations, 4 copies,
+one stream beat in and one stream beat out. The sustained workload issues a MAC operation, an ALU copy, a
 stream-in write and a stream-out quarter in every cluster in every bundle.
 
 Units
@@ -328,8 +328,8 @@ more than the least number (operands from 0 to 1, 2 to 1, 1 to 3 and 2 to 3 take
 three). The first copy bundle issues in the cycle after the held bundle reaches
 Q, because Q forms it from the held bundle's decoded sources, and further copy
 bundles follow 2 cycles apart when nothing holds them. The held bundle issues
-exactly 4 cycles after the last of them when nothing else holds it, and takes the last operands from ``copy_rx_``
-through its bypass. With one remote operand and no other hold, the consumer
+exactly 4 cycles after the last of them when nothing else holds it, and takes
+the last operands from ``copy_rx_`` through its bypass. With one remote operand and no other hold, the consumer
 therefore issues 6 cycles after the bundle ahead of it, which issued in the
 cycle before the held bundle reached Q. The landing register keeps each operand for the bundle's later read
 cycles. A landing destination is sent as ``op_alu_dst`` = {cluster, 1, reg} with
@@ -539,8 +539,8 @@ are unchanged, because parity is never checked in BIST.
 
 March C- takes one cycle a row in each of its six elements, so the 64-row
 buffer engine sets the run length at about 390 cycles plus the drain. The TAP
-sequence around it (about 100
-``tck`` cycles of 36 ``clk`` cycles each) dominates. The BIST simulation of the
+sequence around it (about 100 ``tck`` cycles of 36 ``clk`` cycles each)
+dominates. The BIST simulation of the
 RTL measured 5,467 ``clk`` cycles for the whole sequence, inside the
 specification's 50,000.
 
