@@ -1552,7 +1552,8 @@ def build_parity_masks(test, last):
 
     # Readers whose masks leave lane 0 out: both ALU and MAC sources, MAC masks
     # F0 and 00, a shared read, a second read cycle, an explicit copy and
-    # inserted copies under the consumer's mask. RDACC reads no source.
+    # inserted copies under the consumer's mask. RDACC, the NOPs, MOVI, the
+    # reserved ALU code and the b field of a shift read no source.
     segment = test.segment(SOUT_ALWAYS)
     readers = [
         {3: [alu(vm.ALU_ADD, reg(3, 6), a=reg(3, 7), b=reg(3, 5), mask=0xFE)]},
@@ -1575,6 +1576,14 @@ def build_parity_masks(test, last):
         {1: [mac(vm.MAC_MUL, dst=SCRATCH[3], a=reg(1, c[0]), b=reg(2, 16), mask=0xF0)]},
         {0: [mac(vm.MAC_MUL, dst=SCRATCH[4], a=reg(3, 12), b=reg(0, c[1]), mask=0x00)]},
         {1: [alu(vm.ALU_ADD, reg(1, SCRATCH[4]), a=reg(1, c[0]), b=reg(2, 19), mask=0x7E)]},
+        # source fields that the operation does not use, under full masks
+        {3: [mac(vm.MAC_NOP, a=reg(3, 5), b=reg(3, 12)),
+             alu(vm.ALU_NOP, reg(3, 6), a=reg(3, 14), b=reg(3, 15))]},
+        {3: [alu(vm.ALU_MOVI, reg(3, 6), a=reg(3, 5), b=reg(3, 12), imm=0x55)]},
+        {3: [alu(15, reg(3, 6), a=reg(3, 14), b=reg(3, 15))]},
+        {3: [alu(vm.ALU_SHL, reg(3, 6), a=reg(3, 7), b=reg(3, 5), imm=1)]},
+        {2: [alu(vm.ALU_NOP, reg(2, 6), a=reg(2, 16), b=reg(2, 17)),
+             mac(vm.MAC_NOP, a=reg(2, 18), b=reg(2, 19))]},
     ]
     for n, parts in enumerate(readers):
         segment.add(parts, idle=16 if n == 0 else 0)
