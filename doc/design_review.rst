@@ -83,7 +83,7 @@ DR-8    Parity checked on bank reads that the bypass    serious    Even parity, 
                                                                                                                    sets its bit. Model self-test for the checked
                                                                                                                    lanes.
 DR-9    In shift, an alternating pattern through the    serious    In ``test_mode`` the reset wrapper drives the   make scan-sim: every chain of the final         passes: make scan-sim on the
-        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      final netlists of R34 and V59
+        reset synchronizer flops pulses the                        asynchronous reset pins straight from the       netlists, alternating pattern, reset ports      final netlists of R35 and V60
         asynchronous resets of the top flops and                   reset port.                                     inactive.                                       (11 and 65 chains, up to 535
         clears chains in mid-shift.                                                                                                                                flops, 567 cycles)
 DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``op_stall`` and ``sin_ready`` and   +test=bist: BIST started in mid-stream and      passes on 0f2089b (bist); make
@@ -92,21 +92,21 @@ DR-10   BIST started in mid-stream keeps ``sin_ready``  serious    BIST holds ``
         bundles in I and R. A ``trst_n`` in mid-March              landing registers, and buffered beats are       bundle checked. make bist-sim: the whole
         leaves the same state.                                     stated as discarded.                            sequence through the TAP.
 DR-11   The budgets spend the whole 1,078 ps with no    serious    Budgets stated before derate, about 950 ps      Setup at SS in sign-off at each level, and      setup met at SS in sign-off:
-        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    cluster +7.7 ps (S-C19), top
-        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     +120.3 ps in func on V59
-        4 ps.                                                                                                      and R10.                                        (S-V30); flat timing on R34
-                                                                                                                                                                   and V59 +16.75 ps setup in
-                                                                                                                                                                   func and +8.55 ps hold at FF
+        derate. The issue path becomes about 1,080 ps              across a partition edge, and a D stage between  flat timing from the issue register to the D    cluster +5.3 ps (S-C21), top
+        with derate, and the ``sin_`` port path keeps              Q and I in every cluster.                       registers of ``u_cluster3``. Layout runs R9     +112.6 ps in func on V60
+        4 ps.                                                                                                      and R10.                                        (S-V32); flat timing on R35
+                                                                                                                                                                   and V60 +29.32 ps setup in
+                                                                                                                                                                   func and +8.09 ps hold at FF
                                                                                                                                                                    in every mode (make
                                                                                                                                                                    flat-timing)
 DR-12   Bumps modelled as two offset 50 um grids give   serious    One 50 um array, VDD and VSS alternating. IR    Top-level IR check in sign-off with power       bump list check passes (6 x 7
         twice the bumps of the real array, so IR                   budget at peak split 0.5% cluster, 1.9% top.    sources generated from the 50 um array. make    at 50 um, checkerboard);
-        passes on the model and misses on silicon.                                                                 layout-check-bumps: pitch and count of that     sign-off IR at the top 0.71%
-                                                                                                                   list.                                           on V59 (S-V30) against 1.9%,
-                                                                                                                                                                   cluster 0.29% (S-C19); summed
-                                                                                                                                                                   0.99% at peak (make ir-total)
-DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R34 (11
-        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       of 514 to 515) and V59 (21 of
+        passes on the model and misses on silicon.                                                                 layout-check-bumps: pitch and count of that     sign-off IR at the top 0.69%
+                                                                                                                   list.                                           on V60 (S-V32) against 1.9%,
+                                                                                                                                                                   cluster 0.32% (S-C21); summed
+                                                                                                                                                                   1.01% at peak (make ir-total)
+DR-13   About 7,000 top flops on 7 chains break the     serious    Chain counts derived from flop counts: 10       make layout-check: chains after stitching (at   passes: chain check on R35 (11
+        600-flop limit, and the east strip is too                  chains a cluster and 18 at the top, east strip  most 600, within 5%, lockup latches). The       of 514 to 515) and V60 (21 of
         narrow for the staging.                                    20 um, top cells recounted at first synthesis.  first-synthesis cell and flop count of each     534 to 535, lockup latches, 44
                                                                                                                    level.                                          cluster chains entering
                                                                                                                                                                    through the RTL's entry

@@ -12,8 +12,8 @@ Headwind-VRF Vector Execution Block: Integration
 The block is handed over as the routed top ``vexec``, 275.0 x 329.9 um, with
 its four cluster partitions and 56 register-file macros inside it. The core
 places it as one hard block and feeds it from the core's bumps. The figures
-below are those of top layout V59 on cluster layout R34, signed off in runs
-S-V30 and S-C19 (runs/signoff-eighth.rst).
+below are those of top layout V60 on cluster layout R35, signed off in runs
+S-V32 and S-C21 (runs/signoff-ninth.rst).
 
 Hand-off Views
 ==============
@@ -46,22 +46,22 @@ Clocks
 ======
 
 The block has three clock ports. The mean clock arrival at the registers
-from each port, as the sign-off command's clocks check gives it for V59,
+from each port, as the sign-off command's clocks check gives it for V60,
 is listed below. The core's clock tree should treat these as the block's
 insertion delay.
 
 ============  ===========  ==========  ==========  ==========  ===================
 Port          Period       SS          TT          FF          Largest, SS
 ============  ===========  ==========  ==========  ==========  ===================
-``clk``       1.111 ns     314.2 ps    245.7 ps    208.9 ps    351.1 ps
-``ring_clk``  10 ns        54.1 ps     41.6 ps     34.9 ps     59.0 ps
-``tck``       40 ns        186.8 ps    146.9 ps    125.1 ps    197.7 ps
+``clk``       1.111 ns     303.1 ps    239.2 ps    204.7 ps    341.3 ps
+``ring_clk``  10 ns        53.4 ps     41.4 ps     34.8 ps     58.4 ps
+``tck``       40 ns        148.1 ps    116.2 ps    99.3 ps     156.2 ps
 ============  ===========  ==========  ==========  ==========  ===================
 
 The largest arrival is that of the own clock tree check on extracted wires.
-For ``clk`` it is a cluster register, 154.1 ps behind the port to the
-cluster's pin and 197.0 ps inside the cluster, at 351.1 ps. The spread of
-``clk`` over the whole block is 46.0 ps. Every
+For ``clk`` it is a cluster register, 127.0 ps behind the port to the
+cluster's pin and 214.3 ps inside the cluster, at 341.3 ps. The spread of
+``clk`` over the whole block is 47.7 ps. Every
 clock tree is built of SLVT buffers. ``clk`` runs at 10 ns in shift mode. The three clocks
 are asynchronous to each other in functional operation, and every crossing
 is inside the block.
@@ -88,8 +88,8 @@ stream output 500 ps, ring ports 4 ns and TAP ports 18 ns, outside the
 block, from the mean clock arrival. Every input is taken as driven by a
 BUFx4 and every output as loading 5 fF. Every core-clock input is
 registered next to its pin, and every output comes from a register, except
-``sout_ready``, which acts in its own cycle. In V59 the worst setup path in
-function mode starts at ``sout_ready`` (+120.3 ps at SS).
+``sout_ready``, which acts in its own cycle. In V60 the worst setup path in
+function mode runs inside the issue control (+112.6 ps at SS).
 
 Power
 =====
@@ -98,15 +98,15 @@ The block has one supply pair, VDD and VSS, at 0.63 V at SS. Its grid
 reaches M9, with straps of 1.9 um on M8 and M9 at a 5.9 um pitch, and is
 fed from a 6 x 7 array of bumps at a 50 um pitch with VDD and VSS
 alternating as on a checkerboard. The core must place its bumps on that
-array. The figures below were measured on V59 and R34.
+array. The figures below were measured on V60 and R35.
 
 =================================  ===================================
 Figure                             Value
 =================================  ===================================
-Power, peak workload, TT           169.1 mW (S-V30)
-Static drop at the top, peak       0.71% of VDD, on VSS (S-V30), share 1.9%
-Static drop in a cluster, peak     0.29% of VDD, on VSS (S-C19), share 0.5%
-Both levels at 1.25 times peak     1.24%, against the 3% limit
+Power, peak workload, TT           171.4 mW (S-V32)
+Static drop at the top, peak       0.69% of VDD, on VSS (S-V32), share 1.9%
+Static drop in a cluster, peak     0.32% of VDD, on VSS (S-C21), share 0.5%
+Both levels at 1.25 times peak     1.26%, against the 3% limit
 =================================  ===================================
 
 The macros' power is the fixed figure of the specification (1.0 mW a 32x46
@@ -128,7 +128,7 @@ Known Limits
 ============
 
 Two of the project's own targets are missed, and both stand in
-signoff/pending. The block has 234,631 placed cells against the planned
-133,000, and the insertion delay of ``clk`` is 351.1 ps against the
+signoff/pending. The block has 236,311 placed cells against the planned
+133,000, and the insertion delay of ``clk`` is 341.3 ps against the
 project's 300 ps. Sign-off timing applies the 5% derate to the whole clock
 path, so the insertion delay leaves no path unmet.

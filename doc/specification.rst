@@ -425,7 +425,7 @@ top's flops waited behind about 250 ps of delay (runs/vexec-clock-depth.rst).
 Both levels build their clock trees of SLVT buffers from BUFx4 to BUFx24,
 with a BUFx24 root, and the root and drivers of the cluster feed are SLVT
 too. With LVT buffers up to BUFx12 the insertion delay of ``clk`` read
-402.7 ps (V50); with SLVT buffers it reads 351.1 ps (V59), still over the
+402.7 ps (V50); with SLVT buffers it reads 341.3 ps (V60), still over the
 300 ps that the project holds it to (runs/clock-tree-cells.rst).
 
 Resets

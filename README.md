@@ -22,34 +22,34 @@ doc/design_review.rst.
 
 ![Routed cluster partition](doc/images/cluster.png)
 
-The pictures are drawn by flow/common/picture.tcl from top layout V59 and
-cluster layout R34 (`make layout-vexec-picture layout-cluster-picture`).
+The pictures are drawn by flow/common/picture.tcl from top layout V60 and
+cluster layout R35 (`make layout-vexec-picture layout-cluster-picture`).
 
 ## Status
 
 The sign-off command gives SIGNOFF PASS at both levels, at eight MAC lanes
 and in all four modes (func, shift, capture, bist). The last whole `make
-signoff`, from a fresh clone of commit ba64c3e with build/ empty, built
-cluster layout R34 and top layout V59 and passed both in 63 minutes (runs
-S-C19 and S-V30, runs/signoff-eighth.rst), and recorded their figures in
-runs/signoff.csv. R34 has setup +7.7 ps at SS, hold +8.9 ps at FF and a
-static drop of 0.29% against its 0.5% share. V59 passes 29 checks, among
-them timing at every corner (setup +120.3 ps in func, hold +8.5 ps), the
-throughput goal (32 lane MACs a cycle against 31), DRC, LVS, IR drop (0.71%
-against 1.9%), equivalence, mutants (28 of 30) and the levels check on R34.
+signoff`, from a fresh clone of commit 7aeb406 with build/ empty, built
+cluster layout R35 and top layout V60 and passed both (runs S-C21 and S-V32,
+runs/signoff-ninth.rst), and recorded their figures in runs/signoff.csv.
+R35 has setup +5.3 ps at SS, hold +10.5 ps at FF and a static drop of 0.32%
+against its 0.5% share. V60 passes 29 checks, among them timing at every
+corner (setup +112.6 ps in func, hold +8.3 ps), the throughput goal (32 lane
+MACs a cycle), DRC, LVS, IR drop (0.69% against 1.9%), crossings,
+equivalence, mutants (28 of 30) and the levels check on R35.
 
-Since V50 both clock trees and the top's cluster clock feed are built of
-SLVT buffers up to BUFx24, the scan chains are ordered clock gate by clock
-gate, and the BIST controller's registers stand in a region of the west
-strip (commits f5c2a0e, 4273ecc, 8a732c4 and ba64c3e,
-runs/clock-tree-cells.rst). The insertion delay of clk fell from 402.7 to
-351.1 ps, the mean clock arrival that the sign-off command reads from 361.9
-to 314.2 ps, and the placed cells from 240,596 to 234,631, with 1,189 hold
-cells in a cluster (2,334 in R30) and 4,449 at the top (6,043 in V50).
+R35 and V60 carry four RTL mends, laid out anew from the RTL with no ECO:
+parity is checked only on the lanes of the slots that read a register, a
+copy waits up to 4 cycles at four MAC lanes so that every bundle issues
+there, the ring node keeps the write flag of an access in a register that
+the ring reset leaves alone, and `BIST_CTRL` is written at the falling edge
+of `tck` in Update-DR (commits 12a8d72, dade906, d3c6203 and 424ce32, merged
+in 290c019). The layouts of the earlier RTL, R34 and V59, were signed off in
+runs S-C19 and S-V30 (runs/signoff-eighth.rst).
 
 The block is **not signed off** as a whole, because two of the project's own
-checks miss: it is about 1.8 times the planned size (234,631 placed cells
-against 133,000), and the insertion delay of clk reads 351.1 ps against
+checks miss: it is about 1.8 times the planned size (236,311 placed cells
+against 133,000), and the insertion delay of clk reads 341.3 ps against
 300 ps, counted from the port through the feed and the cluster's own tree.
 Both stand in signoff/pending with their figures and causes.
 
@@ -57,7 +57,7 @@ Both stand in signoff/pending with their figures and causes.
 
 The RTL was frozen at commit 0f2089b, with the outline derived from the
 measured areas of runs R18 and V16. Later RTL changes need a reason from a
-report, a review or a failing test. Five have been made since. Three were for
+report, a review or a failing test. Nine have been made since. Three were for
 sign-off reports at four MAC lanes: the core reset reaches the ring node
 through a reset synchronizer clocked by `ring_clk` (commit 68c8a5f, the
 crossings check of the first top run), the issue control looks up the copy
@@ -68,7 +68,9 @@ and RTL checks of run S-V2). Then the goals report of run S-V10 read 16 lane
 MACs a cycle against the specification's 31, so `MAC_LANES` went from 4 to
 the plan's 8 (commit feb881f), and the review of that change found holding
 registers that eight lanes never load, so their number and the reservation
-depth follow the lane count (commits a3f3d3b and 8391fe5). The outline in
+depth follow the lane count (commits a3f3d3b and 8391fe5). Four defects,
+each shown by a failing test or, for the ring node, by its crossing, were
+mended together (merge commit 290c019, above). The outline in
 force is derived again from the measured areas of runs R26 and V36
 (specification, section Floorplan): a cluster core of 211.8 x 64.3 um at 54%
 utilization, channels of 5.96 um and a die of 275.0 x 329.9 um (1:1.2).
@@ -80,21 +82,21 @@ with the run that measured each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +7.7 ps, top +120.3 ps in func (V59), 0.0 ps in shift (latch); flat across the hierarchy +16.75 ps (func), 0.0 ps (shift, latch) | S-C19, S-V30, make flat-timing on R34 and V59 |
-| Hold at FF | 8 ps uncertainty | sign-off: cluster +8.9 ps, top +8.5 ps (V59); flat +8.55 ps in every mode | S-C19, S-V30, make flat-timing |
-| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 14.2 ps of the mean arrival in the cluster | S-C19 (port_skew) |
-| SLVT share | at most 25% at each level | cluster 5.82%, top 5.61% | R34, V59 (scripts/slvt_share.py) |
-| Cluster utilization | 54% at placement | 53.9% | R34 (scripts/check_floorplan.py) |
-| Channels between clusters | at most 10 um | 5.96 um | V59 (scripts/check_floorplan.py) |
-| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V59 |
-| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R34, V59, make scan-sim |
-| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R34 and V59 |
-| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 30.7 ps, 197.0 ps; top clk 46.0 ps, 351.1 ps counted to every register of the block; tck 11.9 ps, 197.7 ps | make clock-tree on R34 and V59 |
+| Clock, setup at SS | 1.111 ns, 33 ps uncertainty, 5% OCV | sign-off: cluster +5.3 ps, top +112.6 ps in func (V60), 0.0 ps in shift (latch); flat across the hierarchy +29.32 ps (func), 0.0 ps (shift, latch) | S-C21, S-V32, make flat-timing on R35 and V60 |
+| Hold at FF | 8 ps uncertainty | sign-off: cluster +10.5 ps, top +8.3 ps (V60); flat +8.09 ps in every mode | S-C21, S-V32, make flat-timing |
+| Port budgets | west 555, north 445, east 500 ps; ring 4 ns; TAP 18 ns | in the constraints; port registers within 14.5 ps of the mean arrival in the cluster | S-C21 (port_skew) |
+| SLVT share | at most 25% at each level | cluster 4.44%, top 5.20% | R35, V60 (scripts/slvt_share.py) |
+| Cluster utilization | 54% at placement | 54.2% | R35 (scripts/check_floorplan.py) |
+| Channels between clusters | at most 10 um | 5.96 um | V60 (scripts/check_floorplan.py) |
+| Outline | width to height 1:1.2 | 275.0 x 329.9 um, 1.200 | V60 |
+| Scan chains | at most 600 flops, within 5% | cluster 11 chains of 514 to 515; top 21 of 534 to 535 plus 44 cluster chains, each entering through a lockup latch of the RTL; shift simulation passes through all 65 | R35, V60, make scan-sim |
+| Memory BIST | March C- on 56 macros through the TAP, under 50,000 cycles | 5,467 cycles on the final netlists | make bist-sim-final on R35 and V60 |
+| Clock skew and insertion | 5% of the period; 300 ps, the unshared clock path of the specification's budget across a partition edge | cluster 29.3 ps, 214.3 ps; top clk 47.7 ps, 341.3 ps counted to every register of the block; tck 4.2 ps, 156.2 ps | make clock-tree on R35 and V60 |
 | Throughput | 32 lane MACs, 4 ALU, 4 copies, 1 beat in, 1 out a cycle | 32.00, 4.00, 4.00, 1.00, 1.00 | +test=workload, S-C10 |
 | Copy latency | 4 cycles between any two clusters | 4 cycles (the consumer issues 4 cycles after the copy) | +test=copies |
-| Placed cells | about 133,000 | 234,631 (4 x 43,760 + 59,591) | R34, V59 (scripts/cell_total.py) |
-| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.29%, top 0.71% on V59, macros at the specification's fixed power; summed 0.99% at peak, 1.24% at 1.25 times peak | S-C19, S-V30, make ir-total |
-| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C19 on R34); top: SIGNOFF PASS (S-V30 on V59), both in the last clean rebuild | runs/signoff-eighth.rst |
+| Placed cells | about 133,000 | 236,311 (4 x 44,451 + 58,507) | R35, V60 (scripts/cell_total.py) |
+| Static IR drop | 3% at 1.25 times peak (0.5% cluster, 1.9% top at peak) | cluster 0.32%, top 0.69% on V60, macros at the specification's fixed power; summed 1.01% at peak, 1.26% at 1.25 times peak | S-C21, S-V32, make ir-total |
+| Sign-off | SIGNOFF PASS at both levels, four modes | cluster: SIGNOFF PASS (S-C21 on R35); top: SIGNOFF PASS (S-V32 on V60), both in the last clean rebuild | runs/signoff-ninth.rst |
 
 ## Building and testing
 
