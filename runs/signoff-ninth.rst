@@ -138,7 +138,9 @@ this run. R35 and V60 are the final layouts, and the pictures in doc/images
 are drawn from them.
 
 The CI script, run from a fresh clone of commit 7aeb406 with an empty home
-folder beside S-C21, passed in 34.5 minutes, the four-lane bench included.
+folder beside S-C21, passed in 34.5 minutes, the four-lane bench included,
+and from a fresh clone of commit 7f26d55 on an idle machine in 32.2 minutes,
+above the 20 minutes aimed at and within the 180 allowed.
 
 4. Not run
 ==========
